@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading the requirements and the plan and working
+concrete cases through it. Each finding below is given with its failing case, its severity, the change made to
+the plan or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs
+(``design.json``); ``runs/`` holds the flow runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The schedule entry was read only at ``tg_sof``, but decoding runs a group ahead, so group 0 of each
+       subframe (and the first group after enable) came 24 to 37 cycles after its strobe or underran.
+     - serious
+     - The sequencer holds the next entry, read during group 1 of the current subframe; group 0 of the next
+       subframe is decoded right after the swap of group 767; at enable entry 0 is read and group 0 decoded before
+       a strobe is taken; ``tg_sof`` only checks alignment.
+     - ``test=workload`` (two subframe boundaries, group 0 data and latency)
+   * - R2
+     - The kit's macro model ORs a write into the old word and drives X after an idle cycle, so a rewrite with
+       fewer ones was lost and X could reach the pointer loop.
+     - serious
+     - Own macro models in ``models/`` (overwrite, output valid only after a read) named as the macros' models
+       for all simulation; the RTL uses a macro output only in the cycle after a read.
+     - ``test=records`` (dictionary fill of ones, then a word with fewer ones; recipe and schedule rewrites)
+   * - R3
+     - A toggle pair reset on one side only created or repeated a command; an event toggled on two consecutive
+       core cycles was seen as no change by ``cfg_clk``.
+     - serious
+     - Both registers of each pair are cleared by either reset and compared only outside reset; repeating events
+       are counted in the core domain and read over the timed path.
+     - ``test=resets`` (each reset alone with commands pending); ``test=csr`` (exact counter values)
+   * - R4
+     - A core reset or a malformed record in mid-record made the loader parse payload as headers; a start of 250
+       with a count of 10 wrapped to entry 0.
+     - serious
+     - One record per packet; after a reset or an error the loader discards to the next ``ms_tlast``; unknown
+       kind, count 0, ``start + count`` over 256 and a length that disagrees with ``ms_tlast`` are errors; words
+       written stay.
+     - ``test=records``, ``test=resets``
+   * - R5
+     - A core-only reset of the tag FIFO cleared the write pointer under a running read side, which then sent
+       stale entries or dropped a tag in mid-handshake.
+     - serious
+     - Two-sided reset handshake; the read side's output register is cleared only by ``rst_rd_n``.
+     - ``test=resets`` (core-only and rd-only resets with the FIFO full and a tag on the port)
+   * - R6
+     - The lane band and the schedule column did not fit the core width that 56% and 1.2:1 give.
+     - serious
+     - Schedule macros moved to the south region; lane backs abut; the lane band needs about 186 um.
+     - floorplan run in ``runs/`` (core width, lane band width, utilization)
+   * - R7
+     - Lanes with different link counts read their dictionaries in different cycles, and a loader write could
+       meet a lane read.
+     - minor
+     - Lanes wait for the longest link walk; decode starts no earlier than three cycles after the window closes.
+     - ``test=workload`` (uneven link counts with records streaming); assertion in ``cec_lane``
+   * - R8
+     - Latency was counted to the launch, and a swap waiting for the shift buffer's clock gate reached 13 cycles.
+     - minor
+     - Latency is counted to the ``mask_clk`` edge that captures beat 0; the swap is an enable term of the shift
+       half's clock gate; budget 7 to 10 cycles.
+     - ``FIGURE strobe_latency_cycles`` in ``test=workload`` over all four divider phases
+   * - R9
+     - A core reset could cut a ``mask_clk`` pulse short or double it.
+     - minor
+     - See S6 below: the divider finishes the high phase, launches one beat with ``mask_valid`` at 0 and stops low.
+     - ``test=resets`` (core reset in each divider phase, pulse widths)
+   * - R10
+     - Bond registers spread over the core domain's skew window cannot meet 60 ps launch skew, and 267 scan flops
+       do not fit one row.
+     - minor
+     - Bond tree skew 45 ps or less; a band of about four rows; core-to-bond hold buffers counted.
+     - launch-skew and hold-buffer reports on the routed design (not yet run)
+   * - R11
+     - The macros' view is typical only, and an SRAM clock offset of 100 ps eats the hold margin from macro
+       outputs.
+     - minor
+     - Offset held to 60 to 80 ps; the offset table gives slack at SS and FF.
+     - offset table on the routed design (not yet run)
+   * - R12
+     - ``COLS`` moves the instance count by only about 1,700 either way; a link loop could hold the lanes busy.
+     - minor
+     - ``COLS`` is set from the measured count, the estimate corrected; more than eight links is an error that
+       sends the row as zeros.
+     - synthesis report in ``runs/``; ``test=strobes`` (link loop)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``tg_sof`` only checked the group count, so enabling in mid-subframe or losing one strobe shifted every later
+       subframe by the offset.
+     - serious
+     - After enable ``tg_grp`` is ignored until ``tg_sof``; a strobe that disagrees with the group count sends
+       nothing, counts a sync error and realigns at the next ``tg_sof`` (``interface.rst``, strobe cases).
+     - ``test=strobes``
+   * - S2
+     - Asynchronous reset assertion into synchronously reset registers: an address register cleared while the
+       write enable did not, and a toggle pair differed for one cycle.
+     - serious
+     - Reset assertion is synchronized as well as release, so every register of a domain enters reset on one
+       edge; toggle comparisons are blocked while either reset is active.
+     - ``test=resets`` (reset at every phase of a cfg-to-core command)
+   * - S3
+     - After power-up or a reset between records, discarding to the next ``ms_tlast`` threw away the first real
+       record.
+     - serious
+     - A one-beat null record; the DMA sends one after every core reset (``interface.rst``, mask stream).
+     - ``test=resets``, ``test=records``
+   * - S4
+     - The plan did not say which recipe each group uses, what ``last`` means, or what the entry's group count does.
+     - serious
+     - ``r(0) = base``, ``r(g+1) = base`` after a recipe with ``last``, else ``r(g) + 1`` modulo 256; the entry has no
+       group count, a subframe always has 768 groups.
+     - ``test=workload`` (recipes with ``last``, wrap at 256)
+   * - S5
+     - The first decode at enable could meet loader writes, because the window closed only on ``tg_grp``.
+     - serious
+     - At enable the window closes and writes drain before entry 0 is read; it reopens after the last lane read.
+     - ``test=strobes`` (enable while records stream)
+   * - S6
+     - Forcing ``mask_clk`` low at the asynchronous reset assertion made the short pulse that it was meant to
+       prevent, and ``mask_valid`` fell inside the hold window.
+     - serious
+     - Synchronized assertion; the divider finishes the high phase and stops in phase 2; ``mask_valid`` changes only
+       at a launch edge; the minimum reset length covers it.
+     - ``test=resets`` (pulse widths at the port)

@@ -1,0 +1,367 @@
+Anchorage-CEC plan
+==================
+
+``cec`` is the per-pixel coded exposure controller of one 512-column slice of a stacked 12.6 MP image sensor.
+It stores a dictionary of 64-bit column patterns and a set of row recipes, decodes one four-row group of mask
+bits every 48 core cycles, sends each group to the pixel die on a 256-bit bus, and stamps every row that it
+sends with a tag. The block is implemented on ASAP7 at 1.0 GHz as one flat level with 18 SRAM macros. The
+ports, record formats and registers are in ``interface.rst``; this document gives the implementation.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - clocks
+     - ``core_clk`` 1.0 ns, ``cfg_clk`` 2.0 ns, ``bond_clk`` 4.0 ns (generated), ``mask_clk`` 4.0 ns (forwarded),
+       ``rd_clk`` 2.5 ns, ``scan_clk`` 10 ns (shift only)
+   * - setup and hold
+     - setup at SS (0.63 V, 100 C) and hold at SS and FF, 5% OCV on cells and wires, 10% on the macros' typical
+       view; uncertainty 30 ps setup, 8 ps hold
+   * - insertion delay
+     - ``core_clk`` 350 ps or less; ``bond_clk`` 420 ps or less through the divider
+   * - skew
+     - 80 ps or less in each domain apart from scheduled offsets; each offset 150 ps or less and listed
+   * - hold buffers, SLVT
+     - hold buffers 10% of standard-cell area or less; SLVT 25% of instances or less
+   * - floorplan
+     - 56% starting utilization, outline 1.2:1 wider than tall, routing on M1 to M7
+   * - power grid
+     - static IR drop 3% per rail, with 3 mW per 256x64 macro and 1.5 mW per 256x32 macro
+   * - throughput, latency
+     - one group per 48 core cycles; 12 core cycles or less from strobe to first beat
+
+Data flow
+---------
+
+The loader takes records from the west edge and writes the store: four lane copies of the dictionary, three
+recipe banks per lane and the two schedule banks. The sequencer paces groups from the strobes. For each group
+it starts the four lanes together. Each lane fetches its recipe (following links), reads eight to ten
+dictionary words, rotates and scrambles each one and writes it into the fill half of its row buffer. At the
+next strobe the fill halves move to the shift halves, and the bond transmitter sends one 64-bit word of each
+lane per ``bond_clk`` beat at the north edge. The tagger writes four tags for the group into the tag FIFO,
+which the readout side drains on ``rd_clk`` at the east edge. Registers are on ``cfg_clk`` at the south edge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Module (instance)
+     - Clock
+     - Function
+   * - ``cec`` (top)
+     - all
+     - reset synchronizers, clock muxes, unit instances
+   * - ``cec_loader`` (``u_loader``)
+     - core
+     - record parser, error handling, write bus to the store
+   * - ``cec_schedule`` (``u_schedule``)
+     - core
+     - schedule banks ``u_sch0`` (bits 31:0) and ``u_sch1`` (bits 63:32), read port for the sequencer, write
+       staging
+   * - ``cec_sequencer`` (``u_sequencer``)
+     - core
+     - strobe inputs, group and subframe counters, load window, lane start, swap, error events
+   * - ``cec_lane`` (``lane[l].u_lane``)
+     - core
+     - banks ``u_dict``, ``u_rcp0``, ``u_rcp1``, ``u_rcp2``, write staging, link walk, dictionary reads,
+       ``cec_rotate``, ``cec_lfsr64``, scramble, transport register
+   * - ``cec_rotate``
+     - core
+     - 64-bit left rotate by 0 to 63, two register stages of three mux levels each
+   * - ``cec_lfsr64``
+     - core
+     - scrambler state, loaded with the seed, advanced 64 steps per word
+   * - ``cec_rowbuf`` (``lane[l].u_rowbuf``)
+     - core
+     - fill half (one clock gate per word) and shift half (loaded at the swap, shifted one word per beat)
+   * - ``cec_bond_tx`` (``u_bond``)
+     - core, bond
+     - divider, beat control, output registers of ``mask_data``, ``mask_grp``, ``mask_valid``, ``mask_clk``
+   * - ``cec_tagger`` (``u_tagger``)
+     - core
+     - 40-bit time counter, tag words, four FIFO writes per group
+   * - ``cec_tag_fifo`` (``u_tag_fifo``)
+     - core, rd
+     - 16-entry asynchronous FIFO with Gray pointers, output register on ``rd_clk``, two-sided reset
+   * - ``cec_csr`` (``u_csr``)
+     - cfg, core
+     - AXI4-Lite slave and registers (cfg), error bits, counters and command receivers (core)
+
+Wrappers: ``cec_sram_256x64`` and ``cec_sram_256x32`` (macro instance ``u_macro``), ``cec_icg`` (ICG cell),
+``cec_sync`` (two-stage or longer synchronizer), ``cec_rst_sync`` (reset synchronizer), ``cec_clkmux`` (scan
+clock mux), ``cec_clkdiv4`` (divide-by-4 register and its clock buffer). Kit cells appear only inside wrappers.
+
+Internal interfaces
+-------------------
+
+Signals are named as in the RTL. All are ``core_clk`` registers unless stated.
+
+.. list-table:: Store write bus (loader to lanes and schedule)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``wr_valid``
+     - 1
+     - a write this cycle
+   * - ``wr_target``
+     - 2
+     - 0 dictionary (all four lanes), 1 recipe bank, 2 schedule entry
+   * - ``wr_bank``
+     - 2
+     - recipe bank 0 to 2
+   * - ``wr_lanes``
+     - 4
+     - lanes that take a recipe write
+   * - ``wr_addr``
+     - 8
+     - entry address
+   * - ``wr_data``
+     - 64
+     - word; a schedule write takes bits 31:0 to ``u_sch0`` and 63:32 to ``u_sch1``
+
+Each lane and the schedule unit register the bus once (the staging register in the lane's channel) and drive
+the macro in the next cycle, so a write reaches the macro pins two cycles after the loader accepts its beat.
+The loader issues a write only in a cycle where ``window`` is 1. A macro read has priority in the staging
+logic (``we`` is cleared when the unit reads), which the window makes unreachable; a bench assertion checks it.
+
+.. list-table:: Sequencer to lanes (common to all four unless indexed)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lane_base[l]``
+     - 8
+     - base recipe of lane ``l``
+   * - ``lane_restart``
+     - 1
+     - pulse: the next ``lane_start`` uses ``lane_base`` as the start recipe
+   * - ``lane_start``
+     - 1
+     - pulse: read the start recipe and walk its links
+   * - ``lane_ready[l]``
+     - 1
+     - lane ``l`` holds its row recipe (or its link error), level until the next ``lane_start``
+   * - ``lane_go``
+     - 1
+     - pulse: begin the ``WORDS`` dictionary reads, all lanes in the same cycle
+   * - ``lane_link_error[l]``
+     - 1
+     - the row of lane ``l`` is sent as zeros; valid while ``lane_ready[l]``
+
+The sequencer raises ``lane_go`` in the cycle after all four ``lane_ready`` are 1, so the lanes stay in lockstep
+whatever their link counts. The fill writes end a fixed ``LANE_LATENCY`` cycles after ``lane_go``; the
+sequencer counts them to know that the group is decoded.
+
+.. list-table:: Lane to row buffer, and row buffer to bond transmitter
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_we``, ``fill_word``, ``fill_data``
+     - 1, 3, 64
+     - write one word of the fill half
+   * - ``swap``
+     - 1
+     - from the sequencer: copy the fill half to the shift half; registered once in each lane
+   * - ``shift``
+     - 1
+     - from the bond transmitter: move the shift half down by one word after a beat
+   * - ``beat_word[l]``
+     - 64
+     - word 0 of lane ``l``'s shift half, to the bond output registers
+
+Lane pipeline
+-------------
+
+Cycle numbers are counted from ``lane_start``. The recipe banks are read in cycle 0; their data is on the
+macro outputs in cycle 1. A recipe with ``link`` set drives its ``next`` field from the macro output through
+one multiplexer into the same banks' address in that cycle (the pointer loop), so each link costs one cycle
+and a row follows at most eight. The row recipe is registered beside the banks, and the lane raises
+``lane_ready``. After ``lane_go`` the lane reads dictionary word ``w`` in cycle ``go + w`` with the index of slot
+``w mod 8``. Then, for each word: dictionary data registered next to the macro, rotate stage 1, rotate stage 2,
+scramble XOR, transport register at the north side of the lane band, fill write. At ``COLS = 640`` with eight
+links a group takes about 30 cycles from ``lane_start`` to the last fill write, inside the 48-cycle group time.
+
+Sequencer
+---------
+
+The sequencer holds the current schedule entry and the next one. It reads the next entry during the decode
+of group 1 of each subframe, so group 0 of the following subframe can be decoded right after the swap of group
+767. At enable it closes the window, waits for the loader's writes to drain, reads entry 0 and its successor,
+decodes group 0 and then waits for a strobe with ``tg_sof``.
+
+A strobe is registered at the input (cycle 1), decided by the sequencer (cycle 2) and registered as the swap
+in each lane (cycle 3); the shift half loads in cycle 4. The next ``bond_clk`` edge comes 0 to 3 cycles later
+and ``mask_clk`` rises 3 cycles after that edge, so the first beat is captured 7 to 10 cycles after the strobe,
+inside the limit of 12.
+
+The load window is open while no decode runs. It closes in the cycle after the registered ``tg_grp`` (or at
+enable), and ``lane_start`` follows no earlier than three cycles later. It opens again after the last
+dictionary read of the group.
+
+Row buffers and the mask bus
+----------------------------
+
+Each lane's row buffer holds two ``COLS``-bit halves. The fill half is written one word at a time; each word
+has its own clock gate, enabled only by its write. The shift half has one clock gate whose enable is
+``swap OR shift``, so it is clocked on one edge in four while a group is on the bus and not at all between
+groups. The bond output registers take word 0 of each lane's shift half on the rising edge of ``bond_clk``; the
+shift half moves down one word on the next core edge.
+
+``cec_clkdiv4`` holds the phase counter ``p`` (0 to 3). ``bond_clk`` is high in phases 0 and 1; a beat is
+launched on the core edge that enters phase 0. ``mask_clk`` is a core register that is high in phases 3 and 0,
+so it rises three core cycles after each launch. On a core reset the divider keeps running until one beat
+with ``mask_valid`` at 0 has been launched, then stops in phase 2, where both clocks are low. It restarts from
+phase 2 when the reset ends.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Source
+     - Notes
+   * - ``core_clk``
+     - port, south
+     - master; reaches every core register, the 18 macros and the divider through ``u_core_clkmux``
+   * - ``cfg_clk``
+     - port, south
+     - edge-aligned with ``core_clk``; paths between the two are timed; its tree is balanced to ``core_clk``'s
+       mean insertion
+   * - ``bond_clk``
+     - ``u_bond.u_clkdiv``
+     - generated, divide by 4; core-to-bond paths are timed at one core cycle
+   * - ``mask_clk``
+     - port ``mask_clk``
+     - generated on the port, edges 7, 11 and 15 of ``core_clk``; the mask bus outputs are timed against it at the pin
+   * - ``rd_clk``
+     - port, east
+     - asynchronous; touches only ``u_tag_fifo``'s read side and its reset synchronizer
+   * - ``scan_clk``
+     - port, south
+     - ``test_mode`` selects it in every domain's clock mux, ``bond_clk``'s included
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and
+only ``scan_clk`` runs. Every functional register is a scan flop; the chains (16) each stay in one clock domain
+and never end on a synchronizer's first stage. ``scan_en`` drives the test enable of every clock gate.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - cfg to core
+     - timed synchronous paths; ``enable`` is a level; clear commands are toggles whose two registers are both
+       cleared by either domain's reset
+   * - core to cfg
+     - timed synchronous paths (error bits, counters, status)
+   * - core to bond
+     - timed synchronous paths at one core cycle
+   * - core to rd, rd to core
+     - tag FIFO: Gray pointers through ``cec_sync``, words read under a synchronized pointer; reset requests
+       and acknowledgements through ``cec_sync``
+   * - reset ports
+     - ``cec_rst_sync``, two stages, in each domain
+
+Resets
+------
+
+Each reset port is sampled by a two-stage synchronizer in each domain that it resets, for assertion and release
+alike; every functional register has a synchronous reset from that output, so every register can be a scan
+flop and no register of a domain sees the reset on a different edge from another. ``test_mode`` holds the
+synchronized resets inactive.
+
+Commands from the cfg domain to the core domain cross as toggles. The core side compares the two registers only
+while neither domain's synchronized reset is active, and both registers of each pair are cleared by either
+reset, so a reset of one side alone can neither create nor repeat a command; a command pending at a reset is
+dropped.
+
+The tag FIFO has a reset on each side. A reset of either side freezes the write side at once (tags are then
+dropped and counted), asks the other side through a synchronizer to enter reset, and clears its own pointers
+only after the other side has acknowledged. Each side leaves reset only after its own reset has ended and the
+other side's acknowledgement has returned to 0, so neither side ever sees the other's pointer jump. The
+``rd``-domain output register is cleared only by ``rst_rd_n``; a tag on the port during a core reset completes
+its handshake.
+
+Minimum lengths (``interface.rst``): ``rst_core_n`` 32 core cycles, ``rst_cfg_n`` 16 cfg cycles, ``rst_rd_n``
+16 rd cycles. The longest need is the core reset: 3 cycles of synchronizer, up to 7 cycles until the divider
+stops, and the FIFO handshake of two ``rd_clk`` synchronizers each way (about 4 x 2.5 ns).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram_256x64``
+     - 16
+     - per lane: dictionary copy ``u_dict``, recipe banks ``u_rcp0`` (indices), ``u_rcp1`` (rotations, next, flags),
+       ``u_rcp2`` (seed); 16.72 x 42.0 um
+   * - ``fakeram7_256x32``
+     - 2
+     - schedule ``u_sch0``, ``u_sch1``; 8.36 x 42.0 um
+
+The kit's timing view is typical only; sign-off derates it by 10% (read clock to output 240 ps, setup and hold
+55 ps). Every macro figure that rests on it is an estimate. The kit's simulation model ORs a write into the old
+word, so the project simulates each macro with its own model in ``models/`` (plain overwrite, output valid
+in the cycle after a read and unknown otherwise), and the RTL uses a macro's output only in the cycle after
+a read.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from south-west (records) to north (mask bus) and east (tags).
+
+.. code-block:: text
+
+    north   mask_data lane 0 .. lane 1 .. mask_clk .. lane 2 .. lane 3
+    +------------------------------------------------------------------+
+    | bond output registers, divider and mask_clk at the centre        |
+    | row buffers, rotate and scramble above each lane                 |
+  tg| strobe and swap logic                    tagger, tag FIFO at east|tag, rd_clk
+    | RCP1 |ch| DICT | RCP1 |ch| DICT | RCP1 |ch| DICT | RCP1 |ch| DICT |
+    | RCP0 |ch| RCP2 | RCP0 |ch| RCP2 | RCP0 |ch| RCP2 | RCP0 |ch| RCP2 |
+  ms| SCH0 SCH1, loader, write staging into each channel's foot        |
+    | CSR, cfg/core transfer registers, scan ports                     |
+    +------------------------------------------------------------------+
+    south   cfg_*, core_clk, cfg_clk, scan_*, resets
+
+Each lane is a 2 x 2 block of macros with the left column mirrored, so that all four macros' pins face a
+channel of about 12 um in the middle. The channel holds the pointer loop's multiplexer, the capture registers
+and the write staging. The dictionary is in the upper row next to the path north. Backs of adjacent lanes
+abut. The core is sized from 56% utilization at 1.2:1; the lane band needs about 186 um of core width, which
+holds while the standard cells take at least about 4,600 um2. The figures of the first placement are in
+``runs/``.
+
+Power
+-----
+
+M1 rails and M2 followpins as the kit draws them, M5 and M6 straps across the core, M7 straps as the block's
+supply pins, and a macro grid on M5 over each macro joining its M4 supply pins. Power at TT is estimated as
+51 mW for the macros plus 25 to 40 mW of logic; the 3% limit is 21 mV at 0.70 V, fed at the M7 pins.
