@@ -1,0 +1,83 @@
+# Anchorage-CEC functional mode
+# Units: ps and fF, as the asap7 Liberty files use.
+
+source /opt/signoff/sdc.tcl
+
+# Hold the test controls at their functional values
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Core and register clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
+
+# Bond clock from the divide-by-4 register; defined on the buffer after it, not on the register output
+create_generated_clock -name bond_clk -source [get_ports core_clk] -divide_by 4 \
+    [get_pins {u_bond.u_clkdiv.u_clkbuf/Y}]
+
+# Forwarded mask clock: rises three core cycles after each bond_clk launch
+create_generated_clock -name mask_clk -source [get_ports core_clk] -edges {7 11 15} [get_ports mask_clk]
+
+# Readout clock, asynchronous to the rest
+create_clock -name rd_clk -period 2500 [get_ports rd_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Widen the macros' derate to 10%, since their view is typical only; checks grow both ways
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Mask stream, west
+set core_io [at_mean_arrival core_clk]
+set_input_delay {*}$core_io -max 450 [get_ports {ms_tdata[*] ms_tvalid ms_tlast}]
+set_input_delay {*}$core_io -min 0 [get_ports {ms_tdata[*] ms_tvalid ms_tlast}]
+set_output_delay {*}$core_io -max 450 [get_ports ms_tready]
+set_output_delay {*}$core_io -min 0 [get_ports ms_tready]
+
+# Timing strobes, west
+set_input_delay {*}$core_io -max 550 [get_ports {tg_sof tg_grp}]
+set_input_delay {*}$core_io -min 0 [get_ports {tg_sof tg_grp}]
+
+# AXI4-Lite, south
+set cfg_io [at_mean_arrival cfg_clk]
+set cfg_inputs [get_ports {cfg_awaddr[*] cfg_awvalid cfg_wdata[*] cfg_wstrb[*] cfg_wvalid cfg_bready
+    cfg_araddr[*] cfg_arvalid cfg_rready}]
+set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp[*] cfg_bvalid cfg_arready cfg_rdata[*]
+    cfg_rresp[*] cfg_rvalid cfg_irq}]
+set_input_delay {*}$cfg_io -max 1000 $cfg_inputs
+set_input_delay {*}$cfg_io -min 0 $cfg_inputs
+set_output_delay {*}$cfg_io -max 1000 $cfg_outputs
+set_output_delay {*}$cfg_io -min 0 $cfg_outputs
+
+# Mask bus, north, against the forwarded clock at its pin
+set mask_outputs [get_ports {mask_data[*] mask_grp[*] mask_valid}]
+set_output_delay -clock mask_clk -max 1600 $mask_outputs
+set_output_delay -clock mask_clk -min -500 $mask_outputs
+
+# Tag stream, east
+set rd_io [at_mean_arrival rd_clk]
+set_output_delay {*}$rd_io -max 1000 [get_ports {tag_data[*] tag_valid}]
+set_output_delay {*}$rd_io -min 0 [get_ports {tag_data[*] tag_valid}]
+set_input_delay {*}$rd_io -max 1100 [get_ports tag_ready]
+set_input_delay {*}$rd_io -min 0 [get_ports tag_ready]
+
+# Bound the asynchronous reset inputs; each enters a two-stage synchronizer, so hold is not checked
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
+
+# Bound the tag FIFO crossings to one core period; Gray pointers and reset handshakes pass synchronizers
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rd_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rd_clk]
+set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks core_clk]

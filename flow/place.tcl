@@ -1,0 +1,85 @@
+# Placement of cec
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+
+# Leave the scan inputs' tie net alone
+# It stands in for the chains until they are stitched; buffering 8,000 loads
+# now would only be removed again.
+set scan_low [get_nets scan_in_low]
+set_dont_touch $scan_low
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Place globally, driven by timing and congestion
+# The target density sits above the rows' own fill (about 30%, since the
+# macros take two fifths of the core) so that each unit's cells stay together.
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, and spread the tie cells
+repair_design
+repair_tie_fanout [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
+repair_tie_fanout [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report setup at the slow corner, by clock
+set report_dir $build_dir/reports
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 1 > $report_dir/4_place_setup.rpt
+puts "place: setup at SS, by clock (ps)"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_delay max -scenes SS -path_group $name \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -path_delay max -scenes SS -path_group $name]
+    set worst_slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+    puts [format "place:   %-10s WNS %8s  TNS %10.1f  failing endpoints %d" \
+        $name $worst_slack $total [llength $paths]]
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+# Report area and utilization
+report_design_area
+set dbu [[ord::get_db] getDbuPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+    }
+}
+puts [format "place: %d instances, %d standard cells of %.1f um2, taps %.1f um2, macros %.1f um2" \
+    [llength [$block getInsts]] $cell_count $cell_area $tap_area $macro_area]
+puts [format "place: utilization %.2f%% of a %.1f um2 core" \
+    [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
+
+# Write the database, a DEF and the LEF list for the picture
+save_stage $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+set handle [open $build_dir/4_place.lefs w]
+puts $handle [join [concat $tech_lef $cell_lefs $macro_lefs] "\n"]
+close $handle
