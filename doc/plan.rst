@@ -1,7 +1,7 @@
 Anchorage-CEC plan
 ==================
 
-``cec`` is the per-pixel coded exposure controller of one 512-column slice of a stacked 12.6 MP image sensor.
+``cec`` is the per-pixel coded exposure controller of one column slice of a stacked 12.6 MP image sensor.
 It stores a dictionary of 64-bit column patterns and a set of row recipes, decodes one four-row group of mask
 bits every 48 core cycles, sends each group to the pixel die on a 256-bit bus, and stamps every row that it
 sends with a tag. The block is implemented on ASAP7 at 1.0 GHz as one flat level with 18 SRAM macros. The
@@ -226,8 +226,10 @@ shift half moves down one word on the next core edge.
 ``cec_clkdiv4`` holds the phase counter ``p`` (0 to 3). ``bond_clk`` is high in phases 0 and 1; a beat is
 launched on the core edge that enters phase 0. ``mask_clk`` is a core register that is high in phases 3 and 0,
 so it rises three core cycles after each launch. On a core reset the divider keeps running until one beat
-with ``mask_valid`` at 0 has been launched, then stops in phase 2, where both clocks are low. It restarts from
-phase 2 when the reset ends.
+with ``mask_valid`` at 0 has been launched, then stops in phase 2, where both clocks are low. Nine cycles into
+the reset it is sent once more from phase 3, which gives one more full ``mask_clk`` pulse with ``mask_valid`` at
+0 and a known phase from any start state (four-state simulation included). It restarts from phase 2 when the
+reset ends.
 
 Clocks and modes
 ----------------

@@ -1,7 +1,7 @@
 // Mask bus transmitter
 
 module cec_bond_tx #(
-  parameter int COLS = 512,
+  parameter int COLS = 640,
   localparam int WORDS = COLS / 64,
   localparam int WORD_BITS = (WORDS > 8) ? 4 : 3
 ) (

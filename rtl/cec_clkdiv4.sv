@@ -15,12 +15,24 @@ module cec_clkdiv4 (
   localparam logic [1:0] PARK_PHASE = 2'd2;
   localparam logic [1:0] LAUNCH_PHASE = 2'd3;
 
+  logic [8:0] reset_age;
+  logic       restart;
   logic       reset_launched;
   logic       park;
   logic [1:0] phase_next;
   logic       bond_register;
 
   assign launch = phase == LAUNCH_PHASE;
+
+  // Age the reset
+  // A reset that has lasted nine cycles sends the divider once more from
+  // phase 3. This gives a known phase from any start state, at the cost of
+  // one more full mask_clk pulse with mask_valid at 0.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[7:0], rst};
+  end
+
+  assign restart = rst && reset_age[7] && !reset_age[8];
 
   // Note a launch during reset
   always_ff @(posedge clk) begin
@@ -30,10 +42,18 @@ module cec_clkdiv4 (
   // Stop in phase 2 once an invalid beat has launched in reset
   assign park = rst && reset_launched && !mask_valid && phase == PARK_PHASE;
 
-  assign phase_next = park ? phase : phase + 2'd1;
+  always_comb begin
+    if (restart) begin
+      phase_next = LAUNCH_PHASE;
+    end else if (park) begin
+      phase_next = phase;
+    end else begin
+      phase_next = phase + 2'd1;
+    end
+  end
 
   // Count the phases
-  // The counter has no reset: a core reset lets it run until the bus is idle.
+  // The counter has no plain reset: a core reset lets it run until the bus is idle.
   always_ff @(posedge clk) begin
     phase <= phase_next;
   end

@@ -1,7 +1,7 @@
 // Row decode lane
 
 module cec_lane #(
-  parameter int COLS = 512,
+  parameter int COLS = 640,
   parameter int LANE = 0,
   localparam int WORDS = COLS / 64,
   localparam int WORD_BITS = (WORDS > 8) ? 4 : 3,

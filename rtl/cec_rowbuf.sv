@@ -1,7 +1,7 @@
 // Double row buffer
 
 module cec_rowbuf #(
-  parameter int COLS = 512,
+  parameter int COLS = 640,
   localparam int WORDS = COLS / 64,
   localparam int WORD_BITS = (WORDS > 8) ? 4 : 3
 ) (
