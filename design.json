@@ -80,7 +80,9 @@
       "+test=csr +seed=3",
       "+test=strobes +seed=4",
       "+test=resets +seed=5",
-      "+test=tagdrops +seed=6"
+      "+test=resets +seed=6",
+      "+test=resets +seed=8",
+      "+test=tagdrops +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
