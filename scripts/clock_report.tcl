@@ -1,0 +1,736 @@
+# Clock tree report
+
+# Read a setting from the environment
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set odb_file [setting CLOCK_ODB build/cec/6_final.odb]
+set spef_dir [setting CLOCK_SPEF_DIR ""]
+set modes [setting CLOCK_MODES "func shift"]
+set corners [setting CLOCK_CORNERS "SS FF"]
+set report_file [setting CLOCK_REPORT build/reports/clock_report.rst]
+set data_dir [setting CLOCK_DATA_DIR build/reports/clock]
+set threads [setting CLOCK_THREADS 4]
+set damage [setting CLOCK_DAMAGE 0]
+
+# Limits in ps
+set insertion_limits {core_clk 350 bond_clk 420}
+set skew_limit 80
+set offset_limit 150
+set launch_skew_limit 60
+
+# Write one number in ps
+proc ps {value} {
+    if {$value eq ""} {
+        return "-"
+    }
+    return [format %.1f $value]
+}
+
+# Measure one mode at one corner
+proc measure_scene {mode corner} {
+    global odb_file spef_dir data_dir damage platform_dir vt_flavours macro_libs
+
+    define_corners $corner
+    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+        read_liberty $lib
+    }
+    if {![file exists $odb_file]} {
+        error "no database $odb_file"
+    }
+    read_db $odb_file
+    puts "clock_report: $mode $corner read $odb_file"
+
+    # Read or estimate parasitics
+    if {$spef_dir ne ""} {
+        set spef $spef_dir/$corner.spef
+        if {![file exists $spef]} {
+            error "no parasitics $spef"
+        }
+        set parasitics "read_spef $spef"
+    } else {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        set parasitics "estimate_parasitics -placement"
+    }
+    {*}$parasitics
+    puts "clock_report: $mode $corner parasitics: $parasitics"
+
+    # Read the mode's constraints with the tree in place
+    # The port loads that the SDC sets are timed only once the parasitics are read again.
+    set ::clock_tree_built 1
+    read_sdc constraints/cec_$mode.sdc
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # Damage a copy in memory: four delay cells before the latest register
+    if {$damage} {
+        damage_clock_pin
+        if {$spef_dir eq ""} {
+            estimate_parasitics -placement
+        }
+        report_worst_slack -max -digits 1
+    }
+
+    # Measure the trees with scan_en free
+    # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+    # which would leave the gated registers of shift mode without a clock.
+    set scan_enable [get_ports scan_en]
+    set held [sta::pin_case_logic_value [sta::get_port_pin $scan_enable]]
+    if {$held in {0 1}} {
+        unset_case_analysis $scan_enable
+        report_worst_slack -max -digits 1
+    }
+    set data [dict create mode $mode corner $corner odb $odb_file parasitics $parasitics]
+    dict set data trees [measure_trees]
+    if {$held in {0 1}} {
+        set_case_analysis $held $scan_enable
+        report_worst_slack -max -digits 1
+    }
+    dict set data macros [measure_macro_paths]
+    if {$mode eq "func"} {
+        dict set data mask [measure_mask_bus]
+    }
+
+    file mkdir $data_dir
+    set handle [open $data_dir/${mode}_$corner.data w]
+    puts $handle $data
+    close $handle
+    puts "clock_report: $mode $corner wrote $data_dir/${mode}_$corner.data"
+}
+
+# Insert four delay cells ahead of the register clock pin with the latest arrival
+proc damage_clock_pin {} {
+    set block [ord::get_db_block]
+    set latest ""
+    set latest_time ""
+    foreach pin [all_registers -clock_pins] {
+        if {![string match SDF* [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        dict for {clock pair} [sink_latency $pin] {
+            if {$latest_time eq "" || [lindex $pair 1] > $latest_time} {
+                set latest $pin
+                set latest_time [lindex $pair 1]
+            }
+        }
+    }
+    if {$latest eq ""} {
+        error "damage: no scan register with a clock"
+    }
+    set target [sta::sta_to_db_inst [$latest instance]]
+    set clock_pin [$target findITerm CLK]
+    set net [$clock_pin getNet]
+    set location [$target getLocation]
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    for {set index 0} {$index < 4} {incr index} {
+        set cell [odb::dbInst_create $block $master damage_delay_$index]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        set next [odb::dbNet_create $block damage_clock_$index]
+        odb::dbITerm_connect [$cell findITerm A] $net
+        odb::dbITerm_connect [$cell findITerm Y] $next
+        set net $next
+    }
+    $clock_pin disconnect
+    odb::dbITerm_connect $clock_pin $net
+    puts "clock_report: damaged [get_full_name $latest] behind four HB4xp67 cells"
+}
+
+# Collect every clock sink behind each clock multiplexer
+# Buffers, inverters and clock gates pass the clock on; registers and macros end it.
+proc find_tree_sinks {root registers} {
+    set sinks {}
+    set seen [dict create $root 1]
+    set queue [get_pins -of_objects $root -filter "direction==output"]
+    while {[llength $queue]} {
+        set driver [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set inst [$pin instance]
+            if {[dict exists $registers $inst]} {
+                lappend sinks $pin
+            } elseif {![dict exists $seen $inst]} {
+                dict set seen $inst 1
+                lappend queue {*}[get_pins -of_objects $inst -filter "direction==output"]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Latency of a clock sink's active edge, by clock: {clock {early late}} in ps
+proc sink_latency {pin} {
+    set edge rise
+    if {[regexp {^(DFFL|SDFL)} [get_property [$pin instance] ref_name]]} {
+        set edge fall
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind]} {
+                continue
+            }
+            if {$kind ne "prop"} {
+                error "clock $clock is ideal at [get_full_name $pin]"
+            }
+            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [expr {([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e12}]
+            set index [expr {$side eq "min" ? 0 : 1}]
+            if {![dict exists $found $clock]} {
+                dict set found $clock [list $time $time]
+            }
+            set pair [dict get $found $clock]
+            set old [lindex $pair $index]
+            lset pair $index [expr {$side eq "min" ? min($old, $time) : max($old, $time)}]
+            dict set found $clock $pair
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Summarise latencies: {count min mean max skew earliest latest}
+proc summarise {latencies} {
+    if {![dict size $latencies]} {
+        return [list 0 "" "" "" "" "" ""]
+    }
+    set sorted [lsort -real -stride 2 -index 1 $latencies]
+    set total 0.0
+    dict for {name value} $latencies {
+        set total [expr {$total + $value}]
+    }
+    set low [lindex $sorted 1]
+    set high [lindex $sorted end]
+    return [list [dict size $latencies] $low [expr {$total / [dict size $latencies]}] $high \
+        [expr {$high - $low}] [lindex $sorted 0] [lindex $sorted end-1]]
+}
+
+# Measure each tree: registers, clock generators and macros
+proc measure_trees {} {
+    global macro_masters
+
+    # Find registers, macros and the registers that launch generated clocks
+    set registers {}
+    foreach inst [all_registers -cells] {
+        dict set registers $inst 1
+    }
+    set generators {}
+    foreach clock [all_clocks] {
+        if {![$clock is_generated]} {
+            continue
+        }
+        foreach source [get_property $clock sources] {
+            foreach start [get_fanin -to $source -startpoints_only -flat] {
+                dict set generators [$start instance] [get_name $clock]
+            }
+        }
+    }
+
+    set roots [get_cells -hier *clkmux.u_mux]
+    if {![llength $roots]} {
+        error "no clock multiplexer (*clkmux.u_mux) found"
+    }
+    set trees {}
+    set covered {}
+    foreach root $roots {
+        set root_name [get_full_name $root]
+        regexp {(?:^|\.)u_([a-z]+)_clkmux\.u_mux$} $root_name -> tree
+        set sinks [find_tree_sinks $root $registers]
+        set groups {}
+        foreach pin $sinks {
+            dict set covered $pin 1
+            set inst [$pin instance]
+            set name [get_full_name $pin]
+            set by_clock [sink_latency $pin]
+            if {[dict size $by_clock] != 1} {
+                dict lappend groups none [list $name [dict keys $by_clock]]
+                continue
+            }
+            set clock [lindex [dict keys $by_clock] 0]
+            lassign [dict get $by_clock $clock] early late
+            set nominal [expr {($early + $late) / 2}]
+            if {[get_property $inst ref_name] in $macro_masters} {
+                dict set groups $clock macros $name $nominal
+            } elseif {[dict exists $generators $inst]} {
+                dict set groups $clock generators $name [list $nominal [dict get $generators $inst]]
+            } else {
+                dict set groups $clock registers $name $nominal
+            }
+        }
+        foreach clock [dict keys $groups] {
+            if {$clock eq "none"} {
+                dict set trees $tree none [dict get $groups none]
+                continue
+            }
+            set group [dict get $groups $clock]
+            set registers_of [expr {[dict exists $group registers] ? [dict get $group registers] : {}}]
+            set summary [summarise $registers_of]
+            set mean [lindex $summary 2]
+            set macros {}
+            if {[dict exists $group macros]} {
+                dict for {name value} [dict get $group macros] {
+                    dict set macros $name [list $value [expr {$mean eq "" ? "" : $value - $mean}]]
+                }
+            }
+            set generated {}
+            if {[dict exists $group generators]} {
+                dict for {name entry} [dict get $group generators] {
+                    lassign $entry value generated_clock
+                    dict set generated $name [list $value [expr {$mean eq "" ? "" : $value - $mean}] $generated_clock]
+                }
+            }
+            dict set trees $tree $clock [dict create summary $summary macros $macros generators $generated]
+            puts [format "clock_report: tree %-5s %-9s %5d registers  latency %s..%s ps  skew %s ps  %d macros" \
+                $tree $clock [lindex $summary 0] [ps [lindex $summary 1]] [ps [lindex $summary 3]] \
+                [ps [lindex $summary 4]] [dict size $macros]]
+        }
+    }
+
+    # Count register clock pins that no tree reaches
+    set outside {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $covered $pin]} {
+            lappend outside [get_full_name $pin]
+        }
+    }
+    dict set trees "" outside $outside
+    puts "clock_report: [llength $outside] register clock pins outside every tree"
+    return $trees
+}
+
+# Worst slack of one path search, with the far end of the path
+proc worst_path {args} {
+    set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    set far ""
+    foreach path_end $ends {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set far [list [get_full_name [get_property $path_end startpoint]] \
+                [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    return [list $worst $far]
+}
+
+# Worst setup and hold slack of paths into and out of each macro
+proc measure_macro_paths {} {
+    global macro_masters
+    set result {}
+    foreach inst [all_registers -cells] {
+        if {[get_property $inst ref_name] ni $macro_masters} {
+            continue
+        }
+        set name [get_full_name $inst]
+        set clock_pins {}
+        set data_pins {}
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[sta::is_clock $pin]} {
+                lappend clock_pins $pin
+            } else {
+                lappend data_pins $pin
+            }
+        }
+        if {![llength $clock_pins]} {
+            error "macro $name has no clocked pin"
+        }
+        set entry {}
+        foreach {key delay direction} {setup_in max to setup_out max from hold_in min to hold_out min from} {
+            set pins [expr {$direction eq "to" ? $data_pins : $clock_pins}]
+            dict set entry $key [worst_path -$direction $pins -path_delay $delay]
+        }
+        dict set result $name $entry
+    }
+    puts "clock_report: paths into and out of [dict size $result] macros"
+    return $result
+}
+
+# Launch skew of the mask bus, at its registers' outputs and at the ports
+proc measure_mask_bus {} {
+    set ports [get_ports {mask_data[*] mask_grp[*] mask_valid}]
+    set result {}
+    foreach delay {max min} {
+        set at_output {}
+        set at_port {}
+        set at_clock {}
+        foreach port $ports {
+            set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends] != 1} {
+                error "[get_full_name $port]: [llength $ends] $delay paths"
+            }
+            set points [get_property [lindex $ends 0] points]
+            set output_point ""
+            foreach point $points {
+                if {[get_property [get_property $point pin] direction] eq "output"} {
+                    set output_point $point
+                    break
+                }
+            }
+            if {$output_point eq ""} {
+                error "[get_full_name $port]: no register output on its $delay path"
+            }
+            set register [[get_property $output_point pin] instance]
+            dict set at_output [get_full_name $port] [get_property $output_point arrival]
+            dict set at_port [get_full_name $port] [get_property [lindex $points end] arrival]
+            set clock_pin [get_pins -of_objects $register -filter "direction==input"]
+            foreach pin $clock_pin {
+                if {![sta::is_clock $pin]} {
+                    continue
+                }
+                dict for {clock pair} [sink_latency $pin] {
+                    dict set at_clock [get_full_name $port] [lindex $pair [expr {$delay eq "min" ? 0 : 1}]]
+                }
+            }
+        }
+        if {[dict size $at_clock] != [llength $ports]} {
+            error "mask bus: [dict size $at_clock] of [llength $ports] registers have a clock arrival"
+        }
+        dict set result $delay [dict create clock [summarise $at_clock] output [summarise $at_output] \
+            port [summarise $at_port]]
+        puts [format "clock_report: mask bus %s: clock spread %s ps, register output spread %s ps, port spread %s ps" \
+            $delay [ps [lindex [summarise $at_clock] 4]] [ps [lindex [summarise $at_output] 4]] \
+            [ps [lindex [summarise $at_port] 4]]]
+    }
+    return $result
+}
+
+# Format a simple reStructuredText table
+proc format_table {header rows} {
+    set widths {}
+    foreach cell $header {
+        lappend widths [string length $cell]
+    }
+    foreach row $rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule]
+    foreach row [concat [list $header] {RULE} $rows] {
+        if {$row eq "RULE"} {
+            lappend lines $rule
+            continue
+        }
+        set cells {}
+        foreach cell $row width $widths {
+            lappend cells [format "%-*s" $width $cell]
+        }
+        lappend lines [string trimright [join $cells "  "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+# Merge the scenes, write the report and judge the limits
+proc merge_scenes {} {
+    global modes corners data_dir report_file insertion_limits skew_limit offset_limit launch_skew_limit
+    set failures {}
+    set scenes {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set file $data_dir/${mode}_$corner.data
+            set handle [open $file]
+            dict set scenes $mode $corner [read $handle]
+            close $handle
+        }
+    }
+    set first [dict get $scenes [lindex $modes 0] [lindex $corners 0]]
+
+    # Judge one figure
+    proc judge {value limit text} {
+        upvar failures failures
+        if {$value eq ""} {
+            lappend failures "$text not measured"
+            return "FAIL"
+        }
+        if {$value > $limit} {
+            lappend failures [format "%s %.1f ps > %s ps" $text $value $limit]
+            return "FAIL"
+        }
+        return "ok"
+    }
+
+    # Insertion delay and skew
+    set rows {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set trees [dict get $scenes $mode $corner trees]
+            set outside [dict get $trees "" outside]
+            if {[llength $outside]} {
+                lappend failures "$mode $corner: [llength $outside] register clock pins outside every tree\
+                    ([lindex $outside 0] ...)"
+            }
+            dict for {tree groups} $trees {
+                if {$tree eq ""} {
+                    continue
+                }
+                dict for {clock group} $groups {
+                    if {$clock eq "none"} {
+                        set unclocked $group
+                        lappend failures "$mode $corner: [llength $unclocked] sinks of the $tree tree have\
+                            no single clock ([lindex $unclocked 0])"
+                        continue
+                    }
+                    lassign [dict get $group summary] count low mean high skew earliest latest
+                    set verdicts {}
+                    if {[dict exists $insertion_limits $clock]} {
+                        set limit [dict get $insertion_limits $clock]
+                        lappend verdicts [judge $high $limit "$mode $corner $clock insertion"]
+                        set insertion_text "<= $limit"
+                    } else {
+                        set insertion_text "-"
+                    }
+                    lappend verdicts [judge $skew $skew_limit "$mode $corner $clock ($tree tree) skew"]
+                    set result [expr {"FAIL" in $verdicts ? "FAIL" : "ok"}]
+                    lappend rows [list $mode $corner $clock $tree $count [ps $low] [ps $mean] [ps $high] \
+                        $insertion_text [ps $skew] $result $earliest $latest]
+                }
+            }
+        }
+    }
+    set tree_table [format_table {Mode Corner Clock Tree Registers Min Mean Max "Max limit" Skew Result \
+        "Earliest pin" "Latest pin"} $rows]
+
+    # Scheduled offsets: macros and clock generators against their tree's register mean
+    set rows {}
+    foreach mode $modes {
+        set offsets {}
+        foreach corner $corners {
+            dict for {tree groups} [dict get $scenes $mode $corner trees] {
+                if {$tree eq ""} {
+                    continue
+                }
+                dict for {clock group} $groups {
+                    if {$clock eq "none"} {
+                        continue
+                    }
+                    dict for {name entry} [dict get $group macros] {
+                        lassign $entry latency offset
+                        dict set offsets $name $corner [list macro $clock $latency $offset]
+                    }
+                    dict for {name entry} [dict get $group generators] {
+                        lassign $entry latency offset generated
+                        dict set offsets $name $corner [list "$generated source" $clock $latency $offset]
+                    }
+                }
+            }
+        }
+        set macro_sums {}
+        set macro_worst {}
+        dict for {name by_corner} $offsets {
+            set row [list $mode $name]
+            set kind ""
+            set clock ""
+            foreach corner $corners {
+                if {![dict exists $by_corner $corner]} {
+                    lappend row - -
+                    lappend failures "$mode $corner: $name not measured"
+                    continue
+                }
+                lassign [dict get $by_corner $corner] kind clock latency offset
+                lappend row [ps $latency] [ps $offset]
+                if {$kind eq "macro" && $offset ne ""} {
+                    dict lappend macro_sums $corner [list $latency $offset]
+                }
+                set magnitude [expr {$offset eq "" ? "" : abs($offset)}]
+                judge $magnitude $offset_limit "$mode $corner $name offset"
+            }
+            set served {}
+            set macro_name [regsub {/[^/]+$} $name ""]
+            foreach corner $corners {
+                set paths [dict get $scenes $mode $corner macros]
+                if {![dict exists $paths $macro_name]} {
+                    foreach key {setup_in setup_out hold_in hold_out} {
+                        lappend row -
+                    }
+                    continue
+                }
+                set entry [dict get $paths $macro_name]
+                foreach key {setup_in setup_out hold_in hold_out} {
+                    set slack [lindex [dict get $entry $key] 0]
+                    lappend row [ps $slack]
+                    if {$slack ne "" && (![dict exists $macro_worst $corner $key] \
+                            || $slack < [dict get $macro_worst $corner $key])} {
+                        dict set macro_worst $corner $key $slack
+                    }
+                }
+                if {$served eq ""} {
+                    set into [lindex [dict get $entry hold_in] 1 0]
+                    set out [lindex [dict get $entry setup_out] 1 1]
+                    set served "from $into; to $out"
+                }
+            }
+            if {$served eq ""} {
+                set served "$kind of $clock"
+            }
+            lappend row $served
+            lappend rows $row
+        }
+
+        # Add the macros' mean offset and their worst slack
+        if {[dict size $macro_sums]} {
+            set row [list $mode "every macro (mean, worst)"]
+            foreach corner $corners {
+                set pairs [expr {[dict exists $macro_sums $corner] ? [dict get $macro_sums $corner] : {}}]
+                if {![llength $pairs]} {
+                    lappend row - -
+                    continue
+                }
+                set latency_sum 0.0
+                set offset_sum 0.0
+                foreach pair $pairs {
+                    set latency_sum [expr {$latency_sum + [lindex $pair 0]}]
+                    set offset_sum [expr {$offset_sum + [lindex $pair 1]}]
+                }
+                lappend row [ps [expr {$latency_sum / [llength $pairs]}]] [ps [expr {$offset_sum / [llength $pairs]}]]
+            }
+            foreach corner $corners {
+                foreach key {setup_in setup_out hold_in hold_out} {
+                    lappend row [ps [expr {[dict exists $macro_worst $corner $key] \
+                        ? [dict get $macro_worst $corner $key] : ""}]]
+                }
+            }
+            lappend row "[llength [dict get $macro_sums [lindex [dict keys $macro_sums] 0]]] macros"
+            lappend rows $row
+        }
+    }
+    set header {Mode "Clock pin"}
+    foreach corner $corners {
+        lappend header "Latency $corner" "Offset $corner"
+    }
+    foreach corner $corners {
+        lappend header "Setup in $corner" "Setup out $corner" "Hold in $corner" "Hold out $corner"
+    }
+    lappend header "Path served (worst hold in; worst setup out)"
+    set offset_table [format_table $header $rows]
+
+    # Mask bus launch skew
+    set rows {}
+    if {"func" in $modes} {
+        foreach corner $corners {
+            set mask [dict get $scenes func $corner mask]
+            foreach delay {max min} {
+                set figures [dict get $mask $delay]
+                set row [list $corner [expr {$delay eq "max" ? "late" : "early"}]]
+                foreach where {clock output port} {
+                    lassign [dict get $figures $where] count low mean high spread earliest latest
+                    lappend row [ps $spread]
+                }
+                set output_spread [lindex [dict get $figures output] 4]
+                set port_spread [lindex [dict get $figures port] 4]
+                set verdicts [list [judge $output_spread $launch_skew_limit "func $corner mask bus launch skew\
+                    at the register outputs ($delay)"]]
+                lappend verdicts [judge $port_spread $launch_skew_limit "func $corner mask bus launch skew at\
+                    the ports ($delay)"]
+                lappend row [expr {"FAIL" in $verdicts ? "FAIL" : "ok"}] \
+                    [lindex [dict get $figures port] 5] [lindex [dict get $figures port] 6]
+                lappend rows $row
+            }
+        }
+    } else {
+        lappend failures "mode func not measured, so the mask bus is not"
+    }
+    set mask_table [format_table {Corner Arrival "Clock spread" "Output spread" "Port spread" Result \
+        "Earliest port" "Latest port"} $rows]
+
+    # Write the report
+    file mkdir [file dirname $report_file]
+    set handle [open $report_file w]
+    puts $handle "Clock tree report\n=================\n"
+    puts $handle "Database [dict get $first odb]. Each mode and corner was timed in an OpenROAD session of\
+        its own, with these parasitics:\n"
+    foreach mode $modes {
+        foreach corner $corners {
+            puts $handle "- $mode $corner: [dict get $scenes $mode $corner parasitics]"
+        }
+    }
+    puts $handle ""
+    puts $handle "Times are in ps. A latency is the midpoint of the early and late arrival of the active\
+        edge at a clock pin, counted from the clock's edge at its source port, so a generated clock's\
+        includes its divider.\n"
+    puts $handle "Insertion delay and skew\n------------------------\n"
+    puts $handle "Each row counts the registers of one tree, without its macros and clock generators. Skew is the spread of\
+        their latencies, at most $skew_limit ps.\n"
+    puts $handle "$tree_table\n"
+    puts $handle "Scheduled offsets\n-----------------\n"
+    puts $handle "Each macro clock pin and each register that launches a generated clock, against its\
+        tree's register mean; each at most $offset_limit ps either way. Slack is the worst of the\
+        paths into and out of the macro.\n"
+    puts $handle "$offset_table\n"
+    puts $handle "Mask bus launch skew\n--------------------\n"
+    puts $handle "Spread over mask_data, mask_grp and mask_valid of the clock arrival at their registers,\
+        of the arrival at the register outputs (clock plus clock-to-output) and at the ports, each\
+        at most $launch_skew_limit ps.\n"
+    puts $handle "$mask_table\n"
+    puts $handle "Result\n------\n"
+    if {[llength $failures]} {
+        foreach failure $failures {
+            puts $handle "- $failure"
+        }
+    } else {
+        puts $handle "Every limit is met."
+    }
+    close $handle
+    puts "clock_report: wrote $report_file"
+    return $failures
+}
+
+# Measure one scene, or run every scene in its own session and merge them
+# OpenROAD times one corner per session here, as with several corners loaded a
+# generated clock's latency mixes them.
+if {[info exists ::env(CLOCK_SCENE)]} {
+    lassign $::env(CLOCK_SCENE) mode corner
+    source flow/kit.tcl
+    if {[catch {measure_scene $mode $corner} message]} {
+        puts "clock_report: $mode $corner: $message"
+        exit 1
+    }
+    exit 0
+}
+
+file delete -force $data_dir
+set failures {}
+foreach mode $modes {
+    foreach corner $corners {
+        puts "clock_report: measuring $mode at $corner"
+        set ::env(CLOCK_SCENE) [list $mode $corner]
+        set log $data_dir/${mode}_$corner.log
+        file mkdir $data_dir
+        set status [catch {exec openroad -no_init -no_splash -exit -threads $threads [info script] \
+            >& $log} message]
+        unset ::env(CLOCK_SCENE)
+        catch {exec grep {^clock_report:} $log >@ stdout}
+        if {$status} {
+            lappend failures "$mode $corner session failed (see $log)"
+        }
+    }
+}
+if {![llength $failures]} {
+    set failures [merge_scenes]
+}
+if {[llength $failures]} {
+    set shown [lrange $failures 0 2]
+    set more [expr {[llength $failures] > 3 ? " and [expr {[llength $failures] - 3}] more" : ""}]
+    puts "CLOCK FAIL [join $shown {; }]$more"
+    exit 1
+}
+puts "CLOCK PASS"
+exit 0

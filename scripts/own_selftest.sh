@@ -1,0 +1,70 @@
+#!/bin/bash
+# Own checks on damaged copies
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+check=${1:?usage: scripts/own_selftest.sh clock|cells|scan|xprop}
+work=${SELFTEST_WORK:-build/own-checks/selftest}
+threads=${CHECK_THREADS:-4}
+mkdir -p "$work"
+log=$work/$check.log
+
+result() {
+    echo "SELFTEST $check $*"
+    [[ $1 == PASS ]]
+    exit
+}
+
+# Run the check on its damaged copy; it must fail
+echo "selftest: $check on a damaged copy, log $log"
+case $check in
+    clock)
+        CLOCK_DAMAGE=1 CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock \
+            CLOCK_REPORT=$work/clock_report.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    cells)
+        CELLS_DAMAGE=1 CELLS_REPORT=$work/cell_shares.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/cell_shares.tcl > "$log" 2>&1
+        ;;
+    scan)
+        SCAN_WORK=$work/scan tests/scan/run_scan.sh --damage > "$log" 2>&1
+        ;;
+    xprop)
+        XPROP_WORK=$work/xprop tests/xprop/run_xprop.sh --damage > "$log" 2>&1
+        ;;
+    *)
+        result FAIL "unknown check"
+        ;;
+esac
+status=$?
+verdict=$(grep -E '^(CLOCK|CELLS|SCAN|XPROP) (PASS|FAIL)' "$log" | tail -1)
+echo "selftest: exit status $status, $verdict"
+(( status != 0 )) || result FAIL "the damaged copy passed"
+[[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
+
+# Check that the failure names the damage
+case $check in
+    clock)
+        # The delayed register must be the latest of its tree, in a failing row
+        pin=$(sed -n 's/^clock_report: damaged \(.*\) behind four.*/\1/p' "$log")
+        [[ -n $pin ]] || result FAIL "no register was damaged"
+        awk -v pin="$pin" '$NF == pin && / FAIL / { found = 1 } END { exit !found }' "$work/clock_report.rst" \
+            || result FAIL "$pin is not the latest pin of a failing tree"
+        ;;
+    cells)
+        for reason in "hold buffers" "SLVT" "starting utilization"; do
+            [[ $verdict == *"$reason"* ]] || result FAIL "the verdict does not name $reason"
+        done
+        ;;
+    scan)
+        chain=$(sed -n 's/^scan_netlist: damaged chain \([0-9-]*\):.*/\1/p' "$log")
+        [[ -n $chain ]] || result FAIL "no chain was damaged"
+        grep -q "^scan: chain $chain: the pattern never appears" "$log" \
+            || [[ $chain == -1 ]] || result FAIL "chain $chain still shifts"
+        ;;
+    xprop)
+        grep -q '^xprop: irq unknown' "$log" || result FAIL "the undriven cfg_irq is not reported"
+        ;;
+esac
+result PASS "failed as it should: $verdict"
