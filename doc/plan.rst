@@ -226,9 +226,11 @@ shift half moves down one word on the next core edge.
 ``cec_clkdiv4`` holds the phase counter ``p`` (0 to 3). ``bond_clk`` is high in phases 0 and 1; a beat is
 launched on the core edge that enters phase 0. ``mask_clk`` is a core register that is high in phases 3 and 0,
 so it rises three core cycles after each launch. On a core reset the divider keeps running until one beat
-with ``mask_valid`` at 0 has been launched, then stops in phase 2, where both clocks are low. Nine cycles into
-the reset it is sent once more from phase 3, which gives one more full ``mask_clk`` pulse with ``mask_valid`` at
-0 and a known phase from any start state (four-state simulation included). It restarts from phase 2 when the
+with ``mask_valid`` at 0 has been launched, then stops in phase 2, where both clocks are low. From ten cycles
+into the reset the phase is also forced to 2, which changes nothing in a running design but gives a known phase
+from an unknown start state (four-state simulation). A core-domain flag, set on the first launch edge in reset
+and cleared on the first launch after it, holds ``mask_valid`` at 0 in between, so ``mask_valid`` changes only on
+launch edges and is known during any reset of the minimum length. The divider restarts from phase 2 when the
 reset ends.
 
 Clocks and modes
@@ -367,3 +369,40 @@ Power
 M1 rails and M2 followpins as the kit draws them, M5 and M6 straps across the core, M7 straps as the block's
 supply pins, and a macro grid on M5 over each macro joining its M4 supply pins. Power at TT is estimated as
 51 mW for the macros plus 25 to 40 mW of logic; the 3% limit is 21 mV at 0.70 V, fed at the M7 pins.
+
+Size
+----
+
+``COLS`` was set from the first synthesis, to come nearest the planned 50,000 placed instances. Figures are
+from ``make synth`` (Yosys ``stat``, Liberty areas at SS) and the first placement in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Plan estimate
+     - ``COLS = 512``
+     - ``COLS = 640``
+   * - flip-flops
+     - about 9,000
+     - 8,481
+     - 9,523
+   * - synthesized cells, macros included
+     - 25,000 to 35,000
+     - 31,062
+     - 35,696
+   * - standard-cell area before scan
+     - 5,300 to 7,000 um2
+     - 4,526 um2
+     - 4,780 um2
+   * - placed instances with taps and placement repair
+     - 
+     - 35,728
+     - (next placement)
+
+At ``COLS = 512`` placement, taps and repair added about 4,700 instances to the synthesized cells; the clock
+tree and hold buffers add more after placement. The largest ``COLS``, 640, comes nearest the planned count, so
+the design uses it. The standard-cell area came out below the plan's estimate (4,780 um2 before the scan flops,
+against 5,300 to 7,000 um2), and each ``COLS`` step of 64 moves about 520 flip-flops and 2,300 synthesized
+cells, more than the plan's 850 placed instances. No logic is added to reach a size.

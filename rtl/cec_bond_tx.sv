@@ -27,6 +27,9 @@ module cec_bond_tx #(
   logic                 bond_clk;
   logic [1:0]           phase;
   logic                 launch;
+  logic                 reset_held;
+  logic                 valid_register;
+  logic                 bus_idle;
   logic                 swap_registered;
   logic                 start_late;
   logic                 start;
@@ -38,11 +41,12 @@ module cec_bond_tx #(
   cec_clkdiv4 u_clkdiv (
     .clk(clk),
     .rst(rst),
-    .mask_valid(mask_valid),
+    .mask_valid(valid_register),
     .bond_clk(divided_clk),
     .mask_clk(mask_clk),
     .phase(phase),
-    .launch(launch)
+    .launch(launch),
+    .reset_held(reset_held)
   );
 
   // Select scan_clk in test mode
@@ -111,8 +115,22 @@ module cec_bond_tx #(
 
   // Launch the beat
   always_ff @(posedge bond_clk) begin
-    mask_valid <= beat_valid;
+    valid_register <= beat_valid;
   end
+
+  // Mark the bus idle from a launch in reset to the first launch after it
+  // The flag changes on bond_clk edges only, or once the divider has stopped, so
+  // mask_valid never changes near a mask_clk edge. It also gives mask_valid a
+  // known value in a reset from an unknown start state.
+  always_ff @(posedge clk) begin
+    if (rst && (launch || reset_held)) begin
+      bus_idle <= 1'b1;
+    end else if (launch) begin
+      bus_idle <= 1'b0;
+    end
+  end
+
+  assign mask_valid = valid_register && !bus_idle;
 
   // Hold the data between groups
   always_ff @(posedge bond_clk) begin

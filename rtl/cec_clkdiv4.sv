@@ -9,14 +9,15 @@ module cec_clkdiv4 (
   output logic       mask_clk,
   output logic [1:0] phase,
   // Closing edge of this cycle enters phase 0 and raises bond_clk
-  output logic       launch
+  output logic       launch,
+  // Reset has lasted ten cycles, so the divider has stopped
+  output logic       reset_held
 );
 
   localparam logic [1:0] PARK_PHASE = 2'd2;
   localparam logic [1:0] LAUNCH_PHASE = 2'd3;
 
-  logic [8:0] reset_age;
-  logic       restart;
+  logic [9:0] reset_age;
   logic       reset_launched;
   logic       park;
   logic [1:0] phase_next;
@@ -25,14 +26,14 @@ module cec_clkdiv4 (
   assign launch = phase == LAUNCH_PHASE;
 
   // Age the reset
-  // A reset that has lasted nine cycles sends the divider once more from
-  // phase 3. This gives a known phase from any start state, at the cost of
-  // one more full mask_clk pulse with mask_valid at 0.
+  // A running divider stops within seven cycles of a reset. From ten cycles on
+  // its phase is also forced, which changes nothing then but gives a known
+  // phase from an unknown start state (four-state simulation).
   always_ff @(posedge clk) begin
-    reset_age <= {reset_age[7:0], rst};
+    reset_age <= {reset_age[8:0], rst};
   end
 
-  assign restart = rst && reset_age[7] && !reset_age[8];
+  assign reset_held = rst && reset_age[9];
 
   // Note a launch during reset
   always_ff @(posedge clk) begin
@@ -43,8 +44,8 @@ module cec_clkdiv4 (
   assign park = rst && reset_launched && !mask_valid && phase == PARK_PHASE;
 
   always_comb begin
-    if (restart) begin
-      phase_next = LAUNCH_PHASE;
+    if (reset_held) begin
+      phase_next = PARK_PHASE;
     end else if (park) begin
       phase_next = phase;
     end else begin
