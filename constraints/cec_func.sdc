@@ -65,6 +65,13 @@ set mask_outputs [get_ports {mask_data[*] mask_grp[*] mask_valid}]
 set_output_delay -clock mask_clk -max 1600 $mask_outputs
 set_output_delay -clock mask_clk -min -500 $mask_outputs
 
+# Time mask_valid's idle gate as the bond registers are timed
+# u_bond.bus_idle is a core_clk register that changes only on the core edge that is also a bond_clk launch
+# edge, or while the divider is stopped (assertion bus_idle_on_launch in cec_bond_tx). Its change reaches
+# mask_valid three core cycles before the capturing mask_clk edge and one core cycle after the previous one.
+set_multicycle_path -setup 3 -start -from [get_pins {u_bond.bus_idle*/CLK}] -to [get_ports mask_valid]
+set_multicycle_path -hold 3 -start -from [get_pins {u_bond.bus_idle*/CLK}] -to [get_ports mask_valid]
+
 # Tag stream, east
 set rd_io [at_mean_arrival rd_clk]
 set_output_delay {*}$rd_io -max 1000 [get_ports {tag_data[*] tag_valid}]

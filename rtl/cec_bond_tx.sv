@@ -30,6 +30,7 @@ module cec_bond_tx #(
   logic                 reset_held;
   logic                 valid_register;
   logic                 bus_idle;
+  logic                 bus_idle_next;
   logic                 swap_registered;
   logic                 start_late;
   logic                 start;
@@ -122,13 +123,21 @@ module cec_bond_tx #(
   // The flag changes on bond_clk edges only, or once the divider has stopped, so
   // mask_valid never changes near a mask_clk edge. It also gives mask_valid a
   // known value in a reset from an unknown start state.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    bus_idle_next = bus_idle;
     if (rst && (launch || reset_held)) begin
-      bus_idle <= 1'b1;
+      bus_idle_next = 1'b1;
     end else if (launch) begin
-      bus_idle <= 1'b0;
+      bus_idle_next = 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    bus_idle <= bus_idle_next;
+  end
+
+  // Check the multicycle path from bus_idle to mask_valid in the functional SDC
+  bus_idle_on_launch: assert property (@(posedge clk) bus_idle_next == bus_idle || launch || reset_held);
 
   assign mask_valid = valid_register && !bus_idle;
 
