@@ -26,12 +26,18 @@ FLOW_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=$(THRE
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_SCRIPTS := flow/kit.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place place-check clean-flow FORCE
+.PHONY: synth floorplan pdn place place-check scan cts grt route final gds final-report clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
+scan: $(BUILD)/4_1_scan.odb
+cts: $(BUILD)/4_2_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds
 
 # Rewrite a stage key when its content changes: $(1) tool version command
 define update_key
@@ -76,7 +82,140 @@ $(BUILD)/4_place.png: $(BUILD)/keys/place_image.key
 place-check: $(BUILD)/4_place.odb flow/place_check.tcl
 	$(FLOW_ENV) $(OPENROAD) flow/place_check.tcl 2>&1 | tee $(BUILD)/logs/4_place_check.log
 
+# Scan chains, clock trees and routing
+# Every stage after placement times with the flow's SDC and the tree's own
+# measures; the routed stages keep the clocks on M5 to M7.
+BACKEND_SCRIPTS := $(OPENROAD_SCRIPTS) flow/measures.tcl
+
+$(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_1_scan.odb: $(BUILD)/keys/scan.key
+	$(FLOW_ENV) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_1_scan.log
+
+$(BUILD)/keys/cts.key: $(BUILD)/4_1_scan.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
+	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
+
+$(BUILD)/keys/grt.key: $(BUILD)/4_2_cts.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/grt.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/keys/grt.key
+	$(FLOW_ENV) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
+
+$(BUILD)/keys/route.key: $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/route.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/keys/route.key
+	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+
+$(BUILD)/keys/final.key: $(BUILD)/5_2_route.odb $(OPENROAD_SCRIPTS) flow/final.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/6_final.odb: $(BUILD)/keys/final.key
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_GDS := $(foreach flavour,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/keys/final_image.key: $(BUILD)/6_final.odb flow/route_image.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(BUILD)/6_final.png: $(BUILD)/keys/final_image.key
+	$(PYTHON_EXE) flow/route_image.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def \
+		$(BUILD)/6_final.lefs $@ > $(BUILD)/logs/6_final_image.log
+	@grep '^image:' $(BUILD)/logs/6_final_image.log
+
+# Stream the GDS from the final DEF, the kit's LEF views and cell layouts
+
+$(BUILD)/keys/gds.key: $(BUILD)/6_final.odb flow/gds.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
+	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def $(DESIGN) \
+		$(BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
+
+# Time the final database in each mode, with extracted parasitics
+final-report: $(BUILD)/6_final.odb flow/final_report.tcl
+	for mode in func shift; do \
+		$(FLOW_ENV) FLOW_SDC=constraints/cec_$$mode.sdc REPORT_MODE=$$mode \
+			$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/6_report_$$mode.log; \
+	done
+
 clean-flow:
-	rm -rf $(BUILD)/keys $(BUILD)/logs $(BUILD)/reports $(BUILD)/[1-4]_*
+	rm -rf $(BUILD)/keys $(BUILD)/logs $(BUILD)/reports $(BUILD)/[1-6]_* $(BUILD)/scan_chains.txt
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Own checks: what signoff does not measure
+# ---------------------------------------------------------------------------
+# Each check reads the routed database unless CHECK_ODB names another, and
+# ends with one PASS or FAIL line. own-checks-selftest runs each on a damaged
+# copy and passes only when every one of them fails for the damage.
+
+CHECK_ODB ?= $(BUILD)/6_final.odb
+CHECK_SPEF_DIR ?=
+CHECK_THREADS := 4
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+OWN_CHECKS := clock-report cell-shares scan-flush xprop-check
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+clock-report:
+	CLOCK_ODB=$(CHECK_ODB) CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_THREADS=$(CHECK_THREADS) \
+		$(CHECK_OPENROAD) scripts/clock_report.tcl
+
+cell-shares:
+	CELLS_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/cell_shares.tcl
+
+scan-flush:
+	SCAN_ODB=$(CHECK_ODB) SCAN_THREADS=$(CHECK_THREADS) tests/scan/run_scan.sh
+
+xprop-check:
+	tests/xprop/run_xprop.sh
+
+own-checks-selftest:
+	@failed=""; \
+	for check in clock cells scan xprop; do \
+		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SCAN_ODB=$(CHECK_ODB) \
+			scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS SELFTEST FAIL$$failed"; exit 1; fi; \
+	echo "OWN CHECKS SELFTEST PASS"
+
+# ---------------------------------------------------------------------------
+# Verification and continuous integration
+# ---------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci verify early signoff
+
+# Run the bench, coverage and mutants under the sign-off command
+verify:
+	signoff run signoff/cec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/verify
+
+# Judge constraints and taps on the placed database in both modes
+early: $(BUILD)/4_place.odb
+	signoff run signoff/cec.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Test command of the repository
+ci: verify place place-check early xprop-check
+
+# Sign off the routed design: the sign-off command, then the own checks on its parasitics
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) --out build/signoff/cec || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
+	exit $$status

@@ -374,7 +374,7 @@ Size
 ----
 
 ``COLS`` was set from the first synthesis, to come nearest the planned 50,000 placed instances. Figures are
-from ``make synth`` (Yosys ``stat``, Liberty areas at SS) and the first placement in ``runs/``.
+from the placements recorded in ``runs/first_placement.rst`` and ``runs/placement_cols640.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -387,22 +387,21 @@ from ``make synth`` (Yosys ``stat``, Liberty areas at SS) and the first placemen
    * - flip-flops
      - about 9,000
      - 8,481
-     - 9,523
+     - 9,525
    * - synthesized cells, macros included
      - 25,000 to 35,000
      - 31,062
-     - 35,696
-   * - standard-cell area before scan
+     - 33,390
+   * - standard-cell area with scan flops
      - 5,300 to 7,000 um2
-     - 4,526 um2
-     - 4,780 um2
+     - 5,144 um2
+     - 5,654 um2
    * - placed instances with taps and placement repair
      - 
      - 35,728
-     - (next placement)
+     - 38,146
 
 At ``COLS = 512`` placement, taps and repair added about 4,700 instances to the synthesized cells; the clock
 tree and hold buffers add more after placement. The largest ``COLS``, 640, comes nearest the planned count, so
-the design uses it. The standard-cell area came out below the plan's estimate (4,780 um2 before the scan flops,
-against 5,300 to 7,000 um2), and each ``COLS`` step of 64 moves about 520 flip-flops and 2,300 synthesized
-cells, more than the plan's 850 placed instances. No logic is added to reach a size.
+the design uses it. The standard-cell area came out at the low end of the plan's estimate, and each ``COLS``
+step of 64 moves about 520 flip-flops and 1,200 placed instances, more than the plan's 850. No logic is added to reach a size.

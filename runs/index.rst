@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at SS for ``core_clk`` (``func`` mode);
+placement runs use ideal clocks and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 10 10 10 10 10 16
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``first_placement.rst`` (COLS 512)
+     - placement
+     - ``1520338``
+     - +95.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,129
+   * - ``placement_cols640.rst``
+     - placement
+     - ``f544cba``
+     - +91.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,645
