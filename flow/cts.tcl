@@ -1,0 +1,558 @@
+# Clock trees of cec
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/measures.tcl
+
+load_stage $build_dir/4_1_scan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$db getDbuPerMicron]
+set report_dir $build_dir/reports
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Find the cell that each clock's source drives
+# Each functional clock enters its tree through a scan clock mux, and the
+# divided clock leaves its register through the buffer that the SDC names.
+proc source_load {clock} {
+    global block
+    set source [get_property [get_clocks $clock] sources]
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+    } else {
+        set net [[sta::sta_to_db_pin $source] getNet]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "cts: the source of $clock drives [llength $loads] cells, expected its clock mux"
+    }
+    return [lindex $loads 0]
+}
+set tree_clocks {core_clk bond_clk cfg_clk rd_clk}
+foreach clock $tree_clocks {
+    dict set muxes $clock [source_load $clock]
+    puts "cts: $clock enters its tree at [[dict get $muxes $clock] getName]"
+}
+
+# Find the divider register behind the bond clock's buffer
+set divider [clock_divider bond_clk]
+puts "cts: bond_clk is divided by [$divider getName]"
+
+# Keep the clock muxes beside their ports
+# The tree builder would move each mux to the middle of its sinks and leave
+# the port's driver a long wire.
+dict for {clock mux} $muxes {
+    $mux setPlacementStatus FIRM
+}
+
+# Take the SRAM and divider clock pins off the tree
+# The SRAMs are hung on the register tree earlier than its registers, and the
+# divider near the root, once the tree is built.
+set core_root_net [[[dict get $muxes core_clk] findITerm Y] getNet]
+set detached {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $core_root_net} {
+                lappend detached $iterm
+            }
+        }
+    }
+}
+lappend detached [$divider findITerm CLK]
+foreach iterm $detached {
+    odb::dbITerm_disconnect $iterm
+}
+puts "cts: [llength $detached] clock pins taken off the core tree"
+
+# Build the trees
+# Buffers may stand where the tree wants them, over macros too, and are
+# legalized into the nearest rows; avoiding the lane band instead moved
+# branch points to its south edge, 80 um from their sinks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable \
+    -apply_ndr none -repair_clock_nets -no_obstruction_aware
+
+# Reorder each scan chain leaf by leaf
+# The chains were cut by place before the tree existed, so neighbours in a
+# chain often hang on different leaf nets and each step between leaves is a
+# shift path that needs hold repair. Each chain keeps its flops, now visited
+# one leaf net at a time in the order the chain first reached them.
+proc chain_next {net depth} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst {}]
+        }
+        if {[string match scan_out_tap_* [$inst getName]]} {
+            return [list tap $inst {}]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set found [chain_next [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+            if {[llength $found]} {
+                lassign $found kind next repeaters
+                return [list $kind $next [linsert $repeaters 0 $inst]]
+            }
+        }
+    }
+    return {}
+}
+proc first_stage {inst} {
+    return [expr {[odb::dbBoolProperty_find $inst synchronizer_first_stage] ne "NULL"}]
+}
+set chain_list [open $build_dir/scan_chains.txt w]
+proc walk_chain {index} {
+    global block
+    set net [[[$block findInst scan_in_buffer_$index] findITerm Y] getNet]
+    set flops {}
+    set repeaters {}
+    while {1} {
+        set found [chain_next $net 3]
+        if {![llength $found]} {
+            error "cts: scan chain $index breaks after [llength $flops] flops"
+        }
+        lassign $found kind inst between
+        lappend repeaters {*}$between
+        if {$kind eq "tap"} {
+            return [list $flops $repeaters $inst]
+        }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+}
+
+# Remove the repeaters that repair put between old neighbours
+set chain_count [llength [get_ports {scan_in[*]}]]
+set repeater_names {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    foreach inst [lindex [walk_chain $index] 1] {
+        lappend repeater_names [$inst getName]
+    }
+}
+if {[llength $repeater_names]} {
+    remove_buffers {*}$repeater_names
+}
+puts "cts: [llength $repeater_names] scan repeaters removed"
+
+set step_count 0
+for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    lassign [walk_chain $chain_index] flops repeaters tap
+    set head_net [[[$block findInst scan_in_buffer_$chain_index] findITerm Y] getNet]
+
+    # Group the flops by leaf net, in the order the chain first reached them
+    set leaves {}
+    foreach inst $flops {
+        set leaf [[$inst findITerm CLK] getNet]
+        dict lappend leaves [expr {$leaf eq "NULL" ? "detached" : [$leaf getName]}] $inst
+    }
+    set ordered [concat {*}[dict values $leaves]]
+    while {[first_stage [lindex $ordered end]]} {
+        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
+
+    # End the chain on the divider, with the tap beside it
+    # Its output is the bond clock, which must not carry a wire to a far
+    # neighbour, and its early clock would make a shift path to a neighbour
+    # a hold repair of 200 ps.
+    set position [lsearch -exact $ordered $divider]
+    if {$position >= 0} {
+        set ordered [concat [lreplace $ordered $position $position] [list $divider]]
+        $tap setLocation {*}[$divider getLocation]
+    }
+
+    # Rewire the scan inputs and the tap
+    set previous $head_net
+    foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        odb::dbITerm_disconnect $scan_input
+        odb::dbITerm_connect $scan_input $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set tap_input [$tap findITerm A]
+    odb::dbITerm_disconnect $tap_input
+    odb::dbITerm_connect $tap_input $previous
+    incr step_count [expr {[dict size $leaves] - 1}]
+    puts $chain_list "chain $chain_index scan_in\[$chain_index\] scan_out\[$chain_index\] [llength $ordered]"
+    foreach inst $ordered {
+        puts $chain_list "  [$inst getName]"
+    }
+    puts "cts: chain $chain_index reordered over [dict size $leaves] leaf nets"
+}
+close $chain_list
+puts "cts: $step_count chain steps between leaf nets"
+
+# Drive each trunk from a buffer beside its mux
+# A mux drives its trunk slowly over 70 um; the buffer halves the root delay.
+dict for {clock mux} $muxes {
+    set trunk [[$mux findITerm Y] getNet]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell $root_buffer -net [get_nets [$trunk getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
+        -buffer_name ${clock}_root -net_name ${clock}_trunk
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# List the ungated nets of the core tree
+# The search runs from the root through buffers only, so no tap lies behind a
+# clock gate. Each tap keeps its driver's late arrival, its parent net and
+# the places of its pins.
+proc core_tree_taps {} {
+    global muxes
+    set taps {}
+    set pending [list [list [[dict get $muxes core_clk] findITerm Y] ""]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] driver parent
+        set pending [lrange $pending 1 end]
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set arrival [pin_arrival [$inst getName]/[[$driver getMTerm] getName] core_clk SS]
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [[$iterm getInst] getLocation]
+        }
+        dict set taps $net [dict create arrival $arrival parent $parent points $points]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+                    && [$load getName] ne "divider_clock_feed"} {
+                lappend pending [list [$load findITerm Y] $net]
+            }
+        }
+    }
+    return $taps
+}
+
+# Give the distance from a point to the nearest pin of a tap, in um
+proc tap_distance {tap x y} {
+    global dbu
+    set nearest 1e9
+    foreach point [dict get $tap points] {
+        lassign $point px py
+        set nearest [expr {min($nearest, (abs($x - $px) + abs($y - $py)) / double($dbu))}]
+    }
+    return $nearest
+}
+
+# Drive a clock pin from its own buffer, hung on a tap of the core tree
+# The buffer keeps the pin's load and wire off the tap. The first tap is the
+# one whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the
+# target; later rounds move a step up or down the tree by the measured error.
+set hang_buffer BUFx4_ASAP7_75t_L
+proc hang {iterm name target taps} {
+    global block db hang_buffer
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block [$db findMaster $hang_buffer] ${name}_clock_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    if {[$iterm getNet] ne "NULL"} {
+        odb::dbITerm_disconnect $iterm
+    }
+    odb::dbITerm_connect $iterm $net
+    set best ""
+    set best_error 1e9
+    dict for {tap_net tap} $taps {
+        set distance [tap_distance $tap $x $y]
+        if {$distance > 40.0} {
+            continue
+        }
+        set error [expr {abs([dict get $tap arrival] + 25.0 + 0.3 * $distance - $target)}]
+        if {$error < $best_error} {
+            set best $tap_net
+            set best_error $error
+        }
+    }
+    odb::dbITerm_connect [$buffer findITerm A] $best
+    return $buffer
+}
+
+# Move a hung buffer one step along the tree by its measured error
+# A step goes to the parent net, within 80 um, when the pin is late and to
+# the nearest child, within 40 um, when it is early. A buffer that would return to a tap
+# already tried settles on the best tap it has seen.
+proc rehang {buffer error taps} {
+    global tried
+    set input [$buffer findITerm A]
+    set tap_net [$input getNet]
+    dict set tried $buffer $tap_net $error
+    if {abs($error) <= 10.0} {
+        return 0
+    }
+    lassign [$buffer getLocation] x y
+    set next ""
+    if {$error > 0} {
+        set parent [dict get $taps $tap_net parent]
+        if {$parent ne "" && [tap_distance [dict get $taps $parent] $x $y] <= 80.0} {
+            set next $parent
+        }
+    } else {
+        set nearest 40.0
+        dict for {child tap} $taps {
+            if {[dict get $tap parent] eq $tap_net} {
+                set distance [tap_distance $tap $x $y]
+                if {$distance <= $nearest} {
+                    set next $child
+                    set nearest $distance
+                }
+            }
+        }
+    }
+    if {$next eq "" || [dict exists $tried $buffer $next]} {
+        set next $tap_net
+        set best_error [expr {abs($error)}]
+        dict for {net seen} [dict get $tried $buffer] {
+            if {abs($seen) < $best_error} {
+                set next $net
+                set best_error [expr {abs($seen)}]
+            }
+        }
+        dict set tried $buffer $next 0.0
+    }
+    if {$next eq $tap_net} {
+        return 0
+    }
+    odb::dbITerm_disconnect $input
+    odb::dbITerm_connect $input $next
+    return 1
+}
+
+# Measure the register mean of the core tree
+proc core_mean {} {
+    lassign [spread [dict get [sink_groups [clock_arrivals core_clk SS]] registers]] count low mean high
+    return $mean
+}
+
+# Feed the divider straight from the core mux
+# The bond registers lie a divider, its buffer, the bond mux and a tree
+# beyond the divider's clock pin, so the divider takes the earliest edge: a
+# buffer beside the mux drives its 130 um wire to the north band alone.
+set core_mux [dict get $muxes core_clk]
+set feed [odb::dbInst_create $block [$db findMaster $root_buffer] divider_clock_feed]
+lassign [$core_mux getLocation] x y
+$feed setLocation $x [expr {$y + round(0.54 * $dbu)}]
+$feed setPlacementStatus PLACED
+odb::dbITerm_connect [$feed findITerm A] [[$core_mux findITerm Y] getNet]
+set feed_net [odb::dbNet_create $block divider_clock]
+$feed_net setSigType CLOCK
+odb::dbITerm_connect [$feed findITerm Y] $feed_net
+odb::dbITerm_connect [$divider findITerm CLK] $feed_net
+detailed_placement
+estimate_parasitics -placement
+set tried {}
+
+# Hang the SRAMs 70 ps ahead of the register mean
+# The offset buys setup from the macro outputs and hold at their inputs.
+set sram_offset 70.0
+set target_mean [core_mean]
+set taps [core_tree_taps]
+set sram_buffers {}
+foreach iterm [lrange $detached 0 end-1] {
+    set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
+    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset}] $taps] \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+foreach round {1 2 3 4 5} {
+    detailed_placement
+    estimate_parasitics -placement
+    set moved 0
+    dict for {buffer pin} $sram_buffers {
+        set measured [pin_arrival $pin core_clk SS]
+        set error [expr {$measured - ($target_mean - $sram_offset)}]
+        puts [format "cts: round %d: %s at %.1f ps, %.1f ahead of the register mean" \
+            $round $pin $measured [expr {$target_mean - $measured}]]
+        incr moved [rehang $buffer $error $taps]
+    }
+    if {!$moved} {
+        break
+    }
+}
+
+# Trim the SRAMs still early by a buffer stage each
+# A tap step is 25 to 35 ps, so a pin can settle up to 30 ps early; a small
+# buffer between its hang buffer and the pin adds about 15 ps.
+set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
+detailed_placement
+estimate_parasitics -placement
+set target_mean [core_mean]
+foreach stage {1 2} {
+    set trimmed 0
+    dict for {buffer pin} $sram_buffers {
+        set error [expr {[pin_arrival $pin core_clk SS] - ($target_mean - $sram_offset)}]
+        if {$error >= -12.0} {
+            continue
+        }
+        set sram_iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$sram_iterm getNet]
+        set trim [odb::dbInst_create $block $trim_master [$buffer getName]_trim_$stage]
+        $trim setLocation {*}[$buffer getLocation]
+        $trim setPlacementStatus PLACED
+        set trim_net [odb::dbNet_create $block [$net getName]_trim_$stage]
+        $trim_net setSigType CLOCK
+        odb::dbITerm_disconnect $sram_iterm
+        odb::dbITerm_connect [$trim findITerm A] $net
+        odb::dbITerm_connect [$trim findITerm Y] $trim_net
+        odb::dbITerm_connect $sram_iterm $trim_net
+        incr trimmed
+    }
+    if {!$trimmed} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {buffer pin} $sram_buffers {
+    set measured [pin_arrival $pin core_clk SS]
+    puts [format "cts: %s at %.1f ps, %.1f ahead of the register mean" $pin $measured [expr {$target_mean - $measured}]]
+}
+
+# Delay the cfg tree to the core mean
+# A chain of buffers goes between the cfg mux's root buffer and its tree,
+# one at a time until the lag is under half a buffer (about 12 ps).
+foreach iterm [[[[dict get $muxes cfg_clk] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set cfg_root [$iterm getInst]
+    }
+}
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set added 0
+while {1} {
+    lassign [spread [dict get [sink_groups [clock_arrivals cfg_clk SS]] registers]] count low cfg_mean high
+    set target_mean [core_mean]
+    set lag [expr {$target_mean - $cfg_mean}]
+    puts [format "cts: cfg mean %.1f ps, core mean %.1f ps, %d delay buffers" $cfg_mean $target_mean $added]
+    if {$lag < 12.0 || $added >= 24} {
+        break
+    }
+    set output [$cfg_root findITerm Y]
+    set tree_net [$output getNet]
+    set delay [odb::dbInst_create $block $chain_master cfg_clk_delay_$added]
+    lassign [$cfg_root getLocation] x y
+    $delay setLocation $x [expr {$y + round(0.27 * $dbu)}]
+    $delay setPlacementStatus PLACED
+    set link [odb::dbNet_create $block cfg_clk_delay_$added]
+    $link setSigType CLOCK
+    odb::dbITerm_disconnect $output
+    odb::dbITerm_connect $output $link
+    odb::dbITerm_connect [$delay findITerm A] $link
+    odb::dbITerm_connect [$delay findITerm Y] $tree_net
+    set cfg_root $delay
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Report the trees before repair
+set handle [open $report_dir/4_2_cts_clocks.rpt w]
+puts $handle "Clock arrivals after the tree, before repair (ps, placement parasitics)"
+report_clock_arrivals $tree_clocks $handle
+close $handle
+report_clock_arrivals $tree_clocks stdout
+
+# Time with the built tree
+# The SDC is read again so that the port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Put the trunks on a double-spacing rule
+# The kit's width table allows 1x or 5x widths only, so the trunks keep
+# minimum width and take double spacing on M5 to M7.
+set spacings {}
+foreach name {M5 M6 M7} {
+    set layer [[$db getTech] findLayer $name]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_trunk -spacing $spacings
+set trunk_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set feeds_buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set feeds_buffers 1
+        }
+    }
+    if {$feeds_buffers} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_count
+    }
+}
+puts "cts: $trunk_count trunk nets on the double-spacing rule"
+
+# Report timing, trees, hold buffers and threshold flavours
+set handle [open $report_dir/4_2_cts_clocks.rpt a]
+puts $handle "\nClock arrivals after repair (ps, placement parasitics)"
+report_clock_arrivals $tree_clocks $handle
+close $handle
+report_clock_arrivals $tree_clocks stdout
+foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -digits 1 \
+        > $report_dir/4_2_cts_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 1 \
+        > $report_dir/4_2_cts_hold_$corner.rpt
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set slvt_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+puts [format "cts: hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+puts [format "cts: SLVT cells %d of %d, %.2f%%" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+
+save_stage $build_dir/4_2_cts.odb

@@ -1,0 +1,49 @@
+# Global routing of cec
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/measures.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/4_2_cts.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Set the routing layers
+# Signals use M2 to M7; clocks stay on M5 and above, where the rows' pins allow.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route, reporting the congestion
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair what the routed wires broke
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 3 -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# Route the nets that repair changed
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+# Report timing and the trees with routed wires
+foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 \
+        > $report_dir/5_1_grt_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
+        > $report_dir/5_1_grt_hold_$corner.rpt
+    puts "grt: $corner setup WNS [corner_slack $corner max] ps, hold WNS [corner_slack $corner min] ps"
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set handle [open $report_dir/5_1_grt_clocks.rpt w]
+puts $handle "Clock arrivals with global-route parasitics (ps)"
+report_clock_arrivals {core_clk bond_clk cfg_clk rd_clk} $handle
+close $handle
+report_clock_arrivals {core_clk bond_clk cfg_clk rd_clk} stdout
+
+save_stage $build_dir/5_1_grt.odb
