@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -82,7 +82,8 @@
       "+test=resets +seed=5",
       "+test=resets +seed=6",
       "+test=resets +seed=8",
-      "+test=tagdrops +seed=7"
+      "+test=tagdrops +seed=7",
+      "+test=scan +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
@@ -95,8 +96,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cec_func.sdc",
-      "constraints/cec_shift.sdc"
+      "constraints/cec_func.sdc"
     ]
   },
   "goal": {

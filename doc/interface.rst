@@ -504,7 +504,8 @@ domain is in reset its ports accept no transfer: ``ms_tready``, ``cfg_awready``,
        until the reset ends (``CTRL.enable`` is kept in the cfg domain, and a set ``enable`` starts from entry 0
        once the reset ends), the loader discards up to the next ``ms_tlast``, error bits and counters clear, the
        time counter restarts at 0. The bus finishes the ``mask_clk`` high phase in progress, launches one beat
-       with ``mask_valid`` at 0 and stops with ``mask_clk`` low. ``mask_valid`` stays 0 from that launch until
+       with ``mask_valid`` at 0 (two when the reset is seen in a launch cycle while a group is on the bus) and
+       stops with ``mask_clk`` low. ``mask_valid`` stays 0 from that launch until
        the first launch after the reset. The tag FIFO is emptied; a tag already on
        ``tag_data`` stays until its handshake completes.
    * - ``rst_cfg_n``

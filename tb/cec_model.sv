@@ -512,6 +512,8 @@ package cec_model_pkg;
         if (!sof)
           return STROBE_IGNORED;
         waiting = 0;
+        if (underrun)
+          return skip_pending(cycle);
         return send_pending(cycle, sent);
       end
 
@@ -533,16 +535,31 @@ package cec_model_pkg;
       end
 
       // Pending group not decoded
-      if (underrun) begin
-        if (underruns < 16'hFFFF)
-          underruns++;
-        err[ERR_UNDERRUN] = 1;
-        pending = decode_following(pending);
-        trigger(cycle, 96);
-        return STROBE_UNDERRUN;
-      end
+      if (underrun)
+        return skip_pending(cycle);
 
       return send_pending(cycle, sent);
+    endfunction
+
+    // Count an underrun; the next strobe sends the group after the skipped one
+    function strobe_outcome_e skip_pending(longint cycle);
+      if (underruns < 16'hFFFF)
+        underruns++;
+      err[ERR_UNDERRUN] = 1;
+      if (pending.group == 0)
+        start_subframe(pending);
+      pending = decode_following(pending);
+      trigger(cycle, 96);
+      return STROBE_UNDERRUN;
+    endfunction
+
+    // Start a subframe at the tg_sof of its group 0, sent or not
+    function void start_subframe(cec_group first);
+      subframe = (subframe + 1) % 256;
+      current_entry = first.entry;
+      current_word = first.entry_word;
+      current_known = first.entry_known;
+      read_next_entry();
     endfunction
 
     function void sync_error();
@@ -555,12 +572,8 @@ package cec_model_pkg;
       sent = pending;
 
       // Start a subframe with group 0
-      if (sent.group == 0) begin
-        subframe = (subframe + 1) % 256;
-        current_entry = sent.entry;
-        current_word = sent.entry_word;
-        current_known = sent.entry_known;
-      end
+      if (sent.group == 0)
+        start_subframe(sent);
       sent.subframe = subframe;
 
       // Count the group and its zero rows
@@ -573,9 +586,6 @@ package cec_model_pkg;
         end
       end
 
-      // Read the next entry while group 1 decodes
-      if (sent.group == 0)
-        read_next_entry();
       pending = decode_following(sent);
       trigger(cycle, 48);
       return STROBE_SENT;

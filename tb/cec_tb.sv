@@ -26,6 +26,7 @@ module cec_tb;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam bit [31:0] ID_VALUE = 32'hCEC0_0000 + COLS;
+  localparam int SCAN_PERIODS = 10;
 
   // Ports
   logic core_clk = 0;
@@ -183,6 +184,18 @@ module cec_tb;
   longint beats_accepted = 0;
   bit workload_streaming = 0;
 
+  // Load window tracking
+  bit window_open = 0;
+  bit window_check_hold = 0;
+
+  // Test mode
+  bit scan_clock_on = 0;
+  bit test_mode_drive = 0;
+  bit mask_checks_off = 0;
+  longint time_lag = 0;
+  wire axi_clock = test_mode ? scan_clk : cfg_clk;
+  wire reader_clock = test_mode ? scan_clk : rd_clk;
+
   // Strobe driver
   bit generator_on = 0;
   int generator_period = 48;
@@ -211,8 +224,6 @@ module cec_tb;
   bit [9:0] mask_last_grp = '0;
   bit mask_reference_valid = 0;
   bit mask_cut = 0;
-  int reset_late_rises = 0;
-  bit reset_rises_counted = 0;
   int release_rise_offset = -1;
   bit release_rise_pending = 0;
   bit mask_after_reset = 0;
@@ -306,6 +317,59 @@ module cec_tb;
   always @(posedge rd_clk)
     rd_edges <= rd_edges + 1;
 
+  // Scan clock at SCAN_PERIODS core periods, on request
+  initial begin : scan_clock
+    wait (setup_done);
+    forever begin
+      wait (scan_clock_on);
+      #(period_ns * SCAN_PERIODS / 2.0);
+      scan_clk = 1;
+      #(period_ns * SCAN_PERIODS / 2.0);
+      scan_clk = 0;
+    end
+  end
+
+  // Apply test_mode where the core, cfg and scan clocks are low, so their muxes make no edge
+  // The rd mux may make one rising edge, which is asynchronous as any rd edge is.
+  initial begin : mode_driver
+    wait (setup_done);
+    forever begin
+      @(negedge core_clk);
+      #(period_ns * 0.1);
+      if (test_mode !== test_mode_drive && !cfg_clk && !scan_clk)
+        test_mode = test_mode_drive;
+    end
+  end
+
+  // Count the core cycles that the core domain missed in test mode
+  always @(posedge core_clk)
+    if (test_mode)
+      time_lag++;
+
+  always @(posedge scan_clk)
+    if (test_mode)
+      time_lag--;
+
+  //--------------------------------------------------------------------------
+  // Reset driver
+
+  // Reset levels requested by the reset tasks
+  bit rst_core_n_drive = 0;
+  bit rst_cfg_n_drive = 0;
+  bit rst_rd_n_drive = 0;
+
+  // Apply the levels 0.16 core cycles after each falling core edge
+  initial begin : reset_driver
+    wait (setup_done);
+    forever begin
+      @(negedge core_clk);
+      #(period_ns * 0.16);
+      rst_core_n = rst_core_n_drive;
+      rst_cfg_n = rst_cfg_n_drive;
+      rst_rd_n = rst_rd_n_drive;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Watchdog
 
@@ -371,6 +435,8 @@ module cec_tb;
         bench.fail("ms_tready is unknown");
       if (checking && core_reset_active && bench.now_cycle() >= core_assert_cycle + 4 && ms_tready !== 1'b0)
         bench.fail("ms_tready is 1 while the core domain is in reset");
+      if (checking && window_open && ms_tvalid && !core_reset_active && model.next_role() == BEAT_PAYLOAD && ms_tready !== 1'b1)
+        bench.fail("ms_tready 0 for a payload beat while the load window was open (no strobe or enable change since it opened)");
       stream_transfer = ms_tvalid && (ms_tready === 1'b1);
     end
   end
@@ -416,13 +482,13 @@ module cec_tb;
   // Mask bus monitor
 
   always @(mask_data or mask_grp or mask_valid) begin
-    if (checking && $realtime - mask_rise_time < 0.5 * period_ns - 0.001)
+    if (checking && !mask_checks_off && $realtime - mask_rise_time < 0.5 * period_ns - 0.001)
       bench.fail($sformatf("mask bus changed %0.3f ns after a mask_clk rise (hold window 0.5 ns)", $realtime - mask_rise_time));
     mask_change_time = $realtime;
   end
 
   always @(negedge mask_clk) begin
-    if (checking) begin
+    if (checking && !mask_checks_off) begin
       if ($realtime - mask_rise_time < 2.0 * period_ns - 0.001 || $realtime - mask_rise_time > 2.0 * period_ns + 0.001)
         bench.fail($sformatf("mask_clk high for %0.3f ns instead of two core cycles", $realtime - mask_rise_time));
     end
@@ -431,20 +497,16 @@ module cec_tb;
 
   always @(posedge mask_clk) begin
     if (checking) begin
-      if ($realtime - mask_change_time < 1.6 * period_ns - 0.001)
+      if (!mask_checks_off && $realtime - mask_change_time < 1.6 * period_ns - 0.001)
         bench.fail($sformatf("mask bus changed %0.3f ns before a mask_clk rise (setup window 1.6 ns)", $realtime - mask_change_time));
-      if ($realtime - mask_fall_time < 2.0 * period_ns - 0.001)
+      if (!mask_checks_off && $realtime - mask_fall_time < 2.0 * period_ns - 0.001)
         bench.fail($sformatf("mask_clk low for %0.3f ns only", $realtime - mask_fall_time));
       bench.mask_capture();
     end
 
-    // One more pulse nine cycles into a core reset, then none
-    if (checking && core_reset_active) begin
-      if (bench.now_cycle() > core_assert_cycle + 16)
-        bench.fail($sformatf("mask_clk rose %0d cycles into a core reset", bench.now_cycle() - core_assert_cycle));
-      if (bench.now_cycle() > core_assert_cycle + 8)
-        reset_late_rises++;
-    end
+    // Stopped with mask_clk low in a core reset
+    if (checking && core_reset_active && bench.now_cycle() > core_assert_cycle + 16)
+      bench.fail($sformatf("mask_clk rose %0d cycles into a core reset", bench.now_cycle() - core_assert_cycle));
 
     // Same phase after every core reset
     if (release_rise_pending && !core_reset_active) begin
@@ -462,6 +524,14 @@ module cec_tb;
     wait (setup_done);
     forever begin
       @(negedge core_clk);
+
+      // No valid beat from the stop in a core reset to the first launch after it
+      if (checking && mask_valid !== 1'b0) begin
+        if (core_reset_active && bench.now_cycle() > core_assert_cycle + 16)
+          bench.fail($sformatf("mask_valid 1 %0d cycles into a core reset", bench.now_cycle() - core_assert_cycle));
+        if (!core_reset_active && bench.now_cycle() <= core_release_cycle + 3)
+          bench.fail("mask_valid 1 before the first launch after a core reset");
+      end
       if (checking && !mask_cut && expected_groups.size() > 0 && bench.now_cycle() > expected_groups[0].strobe_cycle + 11) begin
         if (mask_beats == 0 || expected_groups.size() > 1 && bench.now_cycle() > expected_groups[1].strobe_cycle + 11)
           bench.fail($sformatf("group %0d not sent: no beat 10 cycles after its strobe", expected_groups[mask_beats == 0 ? 0 : 1].group.group));
@@ -476,7 +546,7 @@ module cec_tb;
     bit valid_now;
     wait (setup_done);
     forever begin
-      @(negedge rd_clk);
+      @(negedge reader_clock);
       case (tag_ready_mode)
         0: tag_ready = 1;
         1: tag_ready = (bench.random_range(0, 99) < tag_ready_percent);
@@ -484,7 +554,10 @@ module cec_tb;
       endcase
 
       // Sample before the rising edge
-      #(rd_period_ns / 2.0 - 0.3);
+      if (test_mode)
+        #(period_ns * SCAN_PERIODS / 2.0 - 0.3);
+      else
+        #(rd_period_ns / 2.0 - 0.3);
       if (checking) begin
         if ($isunknown(tag_valid))
           bench.fail("tag_valid is unknown");
@@ -508,6 +581,37 @@ module cec_tb;
 
   //--------------------------------------------------------------------------
   // AXI4-Lite master
+
+  // Port values requested by the transactions
+  bit [11:0] cfg_awaddr_drive = '0;
+  bit cfg_awvalid_drive = 0;
+  bit [31:0] cfg_wdata_drive = '0;
+  bit [3:0] cfg_wstrb_drive = '0;
+  bit cfg_wvalid_drive = 0;
+  bit cfg_bready_drive = 0;
+  bit [11:0] cfg_araddr_drive = '0;
+  bit cfg_arvalid_drive = 0;
+  bit cfg_rready_drive = 0;
+
+  // Apply the requests 0.25 core cycles after each drive point
+  // Only module processes write DUT inputs: Verilator does not re-evaluate the
+  // combinational logic behind an input that a class method writes
+  initial begin : axi_port_driver
+    wait (setup_done);
+    forever begin
+      @(posedge axi_clock);
+      #(period_ns * 0.75);
+      cfg_awaddr = cfg_awaddr_drive;
+      cfg_awvalid = cfg_awvalid_drive;
+      cfg_wdata = cfg_wdata_drive;
+      cfg_wstrb = cfg_wstrb_drive;
+      cfg_wvalid = cfg_wvalid_drive;
+      cfg_bready = cfg_bready_drive;
+      cfg_araddr = cfg_araddr_drive;
+      cfg_arvalid = cfg_arvalid_drive;
+      cfg_rready = cfg_rready_drive;
+    end
+  end
 
   // Run the transactions in one process per channel so that their code is built once
   bit write_request = 0;
@@ -673,15 +777,15 @@ module cec_tb;
     // Resets
 
     task automatic core_reset_begin(bit abandon);
-      #(period_ns * 0.16);
-      rst_core_n = 0;
+      // Request the level and wait for the driver
+      rst_core_n_drive = 0;
+      wait (rst_core_n === 1'b0);
       core_reset_active = 1;
       core_assert_cycle = now_cycle();
+      window_open = 0;
       model.core_reset();
 
       // Cut the group in progress
-      reset_late_rises = 0;
-      reset_rises_counted = checking;
       mask_cut = 1;
       mask_beats = 0;
       expected_groups.delete();
@@ -711,17 +815,18 @@ module cec_tb;
     endtask
 
     task automatic core_reset_end();
-      #(period_ns * 0.16);
-      rst_core_n = 1;
+      // Request the level and wait for the driver
+      rst_core_n_drive = 1;
+      wait (rst_core_n === 1'b1);
       core_reset_active = 0;
       core_release_cycle = now_cycle();
+      time_lag = 0;
+      window_open = 0;
       core_epoch++;
       foreach (tag_queue[index]) begin
         if (tag_queue[index].stale_after == FOREVER && tag_queue[index].epoch < core_epoch)
           tag_queue[index].stale_after = core_release_cycle;
       end
-      if (reset_rises_counted && reset_late_rises != 1)
-        fail($sformatf("%0d mask_clk pulses after the first eight cycles of a core reset, expected one", reset_late_rises));
       mask_cut = 0;
       mask_after_reset = 1;
       release_rise_pending = 1;
@@ -738,10 +843,12 @@ module cec_tb;
     endtask
 
     task automatic cfg_reset_begin();
-      #(period_ns * 0.16);
-      rst_cfg_n = 0;
+      // Request the level and wait for the driver
+      rst_cfg_n_drive = 0;
+      wait (rst_cfg_n === 1'b0);
       cfg_reset_active = 1;
       cfg_assert_cycle = now_cycle();
+      window_open = 0;
       cfg_reset_count++;
       ctrl_enable = 0;
       irq_enable = '0;
@@ -750,16 +857,18 @@ module cec_tb;
     endtask
 
     task automatic cfg_reset_end();
-      #(period_ns * 0.16);
-      rst_cfg_n = 1;
+      // Request the level and wait for the driver
+      rst_cfg_n_drive = 1;
+      wait (rst_cfg_n === 1'b1);
       cfg_reset_active = 0;
       cfg_release_cycle = now_cycle();
       $display("cec_tb: rst_cfg_n released at cycle %0d", cfg_release_cycle);
     endtask
 
     task automatic rd_reset_begin();
-      #(period_ns * 0.16);
-      rst_rd_n = 0;
+      // Request the level and wait for the driver
+      rst_rd_n_drive = 0;
+      wait (rst_rd_n === 1'b0);
       rd_reset_active = 1;
       rd_assert_cycle = now_cycle();
       rd_assert_edge = rd_edges;
@@ -774,8 +883,9 @@ module cec_tb;
     endtask
 
     task automatic rd_reset_end();
-      #(period_ns * 0.16);
-      rst_rd_n = 1;
+      // Request the level and wait for the driver
+      rst_rd_n_drive = 1;
+      wait (rst_rd_n === 1'b1);
       rd_reset_active = 0;
       rd_release_cycle = now_cycle();
       $display("cec_tb: rst_rd_n released at cycle %0d", rd_release_cycle);
@@ -857,6 +967,9 @@ module cec_tb;
       if (header_expected)
         fill_pending = 0;
       if (role == BEAT_PAYLOAD) begin
+        // Note the window open until the next strobe or enable change
+        if (!window_check_hold && !cfg_reset_active && cycle >= last_strobe_cycle + 3 && cycle > core_release_cycle + 8)
+          window_open = 1;
         if (cycle - last_send_strobe_cycle >= 3 && cycle - last_send_strobe_cycle <= 12)
           fail($sformatf("payload beat accepted %0d cycles after tg_grp, inside the decode", cycle - last_send_strobe_cycle));
         if (model.record_kind == KIND_FILL)
@@ -880,8 +993,8 @@ module cec_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         tag = new();
         tag.word = group.tag_word(lane);
-        tag.time_low = cycle - core_release_cycle - 4;
-        tag.time_high = cycle - core_release_cycle + 12;
+        tag.time_low = cycle - core_release_cycle - time_lag - 4;
+        tag.time_high = cycle - core_release_cycle - time_lag + 12;
         tag.order = group_sequence;
         tag.epoch = core_epoch;
         tag.optional = 0;
@@ -905,15 +1018,16 @@ module cec_tb;
       cec_group sent;
       underrun = 0;
       last_strobe_cycle = cycle;
+      window_open = 0;
       strobe_residue_seen[cycle % 4] = 1;
 
-      // Decide whether the pending group is decoded
+      // Decide whether the pending group is decoded; a sync error does not depend on it
       if (model.enabled && !(model.waiting && !sof)) begin
         since = cycle - model.trigger_cycle;
-        normal = !model.waiting && !(sof && model.pending.group != 0) && !(!sof && model.pending.group == 0);
+        normal = model.waiting ? sof : (sof == (model.pending.group == 0));
         if (since < 8 && normal)
           underrun = 1;
-        else if (since < model.trigger_need)
+        else if (since < model.trigger_need && normal)
           fail($sformatf("testbench error: strobe %0d cycles after a decode start has no defined outcome", since));
       end
 
@@ -1155,7 +1269,7 @@ module cec_tb;
     // AXI4-Lite master
 
     task automatic cfg_drive_point();
-      @(posedge cfg_clk);
+      @(posedge axi_clock);
       #(period_ns * 0.5);
     endtask
 
@@ -1187,22 +1301,22 @@ module cec_tb;
       response = 2'bxx;
       resets = cfg_reset_count;
       cfg_drive_point();
-      cfg_awaddr = address;
-      cfg_wdata = data;
-      cfg_wstrb = strobes;
+      cfg_awaddr_drive = address;
+      cfg_wdata_drive = data;
+      cfg_wstrb_drive = strobes;
 
       // Address and data
       while (!(aw_done && w_done)) begin
-        cfg_awvalid = !aw_done && aw_delay == 0;
-        cfg_wvalid = !w_done && w_delay == 0;
+        cfg_awvalid_drive = !aw_done && aw_delay == 0;
+        cfg_wvalid_drive = !w_done && w_delay == 0;
         if (aw_delay > 0)
           aw_delay--;
         if (w_delay > 0)
           w_delay--;
         cfg_sample_point();
-        if (cfg_awvalid && cfg_awready === 1'b1)
+        if (cfg_awvalid_drive && cfg_awready === 1'b1)
           aw_done = 1;
-        if (cfg_wvalid && cfg_wready === 1'b1)
+        if (cfg_wvalid_drive && cfg_wready === 1'b1)
           w_done = 1;
         if (aw_done && w_done) begin
           axi_write_accept_cycle = now_cycle();
@@ -1210,31 +1324,31 @@ module cec_tb;
         end
         cfg_drive_point();
         if (cfg_reset_count != resets) begin
-          cfg_awvalid = 0;
-          cfg_wvalid = 0;
+          cfg_awvalid_drive = 0;
+          cfg_wvalid_drive = 0;
           return;
         end
         guard++;
         if (guard > 2000)
           fail($sformatf("AXI write to %03h not accepted", address));
       end
-      cfg_awvalid = 0;
-      cfg_wvalid = 0;
+      cfg_awvalid_drive = 0;
+      cfg_wvalid_drive = 0;
 
       // Response
       guard = 0;
       forever begin
-        cfg_bready = (b_delay == 0);
+        cfg_bready_drive = (b_delay == 0);
         if (b_delay > 0)
           b_delay--;
         cfg_sample_point();
-        if (cfg_bready && cfg_bvalid === 1'b1) begin
+        if (cfg_bready_drive && cfg_bvalid === 1'b1) begin
           response = cfg_bresp;
           break;
         end
         cfg_drive_point();
         if (cfg_reset_count != resets) begin
-          cfg_bready = 0;
+          cfg_bready_drive = 0;
           return;
         end
         guard++;
@@ -1242,7 +1356,7 @@ module cec_tb;
           fail($sformatf("AXI write to %03h got no response", address));
       end
       cfg_drive_point();
-      cfg_bready = 0;
+      cfg_bready_drive = 0;
       completed = 1;
     endtask
 
@@ -1259,8 +1373,8 @@ module cec_tb;
       response = 2'bxx;
       resets = cfg_reset_count;
       cfg_drive_point();
-      cfg_araddr = address;
-      cfg_arvalid = 1;
+      cfg_araddr_drive = address;
+      cfg_arvalid_drive = 1;
 
       // Address
       forever begin
@@ -1271,7 +1385,7 @@ module cec_tb;
         end
         cfg_drive_point();
         if (cfg_reset_count != resets) begin
-          cfg_arvalid = 0;
+          cfg_arvalid_drive = 0;
           return;
         end
         guard++;
@@ -1279,12 +1393,12 @@ module cec_tb;
           fail($sformatf("AXI read of %03h not accepted", address));
       end
       cfg_drive_point();
-      cfg_arvalid = 0;
+      cfg_arvalid_drive = 0;
 
       // Data
       guard = 0;
       forever begin
-        cfg_rready = (r_delay == 0) && !axi_hold_rready;
+        cfg_rready_drive = (r_delay == 0) && !axi_hold_rready;
         if (r_delay > 0)
           r_delay--;
         cfg_sample_point();
@@ -1292,14 +1406,14 @@ module cec_tb;
           data_seen = 1;
           axi_read_data_cycle = now_cycle();
         end
-        if (cfg_rready && cfg_rvalid === 1'b1) begin
+        if (cfg_rready_drive && cfg_rvalid === 1'b1) begin
           data = cfg_rdata;
           response = cfg_rresp;
           break;
         end
         cfg_drive_point();
         if (cfg_reset_count != resets) begin
-          cfg_rready = 0;
+          cfg_rready_drive = 0;
           return;
         end
         guard++;
@@ -1307,7 +1421,7 @@ module cec_tb;
           fail($sformatf("AXI read of %03h got no data", address));
       end
       cfg_drive_point();
-      cfg_rready = 0;
+      cfg_rready_drive = 0;
       completed = 1;
     endtask
 
@@ -1363,9 +1477,14 @@ module cec_tb;
     // Register helpers
 
     task automatic set_enable(bit value);
+      // Close the window check while enable changes
+      window_check_hold = 1;
+      window_open = 0;
       csr_write(ADDR_CTRL, {31'b0, value});
       ctrl_enable = value;
       core_wait(2);
+      window_open = 0;
+      window_check_hold = 0;
       if (value) begin
         model.enable_controller(now_cycle());
         enable_cycle = now_cycle();
@@ -1768,6 +1887,31 @@ module cec_tb;
       csr_expect(ADDR_ERR, {27'b0, model.err}, 32'h1, phase);
     endtask
 
+    // Start recipe 3 of a lane: a loop on itself, or a chain of eight or nine links through 64 + 9 lane
+    function automatic void queue_link_chain(int lane, int shape);
+      bit [63:0] words [$];
+      int links;
+      words.delete();
+      words.push_back(random_word());
+      if (shape == 0) begin
+        words.push_back(random_word1(3, 1, 0));
+        words.push_back(random_seed());
+        queue_recipes(1 << lane, 3, words);
+        return;
+      end
+      links = (shape == 1) ? 8 : 9;
+      words.push_back(random_word1(64 + 9 * lane, 1, 0));
+      words.push_back(random_seed());
+      queue_recipes(1 << lane, 3, words);
+      words.delete();
+      for (int step = 1; step <= 8; step++) begin
+        words.push_back(random_word());
+        words.push_back(random_word1(64 + 9 * lane + step, step < links, random_range(0, 1)));
+        words.push_back(random_seed());
+      end
+      queue_recipes(1 << lane, 64 + 9 * lane, words);
+    endfunction
+
     task automatic run_records();
       bit [63:0] payload [$];
       bit [63:0] words [$];
@@ -1841,6 +1985,15 @@ module cec_tb;
       queue_record(KIND_SCHEDULE, 0, 0, 1, payload);
       stream_wait();
       probe(8, "records: schedule rewrite");
+
+      $display("cec_tb: records: link limit in every lane");
+      for (int round = 0; round < 3; round++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          queue_link_chain(lane, (lane + round) % 3);
+        stream_wait();
+        probe(8, $sformatf("records: link chains, round %0d", round));
+      end
+      check_counters("records: link limit");
 
       $display("cec_tb: records: malformed records");
       for (int kind = 5; kind < 16; kind++)
@@ -2215,6 +2368,76 @@ module cec_tb;
     //------------------------------------------------------------------------
     // Test: strobes
 
+    // Enable, with tg_sof a few cycles after the write is accepted
+    // The enable register acts from the core edge after the acceptance (cfg to core is a
+    // timed path), so tg_sof there comes before group 0 is decoded: an underrun.
+    task automatic enable_then_sof(int offset);
+      longint accepts;
+      longint accept;
+      bit written;
+      // Write enable in the background
+      window_check_hold = 1;
+      window_open = 0;
+      accepts = axi_write_accepts;
+      written = 0;
+      fork
+        begin
+          csr_write(ADDR_CTRL, 32'h1);
+          written = 1;
+        end
+      join_none
+
+      // Start the model at the acceptance
+      while (axi_write_accepts == accepts)
+        @(negedge core_clk);
+      accept = axi_write_accept_cycle;
+      ctrl_enable = 1;
+      model.enable_controller(accept);
+      enable_cycle = accept;
+      core_wait_until(accept + offset);
+      manual_strobe(1);
+      wait (written);
+      window_open = 0;
+      window_check_hold = 0;
+
+      // Send groups 1 to 3 of entry 0 in subframe 0
+      strobe_at(last_strobe_cycle + 100, 0);
+      for (int group = 2; group < 4; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      core_wait(20);
+      csr_expect(ADDR_SUBFRAME, 32'h0000, 32'hFFFF, "strobes: subframe 0 after an early tg_sof");
+      set_enable(0);
+      settle();
+    endtask
+
+    // Clear enable a few cycles after a strobe that sends a group
+    task automatic disable_after_strobe(int offset);
+      longint cycle;
+      // Send groups 0 and 1
+      set_enable(1);
+      core_wait_until(enable_cycle + 220);
+      manual_strobe(1);
+      strobe_at(last_strobe_cycle + 48, 0);
+      cycle = last_strobe_cycle;
+
+      // Disable with no AXI delay
+      core_wait_until(cycle + offset);
+      axi_random_delays = 0;
+      set_enable(0);
+      axi_random_delays = 1;
+      settle();
+      check_status(0, 0, -1, "strobes: disabled after a strobe");
+    endtask
+
+    // Sync error strobe a few cycles after a strobe that sends a group
+    task automatic sync_error_after_strobe(int offset);
+      strobe_at(last_strobe_cycle + 100, 1);
+      strobe_at(last_strobe_cycle + 48, 0);
+      strobe_at(last_strobe_cycle + offset, 1);
+      core_wait(100);
+      check_status(0, 1, 0, "strobes: waiting after a sync error");
+    endtask
+
     task automatic run_strobes();
       longint cycle;
       int groups_before;
@@ -2319,7 +2542,25 @@ module cec_tb;
       end
       core_wait(40);
       csr_expect(ADDR_SUBFRAME, {16'b0, 8'(model.current_entry), 8'(model.subframe)}, 32'hFFFF, "strobes: SUBFRAME after the wrap");
+
+      $display("cec_tb: strobes: tg_sof in the decode of each group, sync error");
+      for (int group = 0; group < 8; group++)
+        strobe_at(last_strobe_cycle + 48, group == 0);
+      for (int offset = 3; offset <= 12; offset++)
+        sync_error_after_strobe(offset);
       core_wait(20);
+      set_enable(0);
+      check_counters("strobes: sync errors in the decode");
+
+      $display("cec_tb: strobes: disable in each cycle after a strobe");
+      for (int offset = 0; offset < 8; offset++)
+        disable_after_strobe(offset);
+      check_counters("strobes: disable after a strobe");
+
+      $display("cec_tb: strobes: tg_sof in each cycle of the first decode after enable");
+      for (int offset = 2; offset < 8; offset++)
+        enable_then_sof(offset);
+      check_counters("strobes: tg_sof before group 0 is decoded");
       set_enable(0);
       check_counters("strobes: final");
     endtask
@@ -2724,6 +2965,122 @@ module cec_tb;
       check_counters("resets: final");
     endtask
 
+    //------------------------------------------------------------------------
+    // Test: scan
+
+    // Switch test_mode with the scan clock running
+    task automatic set_test_mode(bit value);
+      int saved_mode;
+      // Stop the checks that count core cycles on the mask bus
+      mask_checks_off = 1;
+
+      // Hold tag_ready low across the switch
+      saved_mode = tag_ready_mode;
+      tag_ready_mode = 2;
+      core_wait(30);
+      if (value)
+        scan_clock_on = 1;
+      test_mode_drive = value;
+      wait (test_mode === value);
+      $display("cec_tb: scan: test_mode %0d at cycle %0d", value, now_cycle());
+      core_wait(30);
+      tag_ready_mode = saved_mode;
+      if (!value) begin
+        scan_clock_on = 0;
+        core_wait(10);
+        mask_checks_off = 0;
+      end
+    endtask
+
+    // Check TIME_LO against the core cycles since the reset, less those missed in test mode
+    task automatic check_time(string phase);
+      bit [31:0] data;
+      longint low;
+      longint high;
+      csr_read(ADDR_TIME_LO, data);
+      low = axi_read_accept_cycle - core_release_cycle - time_lag - 6;
+      high = axi_read_data_cycle - core_release_cycle - time_lag + 2;
+      if (data < low || data > high)
+        fail($sformatf("%s: TIME_LO %0d outside %0d to %0d", phase, data, low, high));
+    endtask
+
+    task automatic run_scan();
+      bit [31:0] first;
+      bit [31:0] second;
+      longint first_cycle;
+      longint expected;
+      longint received;
+      int guard;
+      $display("cec_tb: scan: eight tags held in the FIFO");
+      queue_null();
+      load_probe_store(0);
+      set_irq_enable(5'h15);
+      set_enable(1);
+      core_wait(250);
+      tag_ready_mode = 2;
+      manual_strobe(1);
+      strobe_at(last_strobe_cycle + 48, 0);
+      while (expected_groups.size() > 0 || mask_beats > 0)
+        @(negedge core_clk);
+      core_wait(20);
+      received = tags_received;
+      check_time("scan: before test mode");
+
+      $display("cec_tb: scan: every domain on scan_clk");
+      set_test_mode(1);
+
+      // Read and write registers on scan_clk
+      csr_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "scan: ID in test mode");
+      set_irq_enable(5'h0B);
+      csr_expect(ADDR_IRQ_EN, 32'h0B, 32'h1F, "scan: IRQ_EN in test mode");
+
+      // Count scan_clk cycles in the core domain
+      csr_read(ADDR_TIME_LO, first);
+      first_cycle = axi_read_accept_cycle;
+      core_wait(300);
+      csr_read(ADDR_TIME_LO, second);
+      expected = (axi_read_accept_cycle - first_cycle) / SCAN_PERIODS;
+      if (second - first < expected - 1 || second - first > expected + 1)
+        fail($sformatf("scan: TIME_LO advanced %0d in %0d scan_clk cycles of test mode", second - first, expected));
+
+      $display("cec_tb: scan: resets held inactive in test mode");
+      rst_core_n_drive = 0;
+      rst_cfg_n_drive = 0;
+      rst_rd_n_drive = 0;
+      core_wait(500);
+      rst_core_n_drive = 1;
+      rst_cfg_n_drive = 1;
+      rst_rd_n_drive = 1;
+      core_wait(100);
+      csr_expect(ADDR_CTRL, 32'h1, 32'h1, "scan: CTRL after rst_cfg_n in test mode");
+      csr_expect(ADDR_IRQ_EN, 32'h0B, 32'h1F, "scan: IRQ_EN after rst_cfg_n in test mode");
+      csr_expect(ADDR_GROUPS_SENT, model.groups_sent, 32'hFFFF_FFFF, "scan: GROUPS_SENT after rst_core_n in test mode");
+      check_status(1, 0, 2, "scan: STATUS after the resets in test mode");
+
+      $display("cec_tb: scan: held tags read out on scan_clk");
+      tag_ready_mode = 1;
+      guard = 0;
+      while (tags_received < received + 8) begin
+        @(negedge core_clk);
+        guard++;
+        if (guard > 4000)
+          fail($sformatf("scan: %0d of 8 held tags delivered in test mode", tags_received - received));
+      end
+      core_wait(100);
+      csr_expect(ADDR_STATUS, 32'h0, 32'hF000_0000, "scan: STATUS tag FIFO empty in test mode");
+
+      $display("cec_tb: scan: back to functional mode");
+      set_test_mode(0);
+      if (time_lag < 500)
+        fail($sformatf("testbench error: test mode lasted %0d core cycles only", time_lag));
+      check_time("scan: after test mode");
+      for (int group = 2; group < 8; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      check_counters("scan: groups after test mode");
+      set_enable(0);
+      check_counters("scan: final");
+    endtask
+
   endclass
 
   //--------------------------------------------------------------------------
@@ -2740,6 +3097,7 @@ module cec_tb;
       "strobes": bench.run_strobes();
       "tagdrops": bench.run_tag_drops();
       "resets": bench.run_resets();
+      "scan": bench.run_scan();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.core_wait(20);
