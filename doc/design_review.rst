@@ -64,7 +64,7 @@ First review
        meet a lane read.
      - minor
      - Lanes wait for the longest link walk; decode starts no earlier than three cycles after the window closes.
-     - ``test=workload`` (uneven link counts with records streaming); assertion in ``cec_lane``
+     - ``test=workload`` (uneven link counts with records streaming); assertions in ``cec_lane``
    * - R8
      - Latency was counted to the launch, and a swap waiting for the shift buffer's clock gate reached 13 cycles.
      - minor
@@ -137,7 +137,8 @@ Second review
      - The first decode at enable could meet loader writes, because the window closed only on ``tg_grp``.
      - serious
      - At enable the window closes and writes drain before entry 0 is read; it reopens after the last lane read.
-     - ``test=strobes`` (enable while records stream)
+     - ``test=strobes`` (enable in mid-subframe while records stream; the lane assertions
+       ``dictionary_write_without_read`` and ``recipe_write_without_read`` stop the run on a collision)
    * - S6
      - Forcing ``mask_clk`` low at the asynchronous reset assertion made the short pulse that it was meant to
        prevent, and ``mask_valid`` fell inside the hold window.

@@ -2450,11 +2450,15 @@ module cec_tb;
       if (groups_checked != 0 || expected_groups.size() != 0)
         fail("strobes: a group was sent while disabled");
 
-      $display("cec_tb: strobes: enable in mid-subframe, wait for tg_sof");
+      $display("cec_tb: strobes: enable in mid-subframe while records stream, wait for tg_sof");
+      workload_streaming = 1;
+      core_wait(40);
       @(strobe_event);
       core_wait(4);
       set_enable(1);
       core_wait(60);
+      workload_streaming = 0;
+      stream_wait();
       check_status(0, 1, 0, "strobes: enabled mid-subframe");
       while (model.waiting)
         @(strobe_event);
