@@ -250,9 +250,8 @@ proc tap_distance {tap x y} {
 }
 
 # Drive a clock pin from its own buffer, hung on a tap of the core tree
-# The buffer keeps the pin's load and wire off the tap. The first tap is the
-# one whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the
-# target; later rounds move a step up or down the tree by the measured error.
+# The buffer keeps the pin's load and wire off the tap. The tap is the one
+# whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the target.
 set hang_buffer BUFx4_ASAP7_75t_L
 proc hang {iterm name target taps} {
     global block db hang_buffer
@@ -286,53 +285,16 @@ proc hang {iterm name target taps} {
     return $buffer
 }
 
-# Move a hung buffer one step along the tree by its measured error
-# A step goes to the parent net, within 80 um, when the pin is late and to
-# the nearest child, within 40 um, when it is early. A buffer that would return to a tap
-# already tried settles on the best tap it has seen.
-proc rehang {buffer error taps} {
-    global tried
+# Move a hung buffer to its tap's parent net, within 40 um
+proc move_up {buffer taps} {
     set input [$buffer findITerm A]
-    set tap_net [$input getNet]
-    dict set tried $buffer $tap_net $error
-    if {abs($error) <= 10.0} {
-        return 0
-    }
+    set parent [dict get $taps [$input getNet] parent]
     lassign [$buffer getLocation] x y
-    set next ""
-    if {$error > 0} {
-        set parent [dict get $taps $tap_net parent]
-        if {$parent ne "" && [tap_distance [dict get $taps $parent] $x $y] <= 80.0} {
-            set next $parent
-        }
-    } else {
-        set nearest 40.0
-        dict for {child tap} $taps {
-            if {[dict get $tap parent] eq $tap_net} {
-                set distance [tap_distance $tap $x $y]
-                if {$distance <= $nearest} {
-                    set next $child
-                    set nearest $distance
-                }
-            }
-        }
-    }
-    if {$next eq "" || [dict exists $tried $buffer $next]} {
-        set next $tap_net
-        set best_error [expr {abs($error)}]
-        dict for {net seen} [dict get $tried $buffer] {
-            if {abs($seen) < $best_error} {
-                set next $net
-                set best_error [expr {abs($seen)}]
-            }
-        }
-        dict set tried $buffer $next 0.0
-    }
-    if {$next eq $tap_net} {
+    if {$parent eq "" || [tap_distance [dict get $taps $parent] $x $y] > 40.0} {
         return 0
     }
     odb::dbITerm_disconnect $input
-    odb::dbITerm_connect $input $next
+    odb::dbITerm_connect $input $parent
     return 1
 }
 
@@ -345,60 +307,69 @@ proc core_mean {} {
 # Feed the divider straight from the core mux
 # The bond registers lie a divider, its buffer, the bond mux and a tree
 # beyond the divider's clock pin, so the divider takes the earliest edge: a
-# buffer beside the mux drives its 130 um wire to the north band alone.
+# buffer beside the mux drives the 130 um wire to the north band alone, and
+# a second one beside the divider restores the edge that the wire slows.
 set core_mux [dict get $muxes core_clk]
 set feed [odb::dbInst_create $block [$db findMaster $root_buffer] divider_clock_feed]
 lassign [$core_mux getLocation] x y
 $feed setLocation $x [expr {$y + round(0.54 * $dbu)}]
 $feed setPlacementStatus PLACED
 odb::dbITerm_connect [$feed findITerm A] [[$core_mux findITerm Y] getNet]
-set feed_net [odb::dbNet_create $block divider_clock]
+set feed_net [odb::dbNet_create $block divider_clock_trunk]
 $feed_net setSigType CLOCK
 odb::dbITerm_connect [$feed findITerm Y] $feed_net
-odb::dbITerm_connect [$divider findITerm CLK] $feed_net
+set repeater [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] divider_clock_repeater]
+$repeater setLocation {*}[$divider getLocation]
+$repeater setPlacementStatus PLACED
+odb::dbITerm_connect [$repeater findITerm A] $feed_net
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
+odb::dbITerm_connect [$repeater findITerm Y] $divider_net
+odb::dbITerm_connect [$divider findITerm CLK] $divider_net
 detailed_placement
 estimate_parasitics -placement
-set tried {}
 
 # Hang the SRAMs 70 ps ahead of the register mean
-# The offset buys setup from the macro outputs and hold at their inputs.
+# The offset buys setup from the macro outputs and hold at their inputs. A
+# tap step is 25 to 35 ps, too coarse for the 60 to 80 ps window, so each
+# pin is first made early, its buffer moving up the tree while it is late,
+# and then delayed by small buffers of about 15 ps each. The register mean
+# is measured again each round, since the hung buffers load the tree.
 set sram_offset 70.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}
 foreach iterm [lrange $detached 0 end-1] {
     set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
-    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset}] $taps] \
+    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset - 35.0}] $taps] \
         [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-foreach round {1 2 3 4 5} {
+proc sram_error {pin} {
+    global target_mean sram_offset
+    return [expr {[pin_arrival $pin core_clk SS] - ($target_mean - $sram_offset)}]
+}
+foreach round {1 2 3 4} {
     detailed_placement
     estimate_parasitics -placement
+    set target_mean [core_mean]
     set moved 0
     dict for {buffer pin} $sram_buffers {
-        set measured [pin_arrival $pin core_clk SS]
-        set error [expr {$measured - ($target_mean - $sram_offset)}]
-        puts [format "cts: round %d: %s at %.1f ps, %.1f ahead of the register mean" \
-            $round $pin $measured [expr {$target_mean - $measured}]]
-        incr moved [rehang $buffer $error $taps]
+        if {[sram_error $pin] > 5.0} {
+            incr moved [move_up $buffer $taps]
+        }
     }
     if {!$moved} {
         break
     }
 }
 
-# Trim the SRAMs still early by a buffer stage each
-# A tap step is 25 to 35 ps, so a pin can settle up to 30 ps early; a small
-# buffer between its hang buffer and the pin adds about 15 ps.
+# Delay the early SRAMs by small buffers
 set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
-detailed_placement
-estimate_parasitics -placement
-set target_mean [core_mean]
-foreach stage {1 2} {
+foreach stage {1 2 3 4 5} {
+    set target_mean [core_mean]
     set trimmed 0
     dict for {buffer pin} $sram_buffers {
-        set error [expr {[pin_arrival $pin core_clk SS] - ($target_mean - $sram_offset)}]
-        if {$error >= -12.0} {
+        if {[sram_error $pin] >= -10.0} {
             continue
         }
         set sram_iterm [sta::sta_to_db_pin [get_pins $pin]]
@@ -420,6 +391,7 @@ foreach stage {1 2} {
     detailed_placement
     estimate_parasitics -placement
 }
+set target_mean [core_mean]
 dict for {buffer pin} $sram_buffers {
     set measured [pin_arrival $pin core_clk SS]
     puts [format "cts: %s at %.1f ps, %.1f ahead of the register mean" $pin $measured [expr {$target_mean - $measured}]]
@@ -449,7 +421,8 @@ while {1} {
     lassign [$cfg_root getLocation] x y
     $delay setLocation $x [expr {$y + round(0.27 * $dbu)}]
     $delay setPlacementStatus PLACED
-    set link [odb::dbNet_create $block cfg_clk_delay_$added]
+    # Name the net apart from the cell: a netlist reader rejects a cell and a wire of one name
+    set link [odb::dbNet_create $block cfg_clk_delay_net_$added]
     $link setSigType CLOCK
     odb::dbITerm_disconnect $output
     odb::dbITerm_connect $output $link
