@@ -79,6 +79,12 @@ set_output_delay {*}$rd_io -min 0 [get_ports {tag_data[*] tag_valid}]
 set_input_delay {*}$rd_io -max 1100 [get_ports tag_ready]
 set_input_delay {*}$rd_io -min 0 [get_ports tag_ready]
 
+# Scan ports, south; static in this mode, timed against core_clk with the mask stream's budget
+set_input_delay {*}$core_io -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_io -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_io -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_io -min 0 [get_ports {scan_out[*]}]
+
 # Bound the asynchronous reset inputs; each enters a two-stage synchronizer, so hold is not checked
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]

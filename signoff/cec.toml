@@ -35,6 +35,17 @@ name = ["ms_tready"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
+# Scan ports in functional mode: static, timed with the mask stream's 450 ps budget on core_clk.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
 # Scan shift: the tester budget is a fifth of the 10 ns shift period on every port but the clocks.
 [[timing.port]]
 name = ["scan_in*", "ms_tdata*", "ms_tvalid", "ms_tlast", "tg_*", "cfg_awaddr*", "cfg_awvalid", "cfg_wdata*",
