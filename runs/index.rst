@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are in ps at SS for ``core_clk`` (``func`` mode);
+One row for each run that decided something. Setup slacks are in ps at SS for ``core_clk`` (``func`` mode), hold at the worst corner;
 placement runs use ideal clocks and estimated parasitics.
 
 .. list-table::
@@ -35,3 +35,12 @@ placement runs use ideal clocks and estimated parasitics.
      - not run
      - not run
      - 5,645
+   * - ``route_trial.rst``
+     - detailed route
+     - ``7d6fd9f``+
+     - +32.4
+     - 0
+     - -94.9 (shift), -1.3 (func)
+     - 0
+     - 8
+     - 6,604
