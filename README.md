@@ -15,29 +15,44 @@ what covers each.
 
 ## Status
 
-Not signed off. The figures below come from commit `HEAD` of this file's last update and the runs named in each
-row; `runs/` holds the run records.
+Not signed off. The block is placed and routed at full size (`COLS = 640`, 18 macros), but no whole sign-off
+run has been made on a final database yet. Figures come from the runs named in each row (records in `runs/`);
+the README was last brought up to date at the commit that changed it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput | one group per 48 core cycles | 48 cycles | bench `+test=workload`, `FIGURE group_cycles` |
 | latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | bench `+test=workload`, `FIGURE strobe_latency_cycles` |
-| core_clk setup at SS, placed | within 5% of the period | see `runs/` | `make place` |
-| starting utilization | 56% | 56.0% | `make floorplan` |
-| outline | 1.2:1, wider than tall | 1.2:1 | `make floorplan` |
-| insertion delay, skew, offsets | 350 / 420 ps, 80 ps, 150 ps | not yet measured on a routed design | |
-| hold buffers, SLVT | 10% of cell area, 25% of instances | not yet measured on a routed design | |
-| IR drop, DRC, LVS | 3% per rail, clean | not yet run | |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 19/20 | `make verify` |
+| starting utilization | 56% | 56.00% | `runs/placement_cols640.rst` |
+| outline | 1.2:1, wider than tall | 194.99 x 162.54 um core | `runs/placement_cols640.rst` |
+| setup at SS, placed (ideal clocks) | within 5% of the period | core_clk +91.3 ps; shift no miss | `runs/placement_cols640.rst` |
+| setup at SS, routed | met | +32.4 ps (func) | `runs/route_trial.rst` |
+| hold at SS and FF, routed | met | func -1.3 ps at FF; shift -94.9 ps at SS | `runs/route_trial.rst` |
+| core_clk insertion | 350 ps or less | 407 ps at SS (global route) | `build/cec/logs/5_1_grt.log`, second pass |
+| bond_clk insertion | 420 ps or less | 477 ps at SS (global route) | same |
+| skew per domain | 80 ps or less | core 52, bond 44, cfg 7, rd 10 ps at SS (global route) | same |
+| SRAM clock offset | 150 ps or less | 63 ps early against the core register mean at SS | same |
+| static IR drop | 3% per rail | 0.64% | `runs/route_trial.rst` |
+| hold buffers, SLVT | 10% of cell area, 25% of instances | not yet measured on the final database | |
+| launch skew on the mask bus | 60 ps or less | not yet measured on the final database | |
+| DRC, LVS | clean | not yet run | |
 
 ### Closed
-- Specification, interface and review table (`doc/`).
-- RTL of every unit, with the project's own macro models (`rtl/`, `models/`).
-- Bench and reference model written from the specification (`tb/`); throughput and latency goals met.
-- Constraints for both modes (`constraints/`); flow through placement with a floorplan built from the data flow.
-- Four-state reset check on the synthesized netlist (`make xprop-check`).
+- Specification, interface and review table (`doc/`), with both review rounds answered.
+- RTL of every unit at full size, with the project's own macro models (`rtl/`, `models/`).
+- Bench and reference model written from the specification (`tb/`): nine runs in about 4 s, throughput and latency
+  goals met, coverage and mutant bars met.
+- Constraints for both modes (`constraints/`); `signoff --early` passes on the placed database.
+- Flow through placement with a floorplan built from the data flow; the floorplan check and the four-state reset
+  check pass.
 
 ### Open
-Every open item stands in `signoff/pending` with its reason.
+Every open item stands in `signoff/pending` with its reason: shift-mode hold on the tag FIFO's synchronizers,
+the divider register's clock slew, a few FF slew and hold misses of a few ps, 8 router spacing markers at macro
+pins, insertion delay over the limit on both trees, and the checks not yet run on a final database (DRC, LVS,
+gate-level simulation, equivalence). Two mutants in the tag FIFO's reset handshake survive; the bench cannot
+reach them because the request and the pointer cross through synchronizers of equal latency.
 
 ## Use
 
