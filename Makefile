@@ -26,7 +26,7 @@ FLOW_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=$(THRE
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_SCRIPTS := flow/kit.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place place-check scan cts grt route final gds final-report clean-flow FORCE
+.PHONY: synth floorplan pdn place place-check scan cts shift grt route final gds final-report clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -34,6 +34,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
 scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/4_2_cts.odb
+shift: $(BUILD)/4_3_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
@@ -99,7 +100,16 @@ $(BUILD)/keys/cts.key: $(BUILD)/4_1_scan.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow
 $(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 
-$(BUILD)/keys/grt.key: $(BUILD)/4_2_cts.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/grt.tcl FORCE
+# Shift mode has paths between trees that only it times
+SHIFT_SDC := constraints/cec_shift.sdc
+
+$(BUILD)/keys/shift.key: $(BUILD)/4_2_cts.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_3_shift.odb: $(BUILD)/keys/shift.key
+	$(FLOW_ENV) FLOW_SDC=$(SHIFT_SDC) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(BUILD)/logs/4_3_shift.log
+
+$(BUILD)/keys/grt.key: $(BUILD)/4_3_shift.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/grt.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/keys/grt.key
@@ -137,11 +147,13 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def $(DESIGN) \
 		$(BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
 
-# Time the final database in each mode, with extracted parasitics
+# Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
 	for mode in func shift; do \
-		$(FLOW_ENV) FLOW_SDC=constraints/cec_$$mode.sdc REPORT_MODE=$$mode \
-			$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/6_report_$$mode.log; \
+		for corner in SS FF; do \
+			$(FLOW_ENV) FLOW_SDC=constraints/cec_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+				$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/6_report_$${mode}_$$corner.log; \
+		done; \
 	done
 
 clean-flow:

@@ -308,7 +308,7 @@ proc core_mean {} {
 # The bond registers lie a divider, its buffer, the bond mux and a tree
 # beyond the divider's clock pin, so the divider takes the earliest edge: a
 # buffer beside the mux drives the 130 um wire to the north band alone, and
-# a second one beside the divider restores the edge that the wire slows.
+# a second one halfway keeps the edge at the divider sharp.
 set core_mux [dict get $muxes core_clk]
 set feed [odb::dbInst_create $block [$db findMaster $root_buffer] divider_clock_feed]
 lassign [$core_mux getLocation] x y
@@ -319,7 +319,8 @@ set feed_net [odb::dbNet_create $block divider_clock_trunk]
 $feed_net setSigType CLOCK
 odb::dbITerm_connect [$feed findITerm Y] $feed_net
 set repeater [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] divider_clock_repeater]
-$repeater setLocation {*}[$divider getLocation]
+lassign [$divider getLocation] divider_x divider_y
+$repeater setLocation [expr {($x + $divider_x) / 2}] [expr {($y + $divider_y) / 2}]
 $repeater setPlacementStatus PLACED
 odb::dbITerm_connect [$repeater findITerm A] $feed_net
 set divider_net [odb::dbNet_create $block divider_clock]

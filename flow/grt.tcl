@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/measures.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/4_2_cts.odb
+load_stage $build_dir/4_3_shift.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -18,9 +18,10 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_g
 estimate_parasitics -global_routing
 
 # Repair what the routed wires broke
-repair_design
+# The margins cover the step from routing estimates to extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 3 -setup_margin 0
+repair_timing -hold -hold_margin 8 -setup_margin 0
 detailed_placement
 check_placement -verbose
 

@@ -86,10 +86,10 @@ proc spread {values} {
 }
 
 # Print insertion and skew of each clock at both corners
-proc report_clock_arrivals {clocks handle} {
+proc report_clock_arrivals {clocks handle {corners {SS FF}}} {
     puts $handle [format "%-9s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min mean max skew]
     foreach clock $clocks {
-        foreach corner {SS FF} {
+        foreach corner $corners {
             dict for {group values} [sink_groups [clock_arrivals $clock $corner]] {
                 if {![llength $values]} {
                     continue
