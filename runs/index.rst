@@ -44,3 +44,12 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 8
      - 6,604
+   * - ``second_pass_grt.rst``
+     - global route
+     - ``f20575f``
+     - +1.5
+     - 0
+     - -44.7 (func FF)
+     - 0
+     - not run
+     - 6,632
