@@ -28,13 +28,14 @@ the README was last brought up to date at the commit that changed it.
 | outline | 1.2:1, wider than tall | 194.99 x 162.54 um core | `runs/placement_cols640.rst` |
 | setup at SS, placed (ideal clocks) | within 5% of the period | core_clk +91.3 ps; shift no miss | `runs/placement_cols640.rst` |
 | setup at SS, routed | met | +32.4 ps (func) | `runs/route_trial.rst` |
-| hold at SS and FF, routed | met | func -1.3 ps at FF; shift -94.9 ps at SS | `runs/route_trial.rst` |
-| core_clk insertion | 350 ps or less | 407 ps at SS (global route) | `build/cec/logs/5_1_grt.log`, second pass |
-| bond_clk insertion | 420 ps or less | 477 ps at SS (global route) | same |
-| skew per domain | 80 ps or less | core 52, bond 44, cfg 7, rd 10 ps at SS (global route) | same |
-| SRAM clock offset | 150 ps or less | 63 ps early against the core register mean at SS | same |
+| hold at SS and FF, routed | met | func -1.3 ps at FF; shift -94.9 ps at SS (before shift hold repair) | `runs/route_trial.rst` |
+| hold at global route, second pass | met | func -44.7 ps at FF; shift +9.7 ps | `runs/second_pass_grt.rst` |
+| core_clk insertion | 350 ps or less | 408.6 ps at SS (global route) | `runs/second_pass_grt.rst` |
+| bond_clk insertion | 420 ps or less | 485.5 ps at SS (global route) | same |
+| skew per domain | 80 ps or less | core 52.3, bond 44.1, cfg 3.0, rd 9.7 ps at SS (global route) | same |
+| SRAM clock offset | 150 ps or less | 64 ps early against the core register mean at SS | same |
 | static IR drop | 3% per rail | 0.64% | `runs/route_trial.rst` |
-| hold buffers, SLVT | 10% of cell area, 25% of instances | not yet measured on the final database | |
+| hold buffers, SLVT | 10% of cell area, 25% of instances | 4.91%, 0.45% after the tree (flow's count) | `runs/second_pass_grt.rst` |
 | launch skew on the mask bus | 60 ps or less | not yet measured on the final database | |
 | DRC, LVS | clean | not yet run | |
 
@@ -48,8 +49,9 @@ the README was last brought up to date at the commit that changed it.
   check pass.
 
 ### Open
-Every open item stands in `signoff/pending` with its reason: shift-mode hold on the tag FIFO's synchronizers,
-the divider register's clock slew, a few FF slew and hold misses of a few ps, 8 router spacing markers at macro
+Every open item stands in `signoff/pending` with its reason. The second pass (shift-mode hold repair added) was
+in detailed routing when these figures were taken; the routed figures above are from the first pass. Open:
+func hold at FF, the divider register's clock slew, a few FF slew and hold misses of a few ps, 8 router spacing markers at macro
 pins, insertion delay over the limit on both trees, and the checks not yet run on a final database (DRC, LVS,
 gate-level simulation, equivalence). Two mutants in the tag FIFO's reset handshake survive; the bench cannot
 reach them because the request and the pointer cross through synchronizers of equal latency.
