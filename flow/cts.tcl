@@ -160,14 +160,26 @@ for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
         set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
     }
 
-    # End the chain on the divider, with the tap beside it
+    # Put the divider just ahead of its nearest neighbour in the chain
     # Its output is the bond clock, which must not carry a wire to a far
-    # neighbour, and its early clock would make a shift path to a neighbour
-    # a hold repair of 200 ps.
+    # flop, and at either end of a chain it would sit on a port path 200 ps
+    # from the clock mean. The shift path from its early clock is a hold
+    # repair of its own.
     set position [lsearch -exact $ordered $divider]
     if {$position >= 0} {
-        set ordered [concat [lreplace $ordered $position $position] [list $divider]]
-        $tap setLocation {*}[$divider getLocation]
+        set ordered [lreplace $ordered $position $position]
+        lassign [$divider getLocation] divider_x divider_y
+        set nearest 0
+        set nearest_distance 1e12
+        foreach inst [lrange $ordered 0 end-1] {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest [lsearch -exact $ordered $inst]
+                set nearest_distance $distance
+            }
+        }
+        set ordered [linsert $ordered $nearest $divider]
     }
 
     # Rewire the scan inputs and the tap

@@ -61,7 +61,10 @@ proc clock_divider {clock} {
 
 # Sort a clock's sinks into registers, SRAMs and the bond clock's divider
 proc sink_groups {arrivals} {
-    set divider [[clock_divider bond_clk] getName]/CLK
+    set divider ""
+    if {[llength [get_clocks -quiet bond_clk]]} {
+        set divider [[clock_divider bond_clk] getName]/CLK
+    }
     set groups [dict create registers {} srams {} divider {}]
     dict for {pin time} $arrivals {
         set master [get_property [get_cells -of_objects [get_pins $pin]] ref_name]

@@ -53,3 +53,12 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - not run
      - 6,632
+   * - ``routed_gds.rst``
+     - GDS
+     - ``91325d2``+
+     - +41.1
+     - 0
+     - -11.1 (shift), -2.2 (func)
+     - 0
+     - 8
+     - 6,685
