@@ -27,7 +27,10 @@ the README was last brought up to date at the commit that changed it.
 | starting utilization | 56% | 56.00% | `runs/placement_cols640.rst` |
 | outline | 1.2:1, wider than tall | 194.99 x 162.54 um core | `runs/placement_cols640.rst` |
 | setup at SS, placed (ideal clocks) | within 5% of the period | core_clk +91.3 ps; shift no miss | `runs/placement_cols640.rst` |
-| setup at SS, routed | met | +32.4 ps (func) | `runs/route_trial.rst` |
+| setup at SS, routed | met | +41.1 ps (func), +1,888 ps (shift) | `runs/routed_gds.rst` |
+| hold, routed and extracted | met | func -2.2 ps at SS; shift -11.1 ps at SS, outputs -9.5 ps at FF | `runs/routed_gds.rst` |
+| core_clk / bond_clk insertion, extracted | 350 / 420 ps | 368.3 / 443.9 ps at SS | `runs/routed_gds.rst` |
+| DRC markers from the router | none | 8 (M4 spacing at stacked macro pins) | `runs/routed_gds.rst` |
 | hold at SS and FF, routed | met | func -1.3 ps at FF; shift -94.9 ps at SS (before shift hold repair) | `runs/route_trial.rst` |
 | hold at global route, second pass | met | func -44.7 ps at FF; shift +9.7 ps | `runs/second_pass_grt.rst` |
 | core_clk insertion | 350 ps or less | 408.6 ps at SS (global route) | `runs/second_pass_grt.rst` |
@@ -49,8 +52,8 @@ the README was last brought up to date at the commit that changed it.
   check pass.
 
 ### Open
-Every open item stands in `signoff/pending` with its reason. The second pass (shift-mode hold repair added) was
-in detailed routing when these figures were taken; the routed figures above are from the first pass. Open:
+Every open item stands in `signoff/pending` with its reason. The second pass reached a routed, filled database and a GDS (`runs/routed_gds.rst`,
+picture `runs/routed_layout.png`); DRC, LVS, gate-level simulation and equivalence have not been run on it. Open:
 func hold at FF, the divider register's clock slew, a few FF slew and hold misses of a few ps, 8 router spacing markers at macro
 pins, insertion delay over the limit on both trees, and the checks not yet run on a final database (DRC, LVS,
 gate-level simulation, equivalence). Two mutants in the tag FIFO's reset handshake survive; the bench cannot
