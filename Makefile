@@ -26,7 +26,7 @@ FLOW_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=$(THRE
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_SCRIPTS := flow/kit.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place place-check scan cts shift grt route final gds final-report clean-flow FORCE
+.PHONY: synth floorplan pdn place place-check scan cts hold shift grt route eco final gds final-report clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -34,9 +34,11 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb $(BUILD)/4_place.png
 scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/4_2_cts.odb
+hold: $(BUILD)/4_2_hold_SS.odb
 shift: $(BUILD)/4_3_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
 gds: $(BUILD)/6_final.gds
 
@@ -100,10 +102,33 @@ $(BUILD)/keys/cts.key: $(BUILD)/4_1_scan.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow
 $(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 
+# Repair hold at both corners, then the generated clocks' paths at the fast
+# corner and at the slow one, each loaded alone
+$(BUILD)/keys/hold.key: $(BUILD)/4_2_cts.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_2_hold.odb: $(BUILD)/keys/hold.key
+	$(FLOW_ENV) HOLD_INPUT=4_2_cts.odb HOLD_OUTPUT=4_2_hold.odb \
+		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold.log
+
+$(BUILD)/keys/hold_FF.key: $(BUILD)/4_2_hold.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_2_hold_FF.odb: $(BUILD)/keys/hold_FF.key
+	$(FLOW_ENV) FLOW_CORNERS=FF HOLD_INPUT=4_2_hold.odb HOLD_OUTPUT=4_2_hold_FF.odb \
+		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_FF.log
+
+$(BUILD)/keys/hold_SS.key: $(BUILD)/4_2_hold_FF.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
+	$(FLOW_ENV) FLOW_CORNERS=SS HOLD_INPUT=4_2_hold_FF.odb HOLD_OUTPUT=4_2_hold_SS.odb \
+		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_SS.log
+
 # Shift mode has paths between trees that only it times
 SHIFT_SDC := constraints/cec_shift.sdc
 
-$(BUILD)/keys/shift.key: $(BUILD)/4_2_cts.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl FORCE
+$(BUILD)/keys/shift.key: $(BUILD)/4_2_hold_SS.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_3_shift.odb: $(BUILD)/keys/shift.key
@@ -121,7 +146,15 @@ $(BUILD)/keys/route.key: $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flo
 $(BUILD)/5_2_route.odb: $(BUILD)/keys/route.key
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
-$(BUILD)/keys/final.key: $(BUILD)/5_2_route.odb $(OPENROAD_SCRIPTS) flow/final.tcl FORCE
+# Repair the last hold misses on the routed database, with extracted wires,
+# in both modes at both corners, and route the changed nets
+$(BUILD)/keys/eco.key: $(BUILD)/5_2_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco.key
+	$(FLOW_ENV) SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+
+$(BUILD)/keys/final.key: $(BUILD)/5_3_eco.odb $(OPENROAD_SCRIPTS) flow/final.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/6_final.odb: $(BUILD)/keys/final.key
@@ -147,6 +180,18 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def $(DESIGN) \
 		$(BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
 
+# Write the hand-off views for the chip top and read each one back
+.PHONY: handoff
+handoff: $(BUILD)/handoff/cec_FF.lib
+
+$(BUILD)/keys/handoff.key: $(BUILD)/6_final.odb $(BUILD)/6_final.gds constraints/cec_func.sdc $(SHIFT_SDC) \
+		flow/kit.tcl flow/handoff.tcl flow/handoff.sh FORCE
+	$(call update_key,openroad -version)
+
+$(BUILD)/handoff/cec_FF.lib: $(BUILD)/keys/handoff.key
+	FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
+		SHIFT_SDC=$(SHIFT_SDC) flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff.log
+
 # Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
 	for mode in func shift; do \
@@ -157,7 +202,7 @@ final-report: $(BUILD)/6_final.odb flow/final_report.tcl
 	done
 
 clean-flow:
-	rm -rf $(BUILD)/keys $(BUILD)/logs $(BUILD)/reports $(BUILD)/[1-6]_* $(BUILD)/scan_chains.txt
+	rm -rf $(BUILD)/keys $(BUILD)/logs $(BUILD)/reports $(BUILD)/[1-6]_* $(BUILD)/eco $(BUILD)/handoff $(BUILD)/scan_chains.txt
 
 FORCE:
 
@@ -225,9 +270,11 @@ early: $(BUILD)/4_place.odb
 # Test command of the repository
 ci: verify place place-check early xprop-check
 
-# Sign off the routed design: the sign-off command, then the own checks on its parasitics
+# Sign off the routed design: the sign-off command, the own checks on its
+# parasitics, and the hand-off views
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) --out build/signoff/cec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

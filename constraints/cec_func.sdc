@@ -79,11 +79,28 @@ set_output_delay {*}$rd_io -min 0 [get_ports {tag_data[*] tag_valid}]
 set_input_delay {*}$rd_io -max 1100 [get_ports tag_ready]
 set_input_delay {*}$rd_io -min 0 [get_ports tag_ready]
 
-# Scan ports, south; static in this mode, timed against core_clk with the mask stream's budget
-set_input_delay {*}$core_io -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_io -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_io -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_io -min 0 [get_ports {scan_out[*]}]
+# Scan ports, south; static in this mode, timed with the mask stream's budget
+# The chains are shared among the trees in the order core, bond, cfg, rd, so
+# the last chain holds the rd_clk registers and its ports are timed on rd_clk.
+set rd_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $rd_chain} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set rd_scan_in [get_ports "scan_in\[$rd_chain\]"]
+set rd_scan_out [get_ports "scan_out\[$rd_chain\]"]
+set_input_delay {*}$core_io -max 450 $core_scan_in
+set_input_delay {*}$core_io -min 0 $core_scan_in
+set_output_delay {*}$core_io -max 450 $core_scan_out
+set_output_delay {*}$core_io -min 0 $core_scan_out
+set_input_delay {*}$rd_io -max 450 $rd_scan_in
+set_input_delay {*}$rd_io -min 0 $rd_scan_in
+set_output_delay {*}$rd_io -max 450 $rd_scan_out
+set_output_delay {*}$rd_io -min 0 $rd_scan_out
 
 # Bound the asynchronous reset inputs; each enters a two-stage synchronizer, so hold is not checked
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]

@@ -146,3 +146,48 @@ Second review
      - Synchronized assertion; the divider finishes the high phase and stops in phase 2; ``mask_valid`` changes only
        at a launch edge; the minimum reset length covers it.
      - ``test=resets`` (pulse widths at the port)
+
+Third review
+------------
+
+The clock tree schedule and the two floorplan changes of the third pass (``runs/third_pass.rst``) were reviewed
+in the same way, from the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The forwarded ``mask_clk`` leaves a core register near the core mean, while the data leaves the bond
+       registers, which lag it by the divider path (about 45 to 75 ps at SS from the Liberty tables), so the
+       launch across the bus, clock included, misses 60 ps.
+     - serious
+     - The ``mask_clk`` register gets a scheduled late offset to the bond registers' mean, made by delay buffers
+       ahead of its clock pin (``flow/cts.tcl``), and is listed in the offset table.
+     - clock report (``make clock-report``): launch skew with ``mask_clk``, offset table
+   * - T2
+     - The plan gave the mask bus no launch-skew budget; a bond tree at the domain limit of 80 ps met the plan
+       and failed the requirement.
+     - serious
+     - Launch skew of 60 ps added to the targets, at the clock pins, the register outputs and the ports, with
+       the bond tree held to 45 ps.
+     - clock report: mask bus table at SS and FF
+   * - T3
+     - The SRAM offset was said to buy setup through the rotate and scramble stages, but the macro outputs are
+       registered first; the offset serves hold at the macro inputs at FF and costs setup on the paths into the
+       macros.
+     - minor
+     - The plan's offset table says so; the offset table of the clock report gives the slack of the paths into
+       and out of each macro at SS and FF.
+     - clock report: scheduled offsets
+   * - T4
+     - Registers of the mask bus are put in rows 3 and 4 only; at a pin pitch of 0.48 to 0.62 um a 1.35 um scan
+       flop does not fit, so the legalizer moves them sideways or lower.
+     - minor
+     - Not changed: the moves are a few um of wire; the launch skew at the ports is measured on the routed design.
+     - clock report: mask bus port spread

@@ -84,5 +84,51 @@ inactive. Outside test, tie ``test_mode`` and ``scan_en`` to 0.
 Views
 -----
 
-``make gds`` writes the GDS and the final database; the LEF, Liberty timing model, netlist, SPEF and SDC
-hand-off views are not yet produced by the Makefile.
+``make handoff`` writes the views for the chip top into ``build/cec/handoff/`` from the final database
+``6_final.odb`` and its GDS, with ``flow/handoff.sh`` and ``flow/handoff.tcl``. Each step runs in an OpenROAD
+session of its own at 4 threads, and the run stops at the first step or read-back check that fails. The figures
+below come from a run of ``flow/handoff.sh`` on the final database written on 25 December 2026 at 22:44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - File
+     - What it is
+     - How it is made
+   * - ``cec.gds``
+     - the layout, with fill, decap and tap cells and the supply grid
+     - a copy of ``6_final.gds`` from ``make gds``
+   * - ``cec.lef``
+     - abstract, 199.314 x 166.860 um: 553 pins (signals on M4 and M5, ``VDD`` and ``VSS`` on M7), and M1 to
+       M7 obstructed over the whole block, so your router crosses it on M8 and M9
+     - ``write_abstract_lef -bloat_occupied_layers``; read back with the technology LEF
+   * - ``cec.v``
+     - netlist without fill, decap and tap cells (41,391 instances)
+     - ``write_verilog -remove_cells`` with every master that has no signal pin; read back and counted
+   * - ``cec_pg.v``
+     - netlist with supply connections and every cell, for your LVS
+     - ``write_verilog -include_pwr_gnd``
+   * - ``cec_SS.spef``, ``cec_FF.spef``
+     - parasitics of the routed wires
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``, which has one process corner, so the two
+       files hold the same values
+   * - ``cec_func.sdc``, ``cec_shift.sdc``
+     - the mode's constraints with flat values; port delays count from a register clock pin inside the block
+       (``-reference_pin``)
+     - the mode's SDC read on the final database with the clock tree built, then ``write_sdc``; read back
+       without the helper file that the source SDC sources
+   * - ``cec_SS.lib``, ``cec_TT.lib``, ``cec_FF.lib``
+     - timing model of the block at each corner, 553 pins
+     - ``write_timing_model`` with ``cec_func.sdc`` and the extracted parasitics, one corner a session; read
+       back, and each clock-to-output arc is faster at FF than at TT and at TT than at SS
+
+The timing models leave out the SDC's driving cell and drive the inputs ideally, so your top adds its own
+driver's delay once. The SRAMs have a typical view only, which serves at every corner.
+
+The models have no arcs to ``mask_data``, ``mask_grp`` and ``scan_out[13]``, which ``bond_clk`` launches:
+``write_timing_model`` relates an output only to a clock that is defined on a port, and ``bond_clk`` is
+generated inside the block. ``mask_clk``'s own arcs refer to ``mask_clk`` itself, and OpenSTA drops them on
+reading (STA-1212). The mask bus is constrained at the block's pins against ``mask_clk`` (see Port budgets):
+route ``mask_clk`` and the bus from those pins to the pixel die with matched delays, or time them flat with
+``cec.v``, ``cec_SS.spef`` and ``cec_func.sdc``.

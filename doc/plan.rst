@@ -26,6 +26,10 @@ Targets
      - ``core_clk`` 350 ps or less; ``bond_clk`` 420 ps or less through the divider
    * - skew
      - 80 ps or less in each domain apart from scheduled offsets; each offset 150 ps or less and listed
+   * - mask bus launch
+     - 60 ps or less across ``mask_data``, ``mask_grp``, ``mask_valid`` and the forwarded ``mask_clk`` (its
+       three-cycle offset aside), at the register clock pins, the register outputs and the ports, at SS and FF;
+       the bond tree is held to 45 ps so that clock-to-output and the port wires fit in the rest
    * - hold buffers, SLVT
      - hold buffers 10% of standard-cell area or less; SLVT 25% of instances or less
    * - floorplan
@@ -267,6 +271,55 @@ In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode ``test_m
 only ``scan_clk`` runs. Every functional register is a scan flop; the chains (16) each stay in one clock domain
 and never end on a synchronizer's first stage. ``scan_en`` drives the test enable of every clock gate.
 
+Clock trees
+-----------
+
+Each tree starts at its scan clock mux, which stays beside its port with a root buffer next to it. The
+tree builder (OpenROAD's clock tree synthesis) builds the core, cfg, rd and bond trees from SLVT buffers on
+M5 to M7, with the trunks on a double-spacing rule; the muxes and the divider's clock stage are SLVT as well,
+and the clock gates stay LVT. Registers that the builder's clustering leaves more than 30 um from their leaf
+buffer are moved to the nearest leaf of the same tree, so that no clock pin sees a long wire.
+
+Five schedules are set by hand after the tree is built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Sinks
+     - Offset against the core register mean
+     - Reason
+   * - 18 SRAM clock pins
+     - 60 to 80 ps early (planned 70 ps)
+     - hold at the macro inputs at FF, where the macros' 55 ps hold time (10% derate included) exceeds a
+       register's clock-to-output; the offset costs the same amount of setup on the paths into the macros
+       (address, data and enables), which have several hundred ps to spare. The macro outputs are registered
+       before the rotate and scramble stages, so those stages gain nothing from it. Each pin is driven by its
+       own buffer hung on an ungated net of the core tree and trimmed with small buffers
+   * - divider register ``u_bond.u_clkdiv.bond_register``
+     - 150 ps or less early (late arrival at SS)
+     - it starts ``bond_clk``, which passes the divider, the bond mux and a three-level tree, so its early edge
+       brings the bond registers near the core mean; it is fed from the core mux by its own buffers, and delay
+       buffers ahead of its clock pin keep it within the offset limit
+   * - register of the forwarded ``mask_clk``
+     - late, at the bond registers' mean (about 90 ps at SS)
+     - the forwarded clock leaves this core register while the bus leaves the bond registers, which lag the
+       core mean by the divider path; delay buffers ahead of its clock pin keep the launch across the bus within
+       60 ps
+   * - cfg tree
+     - within about 12 ps of the core mean
+     - timed paths between ``cfg_clk`` and ``core_clk``; a chain of buffers behind the cfg root
+   * - bond and rd trees in shift mode
+     - within about 12 ps of the core mean on ``scan_clk``
+     - without them the bond and rd chains and outputs would shift 100 to 140 ps ahead of the core tree; buffers
+       ahead of each late tree's scan input
+
+Hold is repaired after the tree in three sessions. The first loads both corners and leaves the paths to and
+from ``bond_clk`` and ``mask_clk`` alone, because with both corners loaded the tool gives a generated clock the
+slow corner's latency up to its divider at the fast corner too. Sessions with only the fast corner and then
+only the slow corner loaded repair those paths. Shift mode gets its own hold repair, and the last misses after
+routing are repaired on the routed database with extracted parasitics, one corner at a time.
+
 Crossings
 ---------
 
@@ -359,7 +412,10 @@ The floorplan follows the data flow from south-west (records) to north (mask bus
 Each lane is a 2 x 2 block of macros with the left column mirrored, so that all four macros' pins face a
 channel of about 12 um in the middle. The channel holds the pointer loop's multiplexer, the capture registers
 and the write staging. The dictionary is in the upper row next to the path north. Backs of adjacent lanes
-abut. The core is sized from 56% utilization at 1.2:1; the lane band needs about 186 um of core width, which
+abut. The two rows of macros stand 43.2 um apart (20 rows of M4 tracks and cell rows at 2.16 um), which leaves
+1.2 um between them, because abutted, the upper macro's lowest pin lies closer to the lower macro's obstruction
+than wide M4 metal allows. The register, output gate and port buffer of each mask bus bit are placed in the
+top four rows under its pin, so that the bits leave the block with equal wires. The core is sized from 56% utilization at 1.2:1; the lane band needs about 186 um of core width, which
 holds while the standard cells take at least about 4,600 um2. The figures of the first placement are in
 ``runs/``.
 

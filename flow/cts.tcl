@@ -48,6 +48,35 @@ dict for {clock mux} $muxes {
     $mux setPlacementStatus FIRM
 }
 
+# Put the clock path's own cells on SLVT
+# The muxes and the divider with its output stage lie on every path of their
+# trees; the faster flavour shortens the insertion delay at SS. The divider's
+# stage ends at the buffer that the SDC names as bond_clk's source. The clock
+# gates stay LVT: with SLVT gates the tree builder's balance between gated
+# and free branches left 90 ps of skew.
+proc use_slvt {inst} {
+    global db
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} {
+        return 0
+    }
+    $inst swapMaster [$db findMaster $fast_name]
+    return 1
+}
+set clock_cells [concat [dict values $muxes] [list $divider]]
+set stage [[[$divider findITerm QN] getNet] getITerms]
+foreach iterm $stage {
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend clock_cells [$iterm getInst]
+    }
+}
+lappend clock_cells [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks bond_clk] sources]]]
+set swapped 0
+foreach inst [lsort -unique $clock_cells] {
+    incr swapped [use_slvt $inst]
+}
+puts "cts: $swapped clock path cells moved to SLVT"
+
 # Take the SRAM and divider clock pins off the tree
 # The SRAMs are hung on the register tree earlier than its registers, and the
 # divider near the root, once the tree is built.
@@ -72,10 +101,62 @@ puts "cts: [llength $detached] clock pins taken off the core tree"
 # Buffers may stand where the tree wants them, over macros too, and are
 # legalized into the nearest rows; avoiding the lane band instead moved
 # branch points to its south edge, 80 um from their sinks.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable \
     -apply_ndr none -repair_clock_nets -no_obstruction_aware
+
+# Move far sinks to the nearest leaf of their tree
+# The sink clustering can leave a register far from its leaf buffer (80 um
+# for one bond register), whose clock pin then misses the 60 ps slew limit.
+# Leaf nets are named after their tree, so a sink only moves within its tree.
+set leaf_limit 30.0
+set leaf_drivers {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaf_drivers $tree [list $net [$iterm getInst]]
+            }
+        }
+    }
+}
+proc distance_um {inst_a inst_b} {
+    global dbu
+    lassign [$inst_a getLocation] xa ya
+    lassign [$inst_b getLocation] xb yb
+    return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($dbu)}]
+}
+set moved_sinks 0
+dict for {tree drivers} $leaf_drivers {
+    foreach entry $drivers {
+        lassign $entry net driver
+        foreach iterm [$net getITerms] {
+            set sink [$iterm getInst]
+            if {![$iterm isInputSignal] || [distance_um $driver $sink] <= $leaf_limit} {
+                continue
+            }
+            set best_net ""
+            set best_distance [distance_um $driver $sink]
+            foreach other $drivers {
+                lassign $other other_net other_driver
+                set distance [distance_um $other_driver $sink]
+                if {$distance < $best_distance} {
+                    set best_net $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best_net ne ""} {
+                puts [format "cts: %s moved from %s to %s, %.1f um from its new leaf" \
+                    [$sink getName] [$net getName] [$best_net getName] $best_distance]
+                odb::dbITerm_disconnect $iterm
+                odb::dbITerm_connect $iterm $best_net
+                incr moved_sinks
+            }
+        }
+    }
+}
+puts "cts: $moved_sinks sinks moved to a nearer leaf"
 
 # Reorder each scan chain leaf by leaf
 # The chains were cut by place before the tree existed, so neighbours in a
@@ -297,11 +378,13 @@ proc hang {iterm name target taps} {
     return $buffer
 }
 
-# Move a hung buffer to its tap's parent net, within 40 um
-proc move_up {buffer taps} {
-    set input [$buffer findITerm A]
+# Move a clock input to its tap's parent net, within 40 um
+proc move_up {input taps} {
+    if {![dict exists $taps [$input getNet]]} {
+        return 0
+    }
     set parent [dict get $taps [$input getNet] parent]
-    lassign [$buffer getLocation] x y
+    lassign [[$input getInst] getLocation] x y
     if {$parent eq "" || [tap_distance [dict get $taps $parent] $x $y] > 40.0} {
         return 0
     }
@@ -330,7 +413,7 @@ odb::dbITerm_connect [$feed findITerm A] [[$core_mux findITerm Y] getNet]
 set feed_net [odb::dbNet_create $block divider_clock_trunk]
 $feed_net setSigType CLOCK
 odb::dbITerm_connect [$feed findITerm Y] $feed_net
-set repeater [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] divider_clock_repeater]
+set repeater [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] divider_clock_repeater]
 lassign [$divider getLocation] divider_x divider_y
 $repeater setLocation [expr {($x + $divider_x) / 2}] [expr {($y + $divider_y) / 2}]
 $repeater setPlacementStatus PLACED
@@ -368,7 +451,7 @@ foreach round {1 2 3 4} {
     set moved 0
     dict for {buffer pin} $sram_buffers {
         if {[sram_error $pin] > 5.0} {
-            incr moved [move_up $buffer $taps]
+            incr moved [move_up [$buffer findITerm A] $taps]
         }
     }
     if {!$moved} {
@@ -408,6 +491,185 @@ set target_mean [core_mean]
 dict for {buffer pin} $sram_buffers {
     set measured [pin_arrival $pin core_clk SS]
     puts [format "cts: %s at %.1f ps, %.1f ahead of the register mean" $pin $measured [expr {$target_mean - $measured}]]
+}
+
+# Balance the clock gates' branches
+# The tree builder balances gated branches against each other coarsely: the
+# means of the 45 gated groups spread over 85 ps at SS after it. A gate whose
+# registers lie more than 15 ps after the register mean is moved up to its
+# tap's parent net, and one that lies more than 15 ps before it gets a small
+# buffer ahead of its clock pin, for up to four rounds.
+proc gate_sinks {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [string map {\\ {}} [$inst getName]]/CLK
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+proc plain_arrivals {clock} {
+    set plain {}
+    dict for {pin arrival} [clock_arrivals $clock SS] {
+        dict set plain [string map {\\ {}} $pin] $arrival
+    }
+    return $plain
+}
+set taps [core_tree_taps]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]
+            && [dict exists $taps [[$inst findITerm CLK] getNet]]} {
+        set sinks [gate_sinks $inst]
+        if {[llength $sinks]} {
+            dict set gates $inst $sinks
+        }
+    }
+}
+foreach round {1 2 3 4} {
+    set arrivals [plain_arrivals core_clk]
+    set target_mean [core_mean]
+    set moved 0
+    set delayed 0
+    set worst 0.0
+    dict for {gate sinks} $gates {
+        set total 0.0
+        set count 0
+        foreach pin $sinks {
+            if {[dict exists $arrivals $pin]} {
+                set total [expr {$total + [dict get $arrivals $pin]}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "cts: no arrival at the registers behind [$gate getName]"
+        }
+        set error [expr {$total / $count - $target_mean}]
+        set worst [expr {max($worst, abs($error))}]
+        set clock_input [$gate findITerm CLK]
+        if {$error > 15.0} {
+            incr moved [move_up $clock_input $taps]
+        } elseif {$error < -15.0} {
+            set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
+            set net [$clock_input getNet]
+            set delay [odb::dbInst_create $block $trim_master ${name}_clock_delay_$round]
+            $delay setLocation {*}[$gate getLocation]
+            $delay setPlacementStatus PLACED
+            set delay_net [odb::dbNet_create $block ${name}_clock_delay_net_$round]
+            $delay_net setSigType CLOCK
+            odb::dbITerm_disconnect $clock_input
+            odb::dbITerm_connect [$delay findITerm A] $net
+            odb::dbITerm_connect [$delay findITerm Y] $delay_net
+            odb::dbITerm_connect $clock_input $delay_net
+            incr delayed
+        }
+    }
+    puts [format "cts: gate round %d, worst group %.1f ps from the mean %.1f ps, %d moved up, %d delayed" \
+        $round $worst $target_mean $moved $delayed]
+    if {!$moved && !$delayed} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set taps [core_tree_taps]
+}
+
+# Hold the divider within its scheduled offset
+# The divider takes an early edge so that the bond registers land near the
+# core mean, but a core register may lead its tree's mean by 150 ps at most.
+# Small buffers go ahead of its clock pin until its late arrival leads by
+# 150 ps or less; the offset as the clock report measures it, from the mean
+# of the early and late arrivals, comes out about 8% smaller.
+set divider_pin [$divider getName]/CLK
+set divider_delays 0
+while {1} {
+    set target_mean [core_mean]
+    set lead [expr {$target_mean - [pin_arrival $divider_pin core_clk SS]}]
+    puts [format "cts: divider leads the core mean by %.1f ps, %d delay buffers" $lead $divider_delays]
+    if {$lead <= 150.0 || $divider_delays >= 12} {
+        break
+    }
+    set clock_iterm [$divider findITerm CLK]
+    set net [$clock_iterm getNet]
+    set delay [odb::dbInst_create $block $trim_master divider_clock_delay_$divider_delays]
+    $delay setLocation {*}[$divider getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block divider_clock_delay_net_$divider_delays]
+    $delay_net setSigType CLOCK
+    odb::dbITerm_disconnect $clock_iterm
+    odb::dbITerm_connect [$delay findITerm A] $net
+    odb::dbITerm_connect [$delay findITerm Y] $delay_net
+    odb::dbITerm_connect $clock_iterm $delay_net
+    incr divider_delays
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Launch mask_clk with the bond registers
+# The forwarded clock leaves a core register, while the bus that it travels
+# with leaves the bond registers, which lag the core mean by the divider
+# path. Small buffers ahead of its clock pin bring it to the bond registers'
+# mean, so that the launch skew across the bus, forwarded clock included,
+# stays within 60 ps.
+set net [[$block findBTerm mask_clk] getNet]
+set mask_clock_register ""
+while {$mask_clock_register eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "cts: no register drives the mask_clk port"
+    }
+    if {[[$driver getMaster] isSequential]} {
+        set mask_clock_register $driver
+    } else {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+set mask_clock_pin [$mask_clock_register getName]/CLK
+set mask_clock_delays 0
+while {1} {
+    lassign [spread [dict get [sink_groups [clock_arrivals bond_clk SS]] registers]] count low bond_mean high
+    set lag [expr {$bond_mean - [pin_arrival $mask_clock_pin core_clk SS]}]
+    puts [format "cts: mask_clk register %.1f ps ahead of the bond mean, %d delay buffers" $lag $mask_clock_delays]
+    if {$lag < 12.0 || $mask_clock_delays >= 8} {
+        break
+    }
+    set clock_iterm [$mask_clock_register findITerm CLK]
+    set net [$clock_iterm getNet]
+    set delay [odb::dbInst_create $block $trim_master mask_clock_delay_$mask_clock_delays]
+    $delay setLocation {*}[$mask_clock_register getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block mask_clock_delay_net_$mask_clock_delays]
+    $delay_net setSigType CLOCK
+    odb::dbITerm_disconnect $clock_iterm
+    odb::dbITerm_connect [$delay findITerm A] $net
+    odb::dbITerm_connect [$delay findITerm Y] $delay_net
+    odb::dbITerm_connect $clock_iterm $delay_net
+    incr mask_clock_delays
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Delay the cfg tree to the core mean
@@ -463,10 +725,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold at both corners
+# Repair setup
+# Hold is repaired in the next stages, one corner loaded at a time.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 # Final database of cec
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Connect the supplies of every cell

@@ -102,7 +102,12 @@ set margin 2.16
 set channel_width 12.0
 set lane_width [expr {2 * $ram_width + $channel_width}]
 set band_width [expr {4 * $lane_width}]
-set band_height [expr {2 * $ram_height}]
+# Stack each lane's macros on a 2.16 um pitch, where rows and M4 tracks meet
+# Abutted, the upper macro's lowest M4 pin lies 0.048 um from the lower
+# macro's obstruction, under the 0.072 um that its wide metal needs; the
+# pitch leaves a 1.2 um gap between them.
+set stack_pitch [expr {ceil($ram_height / 2.16) * 2.16}]
+set band_height [expr {$stack_pitch + $ram_height}]
 
 # Place a macro on the manufacturing grid
 proc place_ram {inst x y orientation} {
@@ -130,7 +135,7 @@ proc lay_out_core {core_area} {
     global block dbu aspect row_height site_width margin site_name platform_dir tap_master
     global core_width core_height core_lx core_ly core_ux core_uy
     global ram_width ram_height channel_width lane_width band_width band_height
-    global band_lx band_ux band_ly band_uy middle_x lane_macros schedule_macros
+    global band_lx band_ux band_ly band_uy middle_x lane_macros schedule_macros stack_pitch
     global schedule_width schedule_height schedule_ux halo north_share edge_room
 
     # Clear a previous layout
@@ -210,7 +215,7 @@ proc lay_out_core {core_area} {
     foreach lane {0 1 2 3} {
         set left_x [expr {$band_lx + $lane * $lane_width}]
         set right_x [expr {$left_x + $ram_width + $channel_width}]
-        set upper_y [expr {$band_ly + $ram_height}]
+        set upper_y [expr {$band_ly + $stack_pitch}]
         place_ram [dict get $lane_macros $lane rcp0] $left_x $band_ly MY
         place_ram [dict get $lane_macros $lane rcp1] $left_x $upper_y MY
         place_ram [dict get $lane_macros $lane rcp2] $right_x $band_ly R0

@@ -18,10 +18,10 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_g
 estimate_parasitics -global_routing
 
 # Repair what the routed wires broke
-# The margins cover the step from routing estimates to extracted wires.
+# The margins cover the step from routing estimates to extracted wires. Hold
+# is left to the routed ECO stage, which loads one corner at a time.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 8 -setup_margin 0
 detailed_placement
 check_placement -verbose
 

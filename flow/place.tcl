@@ -19,6 +19,52 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# Pull the mask bus's output stages under their pins
+# The bus must launch within 60 ps across its bits, so each port's register,
+# its output gates and its port buffer stand in the top rows under the pin:
+# the buffer in the first row, gates in the second and third, registers in
+# the third or fourth. The walk back from the pin stops at registers and
+# after three gates, so the logic ahead of the registers stays where it is.
+set dbu [[ord::get_db] getDbuPerMicron]
+set row_height [expr {round(0.27 * $dbu)}]
+set core_top [[$block getCoreArea] yMax]
+set pulled_cells 0
+proc pull_stage {net x row} {
+    global core_top row_height pulled_cells
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || $row > 4} {
+            return
+        }
+        if {[$master isSequential]} {
+            set row [expr {3 + $pulled_cells % 2}]
+        } elseif {$row > 3} {
+            return
+        }
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$core_top - $row * $row_height}]
+        incr pulled_cells
+        if {[$master isSequential]} {
+            return
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                pull_stage [$input getNet] $x [expr {$row + 1}]
+            }
+        }
+    }
+}
+set ports [get_ports {mask_data[*] mask_grp[*] mask_valid mask_clk}]
+foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    pull_stage [$bterm getNet] [expr {([$box xMin] + [$box xMax]) / 2}] 1
+}
+puts "place: $pulled_cells cells of [llength $ports] mask bus output stages pulled under their pins"
+
 # Repair slew, capacitance and fanout, and spread the tie cells
 repair_design
 repair_tie_fanout [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]

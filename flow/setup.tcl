@@ -6,9 +6,15 @@ set design_top $::env(DESIGN_TOP)
 set_thread_count $::env(THREADS)
 
 # Define the slow and fast corners
-# The standard cells come first, so that the SDC counts in ps and fF.
-define_corners SS FF
-foreach corner {SS FF} {
+# The standard cells come first, so that the SDC counts in ps and fF. A stage
+# may load one corner alone: with both loaded, bond_clk takes the slow
+# corner's latency up to its divider at the fast corner too.
+set flow_corners {SS FF}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set flow_corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
     foreach lib [kit_cell_libs $corner $vt_flavours] {
         read_liberty -corner $corner $lib
     }

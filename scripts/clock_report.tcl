@@ -244,6 +244,27 @@ proc measure_trees {} {
     if {![llength $roots]} {
         error "no clock multiplexer (*clkmux.u_mux) found"
     }
+
+    # Add the register that launches the forwarded clock
+    foreach start [get_fanin -to [get_ports mask_clk] -startpoints_only -flat] {
+        set inst [$start instance]
+        if {[dict exists $registers $inst] && ![dict exists $generators $inst]} {
+            dict set generators $inst mask_clk
+        }
+    }
+
+    # Add the registers that feed a multiplexer's functional input
+    # In shift mode no clock is generated, but the divider keeps its scheduled
+    # offset, so it is found by structure as well.
+    foreach root $roots {
+        regexp {(?:^|\.)u_([a-z]+)_clkmux\.u_mux$} [get_full_name $root] -> fed_tree
+        foreach start [get_fanin -to [get_pins [get_full_name $root]/B1] -startpoints_only -flat] {
+            set inst [$start instance]
+            if {[dict exists $registers $inst] && ![dict exists $generators $inst]} {
+                dict set generators $inst ${fed_tree}_clk
+            }
+        }
+    }
     set trees {}
     set covered {}
     foreach root $roots {
@@ -360,6 +381,31 @@ proc measure_macro_paths {} {
     return $result
 }
 
+# Give a clock's arrival at a pin on its clock path, in ps from its edge
+# A generated clock's source path carries its master's tag marked (genclk);
+# the generated clock itself is marked (clock prop) from its source pin on.
+proc clock_path_arrival {pin clock kind side edges} {
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    foreach edge $edges {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\($kind\\)" [$path tag]]} {
+                set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+                if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+                    set found $time
+                }
+            }
+        }
+        $paths finish
+    }
+    if {$found eq ""} {
+        error "no $side arrival of $clock at [get_full_name $pin]"
+    }
+    return $found
+}
+
 # Launch skew of the mask bus, at its registers' outputs and at the ports
 proc measure_mask_bus {} {
     set ports [get_ports {mask_data[*] mask_grp[*] mask_valid}]
@@ -400,6 +446,20 @@ proc measure_mask_bus {} {
         if {[dict size $at_clock] != [llength $ports]} {
             error "mask bus: [dict size $at_clock] of [llength $ports] registers have a clock arrival"
         }
+
+        # Add the forwarded clock, launched three core cycles later by its own register
+        # Its arrivals come from core_clk's clock path through that register to the port.
+        set clock_port [get_ports mask_clk]
+        set starts [get_fanin -to $clock_port -startpoints_only -flat]
+        if {[llength $starts] != 1} {
+            error "mask_clk: [llength $starts] registers in its fan-in, expected 1"
+        }
+        set register [[lindex $starts 0] instance]
+        set register_clock [get_pins [get_full_name $register]/CLK]
+        dict set at_clock mask_clk [lindex [dict get [sink_latency $register_clock] core_clk] \
+            [expr {$delay eq "min" ? 0 : 1}]]
+        dict set at_output mask_clk [clock_path_arrival [get_pins [get_full_name $register]/QN] core_clk genclk $delay {rise fall}]
+        dict set at_port mask_clk [clock_path_arrival [sta::get_port_pin $clock_port] mask_clk "clock prop" $delay rise]
         dict set result $delay [dict create clock [summarise $at_clock] output [summarise $at_output] \
             port [summarise $at_port]]
         puts [format "clock_report: mask bus %s: clock spread %s ps, register output spread %s ps, port spread %s ps" \
@@ -676,7 +736,7 @@ proc merge_scenes {} {
         paths into and out of the macro.\n"
     puts $handle "$offset_table\n"
     puts $handle "Mask bus launch skew\n--------------------\n"
-    puts $handle "Spread over mask_data, mask_grp and mask_valid of the clock arrival at their registers,\
+    puts $handle "Spread over mask_data, mask_grp, mask_valid and the forwarded mask_clk of the clock arrival at their registers,\
         of the arrival at the register outputs (clock plus clock-to-output) and at the ports, each\
         at most $launch_skew_limit ps.\n"
     puts $handle "$mask_table\n"

@@ -137,8 +137,10 @@ set listed {}
 if {[file exists $chain_list]} {
     set handle [open $chain_list]
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {^chain (\d+) \S+ \S+ \S+ (\d+)$} $line -> index length]} {
+        if {[regexp {^chain (\d+) scan_in\[\d+\] scan_out\[\d+\] (\d+)$} $line -> index length]} {
             dict set listed $index $length
+        } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
+            error "scan_netlist: unparsed line in $chain_list: $line"
         }
     }
     close $handle

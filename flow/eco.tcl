@@ -1,0 +1,495 @@
+# Hold ECO on the routed database of cec
+#
+# Repairs the last hold misses with extracted wires, in both modes at both
+# corners, then legalizes only the new cells and routes only the nets that
+# changed. Reads $build_dir/5_2_route.odb, writes $build_dir/5_3_eco.odb.
+#
+# Timing sessions, one corner each
+# Sign-off times one corner per session. With both corners in one session a
+# divided clock (bond_clk) takes the slow corner's latency up to its divider
+# at the fast corner too, which invents fast-corner hold misses into the
+# bond registers (-44.6 ps on scan_in[13] into the divider's mask_valid
+# register, which passes one corner at a time); each SDC's port budgets also
+# take their reference register from the mean arrival over all loaded
+# corners, not over the one that sign-off loads. OpenSTA keeps one corner set
+# per session, and the SDC helper cannot replace a referenced input delay, so
+# the modes cannot follow each other in one session either. This script
+# therefore runs each repair in a session of its own, one mode and one corner
+# loaded, as sign-off does: it starts itself again under openroad with
+# ECO_PASS set. Setup is protected only at the loaded corner; the hold
+# buffers of the fast-corner passes go on scan inputs and on outputs timed
+# against scan_clk, where setup has hundreds of ps to spare, and the reports
+# after routing time every mode and corner again.
+#
+# Extraction
+# Each timing session reads the kit's extraction (as final_report.tcl makes
+# it) from a session of its own that writes no database: extraction rewrites
+# the wires in the database, and a database written after it gave the
+# detailed router some 400,000 violations among the old wires. Nets that an
+# earlier pass changed have no wires; they take placement estimates.
+#
+# Clock gates
+# Sign-off reads the sequential Liberty files without the ICG's
+# 'when : "(ENA) + (!ENA * SE)"' on its clock arc: with SE held at 1 (scan
+# shift), OpenSTA otherwise passes no edge through the gate and leaves the
+# row buffers' shift registers untimed. The timing sessions read run-time
+# copies without that line, or the repair never sees scan_in[9] into
+# lane[0].u_rowbuf.shift_half[361].
+
+source $::env(FLOW_DIR)/kit.tcl
+
+set build_dir $::env(BUILD_DIR)
+set threads $::env(THREADS)
+set eco_script [file normalize [info script]]
+set_thread_count $threads
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+
+# Hold margin in ps, so that TT passes between SS and FF and the new wires fit
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
+# Repair passes: mode, corner, database read, database written
+# The mask bus pass (flow/eco_bus.tcl) comes first, so that hold is repaired
+# on the bus as it will be routed.
+set pass_list {
+    {func  SS eco/0_bus.odb   eco/1_func_SS.odb}
+    {func  FF eco/1_func_SS.odb  eco/2_func_FF.odb}
+    {shift SS eco/2_func_FF.odb  eco/3_shift_SS.odb}
+    {shift FF eco/3_shift_SS.odb eco/4_shift_FF.odb}
+}
+set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(SHIFT_SDC)]
+
+# Run-time copy of a Liberty file without the ICG clock arc's condition
+proc timing_lib {lib} {
+    global eco_dir
+    if {[string match *.gz $lib]} {
+        return $lib
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "\n" text]
+    if {!$count} {
+        return $lib
+    }
+    set copy $eco_dir/[file tail $lib]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    return $copy
+}
+
+# Worst slack of the loaded corner, in ps
+proc worst {side} {
+    set paths [find_timing_paths -path_delay $side -sort_by_slack]
+    if {![llength $paths]} {
+        return none
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Net name -> its pins, for the nets of the block
+proc net_pins {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Append lines to a list file of the ECO
+proc append_list {file_name lines} {
+    set handle [open $file_name a]
+    foreach line $lines {
+        puts $handle $line
+    }
+    close $handle
+}
+
+proc read_list {file_name} {
+    if {![file exists $file_name]} {
+        return {}
+    }
+    set handle [open $file_name]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    return [lsort -unique [lsearch -all -inline -not -exact $lines ""]]
+}
+
+# ---------------------------------------------------------------------------
+# A timing session: one mode, one corner
+# ---------------------------------------------------------------------------
+# ECO_PASS = extract, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "extract"} {
+    read_db $build_dir/$::env(ECO_IN)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    exit
+}
+if {[info exists ::env(ECO_PASS)]} {
+    set pass $::env(ECO_PASS)
+    set mode $::env(ECO_MODE)
+    set corner $::env(ECO_CORNER)
+    set tag "eco $pass $mode $corner:"
+    suppress_message STA 1212
+
+    define_corners $corner
+    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+        read_liberty -corner $corner [timing_lib $lib]
+    }
+    read_db $build_dir/$::env(ECO_IN)
+    set block [ord::get_db_block]
+
+    # Extracted wires, and placement estimates for the nets an earlier pass
+    # changed (their wires are destroyed; the SPEF overrides every other net)
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set placed_spef $eco_dir/${pass}_${mode}_$corner.placed.spef
+    estimate_parasitics -placement -spef_file $placed_spef
+    read_spef $placed_spef
+    file delete $placed_spef
+    read_spef $::env(ECO_SPEF)
+
+    # The mode's SDC with the tree built, after the wires, since its port
+    # budgets count from the registers' mean clock arrival
+    set ::clock_tree_built 1
+    puts "$tag reading [dict get $mode_sdc $mode]"
+    read_sdc [dict get $mode_sdc $mode]
+    foreach pattern $dont_use_cells {
+        set_dont_use [get_lib_cells $pattern]
+    }
+    puts "$tag before, setup WNS [worst max] ps, hold WNS [worst min] ps"
+    if {$pass eq "report"} {
+        report_checks -path_delay min -digits 1 -fields {cap slew}
+        report_checks -path_delay max -digits 1
+        puts "ECO_RESULT $mode $corner setup [worst max] hold [worst min]"
+        exit
+    }
+
+    # Repair hold, keeping the setup margin
+    set before [net_pins $block]
+    set old_insts {}
+    foreach inst [$block getInsts] {
+        dict set old_insts [$inst getName] 1
+    }
+    if {$pass eq "bus"} {
+        source $::env(FLOW_DIR)/eco_bus.tcl
+    } else {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
+    puts "$tag after, setup WNS [worst max] ps, hold WNS [worst min] ps"
+    report_checks -path_delay min -group_path_count 3 -digits 1 -format end
+
+    # Record new cells and changed nets; drop the stale wires of changed nets
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $old_insts [$inst getName]]} {
+            lappend new_cells [$inst getName]
+        }
+    }
+    set changed {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    dict for {name pins} $before {
+        if {[$block findNet $name] eq "NULL"} {
+            lappend changed $name
+        }
+    }
+    set destroyed 0
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    append_list $eco_dir/new_cells.txt $new_cells
+    append_list $eco_dir/changed_nets.txt $changed
+    puts "$tag [llength $new_cells] cells added, [llength $changed] nets changed, $destroyed wires destroyed"
+    write_db $build_dir/$::env(ECO_OUT)
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# The driver: repair passes, then placement and routing of the changes
+# ---------------------------------------------------------------------------
+set start [clock seconds]
+file delete -force {*}[glob -nocomplain $eco_dir/*]
+
+# Run one timing session, print its summary lines and return its result
+proc run_pass {pass mode corner in {out ""}} {
+    global threads eco_dir eco_script
+    set ::env(ECO_PASS) $pass
+    set ::env(ECO_MODE) $mode
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_IN) $in
+    set ::env(ECO_OUT) $out
+    # The extracted wires of the database read, once for each database
+    set ::env(ECO_SPEF) $eco_dir/[file rootname [file tail $in]].spef
+    if {![file exists $::env(ECO_SPEF)]} {
+        set ::env(ECO_PASS) extract
+        set log $eco_dir/extract_[file rootname [file tail $in]].log
+        if {[catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
+                || ![file exists $::env(ECO_SPEF)]} {
+            error "eco: extraction of $in failed, see $log: $message"
+        }
+        set ::env(ECO_PASS) $pass
+    }
+    set log $eco_dir/${pass}_${mode}_${corner}_[file rootname [file tail $in]].log
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
+    unset ::env(ECO_PASS)
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set result ""
+    foreach line [split $text \n] {
+        if {[regexp {^(eco |\[ERROR|\[INFO RSZ|Error)} $line] || [regexp {^(Iteration|\s*final \|)} $line]} {
+            puts $line
+        }
+        regexp {^ECO_RESULT (.*)$} $line -> result
+    }
+    if {$failed || ($out ne "" && ![file exists $::build_dir/$out])} {
+        error "eco: $pass session $mode $corner failed, see $log: $message"
+    }
+    return $result
+}
+
+# Slack of every mode and corner
+proc report_all {odb_file} {
+    set rows {}
+    foreach mode {func shift} {
+        foreach corner {SS FF} {
+            lappend rows [run_pass report $mode $corner $odb_file]
+        }
+    }
+    return $rows
+}
+
+set before [report_all 5_2_route.odb]
+run_pass bus func SS 5_2_route.odb eco/0_bus.odb
+foreach entry $pass_list {
+    lassign $entry mode corner in out
+    run_pass repair $mode $corner $in $out
+}
+puts "eco: repair passes took [expr {[clock seconds] - $start}] s"
+
+# ---------------------------------------------------------------------------
+# Place the new cells and route the changed nets
+# ---------------------------------------------------------------------------
+set route_start [clock seconds]
+read_db $build_dir/[lindex $pass_list end 3]
+set block [ord::get_db_block]
+set new_cells {}
+foreach name [read_list $eco_dir/new_cells.txt] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend new_cells $inst
+    }
+}
+set changed_nets {}
+foreach name [read_list $eco_dir/changed_nets.txt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend changed_nets $net
+    }
+}
+puts "eco: [llength $new_cells] new cells, [llength $changed_nets] changed nets"
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Make room for the new cells: take out the fill near each, in its row and
+# the rows next to it, widening the window until at least three times the
+# cell's width is free; the rest of the fill stays as routed
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend fill [expr {[$box yMin] / $row_height}] \
+            [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set taken [dict create]
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set need [expr {3 * ([$box xMax] - [$box xMin])}]
+    set reach 3000
+    set rows 1
+    while 1 {
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $rows * $row_height}]
+        set y1 [expr {[$box yMax] + $rows * $row_height}]
+        set found {}
+        set width 0
+        for {set row [expr {$y0 / $row_height - 1}]} {$row * $row_height < $y1} {incr row} {
+            if {![dict exists $fill $row]} {
+                continue
+            }
+            foreach entry [dict get $fill $row] {
+                lassign $entry cell fx0 fy0 fx1 fy1
+                if {$fx1 > $x0 && $fx0 < $x1 && $fy1 > $y0 && $fy0 < $y1} {
+                    lappend found $cell
+                    incr width [expr {$fx1 - $fx0}]
+                }
+            }
+        }
+        if {$width >= $need || $reach > 100000} {
+            break
+        }
+        set reach [expr {2 * $reach}]
+        set rows [expr {2 * $rows}]
+    }
+    foreach cell $found {
+        dict set taken $cell 1
+    }
+}
+foreach cell [dict keys $taken] {
+    odb::dbInst_destroy $cell
+}
+puts "eco: removed [dict size $taken] fill cells around the new cells"
+
+# Global routing follows every change from here on
+global_route -start_incremental
+
+# Legalize only the new cells: the others are locked for the placer
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
+set unlocked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+    }
+}
+detailed_placement
+foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+}
+
+# The changed nets lose their old wires, and the global router sees each
+# pin of a new cell connected again, so that it routes those nets anew
+foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+
+# The incremental global route leaves a net without guides when all its pins
+# lie in one cell of its grid (97 hold buffers beside their loads), and the
+# detailed router then leaves such a net open. Give each of them the guides
+# that a full global route gives a local net: its pins' cells on M1 to M3.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set eco_nets [dict create]
+foreach net $changed_nets {
+    dict set eco_nets [$net getName] $net
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set eco_nets [$net getName] $net
+        }
+    }
+}
+set guided 0
+dict for {name net} $eco_nets {
+    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set rect [odb::Rect]
+    $rect init [expr {$x0 / $step * $step}] [expr {$y0 / $step * $step}] \
+        [expr {($x1 + $step - 1) / $step * $step}] [expr {($y1 + $step - 1) / $step * $step}]
+    foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
+        if {$layer eq "M1"} {
+            $guide setIsConnectedToTerm 1
+        }
+    }
+    incr guided
+}
+puts "eco: guides made for $guided local nets"
+
+# Fill the gaps again, with route.tcl's cells, ahead of the router
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach width {10 6 4 2 1} {
+        lappend fill_cells DECAPx${width}_ASAP7_75t_$flavour
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement -prefix ECOFILL_ $fill_cells
+global_connect
+check_placement -verbose
+
+# Route the changed nets
+# The changed nets are clean after about ten iterations; the limit keeps the
+# router from spending its 64 iterations on a marker that it cannot clear.
+set drc_report $build_dir/reports/5_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 12
+set markers 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+check_placement -verbose
+write_db $build_dir/5_3_eco.odb
+puts "eco: wrote $build_dir/5_3_eco.odb"
+puts "eco: placement and routing took [expr {[clock seconds] - $route_start}] s"
+
+# Slack of every mode and corner after routing, with the new wires extracted
+set after [report_all 5_3_eco.odb]
+puts [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup bef" "setup aft" "hold bef" "hold aft"]
+foreach row_before $before row_after $after {
+    lassign $row_before mode corner - setup_before - hold_before
+    lassign $row_after - - - setup_after - hold_after
+    puts [format "%-6s %-6s %10s %10s %10s %10s" $mode $corner $setup_before $setup_after $hold_before $hold_after]
+}
+puts "eco: [llength $new_cells] cells added, $markers router markers, [expr {[clock seconds] - $start}] s in all"
+file delete {*}[glob -nocomplain $eco_dir/*.spef]
