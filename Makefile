@@ -255,6 +255,8 @@ own-checks-selftest:
 # Verification and continuous integration
 # ---------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 8
+# Extra flags of the whole sign-off run; --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci verify early signoff
 
@@ -274,7 +276,7 @@ ci: verify place place-check early xprop-check
 # parasitics, and the hand-off views
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) --out build/signoff/cec || status=1; \
+	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

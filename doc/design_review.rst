@@ -58,7 +58,8 @@ First review
      - The lane band and the schedule column did not fit the core width that 56% and 1.2:1 give.
      - serious
      - Schedule macros moved to the south region; lane backs abut; the lane band needs about 186 um.
-     - floorplan run in ``runs/`` (core width, lane band width, utilization)
+     - ``runs/placement_cols640.rst`` (core 194.99 um wide, lane band 185.76 um with its edge room, 56.00%);
+       the floorplan check in ``make ci``
    * - R7
      - Lanes with different link counts read their dictionaries in different cycles, and a loader write could
        meet a lane read.
@@ -81,13 +82,15 @@ First review
        do not fit one row.
      - minor
      - Bond tree skew 45 ps or less; a band of about four rows; core-to-bond hold buffers counted.
-     - launch-skew and hold-buffer reports on the routed design (not yet run)
+     - ``runs/third_pass.rst``: bond tree skew 6.8 ps, launch skew 20.4 ps at the ports at SS (clock report),
+       hold buffers 2.25% of cell area (``make cell-shares``)
    * - R11
      - The macros' view is typical only, and an SRAM clock offset of 100 ps eats the hold margin from macro
        outputs.
      - minor
      - Offset held to 60 to 80 ps; the offset table gives slack at SS and FF.
-     - offset table on the routed design (not yet run)
+     - ``runs/third_pass.rst``: offset table of the clock report; the macros came out 11 to 62 ps early at SS,
+       short of the planned 60 to 80 ps, with every path into and out of them met (at least 5.2 ps of hold at FF)
    * - R12
      - ``COLS`` moves the instance count by only about 1,700 either way; a link loop could hold the lanes busy.
      - minor

@@ -317,8 +317,14 @@ Five schedules are set by hand after the tree is built:
 Hold is repaired after the tree in three sessions. The first loads both corners and leaves the paths to and
 from ``bond_clk`` and ``mask_clk`` alone, because with both corners loaded the tool gives a generated clock the
 slow corner's latency up to its divider at the fast corner too. Sessions with only the fast corner and then
-only the slow corner loaded repair those paths. Shift mode gets its own hold repair, and the last misses after
-routing are repaired on the routed database with extracted parasitics, one corner at a time.
+only the slow corner loaded repair those paths. Shift mode gets its own hold repair.
+
+The routed database then passes a scripted ECO stage (``flow/eco.tcl``) with extracted parasitics, one mode
+and corner per session. Its first pass aligns the mask bus: every load of a bit's register and inverter other
+than the next cell of the port stage (the scan input of the next register, the enable's feedback gate) moves
+behind a buffer of its own, the four cells of the ``mask_valid`` stage become SLVT, and delay buffers ahead of
+the ``mask_clk`` register bring the forwarded clock to the bits' median. Hold is then repaired in both modes at
+SS and FF, and only the new cells are legalized and only the changed nets routed again.
 
 Crossings
 ---------

@@ -1,40 +1,4 @@
-# Hold ECO on the routed database of cec
-#
-# Repairs the last hold misses with extracted wires, in both modes at both
-# corners, then legalizes only the new cells and routes only the nets that
-# changed. Reads $build_dir/5_2_route.odb, writes $build_dir/5_3_eco.odb.
-#
-# Timing sessions, one corner each
-# Sign-off times one corner per session. With both corners in one session a
-# divided clock (bond_clk) takes the slow corner's latency up to its divider
-# at the fast corner too, which invents fast-corner hold misses into the
-# bond registers (-44.6 ps on scan_in[13] into the divider's mask_valid
-# register, which passes one corner at a time); each SDC's port budgets also
-# take their reference register from the mean arrival over all loaded
-# corners, not over the one that sign-off loads. OpenSTA keeps one corner set
-# per session, and the SDC helper cannot replace a referenced input delay, so
-# the modes cannot follow each other in one session either. This script
-# therefore runs each repair in a session of its own, one mode and one corner
-# loaded, as sign-off does: it starts itself again under openroad with
-# ECO_PASS set. Setup is protected only at the loaded corner; the hold
-# buffers of the fast-corner passes go on scan inputs and on outputs timed
-# against scan_clk, where setup has hundreds of ps to spare, and the reports
-# after routing time every mode and corner again.
-#
-# Extraction
-# Each timing session reads the kit's extraction (as final_report.tcl makes
-# it) from a session of its own that writes no database: extraction rewrites
-# the wires in the database, and a database written after it gave the
-# detailed router some 400,000 violations among the old wires. Nets that an
-# earlier pass changed have no wires; they take placement estimates.
-#
-# Clock gates
-# Sign-off reads the sequential Liberty files without the ICG's
-# 'when : "(ENA) + (!ENA * SE)"' on its clock arc: with SE held at 1 (scan
-# shift), OpenSTA otherwise passes no edge through the gate and leaves the
-# row buffers' shift registers untimed. The timing sessions read run-time
-# copies without that line, or the repair never sees scan_in[9] into
-# lane[0].u_rowbuf.shift_half[361].
+# Routed ECO of cec
 
 source $::env(FLOW_DIR)/kit.tcl
 
@@ -60,7 +24,10 @@ set pass_list {
 }
 set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(SHIFT_SDC)]
 
-# Run-time copy of a Liberty file without the ICG clock arc's condition
+# Copy a Liberty file without the ICG clock arc's condition
+# With the condition 'when : "(ENA) + (!ENA * SE)"' and SE held at 1 in scan
+# shift, OpenSTA passes no edge through the gate and leaves the row buffers'
+# shift registers untimed; sign-off reads the files without it.
 proc timing_lib {lib} {
     global eco_dir
     if {[string match *.gz $lib]} {
@@ -130,7 +97,27 @@ proc read_list {file_name} {
 # ---------------------------------------------------------------------------
 # A timing session: one mode, one corner
 # ---------------------------------------------------------------------------
+# Each pass runs in a session of its own with one mode and one corner loaded,
+# as sign-off times them: with both corners loaded, bond_clk takes the slow
+# corner's latency up to its divider at the fast corner too (a false -44.6 ps
+# into the divider's mask_valid register), and the port budgets would count
+# from a mean over both corners. Setup is kept only at the loaded corner; the
+# fast-corner buffers go on paths with hundreds of ps of setup to spare, and
+# the reports after routing time every mode and corner again.
 # ECO_PASS = extract, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+# Route in a session of its own, from the placed database
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
+    read_db $eco_dir/5_placed.odb
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 12
+    check_placement -verbose
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
+
+# Extract in a session that writes no database
+# A database written after extraction gave the detailed router some 400,000
+# violations among the old wires.
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "extract"} {
     read_db $build_dir/$::env(ECO_IN)
     define_process_corner -ext_model_index 0 X
@@ -467,19 +454,53 @@ filler_placement -prefix ECOFILL_ $fill_cells
 global_connect
 check_placement -verbose
 
-# Route the changed nets
-# The changed nets are clean after about ten iterations; the limit keeps the
-# router from spending its 64 iterations on a marker that it cannot clear.
+# Route the changed nets in a session of their own
+# The router can stop with DRT-1231 on a pin of an untouched cell beside a
+# new one. The wires of that pin's net are then destroyed and the route runs
+# again, at most four times.
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 12
+file delete -force $build_dir/5_3_eco.odb
+write_db $eco_dir/5_placed.odb
+set attempt 1
+while 1 {
+    set log $eco_dir/route_$attempt.log
+    set ::env(ECO_PASS) route
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
+    unset ::env(ECO_PASS)
+    if {!$failed && [file exists $build_dir/5_3_eco.odb]} {
+        break
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt >= 4} {
+        error "eco: detailed route failed, see $log: $message"
+    }
+    foreach {match pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for the pin that stopped the router"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: route attempt $attempt stopped at $pin (DRT-1231); net [$net getName] is routed again"
+    }
+    write_db $eco_dir/5_placed.odb
+    incr attempt
+}
 set markers 0
 if {[file exists $drc_report]} {
     set handle [open $drc_report]
     set markers [regexp -all -line {^violation type} [read $handle]]
     close $handle
 }
-check_placement -verbose
-write_db $build_dir/5_3_eco.odb
 puts "eco: wrote $build_dir/5_3_eco.odb"
 puts "eco: placement and routing took [expr {[clock seconds] - $route_start}] s"
 

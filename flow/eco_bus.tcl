@@ -1,10 +1,4 @@
 # Mask bus launch alignment
-# Sourced by eco.tcl in a func-mode session at SS with the extracted wires of
-# the routed database. The bus must leave the block within 60 ps, forwarded
-# clock included, but each bit's register and inverter also drive a scan input
-# and a feedback gate, some of them 20 to 40 um away, which spread the bits
-# over 80 ps. Those loads move behind a buffer of their own beside the driver,
-# so that each port stage drives only the next cell of the stage.
 
 set bus_tag "eco bus:"
 set db [ord::get_db]
@@ -59,6 +53,9 @@ proc port_stage {port_name} {
 }
 
 # Move every load of a stage net but the next cell behind a new buffer
+# Each bit's register and inverter also drive a scan input and the enable's
+# feedback gate, some of them 20 to 40 um away, which spread the bits over
+# 80 ps at SS; the bus must leave within 60 ps, forwarded clock included.
 proc isolate {net keep name} {
     global block side_buffer
     set others {}

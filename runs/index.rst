@@ -62,3 +62,21 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 8
      - 6,685
+   * - ``third_pass.rst``, before the ECO
+     - detailed route
+     - ``ce6637c``
+     - +30.2
+     - 0
+     - -14.5 (shift SS)
+     - 0
+     - 0
+     - 6,451
+   * - ``third_pass.rst``, sign-off
+     - GDS, ``SIGNOFF PASS``
+     - this commit
+     - +28.3
+     - 0
+     - +4.0 (func FF)
+     - 0
+     - 0
+     - 6,496

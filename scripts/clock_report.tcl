@@ -105,13 +105,31 @@ proc measure_scene {mode corner} {
     puts "clock_report: $mode $corner wrote $data_dir/${mode}_$corner.data"
 }
 
+# List the registers that start a clock by structure, by name
+# They launch the forwarded clock or feed a clock mux's functional input.
+proc structural_generators {} {
+    set found {}
+    set sinks [list [get_ports mask_clk]]
+    foreach root [get_cells -hier *clkmux.u_mux] {
+        lappend sinks [get_pins [get_full_name $root]/B1]
+    }
+    foreach sink $sinks {
+        foreach start [get_fanin -to $sink -startpoints_only -flat] {
+            dict set found [get_full_name [$start instance]] 1
+        }
+    }
+    return $found
+}
+
 # Insert four delay cells ahead of the register clock pin with the latest arrival
 proc damage_clock_pin {} {
     set block [ord::get_db_block]
     set latest ""
     set latest_time ""
+    set generators [structural_generators]
     foreach pin [all_registers -clock_pins] {
-        if {![string match SDF* [get_property [$pin instance] ref_name]]} {
+        if {![string match SDF* [get_property [$pin instance] ref_name]]
+                || [dict exists $generators [get_full_name [$pin instance]]]} {
             continue
         }
         dict for {clock pair} [sink_latency $pin] {

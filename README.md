@@ -7,57 +7,67 @@ bus with a forwarded clock, and stamps every row that it sends with a 64-bit tag
 implemented on ASAP7 at 1.0 GHz as one flat level with 18 SRAM macros, from SystemVerilog RTL to GDS with
 OpenROAD and Yosys.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/routed_layout.png)
 
-The specification is in `doc/plan.rst` (implementation, clocks, resets, floorplan) and `doc/interface.rst` (ports,
-records, registers and every case where requests meet); `doc/design_review.rst` lists the review findings and
-what covers each.
+The specification is in `doc/plan.rst` (implementation, clocks and clock trees, resets, floorplan) and
+`doc/interface.rst` (ports, records, registers and every case where requests meet); `doc/design_review.rst` lists
+the review findings and what covers each; `doc/integration.rst` is for the chip top, with the hand-off views.
 
 ## Status
 
-Not signed off. The block is placed and routed at full size (`COLS = 640`, 18 macros), but no whole sign-off
-run has been made on a final database yet. Figures come from the runs named in each row (records in `runs/`);
-the README was last brought up to date at the commit that changed it.
+Signed off: `make signoff` on the committed flow gave `SIGNOFF PASS` for level `cec` and `OWN CHECKS PASS`
+(`runs/third_pass.rst`, run on the tree of the commit that added this README text; `runs/signoff.csv` holds its
+figures). `signoff/pending` is empty. Paths through the SRAMs rest on the kit's typical-only macro view, so
+their slacks, the power and the IR drop are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput | one group per 48 core cycles | 48 cycles | bench `+test=workload`, `FIGURE group_cycles` |
-| latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | bench `+test=workload`, `FIGURE strobe_latency_cycles` |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 19/20 | `make verify` |
-| starting utilization | 56% | 56.00% | `runs/placement_cols640.rst` |
-| outline | 1.2:1, wider than tall | 194.99 x 162.54 um core | `runs/placement_cols640.rst` |
-| setup at SS, placed (ideal clocks) | within 5% of the period | core_clk +91.3 ps; shift no miss | `runs/placement_cols640.rst` |
-| setup at SS, routed | met | +41.1 ps (func), +1,888 ps (shift) | `runs/routed_gds.rst` |
-| hold, routed and extracted | met | func -2.2 ps at SS; shift -11.1 ps at SS, outputs -9.5 ps at FF | `runs/routed_gds.rst` |
-| core_clk / bond_clk insertion, extracted | 350 / 420 ps | 368.3 / 443.9 ps at SS | `runs/routed_gds.rst` |
-| DRC markers from the router | none | 8 (M4 spacing at stacked macro pins) | `runs/routed_gds.rst` |
-| hold at SS and FF, routed | met | func -1.3 ps at FF; shift -94.9 ps at SS (before shift hold repair) | `runs/route_trial.rst` |
-| hold at global route, second pass | met | func -44.7 ps at FF; shift +9.7 ps | `runs/second_pass_grt.rst` |
-| core_clk insertion | 350 ps or less | 408.6 ps at SS (global route) | `runs/second_pass_grt.rst` |
-| bond_clk insertion | 420 ps or less | 485.5 ps at SS (global route) | same |
-| skew per domain | 80 ps or less | core 52.3, bond 44.1, cfg 3.0, rd 9.7 ps at SS (global route) | same |
-| SRAM clock offset | 150 ps or less | 64 ps early against the core register mean at SS | same |
-| static IR drop | 3% per rail | 0.64% | `runs/route_trial.rst` |
-| hold buffers, SLVT | 10% of cell area, 25% of instances | 4.91%, 0.45% after the tree (flow's count) | `runs/second_pass_grt.rst` |
-| launch skew on the mask bus | 60 ps or less | not yet measured on the final database | |
-| DRC, LVS | clean | not yet run | |
+| latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | same, `FIGURE strobe_latency_cycles` |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% lines and branches; 29/30 and 19/20 | `make signoff` (coverage, mutants) |
+| setup, 5% OCV | met at SS in both modes | func +28.3 ps at SS; shift +1,861.7 ps at SS | `make signoff` (slack) |
+| hold | met at SS and FF (and TT) in both modes | worst +4.0 ps (func FF); shift +5.0 ps (FF) | same |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps | 290.0 ps, 363.6 ps at SS (FF: 202.7, 227.0) | `make clock-report` on the final database |
+| skew per domain | 80 ps | core 28.3, bond 6.8, cfg 4.3, rd 9.6 ps at SS | same |
+| scheduled offsets | 150 ps each, listed with their paths | SRAMs 11 to 62 ps early, divider 113 ps early, mask_clk register 108 ps late at SS | same, offset table |
+| mask bus launch skew | 60 ps | 20.4 ps at the ports, 25.7 ps at the clock pins (SS) | same, mask bus table |
+| hold buffers | 10% of standard-cell area | 2.25% (2,005 cells, 146.2 um2) | `make cell-shares` |
+| SLVT | 25% of instances | 5.47% (2,122 of 38,793) | same |
+| starting utilization, outline | 56%, 1.2:1 | 56.00%; core 194.99 x 162.54 um | same; `build/cec/logs/2_floorplan.log` |
+| static IR drop | 3% per rail | VDD 0.85%, VSS 0.75% (estimate: macro power from the requirements) | `make signoff` (ir) |
+| DRC, LVS | no class beyond a stock block's; clean | pass; pass | same |
+| routing | M1 to M7 | M2 to M7 signals, M5 to M7 clocks, 0 router markers | `runs/third_pass.rst` |
+
+### RTL freeze
+The RTL is frozen at commit `f544cba`, the last change to `rtl/`; every later change to it needs a reason from a
+report, a review or a failing test. The outline at freeze, from 56% utilization at 1.2:1 with that netlist: core
+194.994 x 162.540 um (31,694.3 um2), die 199.314 x 166.860 um (33,257.5 um2) with a 2.16 um margin.
 
 ### Closed
-- Specification, interface and review table (`doc/`), with both review rounds answered.
-- RTL of every unit at full size, with the project's own macro models (`rtl/`, `models/`).
-- Bench and reference model written from the specification (`tb/`): nine runs in about 4 s, throughput and latency
-  goals met, coverage and mutant bars met.
-- Constraints for both modes (`constraints/`); `signoff --early` passes on the placed database.
-- Flow through placement with a floorplan built from the data flow; the floorplan check and the four-state reset
-  check pass.
+- Specification, interface and three review rounds (`doc/`).
+- RTL of every unit at full size (`COLS = 640`), with the project's own macro models (`rtl/`, `models/`).
+- Bench and reference model written from the specification (`tb/`); coverage and mutant bars met.
+- Constraints for both modes (`constraints/`).
+- Flow from synthesis to GDS with scan chains, designed clock trees, a scripted ECO stage on the routed
+  database, and the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, SDC, Liberty at SS, TT and FF).
+- The own checks (`make own-checks`): clock report with insertion, skew, offset table and mask bus launch skew;
+  hold-buffer and SLVT shares; scan flush through all 16 chains; four-state reset check. Each is seen to fail on a
+  damaged copy (`make own-checks-selftest`).
 
-### Open
-Every open item stands in `signoff/pending` with its reason. The second pass reached a routed, filled database and a GDS (`runs/routed_gds.rst`,
-picture `runs/routed_layout.png`); DRC, LVS, gate-level simulation and equivalence have not been run on it. Open:
-func hold at FF, the divider register's clock slew, a few FF slew and hold misses of a few ps, 8 router spacing markers at macro
-pins, insertion delay over the limit on both trees, and the checks not yet run on a final database (DRC, LVS,
-gate-level simulation, equivalence). Two mutants in the tag FIFO's reset handshake survive; the bench cannot
-reach them because the request and the pointer cross through synchronizers of equal latency.
+### Open and known weaknesses
+- The SRAM clock pins are 11 to 62 ps ahead of the core register mean at SS, not the planned 60 to 80 ps; the
+  limit of 150 ps holds and every path into and out of the macros meets timing, with at least 5.2 ps of hold at
+  FF at the macro inputs.
+- The Liberty timing models have no arcs to `mask_data`, `mask_grp` and `scan_out[13]`, which the internal
+  `bond_clk` launches (`doc/integration.rst`, Views).
+- Two mutants in the tag FIFO's reset handshake survive; the bench cannot reach them, because the request and
+  the pointer cross through synchronizers of equal latency.
+- Shift-mode hold repair before routing does not see the registers behind clock gates (OpenSTA passes no edge
+  through a gate whose test enable is held at 1); the ECO stage times them with Liberty copies that leave out the
+  gate's clock-arc condition, as sign-off does.
+- Each stage with both corners loaded gives `bond_clk` the slow corner's latency up to its divider at the fast
+  corner, so the flow's own reports at global route show false fast-corner hold misses into the bond registers;
+  the hold stages and the ECO stage load one corner where it matters.
 
 ## Use
 
@@ -69,8 +79,9 @@ under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants under `signoff`, the flow through placement, the floorplan check, `signoff --early` on the placed database, and the four-state reset check |
 | `make place` | synthesis, floorplan, power grid and placement (`build/cec/`) |
-| `make gds` | the rest of the flow to a routed database and GDS |
-| `make signoff` | the whole sign-off run and the project's own checks on the routed design |
-| `make own-checks` | clock report with the offset table and mask-bus launch skew, hold-buffer and SLVT shares, scan flush, four-state check |
+| `make gds` | scan, clock trees, hold, routing, the ECO stage, the final database and the GDS |
+| `make handoff` | the views for the chip top in `build/cec/handoff/`, each read back |
+| `make signoff` | the flow where it is out of date, the whole sign-off run, the own checks on its parasitics and the hand-off views; from a clean checkout about two hours on 8 threads (sum of this session's stage times) |
+| `make own-checks` | clock report, hold-buffer and SLVT shares, scan flush, four-state check |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
