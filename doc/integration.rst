@@ -87,7 +87,8 @@ Views
 ``make handoff`` writes the views for the chip top into ``build/cec/handoff/`` from the final database
 ``6_final.odb`` and its GDS, with ``flow/handoff.sh`` and ``flow/handoff.tcl``. Each step runs in an OpenROAD
 session of its own at 4 threads, and the run stops at the first step or read-back check that fails. The figures
-below come from a run of ``flow/handoff.sh`` on the final database written on 25 December 2026 at 22:44.
+below come from the hand-off run of the signed-off database (``make signoff``, ``runs/third_pass.rst``), whose
+log is ``build/cec/logs/7_handoff.log``.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ below come from a run of ``flow/handoff.sh`` on the final database written on 25
        M7 obstructed over the whole block, so your router crosses it on M8 and M9
      - ``write_abstract_lef -bloat_occupied_layers``; read back with the technology LEF
    * - ``cec.v``
-     - netlist without fill, decap and tap cells (41,391 instances)
+     - netlist without fill, decap and tap cells (38,811 instances)
      - ``write_verilog -remove_cells`` with every master that has no signal pin; read back and counted
    * - ``cec_pg.v``
      - netlist with supply connections and every cell, for your LVS

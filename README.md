@@ -81,7 +81,7 @@ under `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid and placement (`build/cec/`) |
 | `make gds` | scan, clock trees, hold, routing, the ECO stage, the final database and the GDS |
 | `make handoff` | the views for the chip top in `build/cec/handoff/`, each read back |
-| `make signoff` | the flow where it is out of date, the whole sign-off run, the own checks on its parasitics and the hand-off views; from a clean checkout about two hours on 8 threads (sum of this session's stage times) |
+| `make signoff` | the flow where it is out of date, the whole sign-off run, the own checks on its parasitics and the hand-off views; from a clean checkout about two hours on 8 threads (an estimate from the stage times in `runs/`) |
 | `make own-checks` | clock report, hold-buffer and SLVT shares, scan flush, four-state check |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
