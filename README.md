@@ -16,8 +16,8 @@ the review findings and what covers each; `doc/integration.rst` is for the chip 
 ## Status
 
 Signed off: `make signoff` on the committed flow gave `SIGNOFF PASS` for level `cec` and `OWN CHECKS PASS`
-(`runs/third_pass.rst`, run on the tree of the commit that added this README text; `runs/signoff.csv` holds its
-figures). `signoff/pending` is empty. Paths through the SRAMs rest on the kit's typical-only macro view, so
+(`runs/third_pass.rst`; the figures below come from that run, on the flow of commit `44b6f8e`, which later
+commits change only in documents; `runs/signoff.csv` holds its figures). `signoff/pending` is empty. Paths through the SRAMs rest on the kit's typical-only macro view, so
 their slacks, the power and the IR drop are estimates.
 
 | Target | Requirement | Measured | Run |
