@@ -73,7 +73,7 @@ placement runs use ideal clocks and estimated parasitics.
      - 6,451
    * - ``third_pass.rst``, sign-off
      - GDS, ``SIGNOFF PASS``
-     - this commit
+     - ``44b6f8e``
      - +28.3
      - 0
      - +4.0 (func FF)

@@ -65,6 +65,9 @@ report, a review or a failing test. The outline at freeze, from 56% utilization 
 - Shift-mode hold repair before routing does not see the registers behind clock gates (OpenSTA passes no edge
   through a gate whose test enable is held at 1); the ECO stage times them with Liberty copies that leave out the
   gate's clock-arc condition, as sign-off does.
+- Inserting a delay buffer ahead of a clock pin is written out in `flow/cts.tcl`, `flow/shift_hold.tcl` and
+  `flow/eco_bus.tcl`, and the two layout picture scripts share their rendering; one procedure each is the next
+  clean-up, which changes the stage keys and so needs a full rerun.
 - Each stage with both corners loaded gives `bond_clk` the slow corner's latency up to its divider at the fast
   corner, so the flow's own reports at global route show false fast-corner hold misses into the bond registers;
   the hold stages and the ECO stage load one corner where it matters.
