@@ -17,7 +17,8 @@ the review findings and what covers each; `doc/integration.rst` is for the chip 
 
 Signed off: `make signoff` on the committed flow gave `SIGNOFF PASS` for level `cec` and `OWN CHECKS PASS`
 (`runs/third_pass.rst`; the figures below come from that run, on the flow of commit `44b6f8e`, which later
-commits change only in documents; `runs/signoff.csv` holds its figures). `signoff/pending` is empty. Paths through the SRAMs rest on the kit's typical-only macro view, so
+commits change only in documents; `runs/signoff.csv` holds its figures). `signoff/pending` is empty. The database was built stage by stage, each stage keyed on the content of its inputs;
+`make signoff` has not yet been run in one go from a clean checkout. Paths through the SRAMs rest on the kit's typical-only macro view, so
 their slacks, the power and the IR drop are estimates.
 
 | Target | Requirement | Measured | Run |
