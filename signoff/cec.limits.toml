@@ -134,3 +134,11 @@ max = 48
 [[goal]]
 figure = "bench_strobe_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: 56% starting utilization at 1.2:1 with the
+# frozen netlist gives a 194.994 x 162.540 um core and a 199.314 x 166.860 um
+# die (33,257.5 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 33257
+max = 33258
