@@ -39,7 +39,7 @@ shift: $(BUILD)/4_3_shift.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png $(BUILD)/6_final_small.png
 gds: $(BUILD)/6_final.gds
 
 # Rewrite a stage key when its content changes: $(1) tool version command
@@ -78,7 +78,7 @@ $(BUILD)/keys/place_image.key: $(BUILD)/4_place.odb flow/layout_image.py FORCE
 	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
 
 $(BUILD)/4_place.png: $(BUILD)/keys/place_image.key
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/4_place.def $(BUILD)/4_place.lefs $@ \
+	$(PYTHON_EXE) flow/layout_image.py place $(BUILD)/4_place.def $(BUILD)/4_place.lefs $@ \
 		> $(BUILD)/logs/4_place_image.log
 	@grep '^image:' $(BUILD)/logs/4_place_image.log
 
@@ -88,7 +88,18 @@ place-check: $(BUILD)/4_place.odb flow/place_check.tcl
 # Scan chains, clock trees and routing
 # Every stage after placement times with the flow's SDC and the tree's own
 # measures; the routed stages keep the clocks on M5 to M7.
-BACKEND_SCRIPTS := $(OPENROAD_SCRIPTS) flow/measures.tcl
+BACKEND_SCRIPTS := $(OPENROAD_SCRIPTS) flow/measures.tcl flow/stage_report.tcl
+
+# Time a stage's database in func mode, one corner a session: $(1) stage,
+# $(2) parasitics (placement or global_route). With both corners loaded the
+# stage itself leaves bond_clk and mask_clk out (flow/setup.tcl).
+define stage_report
+	for corner in SS FF; do \
+		$(FLOW_ENV) FLOW_CORNERS=$$corner REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) \
+			$(OPENROAD) flow/stage_report.tcl > $(BUILD)/logs/$(1)_report_$$corner.log 2>&1 || exit 1; \
+		grep '^report:' $(BUILD)/logs/$(1)_report_$$corner.log; \
+	done
+endef
 
 $(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl FORCE
 	$(call update_key,openroad -version)
@@ -101,6 +112,7 @@ $(BUILD)/keys/cts.key: $(BUILD)/4_1_scan.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow
 
 $(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
+	$(call stage_report,4_2_cts,placement)
 
 # Repair hold at both corners, then the generated clocks' paths at the fast
 # corner and at the slow one, each loaded alone
@@ -124,6 +136,7 @@ $(BUILD)/keys/hold_SS.key: $(BUILD)/4_2_hold_FF.odb $(FLOW_SDC) $(BACKEND_SCRIPT
 $(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
 	$(FLOW_ENV) FLOW_CORNERS=SS HOLD_INPUT=4_2_hold_FF.odb HOLD_OUTPUT=4_2_hold_SS.odb \
 		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_SS.log
+	$(call stage_report,4_2_hold_SS,placement)
 
 # Shift mode has paths between trees that only it times
 SHIFT_SDC := constraints/cec_shift.sdc
@@ -139,6 +152,7 @@ $(BUILD)/keys/grt.key: $(BUILD)/4_3_shift.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flo
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/keys/grt.key
 	$(FLOW_ENV) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
+	$(call stage_report,5_1_grt,global_route)
 
 $(BUILD)/keys/route.key: $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/route.tcl FORCE
 	$(call update_key,openroad -version)
@@ -163,13 +177,22 @@ $(BUILD)/6_final.odb: $(BUILD)/keys/final.key
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_GDS := $(foreach flavour,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(BUILD)/keys/final_image.key: $(BUILD)/6_final.odb flow/route_image.py FORCE
+$(BUILD)/keys/final_image.key: $(BUILD)/6_final.odb flow/layout_image.py FORCE
 	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
 
 $(BUILD)/6_final.png: $(BUILD)/keys/final_image.key
-	$(PYTHON_EXE) flow/route_image.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def \
+	$(PYTHON_EXE) flow/layout_image.py route $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def \
 		$(BUILD)/6_final.lefs $@ > $(BUILD)/logs/6_final_image.log
 	@grep '^image:' $(BUILD)/logs/6_final_image.log
+
+# Small picture of the final layout: macros, regions, blockages, logic cells
+$(BUILD)/keys/final_small_image.key: $(BUILD)/6_final.odb flow/layout_image.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(BUILD)/6_final_small.png: $(BUILD)/keys/final_small_image.key
+	$(PYTHON_EXE) flow/layout_image.py small $(BUILD)/6_final.def $(BUILD)/6_final.lefs $@ \
+		> $(BUILD)/logs/6_final_small_image.log
+	@grep '^image:' $(BUILD)/logs/6_final_small_image.log
 
 # Stream the GDS from the final DEF, the kit's LEF views and cell layouts
 
@@ -274,7 +297,7 @@ ci: verify place place-check early xprop-check
 
 # Sign off the routed design: the sign-off command, the own checks on its
 # parasitics, and the hand-off views
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
 	@status=0; \
 	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \

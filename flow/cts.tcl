@@ -296,7 +296,6 @@ dict for {clock mux} $muxes {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
 
 # List the ungated nets of the core tree
 # The search runs from the root through buffers only, so no tap lies behind a
@@ -468,17 +467,8 @@ foreach stage {1 2 3 4 5} {
         if {[sram_error $pin] >= -10.0} {
             continue
         }
-        set sram_iterm [sta::sta_to_db_pin [get_pins $pin]]
-        set net [$sram_iterm getNet]
-        set trim [odb::dbInst_create $block $trim_master [$buffer getName]_trim_$stage]
-        $trim setLocation {*}[$buffer getLocation]
-        $trim setPlacementStatus PLACED
-        set trim_net [odb::dbNet_create $block [$net getName]_trim_$stage]
-        $trim_net setSigType CLOCK
-        odb::dbITerm_disconnect $sram_iterm
-        odb::dbITerm_connect [$trim findITerm A] $net
-        odb::dbITerm_connect [$trim findITerm Y] $trim_net
-        odb::dbITerm_connect $sram_iterm $trim_net
+        insert_delay_buffer [sta::sta_to_db_pin [get_pins $pin]] $trim_master [$buffer getName]_trim_$stage \
+            [$buffer getLocation]
         incr trimmed
     }
     if {!$trimmed} {
@@ -565,16 +555,7 @@ foreach round {1 2 3 4} {
             incr moved [move_up $clock_input $taps]
         } elseif {$error < -15.0} {
             set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
-            set net [$clock_input getNet]
-            set delay [odb::dbInst_create $block $trim_master ${name}_clock_delay_$round]
-            $delay setLocation {*}[$gate getLocation]
-            $delay setPlacementStatus PLACED
-            set delay_net [odb::dbNet_create $block ${name}_clock_delay_net_$round]
-            $delay_net setSigType CLOCK
-            odb::dbITerm_disconnect $clock_input
-            odb::dbITerm_connect [$delay findITerm A] $net
-            odb::dbITerm_connect [$delay findITerm Y] $delay_net
-            odb::dbITerm_connect $clock_input $delay_net
+            insert_delay_buffer $clock_input $trim_master ${name}_clock_delay_$round [$gate getLocation]
             incr delayed
         }
     }
@@ -603,17 +584,8 @@ while {1} {
     if {$lead <= 150.0 || $divider_delays >= 12} {
         break
     }
-    set clock_iterm [$divider findITerm CLK]
-    set net [$clock_iterm getNet]
-    set delay [odb::dbInst_create $block $trim_master divider_clock_delay_$divider_delays]
-    $delay setLocation {*}[$divider getLocation]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block divider_clock_delay_net_$divider_delays]
-    $delay_net setSigType CLOCK
-    odb::dbITerm_disconnect $clock_iterm
-    odb::dbITerm_connect [$delay findITerm A] $net
-    odb::dbITerm_connect [$delay findITerm Y] $delay_net
-    odb::dbITerm_connect $clock_iterm $delay_net
+    insert_delay_buffer [$divider findITerm CLK] $trim_master divider_clock_delay_$divider_delays \
+        [$divider getLocation]
     incr divider_delays
     detailed_placement
     estimate_parasitics -placement
@@ -656,17 +628,8 @@ while {1} {
     if {$lag < 12.0 || $mask_clock_delays >= 8} {
         break
     }
-    set clock_iterm [$mask_clock_register findITerm CLK]
-    set net [$clock_iterm getNet]
-    set delay [odb::dbInst_create $block $trim_master mask_clock_delay_$mask_clock_delays]
-    $delay setLocation {*}[$mask_clock_register getLocation]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block mask_clock_delay_net_$mask_clock_delays]
-    $delay_net setSigType CLOCK
-    odb::dbITerm_disconnect $clock_iterm
-    odb::dbITerm_connect [$delay findITerm A] $net
-    odb::dbITerm_connect [$delay findITerm Y] $delay_net
-    odb::dbITerm_connect $clock_iterm $delay_net
+    insert_delay_buffer [$mask_clock_register findITerm CLK] $trim_master \
+        mask_clock_delay_$mask_clock_delays [$mask_clock_register getLocation]
     incr mask_clock_delays
     detailed_placement
     estimate_parasitics -placement
@@ -722,8 +685,9 @@ set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+foreach corner $flow_corners {
+    puts "cts: before repair, $corner setup WNS [corner_slack $corner max] ps, hold WNS [corner_slack $corner min] ps"
+}
 
 # Repair setup
 # Hold is repaired in the next stages, one corner loaded at a time.
@@ -767,16 +731,9 @@ puts $handle "\nClock arrivals after repair (ps, placement parasitics)"
 report_clock_arrivals $tree_clocks $handle
 close $handle
 report_clock_arrivals $tree_clocks stdout
-foreach corner {SS FF} {
-    report_checks -path_delay max -scenes $corner -group_path_count 3 -digits 1 \
-        > $report_dir/4_2_cts_setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 3 -digits 1 \
-        > $report_dir/4_2_cts_hold_$corner.rpt
+foreach corner $flow_corners {
+    puts "cts: after repair, $corner setup WNS [corner_slack $corner max] ps, hold WNS [corner_slack $corner min] ps"
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
 
 set cell_area 0.0
 set hold_area 0.0

@@ -1,6 +1,7 @@
 # Routed ECO of cec
 
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/measures.tcl
 
 set build_dir $::env(BUILD_DIR)
 set threads $::env(THREADS)
@@ -23,29 +24,6 @@ set pass_list {
     {shift FF eco/3_shift_SS.odb eco/4_shift_FF.odb}
 }
 set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(SHIFT_SDC)]
-
-# Copy a Liberty file without the ICG clock arc's condition
-# With the condition 'when : "(ENA) + (!ENA * SE)"' and SE held at 1 in scan
-# shift, OpenSTA passes no edge through the gate and leaves the row buffers'
-# shift registers untimed; sign-off reads the files without it.
-proc timing_lib {lib} {
-    global eco_dir
-    if {[string match *.gz $lib]} {
-        return $lib
-    }
-    set handle [open $lib]
-    set text [read $handle]
-    close $handle
-    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "\n" text]
-    if {!$count} {
-        return $lib
-    }
-    set copy $eco_dir/[file tail $lib]
-    set handle [open $copy w]
-    puts -nonewline $handle $text
-    close $handle
-    return $copy
-}
 
 # Worst slack of the loaded corner, in ps
 proc worst {side} {
@@ -133,8 +111,8 @@ if {[info exists ::env(ECO_PASS)]} {
     suppress_message STA 1212
 
     define_corners $corner
-    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
-        read_liberty -corner $corner [timing_lib $lib]
+    foreach lib [kit_timing_libs $corner $build_dir/liberty] {
+        read_liberty -corner $corner $lib
     }
     read_db $build_dir/$::env(ECO_IN)
     set block [ord::get_db_block]

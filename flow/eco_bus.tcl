@@ -169,15 +169,6 @@ set count [expr {max(0, min(8, int(round($lag / 16.0))))}]
 puts [format "%s mask_clk %.1f ps ahead of the bus median %.1f ps, %d delay buffers" $bus_tag $lag $median $count]
 set mask_clock_register [lindex [port_stage mask_clk] end]
 for {set added 0} {$added < $count} {incr added} {
-    set clock_iterm [$mask_clock_register findITerm CLK]
-    set net [$clock_iterm getNet]
-    set delay [odb::dbInst_create $block $side_buffer mask_clock_eco_delay_$added]
-    $delay setLocation {*}[$mask_clock_register getLocation]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block mask_clock_eco_delay_net_$added]
-    $delay_net setSigType CLOCK
-    odb::dbITerm_disconnect $clock_iterm
-    odb::dbITerm_connect [$delay findITerm A] $net
-    odb::dbITerm_connect [$delay findITerm Y] $delay_net
-    odb::dbITerm_connect $clock_iterm $delay_net
+    insert_delay_buffer [$mask_clock_register findITerm CLK] $side_buffer mask_clock_eco_delay_$added \
+        [$mask_clock_register getLocation]
 }

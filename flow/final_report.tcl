@@ -12,7 +12,7 @@ set report_dir $build_dir/reports
 # With both corners in one session, a divided clock takes the slow corner's
 # latency up to its divider at the fast corner too, which invents hold misses.
 define_corners $corner
-foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+foreach lib [kit_timing_libs $corner $build_dir/liberty] {
     read_liberty -corner $corner $lib
 }
 read_db $build_dir/6_final.odb

@@ -28,18 +28,14 @@ check_placement -verbose
 # Route the nets that repair changed
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_incremental.rpt
-estimate_parasitics -global_routing
+
+# Keep the estimates for the one-corner reports: 5_1_grt_SS.spef, 5_1_grt_FF.spef
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt.spef
 
 # Report timing and the trees with routed wires
-foreach corner {SS FF} {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 \
-        > $report_dir/5_1_grt_setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
-        > $report_dir/5_1_grt_hold_$corner.rpt
+foreach corner $flow_corners {
     puts "grt: $corner setup WNS [corner_slack $corner max] ps, hold WNS [corner_slack $corner min] ps"
 }
-report_tns -max -digits 1
-report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set handle [open $report_dir/5_1_grt_clocks.rpt w]
 puts $handle "Clock arrivals with global-route parasitics (ps)"

@@ -24,6 +24,44 @@ proc kit_cell_libs {corner flavours} {
     return $files
 }
 
+# Copy a Liberty file without the ICG clock arc's condition
+# With the condition 'when : "(ENA) + (!ENA * SE)"' and SE held at 1 in scan
+# shift, OpenSTA passes no edge through the gate and leaves the registers
+# behind it untimed; sign-off reads the files without it. Files without the
+# condition are read from the kit as they are.
+proc timing_lib {lib folder} {
+    if {[string match *.gz $lib]} {
+        return $lib
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "\n" text]
+    if {!$count} {
+        return $lib
+    }
+
+    # Write through a temporary file, since sessions may run side by side
+    file mkdir $folder
+    set copy $folder/[file tail $lib]
+    set temporary $copy.[pid]
+    set handle [open $temporary w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $temporary $copy
+    return $copy
+}
+
+# List one corner's Liberty files for timing, cells and macros
+proc kit_timing_libs {corner folder} {
+    global vt_flavours macro_libs
+    set files {}
+    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+        lappend files [timing_lib $lib $folder]
+    }
+    return $files
+}
+
 # Macros that the RTL instantiates
 set macro_masters {fakeram_256x64 fakeram7_256x32}
 set macro_libs {}

@@ -106,10 +106,34 @@ proc report_clock_arrivals {clocks handle {corners {SS FF}}} {
 }
 
 # Give the worst slack of one corner, in ps
+# A two-corner session says that it leaves the generated clocks' paths out.
 proc corner_slack {corner side} {
     set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
     if {![llength $paths]} {
         return "none"
     }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
+    set slack [format %.1f [get_property [lindex $paths 0] slack]]
+    if {[info exists ::generated_left_out] && $::generated_left_out} {
+        append slack " (without bond_clk and mask_clk)"
+    }
+    return $slack
+}
+
+# Put a delay buffer ahead of an input pin
+# The buffer takes the pin's net and drives the pin through a new clock net,
+# named apart from the cell, since a netlist reader rejects a cell and a wire
+# of one name.
+proc insert_delay_buffer {iterm master name location} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${name}_net]
+    $delay_net setSigType CLOCK
+    odb::dbITerm_disconnect $iterm
+    odb::dbITerm_connect [$buffer findITerm A] $net
+    odb::dbITerm_connect [$buffer findITerm Y] $delay_net
+    odb::dbITerm_connect $iterm $delay_net
+    return $buffer
 }

@@ -89,18 +89,9 @@ dict for {tree mux} $muxes {
         if {$core_mean - $tree_mean < 12.0 || $added >= 12} {
             break
         }
-        set scan_input [$mux findITerm A1]
-        set net [$scan_input getNet]
-        set delay [odb::dbInst_create $block $delay_master ${tree}_scan_clock_delay_$added]
         lassign [$mux getLocation] x y
-        $delay setLocation $x [expr {$y + round(0.27 * [[ord::get_db] getDbuPerMicron])}]
-        $delay setPlacementStatus PLACED
-        set delay_net [odb::dbNet_create $block ${tree}_scan_clock_delay_net_$added]
-        $delay_net setSigType CLOCK
-        odb::dbITerm_disconnect $scan_input
-        odb::dbITerm_connect [$delay findITerm A] $net
-        odb::dbITerm_connect [$delay findITerm Y] $delay_net
-        odb::dbITerm_connect $scan_input $delay_net
+        insert_delay_buffer [$mux findITerm A1] $delay_master ${tree}_scan_clock_delay_$added \
+            [list $x [expr {$y + round(0.27 * [[ord::get_db] getDbuPerMicron])}]]
         incr added
         detailed_placement
         estimate_parasitics -placement
