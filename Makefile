@@ -94,7 +94,7 @@ BACKEND_SCRIPTS := $(OPENROAD_SCRIPTS) flow/measures.tcl flow/stage_report.tcl
 # $(2) parasitics (placement or global_route). With both corners loaded the
 # stage itself leaves bond_clk and mask_clk out (flow/setup.tcl).
 define stage_report
-	for corner in SS FF; do \
+	@for corner in SS FF; do \
 		$(FLOW_ENV) FLOW_CORNERS=$$corner REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) \
 			$(OPENROAD) flow/stage_report.tcl > $(BUILD)/logs/$(1)_report_$$corner.log 2>&1 || exit 1; \
 		grep '^report:' $(BUILD)/logs/$(1)_report_$$corner.log; \
@@ -240,7 +240,7 @@ CHECK_ODB ?= $(BUILD)/6_final.odb
 CHECK_SPEF_DIR ?=
 CHECK_THREADS := 4
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
-OWN_CHECKS := clock-report cell-shares scan-flush xprop-check
+OWN_CHECKS := clock-report cell-shares scan-flush xprop-check sync-lag
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -265,9 +265,12 @@ scan-flush:
 xprop-check:
 	tests/xprop/run_xprop.sh
 
+sync-lag:
+	SYNC_LAG_JOBS=$(CHECK_THREADS) tests/sync_lag/run_sync_lag.sh
+
 own-checks-selftest:
 	@failed=""; \
-	for check in clock cells scan xprop; do \
+	for check in clock cells scan xprop sync; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SCAN_ODB=$(CHECK_ODB) \
 			scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
 	done; \

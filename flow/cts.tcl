@@ -343,10 +343,13 @@ proc tap_distance {tap x y} {
 
 # Drive a clock pin from its own buffer, hung on a tap of the core tree
 # The buffer keeps the pin's load and wire off the tap. The tap is the one
-# whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the target.
+# whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the
+# target. The buffer takes about 60 ps at SS into a macro's clock pin (58 to
+# 65 ps on the third pass's routed database).
 set hang_buffer BUFx4_ASAP7_75t_L
+set hang_delay 60.0
 proc hang {iterm name target taps} {
-    global block db hang_buffer
+    global block db hang_buffer hang_delay
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -367,7 +370,7 @@ proc hang {iterm name target taps} {
         if {$distance > 40.0} {
             continue
         }
-        set error [expr {abs([dict get $tap arrival] + 25.0 + 0.3 * $distance - $target)}]
+        set error [expr {abs([dict get $tap arrival] + $hang_delay + 0.3 * $distance - $target)}]
         if {$error < $best_error} {
             set best $tap_net
             set best_error $error
@@ -377,14 +380,20 @@ proc hang {iterm name target taps} {
     return $buffer
 }
 
-# Move a clock input to its tap's parent net, within 40 um
-proc move_up {input taps} {
+# Move a clock input to its tap's parent net, within reach (um)
+# With climb set, the move passes over parents out of reach to the nearest
+# ancestor within it: the trunk's upper nets have their pins at the core's
+# centre, 100 um and more from the macros at the edges.
+proc move_up {input taps {reach 40.0} {climb 0}} {
     if {![dict exists $taps [$input getNet]]} {
         return 0
     }
     set parent [dict get $taps [$input getNet] parent]
     lassign [[$input getInst] getLocation] x y
-    if {$parent eq "" || [tap_distance [dict get $taps $parent] $x $y] > 40.0} {
+    while {$climb && $parent ne "" && [tap_distance [dict get $taps $parent] $x $y] > $reach} {
+        set parent [dict get $taps $parent parent]
+    }
+    if {$parent eq "" || [tap_distance [dict get $taps $parent] $x $y] > $reach} {
         return 0
     }
     odb::dbITerm_disconnect $input
@@ -424,19 +433,24 @@ odb::dbITerm_connect [$divider findITerm CLK] $divider_net
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the SRAMs 70 ps ahead of the register mean
-# The offset buys setup from the macro outputs and hold at their inputs. A
-# tap step is 25 to 35 ps, too coarse for the 60 to 80 ps window, so each
-# pin is first made early, its buffer moving up the tree while it is late,
-# and then delayed by small buffers of about 15 ps each. The register mean
-# is measured again each round, since the hung buffers load the tree.
-set sram_offset 70.0
+# Hang the SRAMs about 70 ps ahead of the register mean
+# The offset serves hold at the macro inputs at FF. A tap step is 25 to 35 ps,
+# too coarse for the 60 to 80 ps window, so each pin is first made early, its
+# buffer moving up the tree while it is late, and then delayed by small
+# buffers ahead of its hang buffer, about 15 ps each. The register mean is
+# measured again each round, since the hung buffers load the tree. The aim is
+# 83 to 98 ps here (late edge, placement parasitics): on the third pass the
+# pins lost 16 to 25% of their offset between this stage and the sign-off
+# measure, the midpoint of the early and late edges with extracted wires. The
+# tree's nets span 60 to 80 um over the lanes, so a hang buffer may move up to
+# a tap 90 um away.
+set sram_offset 88.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}
 foreach iterm [lrange $detached 0 end-1] {
     set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
-    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset - 35.0}] $taps] \
+    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset - 20.0}] $taps] \
         [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 proc sram_error {pin} {
@@ -450,7 +464,7 @@ foreach round {1 2 3 4} {
     set moved 0
     dict for {buffer pin} $sram_buffers {
         if {[sram_error $pin] > 5.0} {
-            incr moved [move_up [$buffer findITerm A] $taps]
+            incr moved [move_up [$buffer findITerm A] $taps 90.0 1]
         }
     }
     if {!$moved} {
@@ -458,16 +472,40 @@ foreach round {1 2 3 4} {
     }
 }
 
+# Speed up the hang buffers of pins still late
+# Where no earlier tap lies within reach (the lower macros of the outer lanes
+# hang on a net whose pins lie 40 um and more away), the buffer goes to SLVT
+# and then to larger sizes.
+foreach master_name {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+    set swapped 0
+    dict for {buffer pin} $sram_buffers {
+        if {[sram_error $pin] > 5.0} {
+            $buffer swapMaster [$db findMaster $master_name]
+            incr swapped
+        }
+    }
+    if {!$swapped} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set target_mean [core_mean]
+}
+
 # Delay the early SRAMs by small buffers
+# A trim drives the hang buffer's input, not the macro's 25 fF clock pin,
+# where one BUFx2 took about 84 ps on the third pass. An SLVT BUFx2 there
+# moves the pin by about 15 ps at SS, half the window.
+set sram_trim_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
-foreach stage {1 2 3 4 5} {
+foreach stage {1 2 3 4 5 6} {
     set target_mean [core_mean]
     set trimmed 0
     dict for {buffer pin} $sram_buffers {
-        if {[sram_error $pin] >= -10.0} {
+        if {[sram_error $pin] >= -8.0} {
             continue
         }
-        insert_delay_buffer [sta::sta_to_db_pin [get_pins $pin]] $trim_master [$buffer getName]_trim_$stage \
+        insert_delay_buffer [$buffer findITerm A] $sram_trim_master [$buffer getName]_trim_$stage \
             [$buffer getLocation]
         incr trimmed
     }

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|cells|scan|xprop}
+check=${1:?usage: scripts/own_selftest.sh clock|cells|scan|xprop|sync}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -33,12 +33,15 @@ case $check in
     xprop)
         XPROP_WORK=$work/xprop tests/xprop/run_xprop.sh --damage > "$log" 2>&1
         ;;
+    sync)
+        SYNC_LAG_WORK=$work/sync_lag SYNC_LAG_JOBS=$threads tests/sync_lag/run_sync_lag.sh --damage > "$log" 2>&1
+        ;;
     *)
         result FAIL "unknown check"
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SCAN|XPROP) (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -E '^(CLOCK|CELLS|SCAN|XPROP|SYNC LAG) (PASS|FAIL)' "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -65,6 +68,10 @@ case $check in
         ;;
     xprop)
         grep -q '^xprop: irq unknown' "$log" || result FAIL "the undriven cfg_irq is not reported"
+        ;;
+    sync)
+        grep -q '^sync_lag: case 1 u_write_gray_sync +3 seed 5: BENCH FAIL' "$log" \
+            || result FAIL "the late write pointer is not the failing case"
         ;;
 esac
 result PASS "failed as it should: $verdict"
