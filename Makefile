@@ -204,16 +204,29 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 		$(BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
 
 # Write the hand-off views for the chip top and read each one back
-.PHONY: handoff
+# The offset table and the hold-buffer share come from the own checks
+# (make own-checks), which make signoff runs first; the hand-off fails without
+# them. handoff-selftest damages a copy of two models and passes only when the
+# model check fails on both damaged arcs.
+.PHONY: handoff handoff-selftest
 handoff: $(BUILD)/handoff/cec_FF.lib
 
+OWN_REPORTS := build/reports/clock_report.rst build/reports/cell_shares.rst
+HANDOFF_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
+	SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT=build/reports/clock_report.rst CELLS_REPORT=build/reports/cell_shares.rst
+
+$(OWN_REPORTS):
+	@echo "handoff: FAIL no $@; make own-checks writes it"; exit 1
+
 $(BUILD)/keys/handoff.key: $(BUILD)/6_final.odb $(BUILD)/6_final.gds constraints/cec_func.sdc $(SHIFT_SDC) \
-		flow/kit.tcl flow/handoff.tcl flow/handoff.sh FORCE
+		flow/kit.tcl flow/handoff.tcl flow/handoff.sh flow/timing_model.tcl $(OWN_REPORTS) FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/handoff/cec_FF.lib: $(BUILD)/keys/handoff.key
-	FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
-		SHIFT_SDC=$(SHIFT_SDC) flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff.log
+	$(HANDOFF_ENV) flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff.log
+
+handoff-selftest: $(BUILD)/handoff/cec_FF.lib
+	$(HANDOFF_ENV) HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_selftest.log
 
 # Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
@@ -299,10 +312,11 @@ early: $(BUILD)/4_place.odb
 ci: verify place place-check early xprop-check
 
 # Sign off the routed design: the sign-off command, the own checks on its
-# parasitics, and the hand-off views
+# parasitics, and the hand-off views with the self-test of their model check
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
 	@status=0; \
 	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	exit $$status

@@ -88,9 +88,13 @@ First review
      - The macros' view is typical only, and an SRAM clock offset of 100 ps eats the hold margin from macro
        outputs.
      - minor
-     - Offset held to 60 to 80 ps; the offset table gives slack at SS and FF.
-     - ``runs/third_pass.rst``: offset table of the clock report; the macros came out 11 to 62 ps early at SS,
-       short of the planned 60 to 80 ps, with every path into and out of them met (at least 5.2 ps of hold at FF)
+     - Offset planned at 60 to 80 ps; the offset table gives slack at SS and FF. The signed-off database has
+       the macros 11.1 to 61.8 ps early at SS, short of the plan, with hold out of them at least 98.9 ps at SS and
+       115.5 ps at FF. With every pin at 70 ps that hold would keep at least 77.8 ps at SS and 94.5 ps at FF, and
+       at 100 ps about 48 ps and 73 ps; no path reaches zero before about 148 ps (``plan.rst``, Clock trees).
+     - ``runs/third_pass.rst`` and its ``runs/clock_report.rst`` (offset table: every path into and out of the
+       macros met, at least 5.2 ps of hold into them at FF); the offset measurement of the same database in
+       ``plan.rst``, Clock trees
    * - R12
      - ``COLS`` moves the instance count by only about 1,700 either way; a link loop could hold the lanes busy.
      - minor
@@ -186,8 +190,10 @@ in the same way, from the requirements and the plan.
        macros.
      - minor
      - The plan's offset table says so; the offset table of the clock report gives the slack of the paths into
-       and out of each macro at SS and FF.
-     - clock report: scheduled offsets
+       and out of each macro at SS and FF. As built (11.1 to 61.8 ps early at SS), setup into the macros keeps at
+       least 229.0 ps at SS and hold into them at least 5.2 ps at FF; the plan gives the trade-off at 70 ps.
+     - ``runs/clock_report.rst`` (scheduled offsets, signed-off database of ``runs/third_pass.rst``); the offset
+       measurement of the same database in ``plan.rst``, Clock trees
    * - T4
      - Registers of the mask bus are put in rows 3 and 4 only; at a pin pitch of 0.48 to 0.62 um a 1.35 um scan
        flop does not fit, so the legalizer moves them sideways or lower.

@@ -85,10 +85,13 @@ Views
 -----
 
 ``make handoff`` writes the views for the chip top into ``build/cec/handoff/`` from the final database
-``6_final.odb`` and its GDS, with ``flow/handoff.sh`` and ``flow/handoff.tcl``. Each step runs in an OpenROAD
-session of its own at 4 threads, and the run stops at the first step or read-back check that fails. The figures
-below come from the hand-off run of the signed-off database (``make signoff``, ``runs/third_pass.rst``), whose
-log is ``build/cec/logs/7_handoff.log``.
+``6_final.odb`` and its GDS, with ``flow/handoff.sh``, ``flow/handoff.tcl`` and ``flow/timing_model.tcl``. Each
+step runs in an OpenROAD session of its own at 4 threads, and the run stops at the first step or read-back check
+that fails. The run first copies two reports of the own checks (``make own-checks``, which ``make signoff`` runs
+before the hand-off) and fails if either is missing. The figures of the GDS, LEF, netlist, SPEF and SDC rows come
+from the hand-off run of the signed-off database (``make signoff``, ``runs/third_pass.rst``), whose log is
+``build/cec/logs/7_handoff.log``. The timing model figures come from a run of ``flow/handoff.sh`` on the same
+signed-off database, built from commit ``4174702``, and will be renewed after the next full run.
 
 .. list-table::
    :header-rows: 1
@@ -120,16 +123,190 @@ log is ``build/cec/logs/7_handoff.log``.
      - the mode's SDC read on the final database with the clock tree built, then ``write_sdc``; read back
        without the helper file that the source SDC sources
    * - ``cec_SS.lib``, ``cec_TT.lib``, ``cec_FF.lib``
-     - timing model of the block at each corner, 553 pins
-     - ``write_timing_model`` with ``cec_func.sdc`` and the extracted parasitics, one corner a session; read
-       back, and each clock-to-output arc is faster at FF than at TT and at TT than at SS
+     - functional timing model of the block at each corner, 553 pins, with an arc to every timed port
+     - see Timing models below; read back and compared with flat timing
+   * - ``cec_shift_SS.lib``, ``cec_shift_TT.lib``, ``cec_shift_FF.lib``
+     - scan shift timing model at each corner, every arc on ``scan_clk``
+     - the same, with ``cec_shift.sdc``
+   * - ``clock_report.rst``
+     - insertion delay and skew per tree, the offset table (section Scheduled offsets) with the setup and hold
+       slack of each offset at SS and FF, and the mask bus launch skew
+     - a copy of ``build/reports/clock_report.rst`` from ``make own-checks``
+   * - ``cell_shares.rst``
+     - the hold-buffer share of standard-cell area, the SLVT share and the utilization
+     - a copy of ``build/reports/cell_shares.rst`` from ``make own-checks``
 
-The timing models leave out the SDC's driving cell and drive the inputs ideally, so your top adds its own
-driver's delay once. The SRAMs have a typical view only, which serves at every corner.
+Timing models
+-------------
 
-The models have no arcs to ``mask_data``, ``mask_grp`` and ``scan_out[13]``, which ``bond_clk`` launches:
-``write_timing_model`` relates an output only to a clock that is defined on a port, and ``bond_clk`` is
-generated inside the block. ``mask_clk``'s own arcs refer to ``mask_clk`` itself, and OpenSTA drops them on
-reading (STA-1212). The mask bus is constrained at the block's pins against ``mask_clk`` (see Port budgets):
-route ``mask_clk`` and the bus from those pins to the pixel die with matched delays, or time them flat with
-``cec.v``, ``cec_SS.spef`` and ``cec_func.sdc``.
+Each model is written in an OpenROAD session that loads one corner alone, the final database and the extracted
+parasitics of that corner (TT reads ``cec_SS.spef``), and the mode's hand-off SDC. The SDC's driving cells are
+left out and the inputs are driven ideally, so your top adds its own driver's delay once. The arcs carry nominal
+delays without the block's 5% derate and without clock uncertainty, so your top's ``set_timing_derate`` and
+uncertainty apply to them as to its own cells. The clock gates' Liberty files are read without their clock arc's
+condition, as sign-off reads them, so that shift mode times the registers behind them.
+
+``write_timing_model`` writes the pins, the setup and hold arcs of the inputs and the clock tree arcs of the clock
+ports. It relates an arc only to a clock that is defined on an input port, so it leaves out everything that
+``bond_clk`` launches or captures (``mask_data``, ``mask_grp``, the bond half of ``mask_valid``, ``scan_in[13]``
+and ``scan_out[13]``), and it relates ``mask_clk``'s arcs to ``mask_clk`` itself, which OpenSTA drops on reading.
+``flow/timing_model.tcl`` therefore measures every port in flat timing of the same session and writes these arcs
+into the Liberty file, related to ``core_clk``: a clock-to-output arc (``rising_edge``) from the ``core_clk`` edge
+that launches the bus through the divider, and setup and hold on ``scan_in[13]`` against that edge. It also
+writes every other clock-to-output arc, because ``write_timing_model``'s tables leave out the block's own wire
+between the output driver and the port, which made the tag bus up to 5 ps early at SS. A derived arc holds the
+latest arrival at the port with the SDC's 4 fF load and the model's pin capacitance, spread over the output
+driver's load axis with the driver's own Liberty table, as ``write_timing_model`` spreads its arcs.
+
+.. list-table:: Arcs of each model (each with a rise and a fall figure)
+   :header-rows: 1
+   :widths: 22 13 13 20 16 16
+
+   * - Model
+     - Setup
+     - Hold
+     - Clock to output
+     - Clock tree
+     - Worst difference
+   * - ``cec_SS.lib``
+     - 123
+     - 120
+     - 390
+     - 6
+     - below 0.01 ps
+   * - ``cec_TT.lib``
+     - 123
+     - 120
+     - 390
+     - 6
+     - below 0.01 ps
+   * - ``cec_FF.lib``
+     - 123
+     - 120
+     - 390
+     - 6
+     - below 0.01 ps
+   * - ``cec_shift_SS.lib``
+     - 123
+     - 120
+     - 390
+     - 2
+     - below 0.01 ps
+   * - ``cec_shift_TT.lib``
+     - 123
+     - 120
+     - 390
+     - 2
+     - below 0.01 ps
+   * - ``cec_shift_FF.lib``
+     - 123
+     - 120
+     - 390
+     - 2
+     - below 0.01 ps
+
+The functional clock-to-output arcs are related to ``core_clk`` (the mask bus, ``mask_clk``, ``ms_tready`` and
+``scan_out[13:0]``), to ``cfg_clk`` (the AXI4-Lite outputs and ``scan_out[14]``) and to ``rd_clk`` (the tag stream
+and ``scan_out[15]``). The ports without an arc have no timing path in the mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Mode
+     - Reason
+   * - ``cfg_wdata[31:5]``, ``cfg_wstrb[3:1]``
+     - both
+     - not connected inside the block
+   * - ``cfg_bresp[0]``, ``cfg_rresp[0]``
+     - both
+     - tied low
+   * - ``test_mode``, ``scan_en``
+     - both
+     - held constant by the mode
+   * - ``scan_clk``
+     - func
+     - held off by ``test_mode``
+   * - ``core_clk``, ``cfg_clk``, ``rd_clk``
+     - shift
+     - held off by ``test_mode``
+
+The resets ``rst_core_n``, ``rst_cfg_n`` and ``rst_rd_n`` have a setup arc only, because hold is not checked on
+them.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make handoff`` reads each model back in a top that instances it with every pin on a port, and times every arc
+there: setup and hold as the slack against the arc's clock with zero input delay, clock-to-output as the arrival
+at the port with the SDC's load. A separate session times the hand-off netlist ``cec.v`` with the same parasitics
+and SDC in the same way, flat. OpenSTA takes no latency from a model's clock tree arc, so those arcs are read
+from the Liberty text and compared with the insertion delay that ``report_clock_latency`` gives flat. Every arc of
+the model must be found flat and every flat arc in the model, every port must have an arc or one of the reasons
+above, and each figure must be within 1 ps of flat timing, or the hand-off fails. The tolerance is an eighth of
+the smallest figure that matters here (the 8 ps hold uncertainty), and well above what the model itself can lose:
+the figures are written to 0.01 fs, the input arcs are single values, and a clock-to-output table is linear
+between its points in the derivation as in the reader, so the 4 fF load between the 2.88 and 5.76 fF points
+comes back exactly. The worst difference found is in the table above.
+
+``make handoff-selftest`` adds 20 ps to the setup of ``ms_tvalid`` and removes the arc to ``mask_data[0]`` in
+copies of ``cec_SS.lib`` and ``cec_shift_FF.lib``, and passes only when the check fails on both arcs of both
+copies. On the run above it passed: each damaged copy failed with exactly the two expected failures (the setup
+20.00 ps off, and the arc to ``mask_data[0]`` found flat but not in the model).
+
+The check also times the mask bus as your top would, against ``mask_clk`` at the block's pin:
+
+.. code-block:: tcl
+
+   create_generated_clock -name mask_clk -source [get_ports core_clk] -divide_by 4 [get_pins u_cec/mask_clk]
+   set_propagated_clock [get_clocks mask_clk]
+   set mask_bus [get_ports {mask_data[*] mask_grp[*] mask_valid}]
+   set_output_delay -clock mask_clk -max 1600 $mask_bus
+   set_output_delay -clock mask_clk -min -500 $mask_bus
+   set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to [get_clocks mask_clk]
+   set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks mask_clk]
+
+The model launches the bus on every ``core_clk`` edge, but the bus changes on one edge in four, three core cycles
+before the ``mask_clk`` edge that takes it, so the multicycle paths move the setup launch back and the hold launch
+forward by three core cycles. The output delays state the pixel die's window (data valid 1.6 ns before to 0.5 ns
+after the forwarded edge) at the ports that the bus reaches. If you can reach the block's divider instead, a
+generated clock on ``u_cec/u_bond.u_clkdiv.u_clkbuf/Y`` with ``-divide_by 4`` from ``core_clk``, as in
+``cec_func.sdc``, times the flat netlist the same way.
+
+.. list-table:: Mask bus slack against ``mask_clk``, in ps, no uncertainty
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, model at the top
+     - Setup, flat
+     - Hold, model at the top
+     - Hold, flat
+   * - SS
+     - 1,405.3
+     - 1,385.7
+     - 478.2
+     - 457.0
+   * - TT
+     - 1,409.8
+     - 1,396.4
+     - 479.4
+     - 465.2
+   * - FF
+     - 1,410.8
+     - 1,400.5
+     - 477.1
+     - 466.9
+
+The model's slacks are larger than the flat ones by 19.6 ps (setup) and 21.2 ps (hold) at SS and by 10 ps at FF.
+A Liberty arc holds one table, the late arrival, while flat timing takes the early arrival of the data for hold
+and of ``mask_clk`` for setup, which the tool gives a few percent lower at the same corner (5% on the worst hold
+path at SS). Your top's early derate on the model covers that gap only if it is at least 5%; otherwise check hold
+on the mask bus flat, with ``cec.v``, ``cec_SS.spef`` or ``cec_FF.spef`` and ``cec_func.sdc``. The same holds for
+the early figure of every clock-to-output arc. The input arcs are single values for an ideal input edge, so your
+top adds the slew of its own driver through its delay.
+
+The run above took 16 min on 4 threads, with another full flow run on the same machine: about 100 s for each
+model session (loading, measuring every port, ``write_timing_model``), 40 to 50 s for each flat session and about
+1 s for each read-back check. The self-test takes a few seconds.

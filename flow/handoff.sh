@@ -10,8 +10,14 @@ export DESIGN_TOP=${DESIGN_TOP:-cec}
 export THREADS=${THREADS:-4}
 FUNC_SDC=${FUNC_SDC:-constraints/cec_func.sdc}
 SHIFT_SDC=${SHIFT_SDC:-constraints/cec_shift.sdc}
+CLOCK_REPORT=${CLOCK_REPORT:-build/reports/clock_report.rst}
+CELLS_REPORT=${CELLS_REPORT:-build/reports/cell_shares.rst}
 HANDOFF_DIR=$BUILD_DIR/handoff
+CHECK_DIR=$BUILD_DIR/handoff_check
 LOG_DIR=$BUILD_DIR/logs
+
+# Clock ports of both modes; in each mode the other mode's clocks are held off
+export HANDOFF_CLOCK_PORTS="core_clk cfg_clk rd_clk scan_clk"
 OPENROAD="openroad -no_init -no_splash -exit -threads $THREADS"
 mkdir -p "$LOG_DIR"
 
@@ -21,9 +27,62 @@ run_step() {
     local step=$2
     shift 2
     local start=$SECONDS
-    env HANDOFF_STEP=$step "$@" $OPENROAD "$FLOW_DIR/handoff.tcl" 2>&1 | tee "$LOG_DIR/7_handoff_$name.log"
+    local status=0
+    env HANDOFF_STEP=$step "$@" $OPENROAD "$FLOW_DIR/handoff.tcl" 2>&1 | tee "$LOG_DIR/7_handoff_$name.log" \
+        || status=$?
     echo "handoff: step $name took $((SECONDS - start)) s"
+    return $status
 }
+
+# Name the model of a mode and corner
+model_name() {
+    if [ "$1" = func ]; then
+        echo "${DESIGN_TOP}_$2"
+    else
+        echo "${DESIGN_TOP}_$1_$2"
+    fi
+}
+
+# Run the self-test alone: the model check must fail on a damaged copy
+if [ "${HANDOFF_SELFTEST:-0}" = 1 ]; then
+    mkdir -p "$CHECK_DIR/selftest"
+    for name in "$(model_name func SS)" "$(model_name shift FF)"; do
+        damaged=$CHECK_DIR/selftest/$name.lib
+        run_step "damage_$name" damage-model HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" HANDOFF_DAMAGED="$damaged"
+        if run_step "selftest_$name" check-model HANDOFF_MODEL="$damaged" HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
+            echo "handoff: SELFTEST FAIL the check passed the damaged copy of $name.lib"
+            exit 1
+        fi
+        while read -r arc; do
+            if ! grep -qF -e "FAIL $arc " -e "FAIL $arc:" "$LOG_DIR/7_handoff_selftest_$name.log"; then
+                echo "handoff: SELFTEST FAIL no failure for $arc in the check of the damaged $name.lib"
+                exit 1
+            fi
+            echo "handoff: the check fails the damaged $name.lib on $arc"
+        done < "$damaged.expect"
+    done
+    echo "handoff: SELFTEST PASS"
+    exit 0
+fi
+
+# Copy the offset table and the hold-buffer share from the own checks
+mkdir -p "$HANDOFF_DIR"
+for report in "$CLOCK_REPORT" "$CELLS_REPORT"; do
+    if [ ! -s "$report" ]; then
+        echo "handoff: FAIL no $report; make own-checks writes it"
+        exit 1
+    fi
+done
+if ! grep -q '^Scheduled offsets$' "$CLOCK_REPORT"; then
+    echo "handoff: FAIL $CLOCK_REPORT has no offset table"
+    exit 1
+fi
+if ! grep -q '^Hold buffers, share of cell area' "$CELLS_REPORT"; then
+    echo "handoff: FAIL $CELLS_REPORT has no hold-buffer share"
+    exit 1
+fi
+cp "$CLOCK_REPORT" "$CELLS_REPORT" "$HANDOFF_DIR/"
+echo "handoff: copied $CLOCK_REPORT and $CELLS_REPORT"
 
 # Write the views
 run_step gds gds
@@ -32,8 +91,10 @@ run_step netlist netlist
 run_step spef spef
 run_step sdc_func sdc HANDOFF_MODE=func HANDOFF_SDC="$FUNC_SDC"
 run_step sdc_shift sdc HANDOFF_MODE=shift HANDOFF_SDC="$SHIFT_SDC"
-for corner in SS TT FF; do
-    run_step "model_$corner" model HANDOFF_CORNER=$corner
+for mode in func shift; do
+    for corner in SS TT FF; do
+        run_step "model_${mode}_$corner" model HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
+    done
 done
 
 # Read them back
@@ -43,5 +104,15 @@ run_step check_sdc_shift check-sdc HANDOFF_SDC_FILE="$HANDOFF_DIR/${DESIGN_TOP}_
 run_step check_lef check-lef HANDOFF_LEF="$HANDOFF_DIR/$DESIGN_TOP.lef"
 run_step check_netlist check-netlist HANDOFF_NETLIST="$HANDOFF_DIR/$DESIGN_TOP.v"
 run_step check_lib check-lib HANDOFF_LIB_DIR="$HANDOFF_DIR"
+
+# Compare every arc of each model with flat timing of the hand-off netlist
+for mode in func shift; do
+    for corner in SS TT FF; do
+        name=$(model_name $mode $corner)
+        run_step "flat_${mode}_$corner" flat HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
+        run_step "check_model_${mode}_$corner" check-model HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
+            HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"
+    done
+done
 echo "handoff: views in $HANDOFF_DIR"
 ls -l "$HANDOFF_DIR"

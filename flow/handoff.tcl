@@ -1,6 +1,7 @@
 # Hand-off views of cec
 
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/timing_model.tcl
 
 set build_dir $::env(BUILD_DIR)
 set design_top $::env(DESIGN_TOP)
@@ -10,6 +11,9 @@ set_thread_count $::env(THREADS)
 set step $::env(HANDOFF_STEP)
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
+
+# Largest difference between a model's figure and flat timing, in ps
+set model_tolerance 1.0
 
 # Report a written file with its size
 proc wrote {path} {
@@ -51,12 +55,44 @@ proc physical_only_masters {block} {
 }
 
 # Load one corner's cell and SRAM views
-# The SRAMs have one typical view, which serves at every corner.
-proc read_corner_libs {corner} {
-    global vt_flavours macro_libs
-    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+# The SRAMs have one typical view, which serves at every corner. The clock
+# gates are read without their clock arc's condition, as sign-off reads them,
+# so that shift mode times the registers behind them.
+proc load_corner {corner} {
+    global build_dir
+    define_corners $corner
+    foreach lib [kit_timing_libs $corner $build_dir/liberty] {
         read_liberty -corner $corner $lib
     }
+}
+
+# Read the extracted wires of a corner
+# The rules have one process corner, so TT reads the slow corner's file.
+proc read_corner_spef {corner} {
+    global handoff_dir design_top
+    read_spef $handoff_dir/${design_top}_[expr {$corner eq "FF" ? "FF" : "SS"}].spef
+}
+
+# Name the model of a mode and corner
+proc model_name {mode corner} {
+    global design_top
+    return [expr {$mode eq "func" ? "${design_top}_$corner" : "${design_top}_${mode}_$corner"}]
+}
+
+# Read the one output load of an SDC, in fF
+proc sdc_load {sdc} {
+    set handle [open $sdc]
+    set matches [regexp -all -inline -line {^set_load -pin_load (\S+) } [read $handle]]
+    close $handle
+    set values {}
+    foreach {line value} $matches {
+        lappend values $value
+    }
+    set values [lsort -unique $values]
+    if {[llength $values] != 1} {
+        error "handoff: $sdc sets the loads $values, expected one"
+    }
+    return [lindex $values 0]
 }
 
 # Count the final database's ports, supplies included
@@ -69,6 +105,18 @@ proc final_port_count {} {
     return $count
 }
 
+# Count a timing view's pins, a bus counting by its bits
+proc lib_pin_count {library} {
+    global design_top
+    set bits 0
+    foreach port [get_lib_pins $library/$design_top/*] {
+        if {![$port is_bus]} {
+            incr bits
+        }
+    }
+    return $bits
+}
+
 # Read the technology and cell views
 proc read_kit_lefs {} {
     global tech_lef cell_lefs macro_lefs
@@ -79,8 +127,12 @@ proc read_kit_lefs {} {
 
 switch $step {
     gds {
-        # Copy the final GDS
-        file copy -force $build_dir/6_final.gds $handoff_dir/$design_top.gds
+        # Copy the final GDS, following a link to it
+        set gds $build_dir/6_final.gds
+        while {[file type $gds] eq "link"} {
+            set gds [file join [file dirname $gds] [file readlink $gds]]
+        }
+        file copy -force $gds $handoff_dir/$design_top.gds
         wrote $handoff_dir/$design_top.gds
     }
 
@@ -142,7 +194,7 @@ switch $step {
         # corner's copy of their library, in an order that changes between runs.
         set mode $::env(HANDOFF_MODE)
         define_corners SS
-        read_corner_libs SS
+        load_corner SS
         read_db $build_dir/6_final.odb
         read_spef $handoff_dir/${design_top}_SS.spef
 
@@ -158,38 +210,274 @@ switch $step {
     model {
         # Load one corner alone
         # With several corners loaded, the fast view gets the slow corner's
-        # clock-to-output, which hides hold misses at the top.
+        # clock-to-output, which hides hold misses at the top, and bond_clk
+        # takes the wrong corner's latency up to its divider.
         set corner $::env(HANDOFF_CORNER)
-        define_corners $corner
-        read_corner_libs $corner
+        set mode $::env(HANDOFF_MODE)
+        load_corner $corner
         read_db $build_dir/6_final.odb
+        read_corner_spef $corner
 
-        # Read the extracted wires
-        # The rules have one process corner, so TT reads the slow corner's file.
-        set spef_corner [expr {$corner eq "FF" ? "FF" : "SS"}]
-        read_spef $handoff_dir/${design_top}_$spef_corner.spef
+        # Read the mode's hand-off SDC for the ports
+        # The top adds its own driver's delay and derates once.
+        read_port_sdc $handoff_dir/${design_top}_$mode.sdc
 
-        # Read the hand-off func SDC without its driving cell
-        # write_timing_model counts the clock port's driving cell into every arc,
-        # and set_drive doesn't replace a driving cell once the SDC has set one
-        # (in a trial on this block the arcs came out the same), so
-        # set_driving_cell is skipped while the SDC reads. The top then adds its
-        # own driver's delay once.
-        set ::skipped_drives 0
-        rename ::set_driving_cell ::handoff_set_driving_cell
-        proc ::set_driving_cell {args} {
-            incr ::skipped_drives
-        }
-        read_sdc $handoff_dir/${design_top}_func.sdc
-        rename ::set_driving_cell {}
-        rename ::handoff_set_driving_cell ::set_driving_cell
-        puts "handoff: skipped $::skipped_drives set_driving_cell commands of the SDC"
-        set_drive 0 [all_inputs]
+        # Measure every port in flat timing, with the SDC's load
+        # This comes first: write_timing_model leaves the output nets' reduced
+        # parasitics from other loads, which moved arrivals at the ports by up
+        # to 30 ps in a trial.
+        set load [sdc_load $handoff_dir/${design_top}_$mode.sdc]
+        set measures [measure_ports $::env(HANDOFF_CLOCK_PORTS)]
 
         # Write the timing model
-        write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-            $handoff_dir/${design_top}_$corner.lib
-        wrote $handoff_dir/${design_top}_$corner.lib
+        set name [model_name $mode $corner]
+        set lib $handoff_dir/$name.lib
+        write_timing_model -library_name $name -cell_name $design_top $lib
+        wrote $lib
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        set template [lindex [load_template $text] 0]
+        set mode_clocks [dict keys [dict get $measures clocks]]
+
+        # Find the arcs to take from flat timing
+        # write_timing_model relates an arc only to a clock defined on an input
+        # port: the paths of bond_clk, which the divider makes inside the block,
+        # and of mask_clk, defined on its output port, come out missing or
+        # related to mask_clk itself. Those arcs are taken from flat timing and
+        # related to core_clk, whose edge launches them through the divider.
+        # Every clock-to-output arc is taken from flat timing too, because
+        # write_timing_model's tables leave out the wire between the output
+        # driver and the port (up to 5 ps at SS on the tag bus in a trial).
+        set derive {}
+        dict for {key figures} [dict get $measures arcs] {
+            lassign $key port kind clock edge
+            if {[string match clock_tree* $kind]} {
+                continue
+            }
+            set type ${kind}_[expr {$edge eq "rise" ? "rising" : "falling"}]
+            if {$kind eq "clock_to_output" || [dict exists $measures generated $key]
+                    || [list $clock $type] ni [pin_timing_groups $text $port]} {
+                dict set derive [list $port $clock] 1
+            }
+        }
+        set stray {}
+        foreach port [get_ports *] {
+            set port [get_full_name $port]
+            foreach group [pin_timing_groups $text $port] {
+                if {[lindex $group 0] ne "" && [lindex $group 0] ni $mode_clocks} {
+                    dict set stray $port [lindex $group 0] 1
+                }
+            }
+        }
+
+        # Drop the stray groups, then replace each pair's groups by the flat figures
+        dict for {port related} $stray {
+            set text [replace_timing_groups $text $port [dict keys $related] ""]
+            puts "handoff: $name: dropped the arcs of $port related to [dict keys $related]"
+        }
+        set derived {}
+        foreach pair [dict keys $derive] {
+            lassign $pair port clock
+            set groups ""
+            dict for {key figures} [dict get $measures arcs] {
+                lassign $key key_port kind key_clock edge
+                if {$key_port ne $port || $key_clock ne $clock} {
+                    continue
+                }
+                if {$kind eq "clock_to_output"} {
+                    set pin_start [string first "pin(\"$port\") \{" $text]
+                    regexp -start $pin_start {capacitance : ([\d.]+);} $text -> capacitance
+                    set figures [driver_spread $port $figures [expr {$load + $capacitance}] \
+                        [kit_timing_libs $corner $build_dir/liberty]]
+                }
+                append groups [timing_groups $kind $clock $edge $figures $template]
+                dict incr derived "[regsub {\[\d+\]$} $port {[*]}] $kind $clock"
+            }
+            set text [replace_timing_groups $text $port [list $clock] $groups]
+        }
+        set handle [open $lib w]
+        puts -nonewline $handle $text
+        close $handle
+        dict for {label count} $derived {
+            puts "handoff: $name: $count arcs $label from flat timing"
+        }
+        wrote $lib
+    }
+
+    flat {
+        # Time the hand-off netlist with its parasitics, one corner alone
+        set corner $::env(HANDOFF_CORNER)
+        set mode $::env(HANDOFF_MODE)
+        load_corner $corner
+        read_kit_lefs
+        read_verilog $handoff_dir/$design_top.v
+        link_design $design_top
+        read_corner_spef $corner
+        read_port_sdc $handoff_dir/${design_top}_$mode.sdc
+
+        # Measure every port with the SDC's load
+        set name [model_name $mode $corner]
+        set measures [measure_ports $::env(HANDOFF_CLOCK_PORTS)]
+        dict set measures load [sdc_load $handoff_dir/${design_top}_$mode.sdc]
+        if {[llength [get_clocks -quiet mask_clk]]} {
+            dict set measures mask_bus [mask_bus_slacks [get_ports {mask_data[*] mask_grp[*] mask_valid}]]
+            puts [format "handoff: %s flat mask bus against mask_clk: setup %.2f ps, hold %.2f ps" $name \
+                {*}[dict values [dict get $measures mask_bus]]]
+        }
+        set check_dir $build_dir/handoff_check
+        file mkdir $check_dir
+        write_measures $check_dir/flat_$name.tcl $measures
+        wrote $check_dir/flat_$name.tcl
+
+        # Count the ports and arcs
+        set kinds {}
+        dict for {key figures} [dict get $measures arcs] {
+            dict incr kinds [lindex $key 1]
+        }
+        puts "handoff: $name flat arcs by kind: $kinds"
+        set without {}
+        dict for {port reason} [dict get $measures without] {
+            dict lappend without $reason $port
+        }
+        dict for {reason ports} $without {
+            puts "handoff: $name flat: no arc ($reason): $ports"
+        }
+    }
+
+    check-model {
+        # Read one model back in a top that instances it
+        set lib $::env(HANDOFF_MODEL)
+        set flat [read_measures $::env(HANDOFF_FLAT)]
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        regexp {library\s*\(\s*(\w+)\s*\)} $text -> library
+        read_lef $tech_lef
+        read_lef $handoff_dir/$design_top.lef
+        read_liberty $lib
+        set check_dir [file dirname $::env(HANDOFF_FLAT)]
+        write_harness $check_dir/harness_$library.v $library $design_top
+        read_verilog $check_dir/harness_$library.v
+        link_design model_harness
+
+        # Count the view's pins
+        set ports [final_port_count]
+        require {[lib_pin_count $library] == $ports} "$library.lib has [lib_pin_count $library] pins,\
+            the final database $ports ports"
+
+        # Time every arc and compare it with flat timing
+        set model [model_arcs $library $design_top]
+        set figures [time_model_arcs [dict get $model arcs] [dict get $flat load] [dict get $flat clocks]]
+        set figures [dict merge $figures [model_clock_trees $text]]
+        set result [compare_model $flat [dict get $model arcs] $figures $model_tolerance]
+        set failures [dict get $result failures]
+        foreach other [dict get $model others] {
+            lappend failures "$other: an arc of a kind that is not compared"
+        }
+        dict for {port reason} [dict get $flat without] {
+            if {$reason eq "untimed"} {
+                lappend failures "$port: timed by no arc in flat timing"
+            }
+        }
+        dict for {port ends} [dict get $flat through] {
+            lappend failures "$port: a path to [dict keys $ends] without a register, not modelled"
+        }
+
+        # Time the mask bus as the top times it, against the forwarded clock at the block's pin
+        # The model launches the bus on every core_clk edge; the bus changes on
+        # one edge in four, three core cycles ahead of the mask_clk edge that
+        # captures it, so setup moves back and hold forward by three cycles.
+        # The figures are reported, not judged: each arc holds its late figure
+        # only, while flat timing takes the early arrival of the data for hold
+        # and of mask_clk for setup.
+        if {[dict exists $flat mask_bus]} {
+            set bus [get_ports {mask_data[*] mask_grp[*] mask_valid}]
+            unset_output_delay -clock core_clk $bus
+            create_generated_clock -name mask_clk -source [get_ports core_clk] -divide_by 4 [get_pins u_block/mask_clk]
+            set_propagated_clock [get_clocks mask_clk]
+            set_output_delay -clock mask_clk -max 1600 $bus
+            set_output_delay -clock mask_clk -min -500 $bus
+            set_multicycle_path -setup -start 3 -from [get_clocks core_clk] -to [get_clocks mask_clk]
+            set_multicycle_path -hold -start 3 -from [get_clocks core_clk] -to [get_clocks mask_clk]
+            set top [mask_bus_slacks $bus]
+            foreach check {setup hold} {
+                set top_slack [dict get $top $check]
+                set flat_slack [dict get $flat mask_bus $check]
+                if {$top_slack eq ""} {
+                    lappend failures "mask bus: no $check path against mask_clk at the top"
+                    continue
+                }
+                puts [format "handoff: %s mask bus %s slack against mask_clk: %.2f ps through the model,\
+                    %.2f ps flat, difference %+.2f ps" $library $check $top_slack $flat_slack \
+                    [expr {$top_slack - $flat_slack}]]
+            }
+        }
+
+        # Report the counts and the worst difference of each kind
+        set summary [dict get $result summary]
+        foreach kind {setup hold clock_to_output clock_tree_min clock_tree_max} {
+            if {![dict exists $summary $kind]} {
+                continue
+            }
+            lassign [dict get $summary "$kind worst"] difference label model_value flat_value
+            puts [format "handoff: %s %-15s %4d arcs, %5d figures, worst difference %+.2f ps (%s: model %.2f, flat %.2f)" \
+                $library $kind [dict get $summary $kind] [dict get $summary "$kind figures"] $difference $label \
+                $model_value $flat_value]
+        }
+        set without {}
+        dict for {port reason} [dict get $flat without] {
+            dict lappend without $reason [regsub {\[\d+\]$} $port {[*]}]
+        }
+        dict for {reason ports} $without {
+            set counted {}
+            foreach port $ports {
+                dict incr counted $port
+            }
+            puts "handoff: $library ports without an arc, $reason: $counted"
+        }
+        foreach failure $failures {
+            puts "handoff: $library FAIL $failure"
+        }
+        require {[llength $failures] == 0} "$library: every arc within $model_tolerance ps of flat timing\
+            ([llength $failures] failures)"
+    }
+
+    damage-model {
+        # Copy a model with one arc changed and one arc removed
+        # The check must fail on the copy for both; flow/handoff.sh runs it
+        # and looks for the two failures listed in the .expect file.
+        set source $::env(HANDOFF_MODEL)
+        set copy $::env(HANDOFF_DAMAGED)
+        set handle [open $source]
+        set text [read $handle]
+        close $handle
+
+        # Add 20 ps to the rising setup of ms_tvalid
+        set pin_start [string first {pin("ms_tvalid") } $text]
+        set group [string first "timing_type : setup_rising;" $text $pin_start]
+        regexp {related_pin : "(\w+)";} [string range $text $pin_start $group] -> setup_clock
+        set value_start [expr {[string first "values(\"" $text $group] + 8}]
+        set value_end [expr {[string first "\"" $text $value_start] - 1}]
+        set old [string range $text $value_start $value_end]
+        set new [format %.5f [expr {$old + 20.0}]]
+        set text [string replace $text $value_start $value_end $new]
+        puts "handoff: damaged the setup of ms_tvalid to $setup_clock from $old to $new ps"
+
+        # Remove the clock-to-output arc of mask_data[0]
+        set output_clock [lindex [lindex [pin_timing_groups $text {mask_data[0]}] 0] 0]
+        set text [replace_timing_groups $text {mask_data[0]} $output_clock ""]
+        puts "handoff: removed the arc from $output_clock to mask_data\[0\]"
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        wrote $copy
+
+        # List the failures that the check must report
+        set handle [open $copy.expect w]
+        puts $handle [list ms_tvalid setup $setup_clock rise]
+        puts $handle [list {mask_data[0]} clock_to_output $output_clock rise]
+        close $handle
     }
 
     check-sdc {
@@ -203,7 +491,7 @@ switch $step {
 
         # Read it back on the final database
         define_corners SS
-        read_corner_libs SS
+        load_corner SS
         read_db $build_dir/6_final.odb
         read_sdc $sdc
         set clocks {}
@@ -284,45 +572,25 @@ switch $step {
     }
 
     check-lib {
-        # Read the three timing views back, a scene each, on the abstract
+        # Read the three functional views back, a scene each, on the abstract
+        # The shift views have other arcs, so check-model reads each of them alone.
         set ports [final_port_count]
         set corners {SS TT FF}
         read_lef $tech_lef
         read_lef $handoff_dir/$design_top.lef
-        define_corners {*}$corners
+        set scenes {}
         foreach corner $corners {
-            read_liberty -corner $corner $::env(HANDOFF_LIB_DIR)/${design_top}_$corner.lib
+            lappend scenes [model_name func $corner]
+        }
+        define_corners {*}$scenes
+        foreach scene $scenes {
+            read_liberty -corner $scene $::env(HANDOFF_LIB_DIR)/$scene.lib
         }
 
         # Count each view's pins, a bus counting by its bits
-        foreach corner $corners {
-            set bits 0
-            foreach port [get_lib_pins ${design_top}_$corner/$design_top/*] {
-                if {![$port is_bus]} {
-                    incr bits
-                }
-            }
-            require {$bits == $ports} "${design_top}_$corner.lib has $bits pins, the final database $ports ports"
-        }
-
-        # List the outputs that no arc reaches
-        # write_timing_model relates an output only to a clock defined on a
-        # port: bond_clk, generated inside the block, launches mask_data and
-        # mask_grp, and mask_clk is defined on the output itself.
-        foreach corner $corners {
-            set cell [get_lib_cells ${design_top}_$corner/$design_top]
-            set reached {}
-            foreach arc_set [$cell timing_arc_sets] {
-                dict set reached [[$arc_set to] name] 1
-            }
-            set open {}
-            foreach port [get_lib_pins ${design_top}_$corner/$design_top/*] {
-                if {![$port is_bus] && ![$port is_pwr_gnd] && [get_property $port direction] eq "output"
-                        && ![dict exists $reached [$port name]]} {
-                    dict incr open [regsub {\[\d+\]$} [$port name] {[*]}]
-                }
-            }
-            puts "handoff: $corner outputs without an arc: $open"
+        foreach scene $scenes {
+            require {[lib_pin_count $scene] == $ports} "$scene.lib has [lib_pin_count $scene] pins,\
+                the final database $ports ports"
         }
 
         # Instance the block between ports that time a few of its arcs
@@ -367,7 +635,7 @@ switch $step {
                 if {![llength $target]} {
                     set target [get_pins $endpoint]
                 }
-                set paths [find_timing_paths -scenes $corner -path_delay $side -to $target]
+                set paths [find_timing_paths -scenes [model_name func $corner] -path_delay $side -to $target]
                 require {[llength $paths] == 1} "$corner: a path for $label"
                 set path [lindex $paths 0]
                 if {[string match *setup* $label]} {
