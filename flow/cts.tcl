@@ -439,12 +439,12 @@ estimate_parasitics -placement
 # buffer moving up the tree while it is late, and then delayed by small
 # buffers ahead of its hang buffer, about 15 ps each. The register mean is
 # measured again each round, since the hung buffers load the tree. The aim is
-# 83 to 98 ps here (late edge, placement parasitics): on the third pass the
-# pins lost 16 to 25% of their offset between this stage and the sign-off
-# measure, the midpoint of the early and late edges with extracted wires. The
-# tree's nets span 60 to 80 um over the lanes, so a hang buffer may move up to
-# a tap 90 um away.
-set sram_offset 88.0
+# 88 to 103 ps here (late edge, placement parasitics): on the clean run of
+# commit b017f18 the pins lost 22 to 30% of their offset between this stage
+# and the sign-off measure, the midpoint of the early and late edges with
+# extracted wires, and came out 58.3 to 70.0 ps early. The tree's nets span
+# 60 to 80 um over the lanes, so a hang buffer may move up to a tap 90 um away.
+set sram_offset 93.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}
@@ -675,20 +675,25 @@ while {1} {
 
 # Delay the cfg tree to the core mean
 # A chain of buffers goes between the cfg mux's root buffer and its tree,
-# one at a time until the lag is under half a buffer (about 12 ps).
+# one at a time until the lag is within half a buffer (about 12 ps) of the
+# aim. The aim leaves the cfg mean 25 ps ahead of the core mean here: from
+# this stage to the sign-off measure the core tree's mean fell 50 to 54 ps on
+# the third pass and on the clean run of commit b017f18, and the cfg tree's,
+# a chain of short wires, 25 to 26 ps.
 foreach iterm [[[[dict get $muxes cfg_clk] findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
         set cfg_root [$iterm getInst]
     }
 }
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set cfg_lead 25.0
 set added 0
 while {1} {
     lassign [spread [dict get [sink_groups [clock_arrivals cfg_clk SS]] registers]] count low cfg_mean high
     set target_mean [core_mean]
     set lag [expr {$target_mean - $cfg_mean}]
     puts [format "cts: cfg mean %.1f ps, core mean %.1f ps, %d delay buffers" $cfg_mean $target_mean $added]
-    if {$lag < 12.0 || $added >= 24} {
+    if {$lag - $cfg_lead < 12.0 || $added >= 24} {
         break
     }
     set output [$cfg_root findITerm Y]
