@@ -439,12 +439,12 @@ estimate_parasitics -placement
 # buffer moving up the tree while it is late, and then delayed by small
 # buffers ahead of its hang buffer, about 15 ps each. The register mean is
 # measured again each round, since the hung buffers load the tree. The aim is
-# 88 to 103 ps here (late edge, placement parasitics): on the clean run of
-# commit b017f18 the pins lost 18 to 28% of their offset between this stage
-# and the sign-off measure, the midpoint of the early and late edges with
-# extracted wires, and came out 58.3 to 70.0 ps early. The tree's nets span
-# 60 to 80 um over the lanes, so a hang buffer may move up to a tap 90 um away.
-set sram_offset 93.0
+# 83 to 98 ps here (late edge, placement parasitics): on the third pass the
+# pins lost 16 to 25% of their offset between this stage and the sign-off
+# measure, the midpoint of the early and late edges with extracted wires. The
+# tree's nets span 60 to 80 um over the lanes, so a hang buffer may move up to
+# a tap 90 um away.
+set sram_offset 88.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}
@@ -457,46 +457,18 @@ proc sram_error {pin} {
     global target_mean sram_offset
     return [expr {[pin_arrival $pin core_clk SS] - ($target_mean - $sram_offset)}]
 }
-
-# Move the late pins' buffers up, keeping only the moves that help
-# A tap far up the tree can reach a pin over so long a wire that the pin
-# comes out later than before; such a move is undone and the pin stays.
-detailed_placement
-estimate_parasitics -placement
-set target_mean [core_mean]
-set stuck {}
 foreach round {1 2 3 4} {
-    set moves {}
-    dict for {buffer pin} $sram_buffers {
-        set input [$buffer findITerm A]
-        set net [$input getNet]
-        set error [sram_error $pin]
-        if {$error > 5.0 && ![dict exists $stuck $buffer] && [move_up $input $taps 90.0 1]} {
-            dict set moves $buffer [list $net $error]
-        }
-    }
-    if {![dict size $moves]} {
-        break
-    }
     detailed_placement
     estimate_parasitics -placement
     set target_mean [core_mean]
-    set undone 0
-    dict for {buffer previous} $moves {
-        lassign $previous net error
-        if {[sram_error [dict get $sram_buffers $buffer]] > $error} {
-            set input [$buffer findITerm A]
-            odb::dbITerm_disconnect $input
-            odb::dbITerm_connect $input $net
-            dict set stuck $buffer 1
-            incr undone
+    set moved 0
+    dict for {buffer pin} $sram_buffers {
+        if {[sram_error $pin] > 5.0} {
+            incr moved [move_up [$buffer findITerm A] $taps 90.0 1]
         }
     }
-    puts "cts: SRAM round $round, [dict size $moves] hang buffers moved up, $undone moves undone"
-    if {$undone} {
-        detailed_placement
-        estimate_parasitics -placement
-        set target_mean [core_mean]
+    if {!$moved} {
+        break
     }
 }
 
