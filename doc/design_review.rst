@@ -82,19 +82,16 @@ First review
        do not fit one row.
      - minor
      - Bond tree skew 45 ps or less; a band of about four rows; core-to-bond hold buffers counted.
-     - ``runs/third_pass.rst``: bond tree skew 6.8 ps, launch skew 20.4 ps at the ports at SS (clock report),
-       hold buffers 2.25% of cell area (``make cell-shares``)
+     - ``runs/clean_runs.rst``: bond tree skew 8.0 ps, launch skew 37.6 ps at the ports at SS (clock report),
+       hold buffers 2.29% of cell area (``make cell-shares``)
    * - R11
      - The macros' view is typical only, and an SRAM clock offset of 100 ps eats the hold margin from macro
        outputs.
      - minor
-     - Offset planned at 60 to 80 ps; the offset table gives slack at SS and FF. The signed-off database has
-       the macros 11.1 to 61.8 ps early at SS, short of the plan, with hold out of them at least 98.9 ps at SS and
-       115.5 ps at FF. With every pin at 70 ps that hold would keep at least 77.8 ps at SS and 94.5 ps at FF, and
-       at 100 ps about 48 ps and 73 ps; no path reaches zero before about 148 ps (``plan.rst``, Clock trees).
-     - ``runs/third_pass.rst`` and its ``runs/clock_report.rst`` (offset table: every path into and out of the
-       macros met, at least 5.2 ps of hold into them at FF); the offset measurement of the same database in
-       ``plan.rst``, Clock trees
+     - Offset aimed at 70 ps, 55 to 80 ps; the offset table gives slack at SS and FF.
+     - ``runs/clean_runs.rst`` and its ``runs/clock_report.rst`` (offset table): the macros
+       58.4 to 70.1 ps early at SS on the clean run of ``b49d5bd`` (two pins short of 60 ps by 0.5 and 1.6 ps, so
+       the plan's window is now 55 to 80 ps), hold out of them at least 77.3 ps at SS and 104.8 ps at FF
    * - R12
      - ``COLS`` moves the instance count by only about 1,700 either way; a link loop could hold the lanes busy.
      - minor
@@ -190,10 +187,9 @@ in the same way, from the requirements and the plan.
        macros.
      - minor
      - The plan's offset table says so; the offset table of the clock report gives the slack of the paths into
-       and out of each macro at SS and FF. As built (11.1 to 61.8 ps early at SS), setup into the macros keeps at
-       least 229.0 ps at SS and hold into them at least 5.2 ps at FF; the plan gives the trade-off at 70 ps.
-     - ``runs/clock_report.rst`` (scheduled offsets, signed-off database of ``runs/third_pass.rst``); the offset
-       measurement of the same database in ``plan.rst``, Clock trees
+       and out of each macro at SS and FF.
+     - ``runs/clock_report.rst`` (scheduled offsets, clean run of ``b49d5bd``): setup into the macros at least 191.4 ps at SS
+       and hold into them at least 26.0 ps at FF
    * - T4
      - Registers of the mask bus are put in rows 3 and 4 only; at a pin pitch of 0.48 to 0.62 um a 1.35 um scan
        flop does not fit, so the legalizer moves them sideways or lower.

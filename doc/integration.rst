@@ -74,6 +74,118 @@ Port budgets
 Every port is constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. Delays count from the mean
 clock arrival at the block's registers, except the mask bus, which counts from ``mask_clk`` at its pin.
 
+Pin map
+-------
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges); ``VDD`` and ``VSS`` are M7 straps
+over the whole block. Positions are in um along the edge from the die's lower-left corner (x on the north and
+south edges, y on the west and east edges), read from ``6_final.def``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Position (um)
+   * - north
+     - ``mask_data[255:0]``, 64 bits above each lane's macros in lane order
+     - 3.18 to 181.84
+   * - north
+     - ``mask_grp[9:0]``, ``mask_clk``, ``mask_valid``, at the middle of the bus
+     - 90.64 to 95.92 (``mask_clk`` at 93.04)
+   * - west
+     - ``ms_tdata[63:0]``, ``ms_tvalid``, ``ms_tlast``, ``ms_tready``, beside the loader
+     - 35.82 to 48.49
+   * - west
+     - ``tg_sof``, ``tg_grp``, beside the sequencer's strobe logic
+     - 136.04 and 136.24
+   * - east
+     - ``tag_data[63:0]``, ``tag_valid``, ``tag_ready``, ``rd_clk``, ``rst_rd_n``
+     - 91.69 to 104.56
+   * - south
+     - ``scan_in[15:0]``
+     - 39.85 to 42.73
+   * - south
+     - ``scan_out[15:0]``, ``scan_en``, ``test_mode``, ``scan_clk``, ``rst_cfg_n``, ``rst_core_n``
+     - 87.08 to 90.92
+   * - south
+     - ``core_clk``, ``cfg_clk``
+     - 92.56 and 93.52
+   * - south
+     - AXI4-Lite ``cfg_*`` and ``cfg_irq``
+     - 95.15 to 115.50
+
+Mask bus at the ports
+---------------------
+
+The pixel die takes ``mask_data``, ``mask_grp`` and ``mask_valid`` on each rising edge of ``mask_clk``, and
+needs them valid from 1.6 ns before to 0.5 ns after that edge at its bonds. The block launches the bus on a
+``bond_clk`` edge and forwards ``mask_clk`` from a core register three core cycles later, so at the block's pins
+each bit is valid about 3 ns before the edge and about 1 ns after it, less the spread of the launch. The clock
+report of the clean run of ``b49d5bd`` measures that spread over every bit and ``mask_clk``, at the clock pins of
+their registers, at the register outputs and at the ports:
+
+.. list-table:: Mask bus launch skew, in ps (limit 60)
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Corner
+     - Edge
+     - Clock pins
+     - Register outputs
+     - Ports
+   * - SS
+     - late
+     - 44.4
+     - 44.0
+     - 37.6
+   * - SS
+     - early
+     - 40.1
+     - 41.4
+     - 37.8
+   * - FF
+     - late
+     - 39.9
+     - 37.8
+     - 35.6
+   * - FF
+     - early
+     - 35.1
+     - 33.5
+     - 32.6
+
+Your top's wires from these pins to the bonds add to that spread: route ``mask_clk`` and the bus with matched
+delays, and time them with the constraint in Timing models below. The flat slacks there, 1.40 ns of setup and
+0.44 ns of hold at SS at the block's pins, are what your routing to the bonds may use.
+
+Power and IR drop
+-----------------
+
+Sign-off's power check puts 120.6 mW on the block at TT, with the switching activity of the bench's workload run
+(``+test=workload +seed=1``, 78.1 us long, the run that measures one group per 48 core cycles with strobes every
+48 cycles, with ``core_clk`` at 1 ns, ``cfg_clk`` at 2 ns and ``rd_clk`` at 2.5 ns) on the final netlist with
+extracted parasitics. Of that, the macros take 101.8 mW (their Liberty power and the requirements' estimate
+added to each instance), the clock network 8.9 mW and leakage 2.5 mW. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+The static IR drop inside the block, with ideal supplies at its 18 ``VDD`` and 18 ``VSS`` straps on M7, is
+1.13% (7.9 mV) on ``VDD`` and 0.76% (5.3 mV) on ``VSS``, both at core clock buffers (``VDD`` in the north band
+above lane 0). The requirement allows 3% per rail for the whole path from the chip's supply to the cells, so
+your top's grid, package and pads may take up to 1.87% on ``VDD`` and 2.24% on ``VSS`` down to the block's M7
+straps at this power. Feed every strap: the figures assume that each one is held at the supply.
+
+Figures that rest on the SRAM view
+----------------------------------
+
+The kit's SRAM macros have one typical timing view, which sign-off derates by 10% and uses at every corner, and
+their power comes from the estimates in the requirements (3 mW for each 256x64 macro and 1.5 mW for each
+256x32 macro). The following are therefore estimates: every slack on a path into or out of a macro, and so the
+offset table's SRAM rows; the macros' clock-pin latencies in the timing models; the block's power, of which the
+macros are 101.8 mW of 120.6 mW; and the IR drop, to which the macros' estimated current contributes. Paths between
+registers and the clock trees' figures do not rest on the SRAM view.
+
 Test
 ----
 
@@ -88,10 +200,8 @@ Views
 ``6_final.odb`` and its GDS, with ``flow/handoff.sh``, ``flow/handoff.tcl`` and ``flow/timing_model.tcl``. Each
 step runs in an OpenROAD session of its own at 4 threads, and the run stops at the first step or read-back check
 that fails. The run first copies two reports of the own checks (``make own-checks``, which ``make signoff`` runs
-before the hand-off) and fails if either is missing. The figures of the GDS, LEF, netlist, SPEF and SDC rows come
-from the hand-off run of the signed-off database (``make signoff``, ``runs/third_pass.rst``), whose log is
-``build/cec/logs/7_handoff.log``. The timing model figures come from a run of ``flow/handoff.sh`` on the same
-signed-off database, built from commit ``4174702``, and will be renewed after the next full run.
+before the hand-off) and fails if either is missing. The figures below come from the hand-off run of the
+clean sign-off run of commit ``b49d5bd`` (``runs/clean_runs.rst``), whose log is ``build/cec/logs/7_handoff.log``.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +218,7 @@ signed-off database, built from commit ``4174702``, and will be renewed after th
        M7 obstructed over the whole block, so your router crosses it on M8 and M9
      - ``write_abstract_lef -bloat_occupied_layers``; read back with the technology LEF
    * - ``cec.v``
-     - netlist without fill, decap and tap cells (38,811 instances)
+     - netlist without fill, decap and tap cells (38,863 instances)
      - ``write_verilog -remove_cells`` with every master that has no signal pin; read back and counted
    * - ``cec_pg.v``
      - netlist with supply connections and every cell, for your LVS
@@ -173,37 +283,37 @@ driver's load axis with the driver's own Liberty table, as ``write_timing_model`
      - 120
      - 390
      - 6
-     - below 0.01 ps
+     - 0.01 ps or less
    * - ``cec_TT.lib``
      - 123
      - 120
      - 390
      - 6
-     - below 0.01 ps
+     - 0.01 ps or less
    * - ``cec_FF.lib``
      - 123
      - 120
      - 390
      - 6
-     - below 0.01 ps
+     - 0.01 ps or less
    * - ``cec_shift_SS.lib``
      - 123
      - 120
      - 390
      - 2
-     - below 0.01 ps
+     - 0.01 ps or less
    * - ``cec_shift_TT.lib``
      - 123
      - 120
      - 390
      - 2
-     - below 0.01 ps
+     - 0.01 ps or less
    * - ``cec_shift_FF.lib``
      - 123
      - 120
      - 390
      - 2
-     - below 0.01 ps
+     - 0.01 ps or less
 
 The functional clock-to-output arcs are related to ``core_clk`` (the mask bus, ``mask_clk``, ``ms_tready`` and
 ``scan_out[13:0]``), to ``cfg_clk`` (the AXI4-Lite outputs and ``scan_out[14]``) and to ``rd_clk`` (the tag stream
@@ -284,22 +394,23 @@ generated clock on ``u_cec/u_bond.u_clkdiv.u_clkbuf/Y`` with ``-divide_by 4`` fr
      - Hold, model at the top
      - Hold, flat
    * - SS
-     - 1,405.3
-     - 1,385.7
-     - 478.2
-     - 457.0
+     - 1,423.7
+     - 1,403.8
+     - 461.9
+     - 440.4
    * - TT
-     - 1,409.8
-     - 1,396.4
-     - 479.4
-     - 465.2
+     - 1,422.5
+     - 1,409.0
+     - 466.1
+     - 451.8
    * - FF
-     - 1,410.8
-     - 1,400.5
-     - 477.1
-     - 466.9
+     - 1,418.1
+     - 1,411.4
+     - 465.5
+     - 455.2
 
-The model's slacks are larger than the flat ones by 19.6 ps (setup) and 21.2 ps (hold) at SS and by 10 ps at FF.
+The model's slacks are larger than the flat ones by 19.8 ps (setup) and 21.5 ps (hold) at SS and by 6.7 ps and
+10.2 ps at FF.
 A Liberty arc holds one table, the late arrival, while flat timing takes the early arrival of the data for hold
 and of ``mask_clk`` for setup, which the tool gives a few percent lower at the same corner (5% on the worst hold
 path at SS). Your top's early derate on the model covers that gap only if it is at least 5%; otherwise check hold
@@ -307,6 +418,6 @@ on the mask bus flat, with ``cec.v``, ``cec_SS.spef`` or ``cec_FF.spef`` and ``c
 the early figure of every clock-to-output arc. The input arcs are single values for an ideal input edge, so your
 top adds the slew of its own driver through its delay.
 
-The run above took 16 min on 4 threads, with another full flow run on the same machine: about 100 s for each
-model session (loading, measuring every port, ``write_timing_model``), 40 to 50 s for each flat session and about
-1 s for each read-back check. The self-test takes a few seconds.
+The hand-off took 16 min on 4 threads in that run: about 105 s for each model session (loading,
+measuring every port, ``write_timing_model``), 50 to 60 s for each flat session and about 2 s for each read-back
+check. The self-test takes a few seconds.

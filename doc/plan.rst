@@ -290,13 +290,12 @@ Five schedules are set by hand after the tree is built:
      - Offset against the core register mean
      - Reason
    * - 18 SRAM clock pins
-     - 60 to 80 ps early at SS (planned 70 ps); the signed-off database has 11.1 to 61.8 ps at SS and 15.0 to
-       47.6 ps at FF (see below)
+     - 55 to 80 ps early at SS (aim 70 ps)
      - hold at the macro inputs at FF, where the macros' 55 ps hold time (10% derate included) exceeds a
        register's clock-to-output; the offset costs the same amount of setup on the paths into the macros
-       (address, data and enables), which have at least 229 ps to spare at SS. The macro outputs are registered
-       before the rotate and scramble stages, so those stages gain nothing from it. Each pin is driven by its
-       own buffer hung on an ungated net of the core tree and trimmed with small buffers
+       (address, data and enables). The macro outputs are registered before the rotate and scramble stages, so
+       those stages gain nothing from it. Each pin is driven by its own buffer hung on an ungated net of the
+       core tree, made faster while late and trimmed with small buffers ahead of it while early
    * - divider register ``u_bond.u_clkdiv.bond_register``
      - 150 ps or less early (late arrival at SS)
      - it starts ``bond_clk``, which passes the divider, the bond mux and a three-level tree, so its early edge
@@ -308,10 +307,9 @@ Five schedules are set by hand after the tree is built:
        core mean by the divider path; delay buffers ahead of its clock pin keep the launch across the bus within
        60 ps
    * - cfg tree
-     - within 20 ps of the core mean at SS and FF; the signed-off database has 17.0 ps late at SS and 9.4 ps
-       early at FF (see below)
-     - timed paths between ``cfg_clk`` and ``core_clk``; a chain of eight buffers (BUFx4, LVT) behind the cfg
-       root, 24.1 ps each at SS and 14.0 ps at FF
+     - within 20 ps of the core mean at SS and FF
+     - timed paths between ``cfg_clk`` and ``core_clk``; a chain of LVT buffers (BUFx4, 24 ps each at SS and
+       14 ps at FF) behind the cfg root, so the tree lands within about half a buffer of its aim
    * - bond and rd trees in shift mode
      - within about 12 ps of the core mean on ``scan_clk``
      - without them the bond and rd chains and outputs would shift 100 to 140 ps ahead of the core tree; buffers
@@ -320,128 +318,76 @@ Five schedules are set by hand after the tree is built:
 Measured SRAM and cfg schedules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below were measured with OpenROAD on the signed-off database of ``runs/third_pass.rst``
-(``build/cec/6_final.odb`` with its extracted SPEF) in ``func`` mode, with ``constraints/cec_func.sdc`` read after
-the tree is marked as built, in one session per corner, because with both corners loaded ``bond_clk`` takes the
-wrong latencies. An offset is the midpoint of a pin's early and late arrival against the mean of the 9,073 core
-registers (273.1 ps at SS, 185.4 ps at FF), as in ``runs/clock_report.rst``, whose offset table gives the same
-offsets and worst slacks. Slacks are in ps.
+The schedules are set at the clock tree stage on placement parasitics with the late edge at SS, while the
+clock report measures the midpoint of the early and late edges with extracted wires. Between the two, the core
+tree's register mean fell by 50 to 54 ps, the SRAM pins lost 18 to 28% of their offset, and the cfg chain,
+which has short wires, fell by 25 to 26 ps. ``flow/cts.tcl`` therefore aims the SRAM pins at 88 ps and stops the
+cfg chain 25 ps short of the core mean at that stage.
 
-The SRAM clock pins are 11.1 to 61.8 ps early at SS, short of the planned 60 to 80 ps. Every path into and out
-of the macros meets timing, but hold into them at FF is thin where the offset is small: 5.2 ps at ``u_sch0``
-(22.6 ps early at FF) and 6.7 ps and 7.8 ps at ``u_rcp2`` and ``u_rcp0`` of ``lane[0]`` (15 ps early at FF). No
-hold buffer sits directly ahead of a macro input. A pin moved d earlier gains d on setup out of the macro and on
-hold into it, and gives up d on setup into it and on hold out of it. The table applies this to every pin moved
-to 70 ps at SS, taking 0.71 d at FF (the ratio of one core tree level's delay at FF and SS, 17.5 ps against
-24.8 ps). It gives the worst of the 18 macros.
+On the third pass (``runs/third_pass.rst``) the hang step counted 25 ps for a hang buffer that took 58 to
+65 ps, refused taps more than 40 um away, and put its trims on the macros' 25 fF clock pins, where a BUFx2 took
+about 84 ps; the pins came out 11.1 to 61.8 ps early. The hang step now counts 60 ps for the buffer, lets a late buffer climb past far parents
+to a tap within 90 um, gives a pin that is still late an SLVT and then a larger hang buffer, and puts SLVT trims
+ahead of the hang buffer. Worst slacks over the 18 macros in ps, from the offset table of the clock report:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20
 
-   * - Check
-     - Signed-off database
-     - Every pin 70 ps early
-     - Worst path as built
+   * - Figure
+     - Third pass
+     - Clean run of ``b49d5bd``
+   * - offset at SS, early
+     - 11.1 to 61.8
+     - 58.4 to 70.1
+   * - offset at FF, early
+     - 15.0 to 47.6
+     - 42.7 to 56.6
    * - setup into the macros at SS
      - 229.0
-     - 181.5
-     - ``lane[0].u_lane.lane_start`` to ``lane[2]``'s ``u_rcp1`` address
+     - 191.4
    * - setup out of the macros at SS
      - 276.7
-     - 292.6
-     - ``lane[1]``'s ``u_rcp1`` to ``lane[1].u_lane.row_rotate[9]``
+     - 295.7
    * - hold into the macros at FF
      - 5.2
-     - 28.1
-     - ``u_schedule.stage_data[17]`` to ``u_sch0``'s write data
-   * - hold out of the macros at FF
-     - 115.5
-     - 94.5
-     - ``lane[3]``'s ``u_dict`` to ``lane[3].u_lane.dictionary_word[8]``
+     - 26.0
    * - hold out of the macros at SS
      - 98.9
-     - 77.8
-     - the same path
-   * - pointer loop, setup at SS
-     - 318.9
-     - 318.9
-     - ``lane[0]``'s ``u_rcp1`` output to its own enable
-   * - pointer loop, hold at FF
-     - 126.2
-     - 135.5
-     - ``lane[1]``'s ``u_rcp1`` output to the address of ``u_rcp2``
+     - 77.3
 
-The pointer loop runs from ``u_rcp1``'s output into the address and enable of its lane's three banks, so its
-launch and capture move together when every pin has the same offset. No path limits the offset below the
-requirement's 150 ps: the first to reach zero as the pins move earlier is hold out of ``lane[3]``'s ``u_dict``
-at SS, at about 148 ps early. The 1,076 capture registers behind the macro outputs and their scan paths are
-clocked from the core tree alone, so the SRAM offset does not move them; their worst hold at FF is 6.2 ps, on a
-scan input (``lane[3].u_lane.dictionary_word[41]``). The planned 70 ps therefore stands, since it would raise
-the worst hold into the macros at FF from 5.2 ps to 28.1 ps at a cost in setup that the paths into the macros
-can carry.
+Sixteen pins came out 60 to 80 ps early at SS and two a little short of it (``lane[2]``'s ``u_dict`` at
+59.5 ps and ``lane[3]``'s ``u_rcp1`` at 58.4 ps), because the schedule moves in steps of 15 to 25 ps (a trim or a
+tap) at a stage where each pin still loses a fifth to a quarter of its offset on the way to sign-off; the
+window is therefore 55 to 80 ps, aimed at 70 ps. The worst hold into the macros at FF rose from 5.2 ps to
+26.0 ps, for 37.6 ps of setup into them at SS and 21.6 ps of hold out of them at SS. The pointer loop, from ``u_rcp1``'s output into the address and enable of its lane's three banks,
+launches and captures at macro pins of one lane, so it gains or loses only the spread of their offsets. The
+first path to run out of slack as the pins move earlier is hold out of the macros at SS, which keeps more than
+75 ps at the built offsets.
 
-The build falls short in the hang step of ``flow/cts.tcl``. Each hang buffer (BUFx4, LVT) takes 58 to 65 ps
-at SS with the extracted wires, against the 25 ps that the tap choice assumes, and the earlier taps of the late
-pins lie 43 to 83 um away, beyond the 40 um that a hang buffer may move up. The five pins that got a trim buffer
-(BUFx2) moved about 50 ps later each instead of about 15 ps, because the trim buffer drives the macro's 25 fF
-clock pin and takes about 84 ps at SS. Without it those pins would sit 60 to 72 ps early, by the delay that
-the untrimmed hang buffers show.
+The cfg tree's mean was 17.0 ps after the core mean at SS and 9.4 ps before it at FF on the third pass, and
+31.0 ps after and 1.2 ps before on the clean run of ``b017f18``, whose chain stopped at nine buffers. The LVT
+chain slows more from FF to SS than the SLVT core tree, so the lag moves by about 26 ps between the corners and
+no whole number of chain buffers holds both corners within 12 ps; 20 ps is the bound that one chain buffer's
+step allows. With the chain stopped 25 ps short of the core mean at the clock tree stage (eight buffers), the clean
+run of ``b49d5bd`` has the cfg mean 7.3 ps after the core mean at SS and 15.0 ps before it at FF.
 
-The cfg tree's register mean is 17.0 ps after the core mean at SS and 9.4 ps before it at FF. The LVT chain
-takes 196.7 ps at SS and 114.1 ps at FF, so it slows more from FF to SS than the SLVT core tree, the lag moves by
-26.4 ps between the corners, and no whole number of chain buffers brings both corners within 12 ps. The table
-gives the worst paths between the trees and, moving the cfg tree by one chain buffer's delay, what one buffer
-more or fewer would make of them.
+With both corners loaded in one session, OpenSTA keeps one source latency for a generated clock's early edge
+and one for its late edge over both corners. The late edge of ``bond_clk`` at FF then comes through the slow
+corner's divider path (core port to divider, 171.7 ps instead of 104.7 ps on the third pass's final database),
+and the early edge at SS through the fast one. On the path from ``lane[3].u_rowbuf.beat_word[60]`` to
+``mask_data[252]`` that gave a hold slack of -100.5 ps at FF, where the fast corner loaded alone gives +4.0 ps.
+Every flow session with the tree built and both corners loaded therefore leaves the paths to and from
+``bond_clk`` and ``mask_clk`` out (``flow/setup.tcl``), and its printed slacks say "without bond_clk and
+mask_clk". The clock tree, hold and global route stages are then timed again in ``func`` mode by
+``flow/stage_report.tcl``, one corner a session, which writes ``reports/STAGE_setup_CORNER.rpt`` and
+``_hold_`` with every path. Shift mode has no generated clock, so its stage keeps both corners.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Path and check
-     - Signed-off database
-     - One buffer more
-     - One buffer fewer
-   * - cfg mean against the core mean at SS and FF
-     - +17.0 and -9.4
-     - +41.1 and +4.6
-     - -7.1 and -23.4
-   * - cfg registers to core registers, setup at SS
-     - 276.2
-     - 252.1
-     - 300.3
-   * - cfg registers to core registers, hold at FF
-     - 30.4
-     - 44.4
-     - 16.4
-   * - core registers to cfg registers, setup at SS
-     - 612.2
-     - 636.3
-     - 588.1
-   * - core registers to cfg registers, hold at FF
-     - 27.2
-     - 13.2
-     - 41.2
-   * - core registers to cfg registers, hold at SS
-     - 31.8
-     - 7.7
-     - 55.9
-   * - ``scan_in[14]`` (timed on ``core_clk``) to ``u_rst_cfg``, hold at SS
-     - 17.4
-     - -6.7
-     - 41.5
-   * - ``scan_in[14]`` to ``u_rst_cfg``, hold at FF
-     - 14.2
-     - 0.2
-     - 28.2
-
-Eight buffers give the smaller lag at the worse corner (17.0 ps, against 23.4 ps with seven), and a ninth would
-break hold from ``scan_in[14]`` into the cfg reset synchronizer at SS. The cfg row above therefore allows 20 ps.
-
-Hold is repaired after the tree in three sessions. The first loads both corners and leaves the paths to and
-from ``bond_clk`` and ``mask_clk`` alone, because with both corners loaded the tool gives a generated clock the
-slow corner's latency up to its divider at the fast corner too. Sessions with only the fast corner and then
-only the slow corner loaded repair those paths. Shift mode gets its own hold repair.
+Hold is repaired after the tree in three sessions. The first loads both corners, the next two the fast corner
+and then the slow corner alone, and those repair the paths of ``bond_clk`` and ``mask_clk``. Shift mode gets
+its own hold repair. Every timing session reads the clock gates' Liberty files without the clock arc's
+condition (``when : "(ENA) + (!ENA * SE)"``), as sign-off does, because with that condition and ``SE`` held at 1
+OpenSTA passes no edge through a gate and leaves the registers behind it untimed in shift mode.
 
 The routed database then passes a scripted ECO stage (``flow/eco.tcl``) with extracted parasitics, one mode
 and corner per session. Its first pass aligns the mask bus: every load of a bit's register and inverter other

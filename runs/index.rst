@@ -80,3 +80,39 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,496
+   * - ``clean_runs.rst``, first clean run
+     - GDS, ``SIGNOFF PASS``
+     - ``fd52fd5``
+     - +32.0
+     - 0
+     - +2.9 (func FF)
+     - 0
+     - 0
+     - 6,532
+   * - ``clean_runs.rst``, clean run with the SRAM schedule
+     - GDS, ``SIGNOFF PASS``, hand-off
+     - ``b017f18``
+     - +24.9
+     - 0
+     - +3.1 (func FF)
+     - 0
+     - 0
+     - 6,498
+   * - ``clean_runs.rst``, trial runs of the SRAM aim
+     - clock tree (stopped)
+     - ``eaf053f``, ``4ccb426``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``clean_runs.rst``, release run
+     - GDS, ``SIGNOFF PASS``, hand-off
+     - ``b49d5bd``
+     - +24.7
+     - 0
+     - +2.9 (func FF)
+     - 0
+     - 0
+     - 6,500
