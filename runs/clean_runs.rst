@@ -43,7 +43,11 @@ changed`` line to the next one.
      - ``SIGNOFF PASS`` (28 passed), ``OWN CHECKS PASS``, hand-off and its self-test pass
 
 In every run ``lock`` was not applicable, because a clone outside the project's folder has no locked files
-beside it to compare; ``make ci`` compares them in the checkout (``signoff run --only lock`` passes there).
+beside it to compare. In the checkout of commit ``806c9fd`` (documents only on top of ``b49d5bd``), with
+``build/`` linked to the build of the run of ``b49d5bd``, ``signoff run signoff/cec.toml --release -j 8 --out
+build/signoff/release`` gave ``SIGNOFF PASS cec: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`` in about 11 minutes, and ``.ci/run`` (``make ci``) from a new clone of that commit with an empty
+``HOME`` passed.
 
 Stage wall times
 ----------------

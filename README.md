@@ -20,7 +20,8 @@ Signed off: one `make signoff` from a new clone with an empty build folder, on c
 `SIGNOFF PASS` for level `cec` (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults not
 applicable, lock only because a clone outside the project's folder has no locked files beside it; it passes in
 the checkout), `OWN CHECKS PASS`, and the hand-off views with their read-back checks and self-test, in
-104 min on 8 threads (`runs/clean_runs.rst`). The figures below come from that run. `signoff/pending` is
+104 min on 8 threads (`runs/clean_runs.rst`). `signoff run signoff/cec.toml --release` in the checkout of commit
+`806c9fd` on that run's build gave `SIGNOFF PASS` with 29 checks passed, lock included. The figures below come from that run. `signoff/pending` is
 empty. Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR
 drop are estimates.
 
