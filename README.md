@@ -51,8 +51,8 @@ limits hold the die area to that outline.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section (tag `v1.0`). Its flow, constraints, RTL and tests are those
-of commit `b49d5bd`, the clean sign-off run above; the commits between them change documents and run records
+Release 1.0 is the commit that carries this README (tagged `v1.0`). Its flow, constraints, RTL and tests are
+those of commit `b49d5bd`, the clean sign-off run above; the commits after it change documents and run records
 only. To reproduce it:
 
 ```
