@@ -246,6 +246,34 @@ clean sign-off run of commit ``b49d5bd`` (``runs/clean_runs.rst``), whose log is
      - the hold-buffer share of standard-cell area, the SLVT share and the utilization
      - a copy of ``build/reports/cell_shares.rst`` from ``make own-checks``
 
+Each view serves one step of your chip's flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - What your top does with it
+   * - ``cec.lef``
+     - places the block as a macro with its pins on the edges of the pin map above, and routes over it on M8 and
+       M9 only; ``VDD`` and ``VSS`` join your grid at the M7 straps
+   * - ``cec.gds``
+     - replaces the abstract in the chip's layout for the chip's DRC and streaming
+   * - ``cec_pg.v``
+     - enters the chip's LVS netlist for the block, with every cell and its supply pins
+   * - ``cec.v``, ``cec_SS.spef``, ``cec_FF.spef``, ``cec_func.sdc``, ``cec_shift.sdc``
+     - time the block flat inside the chip (the mask bus hold check among them), and simulate the chip at gate
+       level; the SDCs give the block's own clocks, exceptions and port budgets
+   * - ``cec_SS.lib``, ``cec_TT.lib``, ``cec_FF.lib``
+     - time the chip in functional mode with the block as one cell, at the corner of each file
+   * - ``cec_shift_SS.lib``, ``cec_shift_TT.lib``, ``cec_shift_FF.lib``
+     - time the chip's scan shift with the block as one cell on ``scan_clk``
+   * - ``clock_report.rst``
+     - gives the block's insertion delay and scheduled offsets for balancing the chip's clock ports, and the
+       table of offsets with their slacks that the requirements ask to hand over
+   * - ``cell_shares.rst``
+     - gives the measured hold-buffer share that the requirements ask to report
+
 Timing models
 -------------
 
