@@ -196,3 +196,77 @@ in the same way, from the requirements and the plan.
      - minor
      - Not changed: the moves are a few um of wire; the launch skew at the ports is measured on the routed design.
      - clock report: mask bus port spread
+
+Fourth review
+-------------
+
+The spare-cell plan of release 1.1 (``doc/plan.rst``, Spare cells) and its placement script were reviewed in the
+same way, from the requirements and the plan, with the script run on a floorplan drawn after the release 1.0
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - New instances get no supply connection: after the script, all 608 spares had their VDD and VSS pins
+       without a net, so the placed database that CI checks for an unconnected supply had them open until the
+       routing stage connected every cell.
+     - serious
+     - The script connects the supply pins (``global_connect``) as soon as the groups are placed.
+     - own check ``make spare-check``; sign-off grid and LVS
+   * - S2
+     - The distance was measured to the chosen centre, not to the placed group; a south centre fell inside a
+       schedule macro and its cells landed 4 to 5 um away, 27.9 um against 24.4 um printed.
+     - minor
+     - Centres are kept on free sites; the stage measures every row against the placed groups' centres.
+     - placement stage log (``spares:`` lines); own check on the routed cells
+   * - S3
+     - The top six rows of the north band were left out of the measured points, although cells stand there.
+     - minor
+     - They are left out of the placement only; every row outside the blockages is measured.
+     - same
+   * - S4
+     - The plan figure was printed but not enforced.
+     - minor
+     - The stage stops when a region is over its figure; the own check fails on the routed cells.
+     - same
+   * - S5
+     - An 8-bit 2:1 multiplexer in the pointer loop needs eight multiplexer bits; a group has one ``AO22``.
+     - minor
+     - The plan states a group's capacity and that a wider change takes several groups.
+     - none (capacity stated)
+   * - S6
+     - A missing pipeline stage on a row buffer's fill path needs 68 flip-flops a lane; ``SDFHx1`` has only
+       ``QN``.
+     - minor
+     - The plan limits the flip-flops' use to control and status bits and names the ``QN`` polarity.
+     - none (use stated)
+   * - S7
+     - A changed LFSR feedback touches every bit of the 64-step update, far beyond a group's XOR cells.
+     - minor
+     - The LFSR is taken out of the stated use.
+     - none (use stated)
+   * - S8
+     - Every spare flip-flop is on ``core_clk``; a missing stage in the ``rd_clk`` or ``bond_clk`` domain would
+       need a clock wire to another tree.
+     - minor
+     - The plan says that the spares serve ``core_clk`` logic and what a change in another domain costs.
+     - none (stated)
+   * - S9
+     - The free-site search took only the taps as occupied; a cell placed before the script (a clock mux, say)
+       could be overlapped.
+     - minor
+     - Every placed standard cell occupies its sites in the search.
+     - detailed placement's legality check in every later stage; own check
+   * - S10
+     - The text gave the distance as the most wire a fix needs, referred to a missing Cost section and gave
+       figures without their run.
+     - minor
+     - The distance is stated as the reach of one wire; the Cost section and the run are named.
+     - ``runs/release_1_1.rst``

@@ -495,6 +495,132 @@ top four rows under its pin, so that the bits leave the block with equal wires. 
 holds while the standard cells take at least about 4,600 um2. The figures of the first placement are in
 ``runs/``.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a late fix after the base layers are fixed can be made in metal alone.
+They are placed in groups, fixed, tied off and left unconnected at their outputs, and a metal change connects
+the ones that it needs. The figures of this section are the plan; ``flow/spare_plan.tcl`` holds them for the
+placement stage and the own check (``make spare-check``).
+
+Each group holds the cells that a small change in this design is built from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - polarity of an enable or a select, the inverted select of a multiplexer, the polarity of a spare
+       flip-flop's ``QN``
+   * - ``BUFx4``
+     - 1
+     - drive of a long or newly loaded net, a delay on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a gating term, a qualified enable, a missing condition in a state machine, the set or clear of a status bit
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - one bit of the scramble or of a tag field, a comparison of two bits
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer of one bit, with one of the spare inverters on its select (the kit has no multiplexer
+       cell)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-level term of a next-state or address select in one cell, a second multiplexer bit with an inverter
+   * - ``SDFHx1``
+     - 2
+     - a missing pipeline stage of a control signal or a status bit; the scan flop of the design (output
+       ``QN`` only, no reset), so that a change can also put it on a chain
+   * - ``TIELOx1``
+     - 2
+     - the group's tied inputs, shared out between the two
+
+A group is sized for one small change: a missing enable or condition on up to a few bits, a polarity, a 2:1
+multiplexer of one or two bits, or a status bit with a synchronous set and clear (``OAI22`` into ``D``, with a
+spare inverter on ``QN``). A wider change takes several groups: an 8-bit multiplexer in a lane's pointer loop
+needs the multiplexer cells of about four groups, and a lane channel reaches two. The spares cannot add a
+pipeline stage to a data bus (a row buffer's fill path has 68 bits a lane) or change the LFSR's polynomial,
+which touches every bit of its 64-step update.
+
+Every spare is LVT, the flavour of the design's logic. The threshold voltage is set by implants in the base
+layers, so a metal change cannot change it; a fix at 1 GHz is most likely on a path that is already close to
+its limit, and the SLVT share (limit 25%) is kept for the flow's own repairs. RVT would leak less but is
+slower at SS.
+
+The groups are spread over the three regions of the floorplan, with more where a change is most likely: the
+south region (registers, loader, sequencer, schedule and tagger), the north band (row buffers and the bond
+transmitter) and the lane band (the decoders in the lane channels, and the side strips).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Region
+     - Groups
+     - Distance plan
+     - Extent
+   * - south
+     - 14
+     - 29.0 um
+     - below the lane macros, around the schedule macros
+   * - north
+     - 12
+     - 24.0 um
+     - above the lane macros; no group in the top six rows
+   * - lane band
+     - 12
+     - 27.0 um
+     - the four channels and two side strips between the lowest and highest lane macro edges
+
+That gives 38 groups of 14 cells and 2 ties: 532 spare cells and 76 ties, 608 instances, about 1.6% of the
+placed cells. The distance is the largest Manhattan distance from the centre of any standard cell of the region
+to the centre of the nearest group of that region: the reach of one new wire from a pin to a group. A change
+that connects several pins needs a wire of up to that length for each. The placement stage chooses the centres
+from the free rows of each region (every fourth row, outside the blockages and the top six rows): it seeds them
+at the points farthest from the centres chosen so far and then moves each centre to the middle of the rows that
+it serves, measured along the diagonals, which shortens the largest distance, and keeps it on a free site. It
+then measures every row of the region outside the blockages against the centres of the placed groups and stops
+if a region is over its plan figure. On the release floorplan it measures 27.7 um (south), 22.6 um (north) and
+26.0 um (lane band); the plan adds about 1 um, since a cell's centre can lie between the measured points. The
+own check measures the placed and routed cells themselves.
+
+The groups are placed by ``flow/spares.tcl`` in the placement stage, ahead of global placement. The placer, scan
+stitching, the clock tree, the hold repairs and routing must all see them: placed first and fixed, they take
+free sites before any logic is spread, and no cell is displaced around them after legalization. The regions are
+found from the lane macros' edges, the free sites from the rows and the cells already placed in them (the
+taps). The groups stay out of the top six rows of the north band, where the mask bus output stages are pulled
+under their pins, and out of the blockages at the channel mouths. Each cell is put at the free site nearest to
+its group's centre, ties first, and the supply pins are connected at once.
+
+Every spare is named with the prefix ``spare_``, then its region, group number, type and index (for example
+``spare_north_03_nand2x1_1``), so that an ECO script and the sign-off configuration find them by name. The
+cells are fixed (status FIRM), and the combinational spares, the ties and the tie nets carry dont_touch, which
+keeps them from every repair, resize and buffering step. The flip-flops carry no dont_touch, because a
+dont_touch flip-flop on a clock net stops the tree builder; they are on no timing path, so no repair touches
+them, and the own check shows that they kept their type and place. Scan stitching leaves every ``spare_`` flop
+out of the chains.
+
+Every input is tied low through the two tie cells of its group, and every output is left open. The flip-flops'
+clock pins are on the core clock tree. A tied clock would save their clock power (see Cost), but a fix would
+then have to run a clock wire of up to the distance figure from the nearest leaf buffer, which loads that leaf
+and moves the arrival at its other registers by a few ps, against a worst functional hold slack of 2.9 ps at
+FF on the release 1.0 run. On the tree, the tree builder balances them with the other registers and a fix
+needs data wires only. A fix in the ``bond_clk``, ``cfg_clk`` or ``rd_clk`` domain would have to move a spare
+flop's clock pin to that tree, with the same cost as a tied clock; the spares serve ``core_clk`` logic only.
+
+Cost
+~~~~
+
+The own check reports the spares' cost on the routed database (``build/reports/spare_report.rst``): their count
+and share of the placed cells, cell area and its share, the core utilization with and without them inside the
+fixed outline, and their leakage at TT against the design's. The figures of the release 1.1 run are in
+``runs/release_1_1.rst``.
+
 Power
 -----
 

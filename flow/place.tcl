@@ -13,6 +13,9 @@ set_dont_touch $scan_low
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Place the spare cell groups, fixed, before the placer spreads the logic
+source $::env(FLOW_DIR)/spares.tcl
+
 # Place globally, driven by timing and congestion
 # The target density sits above the rows' own fill (about 30%, since the
 # macros take two fifths of the core) so that each unit's cells stay together.

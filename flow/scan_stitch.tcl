@@ -1,5 +1,6 @@
 # Scan chain stitching
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/spare_plan.tcl
 
 load_stage $build_dir/4_place.odb
 set block [ord::get_db_block]
@@ -14,13 +15,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Find the scan flops of each clock tree
 # Every functional clock reaches its registers through its own scan clock
-# mux, so the clock that a flop sees names its tree.
+# mux, so the clock that a flop sees names its tree. The spare flip-flops
+# stay out of the chains until a metal change puts one into service.
 set tree_clocks {core_clk bond_clk cfg_clk rd_clk}
 set flop_count 0
 foreach clock $tree_clocks {
     set flops {}
     foreach inst [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
         set odb_inst [sta::sta_to_db_inst $inst]
+        if {[string match $spare_prefix* [$odb_inst getName]]} {
+            continue
+        }
         if {[string match SDF* [[$odb_inst getMaster] getName]]} {
             lappend flops $odb_inst
         }
