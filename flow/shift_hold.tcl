@@ -103,7 +103,11 @@ foreach corner {SS FF} {
 }
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin 10 -setup_margin 0
+# The margin covers the placement estimate's error in the unsafe direction. On
+# the run of b49d5bd, 1% of the register paths within 15 ps at FF came out more
+# than 5.6 ps below this estimate once routed and extracted, and the routed ECO
+# repairs what remains to its own 5 ps.
+repair_timing -hold -hold_margin 6 -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
