@@ -257,6 +257,8 @@ if {$core_root eq "" || $core_root eq "NULL"} {
 
 # Build the groups of each region
 set spare_count 0
+set tie_count 0
+set held {}
 foreach {region groups planned_distance} $spare_regions {
     set centres [choose_centres [dict get $samples $region] $groups]
     set placed_centres {}
@@ -276,6 +278,7 @@ foreach {region groups planned_distance} $spare_regions {
                 odb::dbITerm_connect [$tie findITerm L] $net
                 lappend ties $net
                 lappend tie_insts $tie
+                incr tie_count
             }
         }
         set inputs {}
@@ -316,9 +319,7 @@ foreach {region groups planned_distance} $spare_regions {
         foreach net $ties {
             $net setDoNotTouch 1
         }
-        foreach inst [concat $tie_insts $kept] {
-            $inst setDoNotTouch 1
-        }
+        lappend held {*}$tie_insts {*}$kept
         # Take the centre of the placed group
         set xs {}
         set ys {}
@@ -346,6 +347,10 @@ foreach {region groups planned_distance} $spare_regions {
     }
 }
 
-# Connect the supply pins of the new cells
+# Connect the supply pins, then keep the cells from repair
+# global_connect skips a cell that is already dont_touch.
 global_connect
-puts "spares: $spare_count spare cells placed and fixed"
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+puts "spares: $spare_count spare cells and $tie_count ties placed and fixed"
