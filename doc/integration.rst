@@ -201,7 +201,8 @@ Views
 step runs in an OpenROAD session of its own at 4 threads, and the run stops at the first step or read-back check
 that fails. The run first copies two reports of the own checks (``make own-checks``, which ``make signoff`` runs
 before the hand-off) and fails if either is missing. The figures below come from the hand-off run of the
-clean sign-off run of commit ``b49d5bd`` (``runs/clean_runs.rst``), whose log is ``build/cec/logs/7_handoff.log``.
+clean sign-off run of commit ``b49d5bd`` (``runs/clean_runs.rst``), whose log is ``build/cec/logs/7_handoff.log``,
+apart from those of the timing models, which name their run in Timing models below.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +234,17 @@ clean sign-off run of commit ``b49d5bd`` (``runs/clean_runs.rst``), whose log is
      - the mode's SDC read on the final database with the clock tree built, then ``write_sdc``; read back
        without the helper file that the source SDC sources
    * - ``cec_SS.lib``, ``cec_TT.lib``, ``cec_FF.lib``
-     - functional timing model of the block at each corner, 553 pins, with an arc to every timed port
+     - functional timing model of the block at each corner, nominal, with the latest arrival in every
+       clock-to-output arc; 553 pins, with an arc to every timed port
      - see Timing models below; read back and compared with flat timing
+   * - ``cec_SS_early.lib``, ``cec_TT_early.lib``, ``cec_FF_early.lib``
+     - the same with the earliest arrival in every clock-to-output arc
+     - written with the late model in the same session; read back alone and with the late model
    * - ``cec_shift_SS.lib``, ``cec_shift_TT.lib``, ``cec_shift_FF.lib``
-     - scan shift timing model at each corner, every arc on ``scan_clk``
+     - scan shift timing model at each corner, every arc on ``scan_clk``, latest arrivals
+     - the same, with ``cec_shift.sdc``
+   * - ``cec_shift_SS_early.lib``, ``cec_shift_TT_early.lib``, ``cec_shift_FF_early.lib``
+     - the same with the earliest arrivals
      - the same, with ``cec_shift.sdc``
    * - ``clock_report.rst``
      - insertion delay and skew per tree, the offset table (section Scheduled offsets) with the setup and hold
@@ -262,12 +270,13 @@ Each view serves one step of your chip's flow:
    * - ``cec_pg.v``
      - enters the chip's LVS netlist for the block, with every cell and its supply pins
    * - ``cec.v``, ``cec_SS.spef``, ``cec_FF.spef``, ``cec_func.sdc``, ``cec_shift.sdc``
-     - time the block flat inside the chip (the mask bus hold check among them), and simulate the chip at gate
-       level; the SDCs give the block's own clocks, exceptions and port budgets
-   * - ``cec_SS.lib``, ``cec_TT.lib``, ``cec_FF.lib``
-     - time the chip in functional mode with the block as one cell, at the corner of each file
-   * - ``cec_shift_SS.lib``, ``cec_shift_TT.lib``, ``cec_shift_FF.lib``
-     - time the chip's scan shift with the block as one cell on ``scan_clk``
+     - time the block flat inside the chip, and simulate the chip at gate level; the SDCs give the block's own
+       clocks, exceptions and port budgets
+   * - ``cec_SS.lib`` with ``cec_SS_early.lib``, and so on for TT and FF
+     - time the chip in functional mode with the block as one cell, at the corner of the two files, the late
+       model read with ``read_liberty -max`` and the early one with ``read_liberty -min``
+   * - ``cec_shift_SS.lib`` with ``cec_shift_SS_early.lib``, and so on for TT and FF
+     - time the chip's scan shift with the block as one cell on ``scan_clk``, read in the same way
    * - ``clock_report.rst``
      - gives the block's insertion delay and scheduled offsets for balancing the chip's clock ports, and the
        table of offsets with their slacks that the requirements ask to hand over
@@ -277,12 +286,73 @@ Each view serves one step of your chip's flow:
 Timing models
 -------------
 
-Each model is written in an OpenROAD session that loads one corner alone, the final database and the extracted
-parasitics of that corner (TT reads ``cec_SS.spef``), and the mode's hand-off SDC. The SDC's driving cells are
-left out and the inputs are driven ideally, so your top adds its own driver's delay once. The arcs carry nominal
-delays without the block's 5% derate and without clock uncertainty, so your top's ``set_timing_derate`` and
-uncertainty apply to them as to its own cells. The clock gates' Liberty files are read without their clock arc's
-condition, as sign-off reads them, so that shift mode times the registers behind them.
+The timing models are nominal. Their arcs carry the block's delays at the corner of the file without the
+block's 5% derate, without the SRAMs' 10% and without clock uncertainty, and your top applies its own
+``set_timing_derate`` and uncertainty to them as to its own cells. Compare a model with nominal flat timing, not
+with the derated slacks of sign-off, which already hold the block's derates.
+
+Each corner and mode has two models. The late model (``cec_SS.lib``) holds the latest arrival at the port in
+every clock-to-output arc, and the early model (``cec_SS_early.lib``) the earliest. Both have the same pins and
+arcs and the same setup, hold and clock tree figures, because a setup figure already takes the latest data and
+the earliest clock, and a hold figure the earliest data and the latest clock. Read the two for each corner as a
+pair:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -max cec_SS.lib
+   read_liberty -corner SS -min cec_SS_early.lib
+
+OpenSTA then takes setup and the late clock-to-output arcs from the late model, and hold and the early
+clock-to-output arcs from the early model. If you read a late model alone, your hold checks at the block's
+outputs will overstate the slack by the gap between the two, which is more than 1 ps on every clock-to-output
+arc:
+
+.. list-table:: Late less early clock-to-output figure, in ps
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Models
+     - Smallest
+     - Largest
+     - Largest on
+   * - ``cec_SS``, ``cec_SS_early``
+     - 12.3
+     - 114.8
+     - ``cfg_awready`` (``mask_data`` 25.2)
+   * - ``cec_TT``, ``cec_TT_early``
+     - 8.4
+     - 83.6
+     - ``cfg_awready`` (``mask_data`` 17.1)
+   * - ``cec_FF``, ``cec_FF_early``
+     - 6.7
+     - 65.2
+     - ``cfg_awready`` (``mask_data`` 12.2)
+   * - ``cec_shift_SS``, ``cec_shift_SS_early``
+     - 16.3
+     - 92.9
+     - ``mask_valid`` (``mask_data`` 18.2)
+   * - ``cec_shift_TT``, ``cec_shift_TT_early``
+     - 11.0
+     - 72.4
+     - ``mask_valid`` (``mask_data`` 12.6)
+   * - ``cec_shift_FF``, ``cec_shift_FF_early``
+     - 8.3
+     - 64.1
+     - ``mask_valid`` (``mask_data`` 9.2)
+
+Outputs that logic with several sources drives take a different path early and late: the AXI4-Lite ready
+signals and ``ms_tready`` in both modes, and ``mask_valid`` in scan shift. Each bit of ``mask_data`` and
+``mask_grp`` leaves its own register on the same path early and late, and its early figure is 4 to 5% lower,
+because the kit gives every input pin a capacitance range and the early analysis takes its low end. Both models
+give each input pin of the block its largest capacitance, at most 0.15 fF above the low end on a timed input.
+
+Each pair of models is written in an OpenROAD session that loads one corner alone, the final database and the
+extracted parasitics of that corner (TT reads ``cec_SS.spef``), and the mode's hand-off SDC, whose derates the
+session removes with ``unset_timing_derate``. With several corners loaded, OpenSTA gives a generated clock one
+source latency over all of them, so a fast model would take the slow corner's delays through the ``bond_clk``
+divider and hide hold misses at your top. The SDC's driving cells are left out and the inputs are driven
+ideally, so your top adds its own driver's delay once. The clock gates' Liberty files are read without their
+clock arc's condition, as sign-off reads them, so that shift mode times the registers behind them.
 
 ``write_timing_model`` writes the pins, the setup and hold arcs of the inputs and the clock tree arcs of the clock
 ports. It relates an arc only to a clock that is defined on an input port, so it leaves out everything that
@@ -293,55 +363,68 @@ into the Liberty file, related to ``core_clk``: a clock-to-output arc (``rising_
 that launches the bus through the divider, and setup and hold on ``scan_in[13]`` against that edge. It also
 writes every other clock-to-output arc, because ``write_timing_model``'s tables leave out the block's own wire
 between the output driver and the port, which made the tag bus up to 5 ps early at SS. A derived arc holds the
-latest arrival at the port with the SDC's 4 fF load and the model's pin capacitance, spread over the output
-driver's load axis with the driver's own Liberty table, as ``write_timing_model`` spreads its arcs.
+latest arrival at the port (late model) or the earliest (early model) with the SDC's 4 fF load and the model's
+pin capacitance, spread over the output driver's load axis with the driver's own Liberty table and its input
+slew of the same side, as ``write_timing_model`` spreads its arcs. The early model is the late one with every
+clock-to-output arc replaced in this way.
 
-.. list-table:: Arcs of each model (each with a rise and a fall figure)
+The figures in this section come from a run of the hand-off (``flow/handoff.sh``) on the release 1.0 final
+database, the build of the clean sign-off run of commit ``b49d5bd``. Its late models are the same, byte for
+byte, as those of the clean run.
+
+.. list-table:: Arcs of each model (each with a rise and a fall figure) and the worst difference from flat timing
    :header-rows: 1
-   :widths: 22 13 13 20 16 16
+   :widths: 28 10 10 14 12 13 13
 
-   * - Model
+   * - Models
      - Setup
      - Hold
      - Clock to output
      - Clock tree
-     - Worst difference
-   * - ``cec_SS.lib``
+     - Late model
+     - Early model
+   * - ``cec_SS``, ``cec_SS_early``
      - 123
      - 120
      - 390
      - 6
-     - 0.01 ps or less
-   * - ``cec_TT.lib``
+     - below 0.01 ps
+     - below 0.01 ps
+   * - ``cec_TT``, ``cec_TT_early``
      - 123
      - 120
      - 390
      - 6
-     - 0.01 ps or less
-   * - ``cec_FF.lib``
+     - below 0.01 ps
+     - below 0.01 ps
+   * - ``cec_FF``, ``cec_FF_early``
      - 123
      - 120
      - 390
      - 6
-     - 0.01 ps or less
-   * - ``cec_shift_SS.lib``
+     - below 0.01 ps
+     - below 0.01 ps
+   * - ``cec_shift_SS``, ``cec_shift_SS_early``
      - 123
      - 120
      - 390
      - 2
-     - 0.01 ps or less
-   * - ``cec_shift_TT.lib``
+     - below 0.01 ps
+     - below 0.01 ps
+   * - ``cec_shift_TT``, ``cec_shift_TT_early``
      - 123
      - 120
      - 390
      - 2
-     - 0.01 ps or less
-   * - ``cec_shift_FF.lib``
+     - below 0.01 ps
+     - below 0.01 ps
+   * - ``cec_shift_FF``, ``cec_shift_FF_early``
      - 123
      - 120
      - 390
      - 2
-     - 0.01 ps or less
+     - below 0.01 ps
+     - below 0.01 ps
 
 The functional clock-to-output arcs are related to ``core_clk`` (the mask bus, ``mask_clk``, ``ms_tready`` and
 ``scan_out[13:0]``), to ``cfg_clk`` (the AXI4-Lite outputs and ``scan_out[14]``) and to ``rd_clk`` (the tag stream
@@ -376,24 +459,35 @@ them.
 Read-back check
 ~~~~~~~~~~~~~~~
 
-``make handoff`` reads each model back in a top that instances it with every pin on a port, and times every arc
-there: setup and hold as the slack against the arc's clock with zero input delay, clock-to-output as the arrival
-at the port with the SDC's load. A separate session times the hand-off netlist ``cec.v`` with the same parasitics
-and SDC in the same way, flat. OpenSTA takes no latency from a model's clock tree arc, so those arcs are read
-from the Liberty text and compared with the insertion delay that ``report_clock_latency`` gives flat. Every arc of
-the model must be found flat and every flat arc in the model, every port must have an arc or one of the reasons
-above, and each figure must be within 1 ps of flat timing, or the hand-off fails. The tolerance is an eighth of
-the smallest figure that matters here (the 8 ps hold uncertainty), and well above what the model itself can lose:
-the figures are written to 0.01 fs, the input arcs are single values, and a clock-to-output table is linear
-between its points in the derivation as in the reader, so the 4 fF load between the 2.88 and 5.76 fF points
-comes back exactly. The worst difference found is in the table above.
+``make handoff`` reads each model back alone in a top that instances it with every pin on a port, and times
+every arc there: setup and hold as the slack against the arc's clock with zero input delay, clock-to-output as
+the latest arrival at the port (late model) or the earliest (early model) with the SDC's load. A third session
+reads the two models of the corner and mode as your top does, the late one with ``-max`` and the early one with
+``-min``, and times both sides again. A separate session times the hand-off netlist ``cec.v`` with the same
+parasitics and SDC in the same way, flat. The flat session is nominal like the models: it removes every derate
+of the SDC (the block's 5% and the SRAMs' 10%) and sets no uncertainty on the arcs. The late model is compared
+with the latest arrivals of flat timing, the early model with the earliest, and both with the same setup and hold
+figures. OpenSTA takes no latency from a model's clock tree arc, so those arcs are read from the Liberty text and
+compared with the insertion delay that ``report_clock_latency`` gives flat. Every arc of a model must be found
+flat and every flat arc in the model, every port must have an arc or one of the reasons above, and each figure
+must be within 1 ps of flat timing, or the hand-off fails. The tolerance is an eighth of the smallest figure that
+matters here (the 8 ps hold uncertainty), and well above what the model itself can lose: the figures are written
+to 0.01 fs, the input arcs are single values, and a clock-to-output table is linear between its points in the
+derivation as in the reader, so the 4 fF load between the 2.88 and 5.76 fF points comes back exactly. The worst
+difference found is in the table above, for each model alone and the same for each pair.
 
-``make handoff-selftest`` adds 20 ps to the setup of ``ms_tvalid`` and removes the arc to ``mask_data[0]`` in
-copies of ``cec_SS.lib`` and ``cec_shift_FF.lib``, and passes only when the check fails on both arcs of both
-copies. On the run above it passed: each damaged copy failed with exactly the two expected failures (the setup
-20.00 ps off, and the arc to ``mask_data[0]`` found flat but not in the model).
+``make handoff-selftest`` damages copies of three models and passes only when the check fails on both damaged
+arcs of each. In ``cec_SS.lib`` and ``cec_shift_FF.lib`` it adds 20 ps to the setup of ``ms_tvalid`` and removes
+the arc to ``mask_data[0]``. In ``cec_FF_early.lib`` it takes 20 ps off the hold of ``ms_tvalid`` and adds 20 ps to
+the arc to ``mask_data[0]``, about the gap between the early and late figures of the bus. It then runs the pair
+check with a copy of ``cec_SS.lib`` in place of ``cec_SS_early.lib``, which must fail on the mask bus hold. On
+the run above it passed: each damaged late copy failed with exactly the two expected failures (the setup
+20.00 ps off, and the arc to ``mask_data[0]`` found flat but not in the model), the early copy with exactly three
+(the hold 20.00 ps off, and the rise and the fall figure of ``mask_data[0]`` 20.00 ps late), and the pair with
+782 (every early clock-to-output figure, and the mask bus slack 19.8 ps above flat for setup and 21.5 ps for
+hold).
 
-The check also times the mask bus as your top would, against ``mask_clk`` at the block's pin:
+The pair check also times the mask bus as your top would, against ``mask_clk`` at the block's pin:
 
 .. code-block:: tcl
 
@@ -412,40 +506,43 @@ after the forwarded edge) at the ports that the bus reaches. If you can reach th
 generated clock on ``u_cec/u_bond.u_clkdiv.u_clkbuf/Y`` with ``-divide_by 4`` from ``core_clk``, as in
 ``cec_func.sdc``, times the flat netlist the same way.
 
-.. list-table:: Mask bus slack against ``mask_clk``, in ps, no uncertainty
+.. list-table:: Mask bus slack against ``mask_clk``, in ps, nominal, no uncertainty
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Corner
-     - Setup, model at the top
+     - Setup, models at the top
      - Setup, flat
-     - Hold, model at the top
+     - Hold, models at the top
      - Hold, flat
    * - SS
-     - 1,423.7
+     - 1,401.0
      - 1,403.8
-     - 461.9
+     - 437.5
      - 440.4
    * - TT
-     - 1,422.5
+     - 1,407.0
      - 1,409.0
-     - 466.1
+     - 449.8
      - 451.8
    * - FF
-     - 1,418.1
+     - 1,406.2
      - 1,411.4
-     - 465.5
+     - 453.8
      - 455.2
 
-The model's slacks are larger than the flat ones by 19.8 ps (setup) and 21.5 ps (hold) at SS and by 6.7 ps and
-10.2 ps at FF.
-A Liberty arc holds one table, the late arrival, while flat timing takes the early arrival of the data for hold
-and of ``mask_clk`` for setup, which the tool gives a few percent lower at the same corner (5% on the worst hold
-path at SS). Your top's early derate on the model covers that gap only if it is at least 5%; otherwise check hold
-on the mask bus flat, with ``cec.v``, ``cec_SS.spef`` or ``cec_FF.spef`` and ``cec_func.sdc``. The same holds for
-the early figure of every clock-to-output arc. The input arcs are single values for an ideal input edge, so your
-top adds the slew of its own driver through its delay.
+The slacks through the models are 1.5 to 5.2 ps below the flat ones. Flat timing removes the clock reconvergence
+pessimism of the ``core_clk`` tree that the launching register and the ``mask_clk`` register share, which a
+model cannot see: 2.8 ps at SS and 2.0 ps at TT, and at FF 1.5 ps on the worst flat path and 8.5 ps on the idle
+gate of ``mask_valid``, the worst setup path through the models. The check fails if a slack through the models
+exceeds the flat one by more than 1 ps. The input arcs are single values for an ideal input edge, so your top adds
+the slew of its own driver through its delay.
 
-The hand-off took 16 min on 4 threads in that run: about 105 s for each model session (loading,
-measuring every port, ``write_timing_model``), 50 to 60 s for each flat session and about 2 s for each read-back
-check. The self-test takes a few seconds.
+Time each corner in a session of its own, as the hand-off does. In a trial on the models of the run above, with
+the SS and the FF pair read into one session as two corners, OpenSTA gave ``mask_clk`` one source latency over
+both, and the mask bus came out with 1,217.9 ps of setup slack at SS and 259.9 ps of hold slack at FF instead of
+the 1,401.0 ps and 453.8 ps in the table.
+
+The hand-off took 12.1 min on 4 threads in that run: 43 to 51 s for each model session (loading, measuring
+every port early and late, ``write_timing_model``, both models), 49 to 55 s for each flat session and about 2 s
+for each of the three read-back checks. The self-test took 9 s.

@@ -43,24 +43,48 @@ model_name() {
     fi
 }
 
-# Run the self-test alone: the model check must fail on a damaged copy
+# Run the self-test alone: the model check must fail on damaged copies of two late models and an early one,
+# and the pair check on a late model paired with itself
 if [ "${HANDOFF_SELFTEST:-0}" = 1 ]; then
     mkdir -p "$CHECK_DIR/selftest"
-    for name in "$(model_name func SS)" "$(model_name shift FF)"; do
-        damaged=$CHECK_DIR/selftest/$name.lib
-        run_step "damage_$name" damage-model HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" HANDOFF_DAMAGED="$damaged"
-        if run_step "selftest_$name" check-model HANDOFF_MODEL="$damaged" HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
-            echo "handoff: SELFTEST FAIL the check passed the damaged copy of $name.lib"
+    for model in "func SS late" "shift FF late" "func FF early"; do
+        read -r mode corner side <<< "$model"
+        name=$(model_name $mode $corner)
+        lib=$name
+        if [ "$side" = early ]; then
+            lib=${name}_early
+        fi
+        damaged=$CHECK_DIR/selftest/$lib.lib
+        run_step "damage_$lib" damage-model HANDOFF_MODEL="$HANDOFF_DIR/$lib.lib" HANDOFF_DAMAGED="$damaged" \
+            HANDOFF_SIDE=$side
+        if run_step "selftest_$lib" check-model HANDOFF_MODEL="$damaged" HANDOFF_SIDE=$side \
+                HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
+            echo "handoff: SELFTEST FAIL the check passed the damaged copy of $lib.lib"
             exit 1
         fi
         while read -r arc; do
-            if ! grep -qF -e "FAIL $arc " -e "FAIL $arc:" "$LOG_DIR/7_handoff_selftest_$name.log"; then
-                echo "handoff: SELFTEST FAIL no failure for $arc in the check of the damaged $name.lib"
+            if ! grep -qF -e "FAIL $arc " -e "FAIL $arc:" "$LOG_DIR/7_handoff_selftest_$lib.log"; then
+                echo "handoff: SELFTEST FAIL no failure for $arc in the check of the damaged $lib.lib"
                 exit 1
             fi
-            echo "handoff: the check fails the damaged $name.lib on $arc"
+            echo "handoff: the check fails the damaged $lib.lib on $arc"
         done < "$damaged.expect"
     done
+
+    # Pair the late model with a copy of itself as the early one: the mask bus hold must fail
+    name=$(model_name func SS)
+    copy=$CHECK_DIR/selftest/${name}_late_as_early.lib
+    sed "1s/^library ($name)/library (${name}_early)/" "$HANDOFF_DIR/$name.lib" > "$copy"
+    if run_step "selftest_pair_$name" check-model HANDOFF_SIDE=pair HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
+            HANDOFF_EARLY_MODEL="$copy" HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
+        echo "handoff: SELFTEST FAIL the pair check passed $name.lib as its own early model"
+        exit 1
+    fi
+    if ! grep -qF "FAIL mask bus: hold slack" "$LOG_DIR/7_handoff_selftest_pair_$name.log"; then
+        echo "handoff: SELFTEST FAIL no mask bus hold failure with $name.lib as its own early model"
+        exit 1
+    fi
+    echo "handoff: the pair check fails $name.lib as its own early model on the mask bus hold"
     echo "handoff: SELFTEST PASS"
     exit 0
 fi
@@ -106,12 +130,19 @@ run_step check_netlist check-netlist HANDOFF_NETLIST="$HANDOFF_DIR/$DESIGN_TOP.v
 run_step check_lib check-lib HANDOFF_LIB_DIR="$HANDOFF_DIR"
 
 # Compare every arc of each model with flat timing of the hand-off netlist
+# The late model is compared with the latest arrivals, the early model with
+# the earliest, and the two read as the top reads them with both.
 for mode in func shift; do
     for corner in SS TT FF; do
         name=$(model_name $mode $corner)
+        flat=$CHECK_DIR/flat_$name.tcl
         run_step "flat_${mode}_$corner" flat HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
-        run_step "check_model_${mode}_$corner" check-model HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
-            HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"
+        run_step "check_model_${mode}_$corner" check-model HANDOFF_SIDE=late HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
+            HANDOFF_FLAT="$flat"
+        run_step "check_early_${mode}_$corner" check-model HANDOFF_SIDE=early \
+            HANDOFF_MODEL="$HANDOFF_DIR/${name}_early.lib" HANDOFF_FLAT="$flat"
+        run_step "check_pair_${mode}_$corner" check-model HANDOFF_SIDE=pair HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
+            HANDOFF_EARLY_MODEL="$HANDOFF_DIR/${name}_early.lib" HANDOFF_FLAT="$flat"
     done
 done
 echo "handoff: views in $HANDOFF_DIR"

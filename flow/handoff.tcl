@@ -117,6 +117,35 @@ proc lib_pin_count {library} {
     return $bits
 }
 
+# Replace each port and clock pair's timing groups by one side's flat figures
+# A clock-to-output figure is spread over the output driver's load axis with
+# the driver's input slew of the same side (max or min).
+proc write_flat_arcs {name text arcs pairs template load libs side} {
+    set derived {}
+    foreach pair $pairs {
+        lassign $pair port clock
+        set groups ""
+        dict for {key figures} $arcs {
+            lassign $key key_port kind key_clock edge
+            if {$key_port ne $port || $key_clock ne $clock} {
+                continue
+            }
+            if {$kind eq "clock_to_output"} {
+                set pin_start [string first "pin(\"$port\") \{" $text]
+                regexp -start $pin_start {capacitance : ([\d.]+);} $text -> capacitance
+                set figures [driver_spread $port $figures [expr {$load + $capacitance}] $libs $side]
+            }
+            append groups [timing_groups $kind $clock $edge $figures $template]
+            dict incr derived "[regsub {\[\d+\]$} $port {[*]}] $kind $clock"
+        }
+        set text [replace_timing_groups $text $port [list $clock] $groups]
+    }
+    dict for {label count} $derived {
+        puts "handoff: $name: $count arcs $label from flat timing"
+    }
+    return $text
+}
+
 # Read the technology and cell views
 proc read_kit_lefs {} {
     global tech_lef cell_lefs macro_lefs
@@ -250,7 +279,7 @@ switch $step {
         # write_timing_model's tables leave out the wire between the output
         # driver and the port (up to 5 ps at SS on the tag bus in a trial).
         set derive {}
-        dict for {key figures} [dict get $measures arcs] {
+        dict for {key figures} [dict get $measures late] {
             lassign $key port kind clock edge
             if {[string match clock_tree* $kind]} {
                 continue
@@ -276,33 +305,34 @@ switch $step {
             set text [replace_timing_groups $text $port [dict keys $related] ""]
             puts "handoff: $name: dropped the arcs of $port related to [dict keys $related]"
         }
-        set derived {}
-        foreach pair [dict keys $derive] {
-            lassign $pair port clock
-            set groups ""
-            dict for {key figures} [dict get $measures arcs] {
-                lassign $key key_port kind key_clock edge
-                if {$key_port ne $port || $key_clock ne $clock} {
-                    continue
-                }
-                if {$kind eq "clock_to_output"} {
-                    set pin_start [string first "pin(\"$port\") \{" $text]
-                    regexp -start $pin_start {capacitance : ([\d.]+);} $text -> capacitance
-                    set figures [driver_spread $port $figures [expr {$load + $capacitance}] \
-                        [kit_timing_libs $corner $build_dir/liberty]]
-                }
-                append groups [timing_groups $kind $clock $edge $figures $template]
-                dict incr derived "[regsub {\[\d+\]$} $port {[*]}] $kind $clock"
-            }
-            set text [replace_timing_groups $text $port [list $clock] $groups]
-        }
+        set libs [kit_timing_libs $corner $build_dir/liberty]
+        set text [write_flat_arcs $name $text [dict get $measures late] [dict keys $derive] $template $load $libs max]
         set handle [open $lib w]
         puts -nonewline $handle $text
         close $handle
-        dict for {label count} $derived {
-            puts "handoff: $name: $count arcs $label from flat timing"
-        }
         wrote $lib
+
+        # Write the early model from the late one, with the earliest arrival in every clock-to-output arc
+        # The top reads it with read_liberty -min beside the late model, so it
+        # keeps the late model's pins, arcs, setup, hold and clock tree figures.
+        set early_name ${name}_early
+        set early_pairs {}
+        dict for {key figures} [dict get $measures early] {
+            lassign $key port kind clock
+            if {$kind eq "clock_to_output"} {
+                dict set early_pairs [list $port $clock] 1
+            }
+        }
+        if {![regsub "^library \\($name\\)" $text "library ($early_name)" text]} {
+            error "handoff: no library ($name) line in $lib"
+        }
+        set text [write_flat_arcs $early_name $text [dict get $measures early] [dict keys $early_pairs] $template \
+            $load $libs min]
+        set early_lib $handoff_dir/$early_name.lib
+        set handle [open $early_lib w]
+        puts -nonewline $handle $text
+        close $handle
+        wrote $early_lib
     }
 
     flat {
@@ -332,10 +362,41 @@ switch $step {
 
         # Count the ports and arcs
         set kinds {}
-        dict for {key figures} [dict get $measures arcs] {
+        dict for {key figures} [dict get $measures late] {
             dict incr kinds [lindex $key 1]
         }
         puts "handoff: $name flat arcs by kind: $kinds"
+
+        # Report the arcs whose early and late figures lie more than the tolerance apart
+        set counts {}
+        set over {}
+        set largest {}
+        dict for {key figures} [dict get $measures late] {
+            lassign $key port kind clock
+            set group "[regsub {\[\d+\]$} $port {[*]}] $kind $clock"
+            dict for {rf late} $figures {
+                if {![dict exists $measures early $key $rf]} {
+                    continue
+                }
+                set difference [expr {$late - [dict get $measures early $key $rf]}]
+                dict incr counts $group
+                if {abs($difference) > $model_tolerance} {
+                    dict incr over $group
+                }
+                if {![dict exists $largest $group] || abs($difference) > abs([lindex [dict get $largest $group] 0])} {
+                    dict set largest $group [list $difference "$key $rf"]
+                }
+            }
+        }
+        dict for {group count} $over {
+            lassign [dict get $largest $group] difference label
+            puts [format "handoff: %s late less early, %s: %d of %d figures over %.1f ps, largest %.2f ps (%s)" \
+                $name $group $count [dict get $counts $group] $model_tolerance $difference $label]
+        }
+        puts "handoff: $name: [dict size $over] groups of arcs with early and late figures over\
+            $model_tolerance ps apart"
+
+        # List the ports without an arc
         set without {}
         dict for {port reason} [dict get $measures without] {
             dict lappend without $reason $port
@@ -346,32 +407,62 @@ switch $step {
     }
 
     check-model {
-        # Read one model back in a top that instances it
-        set lib $::env(HANDOFF_MODEL)
+        # Read one model back in a top that instances it, or an early and a late model as the top reads them
+        set side $::env(HANDOFF_SIDE)
         set flat [read_measures $::env(HANDOFF_FLAT)]
-        set handle [open $lib]
-        set text [read $handle]
-        close $handle
-        regexp {library\s*\(\s*(\w+)\s*\)} $text -> library
+        set models [dict create [expr {$side eq "pair" ? "late" : $side}] $::env(HANDOFF_MODEL)]
+        if {$side eq "pair"} {
+            dict set models early $::env(HANDOFF_EARLY_MODEL)
+        }
+        set texts {}
+        set libraries {}
+        dict for {model_side lib} $models {
+            set handle [open $lib]
+            dict set texts $model_side [read $handle]
+            close $handle
+            regexp {library\s*\(\s*(\w+)\s*\)} [dict get $texts $model_side] -> library
+            dict set libraries $model_side $library
+        }
+        set library [lindex [dict values $libraries] 0]
+        set label [join [dict values $libraries] " with "]
         read_lef $tech_lef
         read_lef $handoff_dir/$design_top.lef
-        read_liberty $lib
+
+        # Take the late model for max and the early one for min, as the top does
+        if {$side eq "pair"} {
+            read_liberty -max [dict get $models late]
+            read_liberty -min [dict get $models early]
+        } else {
+            read_liberty [dict get $models $side]
+        }
         set check_dir [file dirname $::env(HANDOFF_FLAT)]
         write_harness $check_dir/harness_$library.v $library $design_top
         read_verilog $check_dir/harness_$library.v
         link_design model_harness
 
-        # Count the view's pins
+        # Count the views' pins
         set ports [final_port_count]
-        require {[lib_pin_count $library] == $ports} "$library.lib has [lib_pin_count $library] pins,\
-            the final database $ports ports"
+        foreach model_library [dict values $libraries] {
+            require {[lib_pin_count $model_library] == $ports} "$model_library.lib has\
+                [lib_pin_count $model_library] pins, the final database $ports ports"
+        }
 
-        # Time every arc and compare it with flat timing
+        # Time every arc and compare it with flat timing of the same side
+        # A pair compares its late figures, which the top takes from the late
+        # model, and its early figures, which it takes from the early model.
         set model [model_arcs $library $design_top]
         set figures [time_model_arcs [dict get $model arcs] [dict get $flat load] [dict get $flat clocks]]
-        set figures [dict merge $figures [model_clock_trees $text]]
-        set result [compare_model $flat [dict get $model arcs] $figures $model_tolerance]
-        set failures [dict get $result failures]
+        set failures {}
+        set summaries {}
+        dict for {model_side text} $texts {
+            set side_figures [dict merge [dict get $figures $model_side] [model_clock_trees $text]]
+            set result [compare_model [dict get $flat $model_side] [dict get $model arcs] $side_figures \
+                $model_tolerance]
+            foreach failure [dict get $result failures] {
+                lappend failures [expr {$side eq "pair" ? "$model_side $failure" : $failure}]
+            }
+            dict set summaries $model_side [dict get $result summary]
+        }
         foreach other [dict get $model others] {
             lappend failures "$other: an arc of a kind that is not compared"
         }
@@ -388,10 +479,10 @@ switch $step {
         # The model launches the bus on every core_clk edge; the bus changes on
         # one edge in four, three core cycles ahead of the mask_clk edge that
         # captures it, so setup moves back and hold forward by three cycles.
-        # The figures are reported, not judged: each arc holds its late figure
-        # only, while flat timing takes the early arrival of the data for hold
-        # and of mask_clk for setup.
-        if {[dict exists $flat mask_bus]} {
+        # The pair's slack may fall below the flat one by the clock
+        # reconvergence pessimism that flat timing removes, but it must not
+        # exceed it by more than the tolerance.
+        if {$side eq "pair" && [dict exists $flat mask_bus]} {
             set bus [get_ports {mask_data[*] mask_grp[*] mask_valid}]
             unset_output_delay -clock core_clk $bus
             create_generated_clock -name mask_clk -source [get_ports core_clk] -divide_by 4 [get_pins u_block/mask_clk]
@@ -408,22 +499,26 @@ switch $step {
                     lappend failures "mask bus: no $check path against mask_clk at the top"
                     continue
                 }
-                puts [format "handoff: %s mask bus %s slack against mask_clk: %.2f ps through the model,\
-                    %.2f ps flat, difference %+.2f ps" $library $check $top_slack $flat_slack \
-                    [expr {$top_slack - $flat_slack}]]
+                set difference [expr {$top_slack - $flat_slack}]
+                puts [format "handoff: %s mask bus %s slack against mask_clk: %.2f ps through the models,\
+                    %.2f ps flat, difference %+.2f ps" $label $check $top_slack $flat_slack $difference]
+                if {$difference > $model_tolerance} {
+                    lappend failures [format "mask bus: %s slack %.2f ps above flat timing" $check $difference]
+                }
             }
         }
 
         # Report the counts and the worst difference of each kind
-        set summary [dict get $result summary]
-        foreach kind {setup hold clock_to_output clock_tree_min clock_tree_max} {
-            if {![dict exists $summary $kind]} {
-                continue
+        dict for {model_side summary} $summaries {
+            foreach kind {setup hold clock_to_output clock_tree_min clock_tree_max} {
+                if {![dict exists $summary $kind]} {
+                    continue
+                }
+                lassign [dict get $summary "$kind worst"] difference arc model_value flat_value
+                puts [format "handoff: %s %-5s %-15s %4d arcs, %5d figures, worst difference %+.2f ps\
+                    (%s: model %.2f, flat %.2f)" $label $model_side $kind [dict get $summary $kind] \
+                    [dict get $summary "$kind figures"] $difference $arc $model_value $flat_value]
             }
-            lassign [dict get $summary "$kind worst"] difference label model_value flat_value
-            puts [format "handoff: %s %-15s %4d arcs, %5d figures, worst difference %+.2f ps (%s: model %.2f, flat %.2f)" \
-                $library $kind [dict get $summary $kind] [dict get $summary "$kind figures"] $difference $label \
-                $model_value $flat_value]
         }
         set without {}
         dict for {port reason} [dict get $flat without] {
@@ -434,40 +529,64 @@ switch $step {
             foreach port $ports {
                 dict incr counted $port
             }
-            puts "handoff: $library ports without an arc, $reason: $counted"
+            puts "handoff: $label ports without an arc, $reason: $counted"
         }
         foreach failure $failures {
-            puts "handoff: $library FAIL $failure"
+            puts "handoff: $label FAIL $failure"
         }
-        require {[llength $failures] == 0} "$library: every arc within $model_tolerance ps of flat timing\
+        require {[llength $failures] == 0} "$label: every arc within $model_tolerance ps of flat timing\
             ([llength $failures] failures)"
     }
 
     damage-model {
-        # Copy a model with one arc changed and one arc removed
-        # The check must fail on the copy for both; flow/handoff.sh runs it
-        # and looks for the two failures listed in the .expect file.
+        # Copy a model with two arcs damaged
+        # A late model gets 20 ps more setup on ms_tvalid and loses the arc to
+        # mask_data[0]. An early model gets 20 ps less hold on ms_tvalid and
+        # 20 ps more delay to mask_data[0], about the gap between its early and
+        # late figures. The check must fail on the copy for both; flow/handoff.sh
+        # runs it and looks for the two failures listed in the .expect file.
         set source $::env(HANDOFF_MODEL)
         set copy $::env(HANDOFF_DAMAGED)
+        set side $::env(HANDOFF_SIDE)
         set handle [open $source]
         set text [read $handle]
         close $handle
 
-        # Add 20 ps to the rising setup of ms_tvalid
+        # Change the rising setup or hold of ms_tvalid by 20 ps
+        set check [expr {$side eq "early" ? "hold" : "setup"}]
+        set change [expr {$side eq "early" ? -20.0 : 20.0}]
         set pin_start [string first {pin("ms_tvalid") } $text]
-        set group [string first "timing_type : setup_rising;" $text $pin_start]
-        regexp {related_pin : "(\w+)";} [string range $text $pin_start $group] -> setup_clock
+        set group [string first "timing_type : ${check}_rising;" $text $pin_start]
+        regexp {related_pin : "(\w+)";} [string range $text $pin_start $group] -> input_clock
         set value_start [expr {[string first "values(\"" $text $group] + 8}]
         set value_end [expr {[string first "\"" $text $value_start] - 1}]
         set old [string range $text $value_start $value_end]
-        set new [format %.5f [expr {$old + 20.0}]]
+        set new [format %.5f [expr {$old + $change}]]
         set text [string replace $text $value_start $value_end $new]
-        puts "handoff: damaged the setup of ms_tvalid to $setup_clock from $old to $new ps"
+        puts "handoff: damaged the $check of ms_tvalid to $input_clock from $old to $new ps"
 
-        # Remove the clock-to-output arc of mask_data[0]
+        # Remove the clock-to-output arc of mask_data[0], or delay it by 20 ps
         set output_clock [lindex [lindex [pin_timing_groups $text {mask_data[0]}] 0] 0]
-        set text [replace_timing_groups $text {mask_data[0]} $output_clock ""]
-        puts "handoff: removed the arc from $output_clock to mask_data\[0\]"
+        if {$side eq "early"} {
+            set pin_start [string first {pin("mask_data[0]") } $text]
+            set pin_end [closing_brace $text [string first "\{" $text $pin_start]]
+            foreach table {cell_rise cell_fall} {
+                set value_start [expr {[string first "values(\"" $text [string first $table $text $pin_start]] + 8}]
+                set value_end [expr {[string first "\"" $text $value_start] - 1}]
+                if {$value_end > $pin_end} {
+                    error "handoff: no $table table in the arc to mask_data\[0\]"
+                }
+                set values {}
+                foreach value [split [string range $text $value_start $value_end] ,] {
+                    lappend values [expr {$value + 20.0}]
+                }
+                set text [string replace $text $value_start $value_end [liberty_row $values]]
+            }
+            puts "handoff: delayed the arc from $output_clock to mask_data\[0\] by 20 ps"
+        } else {
+            set text [replace_timing_groups $text {mask_data[0]} $output_clock ""]
+            puts "handoff: removed the arc from $output_clock to mask_data\[0\]"
+        }
         set handle [open $copy w]
         puts -nonewline $handle $text
         close $handle
@@ -475,7 +594,7 @@ switch $step {
 
         # List the failures that the check must report
         set handle [open $copy.expect w]
-        puts $handle [list ms_tvalid setup $setup_clock rise]
+        puts $handle [list ms_tvalid $check $input_clock rise]
         puts $handle [list {mask_data[0]} clock_to_output $output_clock rise]
         close $handle
     }

@@ -95,6 +95,15 @@ proc keep_larger {variable keys value} {
     }
 }
 
+# Keep the larger figure for max and the smaller for min
+proc keep_side {variable keys value side} {
+    upvar 1 $variable found
+    if {![dict exists $found {*}$keys] || ($side eq "max" ? $value > [dict get $found {*}$keys]
+            : $value < [dict get $found {*}$keys])} {
+        dict set found {*}$keys $value
+    }
+}
+
 # Measure each input's setup and hold against each capturing clock's port, in ps
 # Setup is the data delay less the capture clock's latency plus the register's
 # setup time; hold is the latency less the data delay plus the hold time. A key
@@ -144,11 +153,11 @@ proc measure_inputs {} {
     return [dict create arcs $arcs generated $generated through $through]
 }
 
-# Measure each output's latest arrival from a clock edge at a port, in ps
+# Measure each output's latest (max) or earliest (min) arrival after a clock edge, in ps
 # Arrivals of every launching clock are read at the port with the SDC's load;
 # a divided clock's arrival counts from its root's edge, and the forwarded
 # mask_clk's from the core edge that makes it.
-proc measure_outputs {} {
+proc measure_outputs {side} {
     set arcs {}
     set generated {}
     sta::find_timing
@@ -156,7 +165,7 @@ proc measure_outputs {} {
         set name [get_full_name $port]
         set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
         foreach edge {rise fall} {
-            set paths [$vertex path_iterator $edge max]
+            set paths [$vertex path_iterator $edge $side]
             while {[$paths has_next]} {
                 set path [$paths next]
                 if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v])( \(([^)]*)\))?} [$path tag] -> clock clock_rf -> kind]
@@ -167,7 +176,7 @@ proc measure_outputs {} {
                 set edge_time [model_ps [[sta::find_clock $clock] time $clock_edge]]
                 set root [root_clock $clock]
                 set key [list $name clock_to_output $root [root_edge $root $edge_time]]
-                keep_larger arcs [list $key $edge] [expr {[model_ps [$path arrival]] - $edge_time}]
+                keep_side arcs [list $key $edge] [expr {[model_ps [$path arrival]] - $edge_time}] $side
                 if {$clock ne $root} {
                     dict set generated $key 1
                 }
@@ -233,11 +242,16 @@ proc port_without_arcs {port mode_clock_ports other_clock_ports} {
     return "untimed"
 }
 
-# Measure every port's arcs in flat timing
+# Measure every port's arcs in flat timing, for the late and the early model
+# The two differ only in their clock-to-output arcs: setup and hold already
+# take the late and the early data path, and the clock tree arcs hold both.
 proc measure_ports {other_clock_ports} {
-    set outputs [measure_outputs]
+    set late_outputs [measure_outputs max]
+    set early_outputs [measure_outputs min]
     set inputs [measure_inputs]
-    set arcs [dict merge [dict get $inputs arcs] [dict get $outputs arcs] [measure_clock_trees]]
+    set trees [measure_clock_trees]
+    set late [dict merge [dict get $inputs arcs] [dict get $late_outputs arcs] $trees]
+    set early [dict merge [dict get $inputs arcs] [dict get $early_outputs arcs] $trees]
 
     # Find the ports that no arc reaches
     set mode_clock_ports {}
@@ -249,7 +263,7 @@ proc measure_ports {other_clock_ports} {
         }
     }
     set reached {}
-    foreach key [dict keys $arcs] {
+    foreach key [concat [dict keys $late] [dict keys $early]] {
         dict set reached [lindex $key 0] 1
     }
     set without {}
@@ -260,8 +274,9 @@ proc measure_ports {other_clock_ports} {
         }
         dict set without $name [port_without_arcs $port $mode_clock_ports $other_clock_ports]
     }
-    return [dict create arcs $arcs without $without \
-        generated [dict merge [dict get $inputs generated] [dict get $outputs generated]] \
+    return [dict create late $late early $early without $without \
+        generated [dict merge [dict get $inputs generated] [dict get $late_outputs generated] \
+            [dict get $early_outputs generated]] \
         through [dict get $inputs through] clocks [clock_periods]]
 }
 
@@ -387,9 +402,10 @@ proc axis_span {axis value} {
 
 # Spread one output's figures at the SDC's load over the driver's load axis
 # The model's pin capacitance, the block's own wire to the port, adds to the
-# load that the top puts on the pin, so the figure belongs at their sum.
+# load that the top puts on the pin, so the figure belongs at their sum. The
+# driver's input slew is that of the figure's side (max or min).
 # Gives rf -> {loads delays slews}.
-proc driver_spread {port figures load libs} {
+proc driver_spread {port figures load libs side} {
     set bterm [[ord::get_db_block] findBTerm $port]
     set driver ""
     foreach iterm [[$bterm getNet] getITerms] {
@@ -407,7 +423,7 @@ proc driver_spread {port figures load libs} {
     set spread {}
     foreach rf [dict keys $figures] {
         set input_rf [expr {[dict get $tables sense] eq "negative_unate" ? ($rf eq "rise" ? "fall" : "rise") : $rf}]
-        set slew [get_property $input_pin slew_max_$input_rf]
+        set slew [get_property $input_pin slew_${side}_$input_rf]
         set delay_table [dict get $tables cell_$rf]
         set slew_table [dict get $tables ${rf}_transition]
         set own [table_value $delay_table $slew $load]
@@ -640,12 +656,13 @@ proc write_harness {path library cell_name} {
     close $handle
 }
 
-# Time each arc of the model in the harness, in ps
+# Time each arc of the model in the harness, in ps: late and early figures
 # Each input is set to zero delay and each output to zero output delay against
 # the arc's clock, which is ideal at its port; with no uncertainty, setup is
 # the period less the setup slack, hold is the hold slack negated, and a
-# clock-to-output figure is the arrival at the port after the clock edge, with
-# the SDC's load on every output.
+# clock-to-output figure is the latest (late) or earliest (early) arrival at
+# the port after the clock edge, with the SDC's load on every output. Setup
+# and hold count on both sides.
 proc time_model_arcs {arcs load clocks} {
     dict for {clock figures} $clocks {
         lassign $figures period rise fall source
@@ -693,30 +710,34 @@ proc time_model_arcs {arcs load clocks} {
     }
 
     set_load -pin_load $load [all_outputs]
-    dict for {key edges} $arcs {
-        lassign $key port kind clock edge
-        if {$kind ne "clock_to_output"} {
-            continue
-        }
-        set launch [model_ps [[sta::find_clock $clock] time $edge]]
-        foreach rf [dict keys $edges] {
-            foreach end [find_timing_paths -${rf}_to [get_ports $port] -path_delay max -group_path_count 10 \
-                    -endpoint_path_count 10] {
-                if {[get_name [get_property $end startpoint_clock]] ne $clock} {
-                    continue
+    set sides [dict create late $found early $found]
+    foreach {name side} {late max early min} {
+        set outputs {}
+        dict for {key edges} $arcs {
+            lassign $key port kind clock edge
+            if {$kind ne "clock_to_output"} {
+                continue
+            }
+            set launch [model_ps [[sta::find_clock $clock] time $edge]]
+            foreach rf [dict keys $edges] {
+                foreach end [find_timing_paths -${rf}_to [get_ports $port] -path_delay $side -group_path_count 10 \
+                        -endpoint_path_count 10] {
+                    if {[get_name [get_property $end startpoint_clock]] ne $clock} {
+                        continue
+                    }
+                    keep_side outputs [list $key $rf] [expr {[model_ps [$end data_arrival_time]] - $launch}] $side
                 }
-                keep_larger found [list $key $rf] [expr {[model_ps [$end data_arrival_time]] - $launch}]
             }
         }
+        dict set sides $name [dict merge [dict get $sides $name] $outputs]
     }
-    return $found
+    return $sides
 }
 
-# Compare a model's figures with flat timing
+# Compare a model's figures with flat timing of the same side
 # Every key of either side must be on the other with the same data edges; a
 # figure that differs by more than the tolerance fails.
-proc compare_model {flat arcs figures tolerance} {
-    set flat_arcs [dict get $flat arcs]
+proc compare_model {flat_arcs arcs figures tolerance} {
     set failures {}
     set summary {}
     set keys [lsort -unique [concat [dict keys $flat_arcs] [dict keys $arcs]]]

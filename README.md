@@ -100,10 +100,14 @@ any of them fails. The hand-off views are then in `build/cec/handoff/` (`doc/int
   netlist. `make sync-lag` (`tests/sync_lag/`) therefore runs `test=resets` outside sign-off with every set of
   the six FIFO synchronizers one cycle late (63 runs), the lag that a two-stage synchronizer can add; the design
   passes, and copies with either mutant's change also pass at one and two cycles and fail only at three.
-- The timing models hold one table per arc, the late arrival. Flat timing gives the early arrival a few percent
-  lower at the same corner, so for hold a model is optimistic by up to 21.5 ps at SS on the mask bus; the top must
-  apply an early derate of at least 5% to the models or check hold on the mask bus flat (`doc/integration.rst`,
-  Timing models). The comparison with flat timing covers the late figures only.
+- The timing models are nominal, and the top applies its own derates and uncertainty to them. Each corner and
+  mode has a late model and an early one (`cec_SS.lib` and `cec_SS_early.lib`), which the top reads with
+  `read_liberty -max` and `-min`; their clock-to-output figures lie 6.7 to 114.8 ps apart, so a late model read
+  alone would overstate hold slack at the top by up to that much. On a run of the hand-off on the release 1.0
+  final database (commit `b49d5bd`'s clean run), every arc of each model, late and early, is within 0.01 ps of
+  nominal flat timing. Read as a pair, the models give the mask bus 1.5 to 5.2 ps less slack than flat timing,
+  the clock reconvergence pessimism that a model cannot carry, and both give each input pin its largest
+  capacitance, at most 0.15 fF above the smallest (`doc/integration.rst`, Timing models).
 - The shift-mode hold stage before routing now times the registers behind clock gates and pads them to its
   10 ps margin, so it inserts about 600 hold buffers where the routed ECO used to add a handful; the share stays
   at 2.29% of cell area.
@@ -123,7 +127,7 @@ the ORFS ASAP7 platform files under `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid and placement (`build/cec/`) |
 | `make gds` | scan, clock trees, hold, routing, the ECO stage, the final database and the GDS |
 | `make final` | the final database with the routed picture and the small layout picture |
-| `make handoff` | the views for the chip top in `build/cec/handoff/`, each read back and the models compared with flat timing |
+| `make handoff` | the views for the chip top in `build/cec/handoff/`, each read back, and the nominal late and early timing models compared with nominal flat timing, alone and as a pair, within 1 ps per arc |
 | `make signoff` | the flow where it is out of date, the whole sign-off run, the own checks on its parasitics, the hand-off views and their self-test; from a new clone 104 min on 8 threads |
 | `make own-checks` | clock report, hold-buffer and SLVT shares, scan flush, four-state check, tag FIFO resets with late synchronizers |
 | `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail |
