@@ -15,10 +15,10 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
 # Repair passes: mode, corner, database read, database written
-# The mask bus pass (flow/eco_bus.tcl) comes first, so that hold is repaired
+# The mask bus passes (flow/eco_bus.tcl) come first, so that hold is repaired
 # on the bus as it will be routed.
 set pass_list {
-    {func  SS eco/0_bus.odb   eco/1_func_SS.odb}
+    {func  SS eco/0_align.odb eco/1_func_SS.odb}
     {func  FF eco/1_func_SS.odb  eco/2_func_FF.odb}
     {shift SS eco/2_func_FF.odb  eco/3_shift_SS.odb}
     {shift FF eco/3_shift_SS.odb eco/4_shift_FF.odb}
@@ -82,7 +82,7 @@ proc read_list {file_name} {
 # from a mean over both corners. Setup is kept only at the loaded corner; the
 # fast-corner buffers go on paths with hundreds of ps of setup to spare, and
 # the reports after routing time every mode and corner again.
-# ECO_PASS = extract, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+# ECO_PASS = extract, bus, align, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
 # Route in a session of its own, from the placed database
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
     read_db $eco_dir/5_placed.odb
@@ -149,7 +149,7 @@ if {[info exists ::env(ECO_PASS)]} {
     foreach inst [$block getInsts] {
         dict set old_insts [$inst getName] 1
     }
-    if {$pass eq "bus"} {
+    if {$pass in {bus align}} {
         source $::env(FLOW_DIR)/eco_bus.tcl
     } else {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -247,6 +247,12 @@ proc report_all {odb_file} {
 
 set before [report_all 5_2_route.odb]
 run_pass bus func SS 5_2_route.odb eco/0_bus.odb
+
+# Align the forwarded clock in a session of its own, which times the
+# isolated bus stages afresh
+set align_start [clock seconds]
+run_pass align func SS eco/0_bus.odb eco/0_align.odb
+puts "eco: forwarded clock alignment took [expr {[clock seconds] - $align_start}] s"
 foreach entry $pass_list {
     lassign $entry mode corner in out
     run_pass repair $mode $corner $in $out

@@ -123,52 +123,188 @@ proc bus_spread {ports label} {
     return [list $mean $clock]
 }
 
+# Read the forwarded clock's rising edge at a pin of its own stage, in ps
+# A session keeps mask_clk's source latency as it was first timed, so a
+# change on that path is followed through the register's core_clk arrival,
+# which is timed again.
+proc forwarded_arrival {pin} {
+    sta::find_timing
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set arrival ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ core_clk \^ clk_src} [$path tag]]} {
+            set time [expr {[$path arrival] * 1e12}]
+            if {$arrival eq "" || $time > $arrival} {
+                set arrival $time
+            }
+        }
+    }
+    $paths finish
+    if {$arrival eq ""} {
+        error "$::bus_tag no core_clk arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
 set bus_ports {}
 foreach port [get_ports {mask_data[*] mask_grp[*] mask_valid}] {
     lappend bus_ports [get_full_name $port]
 }
-bus_spread $bus_ports before
 
 # Isolate each port stage and put the valid bit's stage on SLVT
 # mask_valid passes one gate more than the data bits; SLVT on its four cells
-# takes back most of that gate's delay.
-set isolated 0
-foreach port $bus_ports {
-    set stage [port_stage $port]
-    set name [string map {[ _ ] {}} $port]
-    for {set index 1} {$index < [llength $stage]} {incr index} {
-        set driver [lindex $stage $index]
-        set keep [lindex $stage [expr {$index - 1}]]
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                incr isolated [isolate [$iterm getNet] $keep ${name}_stage_$index]
+# takes back most of that gate's delay. The isolated nets keep their old
+# wires and side loads in this session, which put the bus median 22.9 ps
+# late in the clean run of b49d5bd, so the forwarded clock is aligned in
+# the align pass that follows, with those nets estimated afresh.
+if {$pass eq "bus"} {
+    bus_spread $bus_ports before
+    set isolated 0
+    foreach port $bus_ports {
+        set stage [port_stage $port]
+        set name [string map {[ _ ] {}} $port]
+        for {set index 1} {$index < [llength $stage]} {incr index} {
+            set driver [lindex $stage $index]
+            set keep [lindex $stage [expr {$index - 1}]]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    incr isolated [isolate [$iterm getNet] $keep ${name}_stage_$index]
+                }
+            }
+        }
+        if {$port eq "mask_valid"} {
+            foreach inst $stage {
+                set master_name [[$inst getMaster] getName]
+                if {[regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL fast_name]} {
+                    $inst swapMaster [$db findMaster $fast_name]
+                }
             }
         }
     }
-    if {$port eq "mask_valid"} {
-        foreach inst $stage {
-            set master_name [[$inst getMaster] getName]
-            if {[regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL fast_name]} {
-                $inst swapMaster [$db findMaster $fast_name]
-            }
-        }
-    }
+    puts "$bus_tag $isolated stage nets isolated"
+    return
 }
-puts "$bus_tag $isolated stage nets isolated"
-bus_spread $bus_ports "after isolation"
 
-# Delay the forwarded clock's register to the bus median
-# The session does not time a clock path again once a buffer is put into it,
-# so the number of buffers is taken once from the lag after isolation, at
-# 16 ps for each buffer on a clock pin (BUFx2, LVT, at SS). The isolated nets
-# keep their old wires here, so the lag is read at the median bit.
+# Read the lag of the forwarded clock behind the bus median
 set arrivals [lsort -real [dict values [port_arrivals $bus_ports]]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set lag [expr {$median - [forwarded_latency]}]
-set count [expr {max(0, min(8, int(round($lag / 16.0))))}]
-puts [format "%s mask_clk %.1f ps ahead of the bus median %.1f ps, %d delay buffers" $bus_tag $lag $median $count]
-set mask_clock_register [lindex [port_stage mask_clk] end]
-for {set added 0} {$added < $count} {incr added} {
-    insert_delay_buffer [$mask_clock_register findITerm CLK] $side_buffer mask_clock_eco_delay_$added \
-        [$mask_clock_register getLocation]
+lassign [bus_spread $bus_ports "before alignment"] - latency
+set lag [expr {$median - $latency}]
+puts [format "%s mask_clk %.1f ps ahead of the bus median %.1f ps" $bus_tag $lag $median]
+
+# Find the forwarded clock's stage and the port driver's output
+set stage [port_stage mask_clk]
+set port_driver [lindex $stage 0]
+foreach iterm [$port_driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver_pin [[sta::find_instance [$port_driver getName]] find_pin [[$iterm getMTerm] getName]]
+    }
 }
+set port_wire [expr {$latency - [forwarded_arrival $driver_pin]}]
+
+# Measure each mix of threshold flavours on the stage
+# The flavours of a cell share its footprint and pins, so the stage keeps
+# its routed wires.
+set stage_masters [lmap inst $stage {[$inst getMaster] getName}]
+set mixes {{}}
+foreach master_name $stage_masters {
+    set flavours [list $master_name]
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> cell]} {
+        set flavours [list ${cell}L ${cell}R ${cell}SL]
+    }
+    set longer {}
+    foreach mix $mixes {
+        foreach flavour $flavours {
+            lappend longer [concat $mix [list $flavour]]
+        }
+    }
+    set mixes $longer
+}
+set reference [forwarded_arrival $driver_pin]
+set mix_delays {}
+set single_steps {}
+set step_sizes {}
+foreach mix $mixes {
+    set changed {}
+    foreach inst $stage master_name $mix original $stage_masters {
+        $inst swapMaster [$db findMaster $master_name]
+        if {$master_name ne $original} {
+            lappend changed "[$inst getName] $master_name"
+        }
+    }
+    set delay [expr {[forwarded_arrival $driver_pin] - $reference}]
+    lappend mix_delays $mix $delay
+    if {[llength $changed] == 1} {
+        lappend single_steps [format "%s %+.1f" [lindex $changed 0] $delay]
+        lappend step_sizes [expr {abs($delay)}]
+    }
+}
+foreach inst $stage master_name $stage_masters {
+    $inst swapMaster [$db findMaster $master_name]
+}
+puts "$bus_tag flavour steps at the port driver, in ps: [join $single_steps {, }]"
+
+# Delay of the cell on the register clock pin, and of each BUFx2 LVT ahead
+# of it, in ps at SS with the late derate, one register clock pin as load
+# Measured on the routed database of the clean run of b49d5bd, after the bus
+# pass: each cell put on mask_clk's register clock pin behind none, one and
+# two BUFx2 LVT in one SS session, and read at the port driver. Each chain
+# added up to within 0.02 ps.
+set clock_pin_cells {
+    BUFx3_ASAP7_75t_SL 14.2  BUFx2_ASAP7_75t_SL 15.1  BUFx3_ASAP7_75t_L 17.0
+    BUFx2_ASAP7_75t_L 18.2   BUFx5_ASAP7_75t_SL 18.8  BUFx5_ASAP7_75t_L 21.9
+    BUFx3_ASAP7_75t_R 22.0   BUFx2_ASAP7_75t_R 23.8   BUFx5_ASAP7_75t_R 28.2
+}
+set chain_step 18.4
+set finest_step [tcl::mathfunc::min {*}$step_sizes {*}[dict values $clock_pin_cells]]
+
+# Choose the delay cells and stage flavours that leave the least lag
+# Of the results that leave the same lag to 0.1 ps, the one with the fewest
+# changed cells is taken.
+set chains [list [list 0 "" 0.0]]
+for {set count 1} {$count <= 8} {incr count} {
+    foreach {cell delay} $clock_pin_cells {
+        lappend chains [list $count $cell [expr {$delay + ($count - 1) * $chain_step}]]
+    }
+}
+set best ""
+foreach {mix mix_delay} $mix_delays {
+    set swaps 0
+    foreach master_name $mix original $stage_masters {
+        incr swaps [expr {$master_name ne $original}]
+    }
+    foreach chain $chains {
+        lassign $chain count cell delay
+        set left [expr {$lag - $mix_delay - $delay}]
+        set rank [list [expr {round(abs($left) * 10)}] [expr {$swaps + $count}]]
+        if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0]
+                || ([lindex $rank 0] == [lindex $best 0 0] && [lindex $rank 1] < [lindex $best 0 1])} {
+            set best [list $rank $mix $swaps $count $cell $left]
+        }
+    }
+}
+lassign $best - mix swaps count cell predicted
+
+# Swap the stage's flavours and put the delay cells on the clock pin
+foreach inst $stage master_name $mix original $stage_masters {
+    if {$master_name ne $original} {
+        $inst swapMaster [$db findMaster $master_name]
+        puts "$bus_tag [$inst getName] $original -> $master_name"
+    }
+}
+set mask_clock_register [lindex $stage end]
+if {$count} {
+    set location [$mask_clock_register getLocation]
+    set last [insert_delay_buffer [$mask_clock_register findITerm CLK] [$db findMaster $cell] \
+        mask_clock_eco_delay_0 $location]
+    for {set added 1} {$added < $count} {incr added} {
+        insert_delay_buffer [$last findITerm A] $side_buffer mask_clock_eco_delay_$added $location
+    }
+}
+
+# Read the lag left
+set left [expr {$median - [forwarded_arrival $driver_pin] - $port_wire}]
+puts [format "%s %d delay cells (%s on the clock pin), %d stage cells swapped, lag left %.1f ps (predicted %.1f ps), finest step %.1f ps" \
+    $bus_tag $count [expr {$count ? $cell : "none"}] $swaps $left $predicted $finest_step]
