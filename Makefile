@@ -68,7 +68,8 @@ $(BUILD)/keys/pdn.key: $(BUILD)/2_floorplan.odb $(OPENROAD_SCRIPTS) flow/pdn.tcl
 $(BUILD)/3_pdn.odb: $(BUILD)/keys/pdn.key
 	$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
 
-$(BUILD)/keys/place.key: $(BUILD)/3_pdn.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/place.tcl FORCE
+$(BUILD)/keys/place.key: $(BUILD)/3_pdn.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/place.tcl flow/spares.tcl \
+		flow/spare_plan.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_place.odb: $(BUILD)/keys/place.key
@@ -101,7 +102,8 @@ define stage_report
 	done
 endef
 
-$(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl FORCE
+$(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl \
+		flow/spare_plan.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/keys/scan.key
@@ -162,7 +164,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/route.key
 
 # Repair the last hold misses on the routed database, with extracted wires,
 # in both modes at both corners, and route the changed nets
-$(BUILD)/keys/eco.key: $(BUILD)/5_2_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl FORCE
+$(BUILD)/keys/eco.key: $(BUILD)/5_2_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl \
+		flow/eco_bus.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco.key
@@ -206,8 +209,9 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 # Write the hand-off views for the chip top and read each one back
 # The offset table and the hold-buffer share come from the own checks
 # (make own-checks), which make signoff runs first; the hand-off fails without
-# them. handoff-selftest damages a copy of two models and passes only when the
-# model check fails on both damaged arcs.
+# them. handoff-selftest damages copies of two late models and an early one and
+# passes only when the model check fails on both damaged arcs of each, and
+# when the pair check fails with a late model read as the early one.
 .PHONY: handoff handoff-selftest
 handoff: $(BUILD)/handoff/cec_FF.lib
 
@@ -253,7 +257,7 @@ CHECK_ODB ?= $(BUILD)/6_final.odb
 CHECK_SPEF_DIR ?=
 CHECK_THREADS := 4
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
-OWN_CHECKS := clock-report cell-shares scan-flush xprop-check sync-lag
+OWN_CHECKS := clock-report cell-shares spare-check scan-flush xprop-check sync-lag
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -272,6 +276,9 @@ clock-report:
 cell-shares:
 	CELLS_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/cell_shares.tcl
 
+spare-check:
+	SPARES_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/spare_check.tcl
+
 scan-flush:
 	SCAN_ODB=$(CHECK_ODB) SCAN_THREADS=$(CHECK_THREADS) tests/scan/run_scan.sh
 
@@ -283,9 +290,9 @@ sync-lag:
 
 own-checks-selftest:
 	@failed=""; \
-	for check in clock cells scan xprop sync; do \
-		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SCAN_ODB=$(CHECK_ODB) \
-			scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
+	for check in clock cells spares scan xprop sync; do \
+		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
+			SCAN_ODB=$(CHECK_ODB) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS SELFTEST FAIL$$failed"; exit 1; fi; \
 	echo "OWN CHECKS SELFTEST PASS"

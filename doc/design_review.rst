@@ -224,12 +224,14 @@ layout.
      - The distance was measured to the chosen centre, not to the placed group; a south centre fell inside a
        schedule macro and its cells landed 4 to 5 um away, 27.9 um against 24.4 um printed.
      - minor
-     - Centres are kept on free sites; the stage measures every row against the placed groups' centres.
+     - Centres are kept on free sites and each group on the rows of its own region; the stage measures every
+       row against the placed groups' centres.
      - placement stage log (``spares:`` lines); own check on the routed cells
    * - S3
      - The top six rows of the north band were left out of the measured points, although cells stand there.
      - minor
-     - They are left out of the placement only; every row outside the blockages is measured.
+     - They are left out of the placement only; every row outside the hard blockages is measured, the soft
+       blockages at the channel mouths included, since clock and repair buffers stand there.
      - same
    * - S4
      - The plan figure was printed but not enforced.

@@ -566,36 +566,38 @@ transmitter) and the lane band (the decoders in the lane channels, and the side 
      - Extent
    * - south
      - 14
-     - 29.0 um
+     - 31.0 um
      - below the lane macros, around the schedule macros
    * - north
      - 12
-     - 24.0 um
+     - 27.0 um
      - above the lane macros; no group in the top six rows
    * - lane band
      - 12
-     - 27.0 um
+     - 28.0 um
      - the four channels and two side strips between the lowest and highest lane macro edges
 
 That gives 38 groups of 14 cells and 2 ties: 532 spare cells and 76 ties, 608 instances, about 1.6% of the
 placed cells. The distance is the largest Manhattan distance from the centre of any standard cell of the region
 to the centre of the nearest group of that region: the reach of one new wire from a pin to a group. A change
 that connects several pins needs a wire of up to that length for each. The placement stage chooses the centres
-from the free rows of each region (every fourth row, outside the blockages and the top six rows): it seeds them
-at the points farthest from the centres chosen so far and then moves each centre to the middle of the rows that
-it serves, measured along the diagonals, which shortens the largest distance, and keeps it on a free site. It
-then measures every row of the region outside the blockages against the centres of the placed groups and stops
-if a region is over its plan figure. On the release floorplan it measures 27.7 um (south), 22.6 um (north) and
-26.0 um (lane band); the plan adds about 1 um, since a cell's centre can lie between the measured points. The
-own check measures the placed and routed cells themselves.
+from the free rows of each region (every fourth row, outside the hard blockages and the top six rows): it seeds
+them at the points farthest from the centres chosen so far and then moves each centre to the middle of the rows
+that it serves, measured along the diagonals, which shortens the largest distance, and keeps it on a free site.
+It then measures every row of the region outside the hard blockages (the soft blockages at the channel mouths
+hold clock and repair buffers) against the centres of the placed groups, and stops if a region is over its plan
+figure. On the release floorplan it measures 29.7 um (south), 25.5 um (north) and 26.3 um (lane band); the plan
+adds about 1.5 um, since a cell's centre can lie between the measured points. The own check measures the placed
+and routed cells themselves.
 
 The groups are placed by ``flow/spares.tcl`` in the placement stage, ahead of global placement. The placer, scan
 stitching, the clock tree, the hold repairs and routing must all see them: placed first and fixed, they take
 free sites before any logic is spread, and no cell is displaced around them after legalization. The regions are
 found from the lane macros' edges, the free sites from the rows and the cells already placed in them (the
 taps). The groups stay out of the top six rows of the north band, where the mask bus output stages are pulled
-under their pins, and out of the blockages at the channel mouths. Each cell is put at the free site nearest to
-its group's centre, ties first, and the supply pins are connected at once.
+under their pins, and out of the blockages at the channel mouths. Each cell is put at the free site of its
+region nearest to its group's centre, ties first, and the supply pins are connected before the cells are made
+dont_touch, since ``global_connect`` skips a dont_touch cell.
 
 Every spare is named with the prefix ``spare_``, then its region, group number, type and index (for example
 ``spare_north_03_nand2x1_1``), so that an ECO script and the sign-off configuration find them by name. The

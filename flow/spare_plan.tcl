@@ -1,6 +1,6 @@
 # Spare cell plan
 # Read by the placement stage (flow/spares.tcl) and by the own check
-# (tests/spares). doc/plan.rst, Spare cells, gives the reasons.
+# (scripts/spare_check.tcl). doc/plan.rst, Spare cells, gives the reasons.
 
 set spare_prefix spare_
 
@@ -26,7 +26,7 @@ set spare_group_ties {
 # Groups per region, and the largest Manhattan distance in um from the centre
 # of any standard cell of the region to the centre of its nearest group
 set spare_regions {
-    south 14 29.0
-    north 12 24.0
-    band  12 27.0
+    south 14 31.0
+    north 12 27.0
+    band  12 28.0
 }

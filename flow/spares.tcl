@@ -44,13 +44,16 @@ proc spare_region {y} {
 # under its pin, and the soft blockages keep the lane channels' ends clear.
 set core [$spare_block getCoreArea]
 set row_height [expr {round(0.27 * $spare_dbu)}]
-set keep_out [list [list [$core xMin] [expr {[$core yMax] - 6 * $row_height}] [$core xMax] [$core yMax]]]
+set bus_rows [expr {[$core yMax] - 6 * $row_height}]
+set keep_out [list [list [$core xMin] $bus_rows [$core xMax] [$core yMax]]]
 set blocked {}
 foreach blockage [$spare_block getBlockages] {
     set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$blockage isSoft]} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
-lappend keep_out {*}$blocked
 proc kept_out {x1 y1 x2 y2 {boxes keep_out}} {
     upvar #0 $boxes keep_out
     foreach box $keep_out {
@@ -103,9 +106,9 @@ puts "spares: [llength $free_rows] rows, lane band from [expr {double($band_low)
 
 # Sample the free rows of each region
 # Points at 2 um steps on every row stand for the sites that standard cells
-# will take. Every fourth row, outside the keep-out areas, serves to choose
-# the group centres; every row outside the blockages is measured against the
-# placed groups.
+# will take, outside the hard blockages; clock and repair buffers stand in
+# the soft ones. Every fourth row below the mask bus rows serves to choose
+# the group centres, and every row is measured against the placed groups.
 set step [expr {2 * $spare_dbu}]
 set samples [dict create south {} north {} band {}]
 set measured [dict create south {} north {} band {}]
@@ -116,10 +119,11 @@ foreach row $free_rows {
         lassign $interval x1 x2
         for {set x [expr {$x1 + $step / 2}]} {$x < $x2} {incr x $step} {
             set point [list $x [expr {($y1 + $y2) / 2}]]
-            if {![kept_out $x $y1 [expr {$x + 1}] $y2 blocked]} {
-                dict lappend measured [spare_region $y1] $point
+            if {[kept_out $x $y1 [expr {$x + 1}] $y2 blocked]} {
+                continue
             }
-            if {$chosen && ![kept_out $x $y1 [expr {$x + 1}] $y2]} {
+            dict lappend measured [spare_region $y1] $point
+            if {$chosen && $y1 < $bus_rows} {
                 dict lappend samples [spare_region $y1] $point
             }
         }
@@ -164,7 +168,7 @@ proc choose_centres {points count} {
         }
         lappend centres $far
     }
-    for {set round 0} {$round < 12} {incr round} {
+    for {set round 0} {$round < 30} {incr round} {
         set members {}
         foreach point $points {
             dict lappend members [lindex [nearest_centre $point $centres] 0] $point
@@ -188,8 +192,8 @@ proc choose_centres {points count} {
     return $centres
 }
 
-# Place one cell at the free site nearest to a point, and take the site
-proc place_near {inst cx cy} {
+# Place one cell at the free site of its region nearest to a point, and take the site
+proc place_near {inst cx cy region} {
     global free_rows spare_block
     set width [[$inst getMaster] getWidth]
     set best ""
@@ -197,7 +201,7 @@ proc place_near {inst cx cy} {
     foreach row $free_rows {
         lassign $row y1 y2 orient site intervals
         set row_distance [expr {abs(($y1 + $y2) / 2 - $cy)}]
-        if {$best ne "" && $row_distance >= [lindex $best 0]} {
+        if {($best ne "" && $row_distance >= [lindex $best 0]) || [spare_region $y1] ne $region} {
             incr row_index
             continue
         }
@@ -273,7 +277,7 @@ foreach {region groups planned_distance} $spare_regions {
         foreach {master_name count} $spare_group_ties {
             for {set index 0} {$index < $count} {incr index} {
                 set tie [odb::dbInst_create $spare_block [$spare_db findMaster $master_name] ${group}_tie_$index]
-                place_near $tie $cx $cy
+                place_near $tie $cx $cy $region
                 set net [odb::dbNet_create $spare_block ${group}_low_$index]
                 odb::dbITerm_connect [$tie findITerm L] $net
                 lappend ties $net
@@ -291,7 +295,7 @@ foreach {region groups planned_distance} $spare_regions {
             regsub {_ASAP7_75t_.*$} $master_name {} short
             for {set index 0} {$index < $count} {incr index} {
                 set inst [odb::dbInst_create $spare_block $master ${group}_[string tolower $short]_$index]
-                place_near $inst $cx $cy
+                place_near $inst $cx $cy $region
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
@@ -320,11 +324,14 @@ foreach {region groups planned_distance} $spare_regions {
             $net setDoNotTouch 1
         }
         lappend held {*}$tie_insts {*}$kept
-        # Take the centre of the placed group
+        # Take the centre of the placed group, which must lie in its region
         set xs {}
         set ys {}
         foreach inst [concat $tie_insts $kept] {
             set box [$inst getBBox]
+            if {[spare_region [$box yMin]] ne $region} {
+                error "spares: [$inst getName] lies outside the $region region"
+            }
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|cells|scan|xprop|sync}
+check=${1:?usage: scripts/own_selftest.sh clock|cells|spares|scan|xprop|sync}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -27,6 +27,10 @@ case $check in
         CELLS_DAMAGE=1 CELLS_REPORT=$work/cell_shares.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/cell_shares.tcl > "$log" 2>&1
         ;;
+    spares)
+        SPARES_DAMAGE=1 SPARES_REPORT=$work/spare_report.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/spare_check.tcl > "$log" 2>&1
+        ;;
     scan)
         SCAN_WORK=$work/scan tests/scan/run_scan.sh --damage > "$log" 2>&1
         ;;
@@ -41,7 +45,7 @@ case $check in
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SCAN|XPROP|SYNC LAG) (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG) (PASS|FAIL)' "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -58,6 +62,16 @@ case $check in
     cells)
         for reason in "hold buffers" "SLVT" "starting utilization"; do
             [[ $verdict == *"$reason"* ]] || result FAIL "the verdict does not name $reason"
+        done
+        ;;
+    spares)
+        # Each damaged spare must be named for its damage
+        for damage in "moved:out of its group" "moved:not fixed" "output:output Y on" \
+                "input:input A not connected" "deleted:missing"; do
+            kind=${damage%%:*}
+            name=$(sed -n "s/^spare_check: damaged $kind \(spare_[a-z0-9_]*\).*/\1/p" "$log")
+            [[ -n $name ]] || result FAIL "no spare was damaged ($kind)"
+            [[ $verdict == *"$name ${damage#*:}"* ]] || result FAIL "the verdict does not name $name ${damage#*:}"
         done
         ;;
     scan)
