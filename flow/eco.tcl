@@ -14,11 +14,14 @@ file mkdir $eco_dir
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
+# Slew margin in percent of the limit
+set slew_margin 5
+
 # Repair passes: mode, corner, database read, database written
 # The mask bus passes (flow/eco_bus.tcl) come first, so that hold is repaired
 # on the bus as it will be routed.
 set pass_list {
-    {func  SS eco/0_align.odb eco/1_func_SS.odb}
+    {func  SS eco/0_slew_FF.odb eco/1_func_SS.odb}
     {func  FF eco/1_func_SS.odb  eco/2_func_FF.odb}
     {shift SS eco/2_func_FF.odb  eco/3_shift_SS.odb}
     {shift FF eco/3_shift_SS.odb eco/4_shift_FF.odb}
@@ -53,6 +56,80 @@ proc net_pins {block} {
     return $found
 }
 
+# Split each net whose loads' slew comes within a margin of its limit
+# The kit's cell inputs take at most 320 ps at every corner; the limit is
+# tightened by the margin for the report only. The new buffer takes the far
+# half of the loads and stands at their centre.
+proc split_slow_nets {margin tag} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set_max_transition [expr {320.0 * (100 - $margin) / 100.0}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst $inst_name]
+            }
+            if {$inst eq "NULL"} {
+                error "$tag no instance $inst_name in the slew report"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set_max_transition 320 [current_design]
+    set split 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 4} {
+            puts "$tag $name left as it is: [llength $loads] loads"
+            continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set ranked {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+        }
+        set ranked [lsort -real -decreasing -index 0 $ranked]
+        set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx10_ASAP7_75t_L] ${name}_split]
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block ${name}_far]
+        foreach iterm $far {
+            odb::dbITerm_disconnect $iterm
+            odb::dbITerm_connect $iterm $far_net
+        }
+        odb::dbITerm_connect [$buffer findITerm A] $net
+        odb::dbITerm_connect [$buffer findITerm Y] $far_net
+        puts "$tag $name split: [llength $far] of [llength $loads] loads behind [$buffer getName]"
+        incr split
+    }
+    puts "$tag [dict size $nets] nets within $margin% of the slew limit, $split split"
+}
+
 # Append lines to a list file of the ECO
 proc append_list {file_name lines} {
     set handle [open $file_name a]
@@ -82,7 +159,7 @@ proc read_list {file_name} {
 # from a mean over both corners. Setup is kept only at the loaded corner; the
 # fast-corner buffers go on paths with hundreds of ps of setup to spare, and
 # the reports after routing time every mode and corner again.
-# ECO_PASS = extract, bus, align, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+# ECO_PASS = extract, bus, align, slew, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
 # Route in a session of its own, from the placed database
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
     read_db $eco_dir/5_placed.odb
@@ -143,14 +220,22 @@ if {[info exists ::env(ECO_PASS)]} {
         exit
     }
 
-    # Repair hold, keeping the setup margin
+    # Repair slew or hold, keeping the setup margin
+    # Global-route estimates can fall well short of the extracted wires on a
+    # long net: on a trial run a 122-pin rotate select net read 252 ps at
+    # global route and 322 ps at FF after extraction (limit 320 ps), past the
+    # global route stage's 10% margin. repair_design found that net here but
+    # changed nothing, so in the slew passes each net within the margin of its
+    # limit gets a buffer for the half of its loads farthest from the driver.
     set before [net_pins $block]
     set old_insts {}
     foreach inst [$block getInsts] {
-        dict set old_insts [$inst getName] 1
+        dict set old_insts [$inst getName] [$inst getMaster]
     }
     if {$pass in {bus align}} {
         source $::env(FLOW_DIR)/eco_bus.tcl
+    } elseif {$pass eq "slew"} {
+        split_slow_nets $slew_margin $tag
     } else {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
@@ -158,15 +243,26 @@ if {[info exists ::env(ECO_PASS)]} {
     report_checks -path_delay min -group_path_count 3 -digits 1 -format end
 
     # Record new cells and changed nets; drop the stale wires of changed nets
+    # A cell resized to another width is placed and routed again like a new
+    # one; a change of threshold flavour keeps the footprint and the wires.
     set new_cells {}
+    set resized_nets {}
     foreach inst [$block getInsts] {
-        if {![dict exists $old_insts [$inst getName]]} {
-            lappend new_cells [$inst getName]
+        set name [$inst getName]
+        if {![dict exists $old_insts $name]} {
+            lappend new_cells $name
+        } elseif {[[dict get $old_insts $name] getWidth] != [[$inst getMaster] getWidth]} {
+            lappend new_cells $name
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend resized_nets [[$iterm getNet] getName]
+                }
+            }
         }
     }
-    set changed {}
+    set changed [lsort -unique $resized_nets]
     dict for {name pins} [net_pins $block] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        if {(![dict exists $before $name] || [dict get $before $name] ne $pins) && $name ni $changed} {
             lappend changed $name
         }
     }
@@ -253,6 +349,10 @@ run_pass bus func SS 5_2_route.odb eco/0_bus.odb
 set align_start [clock seconds]
 run_pass align func SS eco/0_bus.odb eco/0_align.odb
 puts "eco: forwarded clock alignment took [expr {[clock seconds] - $align_start}] s"
+
+# Split the nets near their slew limit at each corner
+run_pass slew func SS eco/0_align.odb eco/0_slew_SS.odb
+run_pass slew func FF eco/0_slew_SS.odb eco/0_slew_FF.odb
 foreach entry $pass_list {
     lassign $entry mode corner in out
     run_pass repair $mode $corner $in $out
