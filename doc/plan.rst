@@ -390,11 +390,16 @@ condition (``when : "(ENA) + (!ENA * SE)"``), as sign-off does, because with tha
 OpenSTA passes no edge through a gate and leaves the registers behind it untimed in shift mode.
 
 The routed database then passes a scripted ECO stage (``flow/eco.tcl``) with extracted parasitics, one mode
-and corner per session. Its first pass aligns the mask bus: every load of a bit's register and inverter other
-than the next cell of the port stage (the scan input of the next register, the enable's feedback gate) moves
-behind a buffer of its own, the four cells of the ``mask_valid`` stage become SLVT, and delay buffers ahead of
-the ``mask_clk`` register bring the forwarded clock to the bits' median. Hold is then repaired in both modes at
-SS and FF, and only the new cells are legalized and only the changed nets routed again.
+and corner per session. Its first pass isolates the mask bus stages: every load of a bit's register and
+inverter other than the next cell of the port stage (the scan input of the next register, the enable's feedback
+gate) moves behind a buffer of its own, and the four cells of the ``mask_valid`` stage become SLVT. A second
+pass, in a session of its own so that the isolated nets are timed afresh, brings the forwarded clock to the
+bits' median at SS: it measures every mix of threshold flavours on the ``mask_clk`` register, inverter and port
+buffer (a step of 2.7 ps at the finest) and combines it with delay cells of measured delay (18.2 ps for a
+BUFx2 at SS), so that the lag left is below half the finest step. Slew passes at SS and FF then put a buffer in
+front of the far half of the loads of each net within 5% of the kit's 320 ps input slew limit, since global-route
+estimates fall short of the extracted wires on long nets. Hold is then repaired in both modes at SS and FF, and
+only the new cells are legalized and only the changed nets routed again.
 
 Crossings
 ---------
