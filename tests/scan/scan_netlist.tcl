@@ -92,13 +92,31 @@ set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
     incr chain_count
 }
+# Count the scan flops
+# A spare flip-flop stays off the chains with its scan input tied low, until
+# a metal change puts it into service; any other flop counts.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL"} {
+        continue
+    }
+    set tied 0
+    if {[string match spare_* [$inst getName]] && [$scan_input getNet] ne "NULL"} {
+        foreach iterm [[$scan_input getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
-puts "scan_netlist: $chain_count scan ports, $scan_flops scan flops"
+puts "scan_netlist: $chain_count scan ports, $scan_flops scan flops, $spare_flops spare flops off the chains"
 
 # Break the longest chain in a damaged copy: tie a middle flop's scan input low
 if {$damage} {
