@@ -41,6 +41,31 @@ foreach clock $tree_clocks {
 set divider [clock_divider bond_clk]
 puts "cts: bond_clk is divided by [$divider getName]"
 
+# Find the register behind the mask_clk port
+set net [[$block findBTerm mask_clk] getNet]
+set mask_clock_register ""
+while {$mask_clock_register eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "cts: no register drives the mask_clk port"
+    }
+    if {[[$driver getMaster] isSequential]} {
+        set mask_clock_register $driver
+    } else {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+}
+puts "cts: mask_clk leaves [$mask_clock_register getName]"
+
 # Keep the clock muxes beside their ports
 # The tree builder would move each mux to the middle of its sinks and leave
 # the port's driver a long wire.
@@ -237,30 +262,40 @@ for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
         dict lappend leaves [expr {$leaf eq "NULL" ? "detached" : [$leaf getName]}] $inst
     }
     set ordered [concat {*}[dict values $leaves]]
-    while {[first_stage [lindex $ordered end]]} {
-        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
-    }
 
-    # Put the divider just ahead of its nearest neighbour in the chain
-    # Its output is the bond clock, which must not carry a wire to a far
-    # flop, and at either end of a chain it would sit on a port path 200 ps
-    # from the clock mean. The shift path from its early clock is a hold
-    # repair of its own.
-    set position [lsearch -exact $ordered $divider]
-    if {$position >= 0} {
+    # Put the divider and the mask_clk register inside the chain
+    # Each goes just ahead of its nearest neighbour, never at either end: the
+    # divider's output is the bond clock, which must not carry a wire to a far
+    # flop, and both get scheduled clock offsets of 100 ps or more, so at a
+    # chain's end either would sit on a scan port path that far from the core
+    # mean (sign-off's port skew limit is 50 ps). The shift paths from their
+    # offset clocks are hold repairs of their own.
+    foreach offset_register [list $divider $mask_clock_register] {
+        set position [lsearch -exact $ordered $offset_register]
+        if {$position < 0} {
+            continue
+        }
         set ordered [lreplace $ordered $position $position]
-        lassign [$divider getLocation] divider_x divider_y
-        set nearest 0
+        lassign [$offset_register getLocation] register_x register_y
+        set nearest 1
         set nearest_distance 1e12
-        foreach inst [lrange $ordered 0 end-1] {
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+        for {set index 1} {$index < [llength $ordered] - 1} {incr index} {
+            lassign [[lindex $ordered $index] getLocation] x y
+            set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
             if {$distance < $nearest_distance} {
-                set nearest [lsearch -exact $ordered $inst]
+                set nearest $index
                 set nearest_distance $distance
             }
         }
-        set ordered [linsert $ordered $nearest $divider]
+        set ordered [linsert $ordered $nearest $offset_register]
+    }
+
+    # Keep synchronizer first stages off the chain's end
+    while {[first_stage [lindex $ordered end]]} {
+        set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    }
+    if {[lindex $ordered end] in [list $divider $mask_clock_register]} {
+        error "cts: chain $chain_index ends on [[lindex $ordered end] getName]"
     }
 
     # Rewire the scan inputs and the tap
@@ -635,28 +670,6 @@ while {1} {
 # path. Small buffers ahead of its clock pin bring it to the bond registers'
 # mean, so that the launch skew across the bus, forwarded clock included,
 # stays within 60 ps.
-set net [[$block findBTerm mask_clk] getNet]
-set mask_clock_register ""
-while {$mask_clock_register eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        error "cts: no register drives the mask_clk port"
-    }
-    if {[[$driver getMaster] isSequential]} {
-        set mask_clock_register $driver
-    } else {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
-}
 set mask_clock_pin [$mask_clock_register getName]/CLK
 set mask_clock_delays 0
 while {1} {
