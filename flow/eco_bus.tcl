@@ -187,6 +187,73 @@ if {$pass eq "bus"} {
     return
 }
 
+# Hold back side paths that launch a bus bit before its register
+# mask_valid's output gate also takes the idle flag, a core register whose
+# clock leads the bond tree by 60 to 90 ps. On the clean run of 7270f6a that
+# path reached the port 48.5 ps before the bond-launched one in the early
+# analysis, and the launch spread at the register outputs came to 61.8 ps
+# (limit 60). Delay buffers on the side input, timed afresh after each one,
+# bring it to at least 10 ps after the stage path, which covers the step from
+# placement estimates to routed wires on the new nets.
+proc early_arrival_through {pin port} {
+    set path [lindex [find_timing_paths -through $pin -to [get_ports $port] -path_delay min] 0]
+    if {$path eq ""} {
+        return ""
+    }
+    return [get_property [lindex [get_property $path points] end] arrival]
+}
+set side_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set side_delays 0
+foreach port $bus_ports {
+    set stage [port_stage $port]
+    for {set index 1} {$index < [llength $stage] - 1} {incr index} {
+        set gate [lindex $stage $index]
+        set next [lindex $stage [expr {$index + 1}]]
+        set stage_pin ""
+        set side_pins {}
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[net_driver [$iterm getNet]] eq $next} {
+                set stage_pin $iterm
+            } else {
+                lappend side_pins $iterm
+            }
+        }
+        if {$stage_pin eq "" || ![llength $side_pins]} {
+            continue
+        }
+        set stage_name [$gate getName]/[[$stage_pin getMTerm] getName]
+        set stage_arrival [early_arrival_through [get_pins $stage_name] $port]
+        foreach side_pin $side_pins {
+            set side_name [$gate getName]/[[$side_pin getMTerm] getName]
+            for {set added 0} {$added < 8} {incr added} {
+                set side_arrival [early_arrival_through [get_pins $side_name] $port]
+                if {$side_arrival eq "" || $stage_arrival eq "" || $side_arrival >= $stage_arrival + 10.0} {
+                    break
+                }
+                set name [string map {[ _ ] {}} $port]_side_delay_$side_delays
+                set buffer [odb::dbInst_create $block $side_buffer_master $name]
+                $buffer setLocation {*}[$gate getLocation]
+                $buffer setPlacementStatus PLACED
+                set delayed [odb::dbNet_create $block ${name}_net]
+                set net [$side_pin getNet]
+                odb::dbITerm_disconnect $side_pin
+                odb::dbITerm_connect [$buffer findITerm A] $net
+                odb::dbITerm_connect [$buffer findITerm Y] $delayed
+                odb::dbITerm_connect $side_pin $delayed
+                incr side_delays
+            }
+            if {$side_arrival ne "" && $stage_arrival ne ""} {
+                puts [format "%s %s: side input %s %.1f ps, stage input %.1f ps at the port, early, %d delay buffers" \
+                    $bus_tag $port $side_name $side_arrival $stage_arrival $added]
+            }
+        }
+    }
+}
+puts "$bus_tag $side_delays side-path delay buffers"
+
 # Read the lag of the forwarded clock behind the bus median
 set arrivals [lsort -real [dict values [port_arrivals $bus_ports]]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
