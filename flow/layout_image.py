@@ -9,7 +9,7 @@ import klayout.lay as lay
 # Check the mode and arguments
 # place: cells, macros, blockages and straps of the placed DEF
 # route: routing layers of the routed DEF, with the kit's layer map
-# small: macros, floorplan regions, blockages and logic cells, grid dimmed
+# small: macros, floorplan regions, blockages, logic and spare cells, grid dimmed
 usage = ("usage: layout_image.py place|small DESIGN.def LEF_LIST_FILE OUT.png\n"
          "       layout_image.py route TECH.lyt DESIGN.def LEF_LIST_FILE OUT.png")
 mode = sys.argv[1] if len(sys.argv) > 1 else ""
@@ -85,6 +85,7 @@ if mode == "small":
     die = None
     rows = []
     blockages = []
+    spares = []
     in_blockages = False
     with open(def_file) as handle:
         for line in handle:
@@ -98,6 +99,11 @@ if mode == "small":
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 rows.append((x / units, y / units, (x + count * step) / units))
+            elif words[0] == "-" and len(words) > 2 and words[1].startswith("spare_"):
+                match = re.search(point, line)
+                if match is None:
+                    sys.exit(f"image: small: cannot read spare cell line: {line.strip()}")
+                spares.append((words[2], float(match.group(1)) / units, float(match.group(2)) / units))
             elif words[0] == "BLOCKAGES":
                 in_blockages = True
             elif words[0] == "END" and in_blockages:
@@ -134,6 +140,16 @@ if mode == "small":
     for kind, corners in blockages:
         top.shapes(blockage_layers[kind]).insert(db.DBox(*corners))
 
+    # Draw the spare cells, each at its master's size
+    spare_layer = layout.layer(235, 7)
+    for master, x, y in spares:
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"image: small: no view of the spare cell master {master}")
+        size = cell.dbbox()
+        top.shapes(spare_layer).insert(db.DBox(x, y, x + size.width(), y + size.height()))
+    print(f"image: small: {len(spares)} spare cells drawn")
+
     # Drop the outlines of the top cell, fill, decap and tap cells
     outline_layer = layout.find_layer(235, 5)
     fill_names = ("DECAP", "FILLER", "TAPCELL")
@@ -155,6 +171,7 @@ if mode == "small":
     legend = [
         [((235, 10), "SRAM macro"), ((235, 5), "logic cells"), ((235, 30), "hard blockage"), ((235, 31), "soft blockage")],
         [((235, 22), "north band"), ((235, 21), "lane band"), ((235, 20), "south region"), ((60, 0), "power grid, dimmed")],
+        [((235, 7), "spare cells")],
     ]
     column = (die[2] - die[0]) / 4
     for row_index, items in enumerate(legend):
@@ -163,7 +180,7 @@ if mode == "small":
             x = die[0] + column * column_index
             top.shapes(layout.layer(layer, datatype)).insert(db.DBox(x, y, x + 6.0, y + 4.0))
             top.shapes(text_layer).insert(db.DText(label, db.DTrans(x + 8.0, y)))
-    caption_y = die[1] - 27.0
+    caption_y = die[1] - 34.0
     top.shapes(text_layer).insert(db.DText(
         f"cec, {os.path.basename(def_file)}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", db.DTrans(die[0], caption_y)))
 
@@ -204,6 +221,7 @@ else:
         (60, 0): (0xe8e8e8, 0xe8e8e8, 0),
         (70, 0): (0xe8e8e8, 0xe8e8e8, 0),
         (235, 5): (0x2a5fb0, 0x2a5fb0, 0),
+        (235, 7): (0xd01010, 0xff3030, 0),
         (235, 30): (0xc03020, 0xe07060, 5),
         (235, 31): (0xe09020, 0xf0b860, 9),
         (235, 10): (0x303030, 0x8c8c8c, 0),
@@ -248,7 +266,7 @@ elif mode == "route":
 else:
     # Frame the die and the legend, 800 px wide
     view.set_config("text-font", "0")
-    frame = db.DBox(die[0] - 3.0, die[1] - 30.0, die[2] + 3.0, die[3] + 3.0)
+    frame = db.DBox(die[0] - 3.0, die[1] - 37.0, die[2] + 3.0, die[3] + 3.0)
     view.zoom_box(frame)
     view.save_image(png_file, 800, round(800 * frame.height() / frame.width()))
 print(f"image: {mode}: wrote {png_file}")
