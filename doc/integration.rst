@@ -123,8 +123,8 @@ The pixel die takes ``mask_data``, ``mask_grp`` and ``mask_valid`` on each risin
 needs them valid from 1.6 ns before to 0.5 ns after that edge at its bonds. The block launches the bus on a
 ``bond_clk`` edge and forwards ``mask_clk`` from a core register three core cycles later, so at the block's pins
 each bit is valid about 3 ns before the edge and about 1 ns after it, less the spread of the launch. The clock
-report of the clean run of ``b49d5bd`` measures that spread over every bit and ``mask_clk``, at the clock pins of
-their registers, at the register outputs and at the ports:
+report of the release 1.1 run (``runs/release_1_1.rst``) measures that spread over every bit and ``mask_clk``, at the
+clock pins of their registers, at the register outputs and at the ports:
 
 .. list-table:: Mask bus launch skew, in ps (limit 60)
    :header-rows: 1
@@ -137,44 +137,46 @@ their registers, at the register outputs and at the ports:
      - Ports
    * - SS
      - late
-     - 44.4
-     - 44.0
-     - 37.6
+     - 26.0
+     - 19.5
+     - 13.0
    * - SS
      - early
-     - 40.1
-     - 41.4
-     - 37.8
+     - 23.7
+     - 18.6
+     - 11.4
    * - FF
      - late
-     - 39.9
-     - 37.8
-     - 35.6
+     - 28.7
+     - 24.3
+     - 19.5
    * - FF
      - early
-     - 35.1
-     - 33.5
-     - 32.6
+     - 25.2
+     - 21.5
+     - 18.8
 
 Your top's wires from these pins to the bonds add to that spread: route ``mask_clk`` and the bus with matched
-delays, and time them with the constraint in Timing models below. The flat slacks there, 1.40 ns of setup and
-0.44 ns of hold at SS at the block's pins, are what your routing to the bonds may use.
+delays, and time them with the constraint in Timing models below. The flat slacks there on the release 1.1 run,
+1.37 ns of setup and 0.47 ns of hold at SS at the block's pins, are what your routing to the bonds may use.
 
 Power and IR drop
 -----------------
 
-Sign-off's power check puts 120.6 mW on the block at TT, with the switching activity of the bench's workload run
-(``+test=workload +seed=1``, 78.1 us long, the run that measures one group per 48 core cycles with strobes every
-48 cycles, with ``core_clk`` at 1 ns, ``cfg_clk`` at 2 ns and ``rd_clk`` at 2.5 ns) on the final netlist with
-extracted parasitics. Of that, the macros take 101.8 mW (their Liberty power and the requirements' estimate
-added to each instance), the clock network 8.9 mW and leakage 2.5 mW. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+Sign-off's power check puts 120.8 mW on the block at TT on the release 1.1 run (``runs/release_1_1.rst``), with
+the switching activity of the bench's workload run (``+test=workload +seed=1``, 78.1 us long, the run that
+measures one group per 48 core cycles with strobes every 48 cycles, with ``core_clk`` at 1 ns, ``cfg_clk`` at 2 ns
+and ``rd_clk`` at 2.5 ns) on the final netlist with extracted parasitics. Of that, the macros take 101.9 mW
+(their Liberty power and the requirements' estimate added to each instance), the clock network 9.0 mW and
+leakage 2.5 mW; the 608 spare cells leak 0.72 uW at TT. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
-The static IR drop inside the block, with ideal supplies at its 18 ``VDD`` and 18 ``VSS`` straps on M7, is
-1.13% (7.9 mV) on ``VDD`` and 0.76% (5.3 mV) on ``VSS``, both at core clock buffers (``VDD`` in the north band
-above lane 0). The requirement allows 3% per rail for the whole path from the chip's supply to the cells, so
-your top's grid, package and pads may take up to 1.87% on ``VDD`` and 2.24% on ``VSS`` down to the block's M7
-straps at this power. Feed every strap: the figures assume that each one is held at the supply.
+The static IR drop inside the block on that run, with ideal supplies at its 18 ``VDD`` and 18 ``VSS`` straps on
+M7, is 1.42% (9.9 mV) on ``VDD`` and 1.13% (7.9 mV) on ``VSS``, both at core clock buffers (``VDD`` in the north
+band above lane 0, ``VSS`` in the lane band). The requirement allows 3% per rail for the whole path from the
+chip's supply to the cells, so your top's grid, package and pads may take up to 1.58% on ``VDD`` and 1.87% on
+``VSS`` down to the block's M7 straps at this power. Feed every strap: the figures assume that each one is held
+at the supply.
 
 Figures that rest on the SRAM view
 ----------------------------------
@@ -183,7 +185,7 @@ The kit's SRAM macros have one typical timing view, which sign-off derates by 10
 their power comes from the estimates in the requirements (3 mW for each 256x64 macro and 1.5 mW for each
 256x32 macro). The following are therefore estimates: every slack on a path into or out of a macro, and so the
 offset table's SRAM rows; the macros' clock-pin latencies in the timing models; the block's power, of which the
-macros are 101.8 mW of 120.6 mW; and the IR drop, to which the macros' estimated current contributes. Paths between
+macros are 101.9 mW of 120.8 mW; and the IR drop, to which the macros' estimated current contributes. Paths between
 registers and the clock trees' figures do not rest on the SRAM view.
 
 Test
@@ -192,6 +194,16 @@ Test
 Scan shift uses ``scan_clk`` for every domain, ``test_mode`` and ``scan_en`` at 1, and 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. ``test_mode`` holds the synchronized resets
 inactive. Outside test, tie ``test_mode`` and ``scan_en`` to 0.
+
+Spare cells
+-----------
+
+The block carries 608 spare cells in 38 groups (``doc/plan.rst``, Spare cells), named
+``spare_<region>_<group>_<type>_<index>``, fixed, with every input tied low and every output open; the netlist,
+the SPEF and the GDS contain them. A later metal-only change to the block connects some of them and leaves the
+base layers, the pins and the outline as they are, so your floorplan and the block's LEF stay valid. The spare
+flip-flops' clock pins are on the ``core_clk`` tree, so they are part of the block's clock load and of the timing
+models' clock tree arcs.
 
 Views
 -----
@@ -370,7 +382,10 @@ clock-to-output arc replaced in this way.
 
 The figures in this section come from a run of the hand-off (``flow/handoff.sh``) on the release 1.0 final
 database, the build of the clean sign-off run of commit ``b49d5bd``. Its late models are the same, byte for
-byte, as those of the clean run.
+byte, as those of the clean run. On the release 1.1 run (``runs/release_1_1.rst``) every arc of every model again
+lies within 0.01 ps of flat timing, alone and as a pair; the largest gap between late and early is 173.6 ps at
+SS (``cfg_awready``; 25.6 ps on ``mask_data``) and 93.3 ps at FF, and read as a pair the models give the mask
+bus 8.3 to 14.5 ps less setup slack and 1.4 to 2.8 ps less hold slack against ``mask_clk`` than flat timing.
 
 .. list-table:: Arcs of each model (each with a rise and a fall figure) and the worst difference from flat timing
    :header-rows: 1

@@ -41,9 +41,21 @@ changed`` line to the next one.
      - the SRAM schedule of ``b017f18`` with the cfg chain of ``eaf053f``
      - 104 min
      - ``SIGNOFF PASS`` (28 passed), ``OWN CHECKS PASS``, hand-off and its self-test pass
+   * - ``7270f6a``
+     - release 1.1 candidate: spare cells, early timing models, forwarded clock alignment, shift hold margin,
+       slew passes (``runs/release_1_1.rst``)
+     - 103 min
+     - ``SIGNOFF FAIL`` (clocks: port skew at the ``mask_clk`` register), ``OWN CHECKS FAIL`` (launch skew at
+       the register outputs 61.8 ps); hand-off and self-test pass
+   * - ``091a342``
+     - the above with the ``mask_clk`` register off the scan chain ends and side paths of the bus delayed; release
+       1.1 (``runs/release_1_1.rst``)
+     - 96 min
+     - ``SIGNOFF PASS`` (29 passed, lock included), ``OWN CHECKS PASS``, hand-off and its self-test pass
 
-In every run ``lock`` was not applicable, because a clone outside the project's folder has no locked files
-beside it to compare. In the checkout of commit ``806c9fd`` (documents only on top of ``b49d5bd``), with
+In the runs up to ``b49d5bd`` ``lock`` was not applicable, because a clone outside the project's folder had no
+locked files beside it to compare; the two runs of release 1.1 had the locked limits beside the clone, and
+``lock`` passed in both. In the checkout of commit ``806c9fd`` (documents only on top of ``b49d5bd``), with
 ``build/`` linked to the build of the run of ``b49d5bd``, ``signoff run signoff/cec.toml --release -j 8 --out
 build/signoff/release`` gave ``SIGNOFF PASS cec: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`` in about 11 minutes, and ``.ci/run`` (``make ci``) from a new clone of that commit with an empty

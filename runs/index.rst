@@ -116,3 +116,30 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,500
+   * - ``release_1_1.rst``, trial run with spares
+     - GDS, ``SIGNOFF FAIL`` (electrical)
+     - work folder, ``1bbf47c`` with an earlier ``flow/spares.tcl``
+     - +16.3
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0
+     - 6,574
+   * - ``release_1_1.rst``, first clean run of release 1.1
+     - GDS, ``SIGNOFF FAIL`` (clocks), hand-off
+     - ``7270f6a``
+     - +23.0
+     - 0
+     - +3.3 (func FF)
+     - 0
+     - 0
+     - 6,598
+   * - ``release_1_1.rst``, release 1.1 run
+     - GDS, ``SIGNOFF PASS``, hand-off
+     - ``091a342``
+     - +24.6
+     - 0
+     - +3.6 (shift SS)
+     - 0
+     - 0
+     - 6,598
