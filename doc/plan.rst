@@ -365,6 +365,11 @@ launches and captures at macro pins of one lane, so it gains or loses only the s
 first path to run out of slack as the pins move earlier is hold out of the macros at SS, which keeps more than
 75 ps at the built offsets.
 
+On the release 1.1 run, with the spares in the placement and the same schedule, the pins came out 28.8 to
+71.3 ps early at SS: ``u_schedule.u_sch1`` at 28.8 ps and ``lane[0]``'s ``u_rcp0`` and ``u_rcp2`` at 40.9 ps
+are under the window, and hold into ``u_sch1`` at FF fell to 5.7 ps. Sign-off passes, but the schedule does not
+hold its window on every placement; this is open (``runs/release_1_1.rst``).
+
 The cfg tree's mean was 17.0 ps after the core mean at SS and 9.4 ps before it at FF on the third pass, and
 31.0 ps after and 1.2 ps before on the clean run of ``b017f18``, whose chain stopped at nine buffers. The LVT
 chain slows more from FF to SS than the SLVT core tree, so the lag moves by about 26 ps between the corners and

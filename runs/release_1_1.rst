@@ -44,7 +44,9 @@ before the ECO reads that file (the ECO stage's key lists it), so the run is tha
 
 Verdict: ``SIGNOFF PASS cec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (``lock``
 passed), ``OWN CHECKS PASS`` with the spare check, and the hand-off with its read-back checks, model comparisons
-and self-test passing, in 96 min.
+and self-test passing, in 96 min. After the run, ``signoff run signoff/cec.toml --release -j 8`` in the clone on
+the same build gave ``SIGNOFF PASS cec: 29 passed``, and ``.ci/run`` (``make ci``) from a new clone of
+``7246179`` with an empty ``HOME`` passed.
 
 .. list-table:: Stage wall times, in minutes and seconds
    :header-rows: 1
@@ -400,9 +402,14 @@ What failed or was not checked
 - The SRAM clock offsets came out 28.8 to 71.3 ps early at SS: ``u_sch1`` (28.8 ps) and the two lane 0 recipe
   banks (40.9 ps) are under the plan's 55 to 80 ps window. Hold into ``u_sch1`` at FF is 5.7 ps, the smallest of
   the macros (release 1.0: 26.0 ps at worst). Sign-off's hold check passes; the window is the plan's, not a
-  requirement, and the clock tree was not changed in this release.
-- The core tree's skew rose from 33.1 to 41.9 ps at SS (limit 80), and with it the functional hold buffers.
+  requirement, and the steps that build the trees were not changed in this release.
+- The core tree's skew rose from 33.1 to 41.9 ps at SS (limit 80), and the functional hold stages inserted 1,998
+  buffers against 1,352.
 - The spare flip-flops' clock power was not measured apart from the design's.
+- ``runs/signoff.csv`` was not renewed: the release run's ``record`` check passed within 2% of the release 1.0
+  figures, and the command refuses ``--record`` together with ``--release``.
 - The trial run's static drop of 2.40% on VDD at a row of clock buffers was not analysed further; the release run
   measured 1.42%.
-- ``make own-checks-selftest`` @SELFTEST@
+- ``make own-checks-selftest`` on the release run's build, after the run: ``OWN CHECKS SELFTEST PASS``, each of
+  the six checks failing on its damaged copy (the spare check on a missing, an unfixed and moved, an open-input and
+  a loaded-output spare).

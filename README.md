@@ -93,8 +93,8 @@ locked limits beside the clone where `signoff lock` looks for them, `lock` is ju
 ### Open and known weaknesses
 - SRAM clock offsets: 28.8 to 71.3 ps early at SS on the release 1.1 run. Three pins are under the plan's 55 to
   80 ps window (`u_schedule.u_sch1` 28.8 ps, the two lane 0 recipe banks 40.9 ps), and hold into `u_sch1` at FF is
-  5.7 ps, the smallest of the macros (release 1.0: 26.0 ps at worst). Sign-off's hold check passes; the clock
-  tree stage was not changed in this release, and this tree was built on the placement with the spares.
+  5.7 ps, the smallest of the macros (release 1.0: 26.0 ps at worst). Sign-off's hold check passes; the
+  tree-building steps were not changed in this release, and this tree was built on the placement with the spares.
 - The core tree's skew is 41.9 ps at SS (limit 80; release 1.0: 33.1 ps), and the functional hold stages inserted
   1,998 hold buffers against 1,352; the share is 2.49% against 2.29%.
 - The shift-mode hold stage's margin is 6 ps, set from the estimate error measured on release 1.0 (5.6 ps on 1%
