@@ -37,7 +37,7 @@ placement runs use ideal clocks and estimated parasitics.
      - 5,645
    * - ``route_trial.rst``
      - detailed route
-     - ``7d6fd9f``+
+     - ``7d6fd9f`` with changes
      - +32.4
      - 0
      - -94.9 (shift), -1.3 (func)
@@ -55,7 +55,7 @@ placement runs use ideal clocks and estimated parasitics.
      - 6,632
    * - ``routed_gds.rst``
      - GDS
-     - ``91325d2``+
+     - ``91325d2`` with changes
      - +41.1
      - 0
      - -11.1 (shift), -2.2 (func)
