@@ -83,7 +83,8 @@
       "+test=resets +seed=6",
       "+test=resets +seed=8",
       "+test=tagdrops +seed=7",
-      "+test=scan +seed=9"
+      "+test=scan +seed=9",
+      "+test=groupdrops +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -336,9 +336,18 @@ cycles after the ``core_clk`` edge that first samples ``tg_grp`` at 1 (the sprea
 Tags
 ----
 
-For every group sent, four tags (lanes 0 to 3, in that order) enter the tag FIFO, 16 entries deep. A tag that
-finds the FIFO full is dropped, and ``ERR.tag_drop`` and ``TAG_DROPS`` count it. The port is a valid/ready
-stream on ``rd_clk``: ``tag_data`` holds while ``tag_valid`` is 1 and ``tag_ready`` is 0.
+For every group sent, four tags (lanes 0 to 3, in that order) are written to the tag FIFO, 16 entries deep, on
+the four ``core_clk`` edges that follow the edge on which ``GROUPS_SENT`` counts the group (its swap). The tag on
+``tag_data`` keeps its entry until its handshake or a reset that empties the FIFO. A tag that finds the FIFO
+full, or held by its reset handshake (see Resets), is dropped. The port is a valid/ready stream on ``rd_clk``:
+``tag_data`` holds while ``tag_valid`` is 1 and ``tag_ready`` is 0.
+
+Every dropped tag sets ``ERR.tag_drop`` on the edge after it. ``TAG_DROPS`` counts groups, not tags: it adds one
+for each group that loses one or more of its four tags, on the edge after the group's first dropped tag (the
+group's count). That drop marks the group, and the mark holds until the next group's swap or a core reset, so
+the group's later drops add nothing. A group that lost tags is therefore counted once in ``TAG_DROPS`` and once
+in ``GROUPS_SENT``, and the firmware can compare the two. Tags that a reset removes from the FIFO are not
+dropped tags (see Resets).
 
 .. list-table:: Tag word
    :header-rows: 1
@@ -427,7 +436,7 @@ both served, and the read returns the register's value from before the write.
    * - 0x030
      - ``TAG_DROPS``
      - RO
-     - tags dropped at a full FIFO, 16 bits, saturating
+     - groups that lost one or more tags (see Tags), 16 bits, saturating
    * - 0x034
      - ``GROUPS_SENT``
      - RO
@@ -447,8 +456,10 @@ both served, and the read returns the register's value from before the write.
 
 Counters and the time counter live in the core domain. A read returns the value of one core cycle between
 the read's acceptance and ``cfg_rvalid``; a count is never torn. To read the 40-bit time coherently, read
-``TIME_LO`` and then ``TIME_HI``. A counter that is cleared in the cycle of an event ends at 0 (the clear wins);
-an ``ERR`` bit that is set and cleared in the same core cycle stays set (the event wins).
+``TIME_LO`` and then ``TIME_HI``. A write to ``ERR`` or ``COUNT_CLEAR`` acts on the ``core_clk`` edge after the
+``cfg_clk`` edge that accepts it, and its order against the events of the core domain is decided there. A
+counter that is cleared in the cycle of an event ends at 0 (the clear wins); an ``ERR`` bit that is set and
+cleared in the same core cycle stays set (the event wins).
 
 Where requests meet
 -------------------
@@ -482,6 +493,35 @@ Where requests meet
      - the value of one core cycle, never torn
    * - ``ERR`` clear while the same error occurs
      - the bit stays set
+   * - ``COUNT_CLEAR`` between two drops of one group
+     - ``TAG_DROPS`` ends at 0 and the group is not counted again, because the clear leaves the group's mark set.
+       The clear also removes the group from ``GROUPS_SENT``, so neither count holds it. A clear on the edge of
+       the group's count ends at 0 as well (the clear wins). A clear before that edge leaves the group counted
+       once. A clear after the swap and before the count leaves the group in ``TAG_DROPS`` but not in
+       ``GROUPS_SENT``.
+   * - W1C of ``ERR.tag_drop`` between two drops of one group
+     - the bit clears and the group's next dropped tag sets it again. A clear on the edge on which a drop sets
+       the bit leaves it set (the event wins). ``TAG_DROPS`` counts the group once, whatever the clear.
+   * - ``rst_core_n`` during a group's four tag writes
+     - the tagger stops on the first edge of the synchronized reset. The tag written on that edge can still
+       enter the FIFO and reach ``tag_data`` when the FIFO has room, as part of a group that no counter holds, and
+       the group's later tags are neither written nor dropped. ``TAG_DROPS``, ``ERR`` and the group's mark clear,
+       and the FIFO is emptied. After the reset ``TAG_DROPS`` counts only groups sent after it. The cut group is
+       not counted, also when it lost tags before the reset.
+   * - ``rst_rd_n`` during a group's four tag writes
+     - the core domain is not reset, so ``TAG_DROPS`` and the group's mark stay. Every tag written from the cycle
+       in which the reset holds the FIFO's write side until the reset handshake finishes is dropped. The group
+       counts once if one or more of its tags is dropped, whether the hold starts or ends within its writes, and
+       not again if it was already counted. Tags written before the hold are emptied with the FIFO and counted
+       nowhere, so a group whose four tags were all written before the hold is lost without a count. The cycle
+       in which the hold starts depends on the phase of ``rd_clk``.
+   * - a group with dropped tags while ``TAG_DROPS`` is 0xFFFF
+     - ``TAG_DROPS`` stays at 0xFFFF and ``ERR.tag_drop`` sets. ``COUNT_CLEAR`` sets it to 0, also on the edge of
+       a count (the clear wins).
+   * - the drop of a group's last tag on the edge of the next group's swap
+     - cannot occur: swaps follow strobes, which are at least 48 core cycles apart, and a group's tags take the
+       four edges after its swap. The logic would count the drop for its own group (once, if none of the group's
+       earlier tags was dropped) and start the next group unmarked, so that group's first drop would count again.
 
 Resets
 ------
@@ -507,21 +547,22 @@ domain is in reset its ports accept no transfer: ``ms_tready``, ``cfg_awready``,
        with ``mask_valid`` at 0 (two when the reset is seen in a launch cycle while a group is on the bus) and
        stops with ``mask_clk`` low. ``mask_valid`` stays 0 from that launch until
        the first launch after the reset. The tag FIFO is emptied; a tag already on
-       ``tag_data`` stays until its handshake completes.
+       ``tag_data`` stays until its handshake completes. Tags of a group in progress that are not yet written
+       are lost without a count.
    * - ``rst_cfg_n``
      - 16 cfg cycles
      - ``CTRL`` and ``IRQ_EN`` clear, so the controller is disabled as if ``enable`` had been cleared. Commands
        in flight to the core domain are dropped; no command is created. ``cfg_bvalid`` and ``cfg_rvalid`` drop.
    * - ``rst_rd_n``
      - 16 rd cycles
-     - ``tag_valid`` goes to 0 and the tag FIFO is emptied; tags arriving during the reset are dropped and
-       counted.
+     - ``tag_valid`` goes to 0 and the tag FIFO is emptied. The tags that it held are lost without setting
+       ``ERR.tag_drop`` or counting in ``TAG_DROPS``. Tags written during the reset are dropped.
 
 The lengths cover the synchronizers, the divider's stop and the handshake that empties the tag FIFO from both
 sides. Resets may overlap in any order.
 
 After either reset the tag FIFO takes tags again only when its reset handshake has finished, a few ``rd_clk``
-cycles after the later reset ends. A tag written before then is dropped and counted, as at a full FIFO. The cycle
+cycles after the later reset ends. A tag written before then is dropped, as at a full FIFO. The cycle
 in which the handshake finishes, and the cycle in which the first tag after it reaches ``tag_valid``, are not
 specified and can vary with the phase of the two clocks. No tag written before a reset is delivered after the
 FIFO has been emptied, also when one of the FIFO's synchronizers resolves a cycle later than the others.

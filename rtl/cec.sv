@@ -110,6 +110,7 @@ module cec #(
   logic                 underrun;
   logic                 sync_error;
   logic                 tag_drop;
+  logic                 group_drop;
   logic                 link_error;
 
   // Select scan_clk in test mode
@@ -297,6 +298,7 @@ module cec #(
     .fifo_ready(fifo_ready),
     .time_count(time_count),
     .tag_drop(tag_drop),
+    .group_drop(group_drop),
     .link_error(link_error)
   );
 
@@ -353,6 +355,7 @@ module cec #(
     .underrun(underrun),
     .sync_error(sync_error),
     .tag_drop(tag_drop),
+    .group_drop(group_drop),
     .group_sent(swap)
   );
 

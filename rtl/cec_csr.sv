@@ -45,6 +45,7 @@ module cec_csr #(
   input  logic        underrun,
   input  logic        sync_error,
   input  logic        tag_drop,
+  input  logic        group_drop,
   input  logic        group_sent
 );
 
@@ -102,6 +103,7 @@ module cec_csr #(
   logic              err_clear;
   logic              count_clear;
   logic [4:0]        events;
+  logic [4:0]        counted;
   logic [4:0]        err;
   logic [15:0]       error_count [5];
   logic [31:0]       groups_sent;
@@ -306,11 +308,14 @@ module cec_csr #(
   end
 
   // Count errors, saturating; a clear wins over an event in the same cycle
+  // TAG_DROPS counts groups with one or more dropped tags, not tags.
+  assign counted = {group_drop, sync_error, underrun, link_error, record_error};
+
   for (genvar kind = 0; kind < 5; kind++) begin : g_error_count
     always_ff @(posedge core_clk) begin
       if (core_rst || count_clear) begin
         error_count[kind] <= 16'd0;
-      end else if (events[kind] && error_count[kind] != 16'hFFFF) begin
+      end else if (counted[kind] && error_count[kind] != 16'hFFFF) begin
         error_count[kind] <= error_count[kind] + 16'd1;
       end
     end

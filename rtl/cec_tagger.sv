@@ -15,6 +15,7 @@ module cec_tagger (
   input  logic        fifo_ready,
   output logic [39:0] time_count,
   output logic        tag_drop,
+  output logic        group_drop,
   output logic        link_error
 );
 
@@ -22,6 +23,8 @@ module cec_tagger (
   logic [1:0]  lane;
   logic        busy;
   logic        first;
+  logic        drop;
+  logic        drop_seen;
 
   // Count core cycles since the reset
   always_ff @(posedge clk) begin
@@ -58,13 +61,28 @@ module cec_tagger (
   assign fifo_write = busy;
   assign fifo_data = {first, tag_link_error[lane], tag_user, tag_subframe, swap_group, lane, swap_time};
 
-  // Report drops and rows sent as zeros
+  // Mark the group once one of its tags is dropped
+  // The swap that starts the next group clears the mark, also when it comes in
+  // the cycle of the last tag, so that tag still counts for its own group.
+  assign drop = busy && !fifo_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || swap) begin
+      drop_seen <= 1'b0;
+    end else if (drop) begin
+      drop_seen <= 1'b1;
+    end
+  end
+
+  // Report drops, groups with drops and rows sent as zeros
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_drop <= 1'b0;
+      group_drop <= 1'b0;
       link_error <= 1'b0;
     end else begin
-      tag_drop <= busy && !fifo_ready;
+      tag_drop <= drop;
+      group_drop <= drop && !drop_seen;
       link_error <= busy && tag_link_error[lane];
     end
   end

@@ -167,6 +167,7 @@ package cec_model_pkg;
     int link_errors;
     int underruns;
     int sync_errors;
+    int tag_drops;
     bit [31:0] groups_sent;
     bit [4:0] err;
 
@@ -228,11 +229,20 @@ package cec_model_pkg;
       link_errors = 0;
       underruns = 0;
       sync_errors = 0;
+      tag_drops = 0;
       groups_sent = '0;
     endfunction
 
     function void clear_err(bit [4:0] bits);
       err = err & ~bits;
+    endfunction
+
+    // Count groups that lost one or more tags, once each, whatever the number of tags lost
+    function void groups_dropped(int groups);
+      if (groups <= 0)
+        return;
+      tag_drops = (tag_drops + groups > 16'hFFFF) ? 16'hFFFF : tag_drops + groups;
+      err[ERR_TAG_DROP] = 1;
     endfunction
 
     function int payload_beats(int kind, int count);

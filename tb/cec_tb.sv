@@ -255,9 +255,11 @@ module cec_tb;
   bit tag_sample_valid = 0;
   bit tag_sample_ready = 0;
   bit [63:0] tag_sample_data = '0;
-  longint tag_drops_expected = 0;
+  longint groups_missing = 0;
+  longint last_missing_order = -1;
+  longint groups_counted = 0;
   bit tag_drops_known = 1;
-  longint tag_drops_base = 0;
+  int tag_ready_budget = 0;
 
   // AXI4-Lite master and monitor
   bit axi_random_delays = 1;
@@ -550,6 +552,7 @@ module cec_tb;
       case (tag_ready_mode)
         0: tag_ready = 1;
         1: tag_ready = (bench.random_range(0, 99) < tag_ready_percent);
+        3: tag_ready = (tag_ready_budget > 0);
         default: tag_ready = 0;
       endcase
 
@@ -570,8 +573,11 @@ module cec_tb;
           else if (tag_data !== tag_sample_data)
             bench.fail("tag_data changed while tag_valid was 1 and tag_ready 0");
         end
-        if (valid_now && tag_ready)
+        if (valid_now && tag_ready) begin
           bench.receive_tag(tag_data);
+          if (tag_ready_mode == 3)
+            tag_ready_budget--;
+        end
         tag_sample_valid = valid_now;
         tag_sample_ready = tag_ready;
         tag_sample_data = tag_data;
@@ -802,8 +808,7 @@ module cec_tb;
         port_tag_pending = 1;
         port_tag_value = tag_data;
       end
-      tag_drops_expected = 0;
-      tag_drops_base = tags_missing;
+      groups_counted = groups_missing;
       tag_drops_known = !rd_reset_active;
 
       // Restart the record stream with a null record
@@ -1219,7 +1224,7 @@ module cec_tb;
         fail($sformatf("stale tag %016h delivered after a reset emptied the tag FIFO", tag));
       for (int index = 0; index < found; index++) begin
         if (!tag_queue[index].optional)
-          tags_missing++;
+          note_missing(tag_queue[index]);
       end
       for (int index = 0; index <= found; index++)
         void'(tag_queue.pop_front());
@@ -1240,6 +1245,14 @@ module cec_tb;
       previous_tag_epoch = entry.epoch;
     endfunction
 
+    // Count a tag that never came, and its group once
+    function automatic void note_missing(expected_tag tag);
+      tags_missing++;
+      if (tag.order != last_missing_order)
+        groups_missing++;
+      last_missing_order = tag.order;
+    endfunction
+
     // Drain the tag FIFO and count the tags that never came
     task automatic tags_settle();
       int quiet;
@@ -1256,12 +1269,11 @@ module cec_tb;
       end
       foreach (tag_queue[index]) begin
         if (!tag_queue[index].optional)
-          tags_missing++;
+          note_missing(tag_queue[index]);
       end
       tag_queue.delete();
-      if (tags_missing - tag_drops_base > tag_drops_expected)
-        model.err[ERR_TAG_DROP] = 1;
-      tag_drops_expected = tags_missing - tag_drops_base;
+      model.groups_dropped(int'(groups_missing - groups_counted));
+      groups_counted = groups_missing;
       tag_ready_mode = saved_mode;
     endtask
 
@@ -1502,8 +1514,7 @@ module cec_tb;
       csr_write(ADDR_COUNT_CLEAR, 32'h1);
       core_wait(6);
       model.clear_counters();
-      tag_drops_base = tags_missing;
-      tag_drops_expected = 0;
+      groups_counted = groups_missing;
       tag_drops_known = !rd_reset_active;
     endtask
 
@@ -1540,11 +1551,11 @@ module cec_tb;
       csr_expect(ADDR_GROUPS_SENT, model.groups_sent, 32'hFFFF_FFFF, {phase, ": GROUPS_SENT"});
       csr_read(ADDR_TAG_DROPS, data);
       if (tag_drops_known) begin
-        if (data[15:0] != tag_drops_expected)
-          fail($sformatf("%s: TAG_DROPS reads %0d, %0d tags were missing", phase, data[15:0], tag_drops_expected));
+        if (data[15:0] != model.tag_drops)
+          fail($sformatf("%s: TAG_DROPS reads %0d, %0d groups lost tags", phase, data[15:0], model.tag_drops));
       end else begin
-        tag_drops_expected = data[15:0];
-        tag_drops_base = tags_missing - tag_drops_expected;
+        model.tag_drops = int'(data[15:0]);
+        groups_counted = groups_missing;
         tag_drops_known = 1;
         if (data[15:0] != 0)
           model.err[ERR_TAG_DROP] = 1;
@@ -1558,8 +1569,8 @@ module cec_tb;
       core_wait(4);
       if (cfg_irq !== |(err_value[4:0] & irq_enable))
         fail($sformatf("%s: cfg_irq %0d with ERR %02h and IRQ_EN %02h", phase, cfg_irq, err_value[4:0], irq_enable));
-      $display("cec_tb: %s: counters match (groups %0d, record errors %0d, link errors %0d, underruns %0d, sync errors %0d, tag drops %0d)",
-               phase, model.groups_sent, model.rec_errors, model.link_errors, model.underruns, model.sync_errors, tag_drops_expected);
+      $display("cec_tb: %s: counters match (groups %0d, record errors %0d, link errors %0d, underruns %0d, sync errors %0d, groups with tag drops %0d)",
+               phase, model.groups_sent, model.rec_errors, model.link_errors, model.underruns, model.sync_errors, model.tag_drops);
     endtask
 
     // Check STATUS running, waiting and next group
@@ -2307,8 +2318,7 @@ module cec_tb;
       csr_read(ADDR_REC_ERRORS, data);
       model.clear_counters();
       model.rec_errors = int'(data[15:0]);
-      tag_drops_base = tags_missing;
-      tag_drops_expected = 0;
+      groups_counted = groups_missing;
       err_clear(5'h1F);
       csr_write(ADDR_COUNT_CLEAR, 32'h0);
       core_wait(6);
@@ -2577,6 +2587,8 @@ module cec_tb;
       bit [31:0] drops;
       longint received_before;
       longint missing_before;
+      longint groups_before;
+      longint delivered;
       $display("cec_tb: tagdrops: hold tag_ready low");
       queue_null();
       load_probe_store(0);
@@ -2590,6 +2602,7 @@ module cec_tb;
         fail($sformatf("tagdrops: STATUS tag FIFO level %0d after one group, expected 3 or 4", data[31:28]));
       received_before = tags_received;
       missing_before = tags_missing;
+      groups_before = groups_missing;
       for (int group = 1; group < 10; group++)
         strobe_at(last_strobe_cycle + 48, 0);
       core_wait(60);
@@ -2601,16 +2614,21 @@ module cec_tb;
 
       $display("cec_tb: tagdrops: release tag_ready");
       tags_settle();
-      if (tags_received - received_before != 16 && tags_received - received_before != 17)
-        fail($sformatf("tagdrops: %0d tags delivered from a full FIFO, expected 16 (or 17 with the output register)", tags_received - received_before));
-      if (drops[15:0] != 40 - (tags_received - received_before))
-        fail($sformatf("tagdrops: TAG_DROPS %0d, expected %0d", drops[15:0], 40 - (tags_received - received_before)));
-      if (tags_missing - missing_before != drops[15:0])
-        fail("tagdrops: missing tags differ from TAG_DROPS");
+      delivered = tags_received - received_before;
+      if (delivered != 16 && delivered != 17)
+        fail($sformatf("tagdrops: %0d tags delivered from a full FIFO, expected 16 (or 17 with the output register)", delivered));
+
+      // Groups 0 to 3 fill the FIFO, so groups 4 to 9 each lose one or more tags
+      if (drops[15:0] != 10 - delivered / 4)
+        fail($sformatf("tagdrops: TAG_DROPS %0d, expected %0d groups with dropped tags", drops[15:0], 10 - delivered / 4));
+      if (groups_missing - groups_before != drops[15:0])
+        fail("tagdrops: groups with missing tags differ from TAG_DROPS");
+      if (tags_missing - missing_before != 40 - delivered)
+        fail("tagdrops: missing tags differ from the tags not delivered");
       if (int'(last_tag_word[51:40]) != tags_received - received_before - 1)
         fail($sformatf("tagdrops: last delivered tag is row %0d, so older tags were dropped", last_tag_word[51:40]));
       csr_expect(ADDR_STATUS, 32'h0, 32'hF000_0000, "tagdrops: STATUS tag FIFO empty");
-      $display("cec_tb: tagdrops: %0d tags delivered, %0d dropped", tags_received - received_before, drops[15:0]);
+      $display("cec_tb: tagdrops: %0d tags delivered, %0d dropped in %0d groups", delivered, 40 - delivered, drops[15:0]);
 
       // Back-pressure that drops nothing
       tag_ready_mode = 1;
@@ -2634,6 +2652,377 @@ module cec_tb;
       check_counters("tagdrops: COUNT_CLEAR");
       set_enable(0);
       check_counters("tagdrops: final");
+    endtask
+
+    //------------------------------------------------------------------------
+    // Test: group drops
+
+    // Write a register near a strobe, with no AXI delay, and return the acceptance cycle less the strobe cycle
+    task automatic write_near_strobe(bit [11:0] address, bit [31:0] data, longint strobe_cycle, int offset, output longint delta);
+      bit written;
+      written = 0;
+      fork
+        begin
+          core_wait_until(strobe_cycle + offset);
+          axi_random_delays = 0;
+          csr_write(address, data);
+          axi_random_delays = 1;
+          written = 1;
+        end
+      join_none
+      strobe_at(strobe_cycle, 0);
+      if (last_strobe_cycle != strobe_cycle)
+        fail($sformatf("testbench error: strobe at cycle %0d instead of %0d", last_strobe_cycle, strobe_cycle));
+      wait (written);
+      delta = axi_write_accept_cycle - strobe_cycle;
+    endtask
+
+    // Note one result of a sweep; a delta seen twice must give the same result
+    function automatic void sweep_note(ref int results [longint], input longint delta, input int value, input string what);
+      if (value != 0 && value != 1)
+        fail($sformatf("%s: %0d with the write accepted %0d cycles after the strobe, expected 0 or 1", what, value, delta));
+      if (results.exists(delta) && results[delta] != value)
+        fail($sformatf("%s: %0d and %0d for the same delta %0d", what, results[delta], value, delta));
+      results[delta] = value;
+    endfunction
+
+    // Find the first delta that gives 0; every delta below it gives 1, every one from it on 0
+    function automatic longint sweep_step(ref int results [longint], input string what);
+      longint lowest;
+      longint highest;
+      longint step;
+      longint previous;
+      bit zero_seen;
+      bit one_seen;
+      lowest = FOREVER;
+      highest = -FOREVER;
+      foreach (results[delta]) begin
+        if (delta < lowest)
+          lowest = delta;
+        if (delta > highest)
+          highest = delta;
+      end
+      zero_seen = 0;
+      one_seen = 0;
+      step = 0;
+      previous = lowest;
+      for (longint delta = lowest; delta <= highest; delta++) begin
+        if (!results.exists(delta))
+          continue;
+        if (results[delta] == 1 && zero_seen)
+          fail($sformatf("%s: 1 at delta %0d after 0 at delta %0d", what, delta, step));
+        if (results[delta] == 0 && !zero_seen) begin
+          if (!one_seen || previous != delta - 1)
+            fail($sformatf("%s: the sweep does not show the delta before %0d", what, delta));
+          zero_seen = 1;
+          step = delta;
+        end
+        if (results[delta] == 1)
+          one_seen = 1;
+        previous = delta;
+      end
+      if (!zero_seen || !one_seen)
+        fail($sformatf("%s: the sweep gave only one outcome", what));
+      return step;
+    endfunction
+
+    // Strobe cycle after the last one, with a given parity so that both cfg phases are covered
+    function automatic longint strobe_slot(int spacing, int parity);
+      longint cycle;
+      cycle = last_strobe_cycle + spacing;
+      if (cycle % 2 != parity)
+        cycle++;
+      return cycle;
+    endfunction
+
+    // Hold tag_ready low and fill the FIFO, so that every further tag is dropped
+    task automatic fill_tag_fifo();
+      tag_ready_mode = 2;
+      for (int group = 0; group < 5; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      core_wait(40);
+    endtask
+
+    // One group that finds room for some of its tags only
+    task automatic partial_group(int kept);
+      longint missing_before;
+      longint groups_before;
+      longint lost;
+      int guard;
+      settle();
+      err_clear(5'h10);
+      check_counters($sformatf("groupdrops: before a group that keeps %0d tags", kept));
+
+      // Fill the FIFO, then take out the tags that the group will keep
+      tag_ready_mode = 2;
+      for (int group = 0; group < 4; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      core_wait(40);
+      tag_ready_budget = kept;
+      tag_ready_mode = 3;
+      guard = 0;
+      while (tag_ready_budget > 0) begin
+        @(negedge core_clk);
+        guard++;
+        if (guard > 1000)
+          fail("groupdrops: tags not taken from a full FIFO");
+      end
+      tag_ready_mode = 2;
+      core_wait(30);
+
+      missing_before = tags_missing;
+      groups_before = groups_missing;
+      strobe_at(last_strobe_cycle + 48, 0);
+      core_wait(40);
+      tag_ready_mode = 0;
+      check_counters($sformatf("groupdrops: group that kept %0d tags", kept));
+      lost = tags_missing - missing_before;
+      if (lost != 4 - kept)
+        fail($sformatf("groupdrops: the group lost %0d tags, expected %0d with %0d free entries", lost, 4 - kept, kept));
+      if (groups_missing - groups_before != 1)
+        fail($sformatf("groupdrops: %0d groups lost tags, expected 1", groups_missing - groups_before));
+      $display("cec_tb: groupdrops: a group lost %0d of its tags, TAG_DROPS counted it once, ERR.tag_drop set", lost);
+    endtask
+
+    // COUNT_CLEAR near the four drops of a group, with the FIFO held full
+    task automatic count_clear_sweep(output longint step, output longint sent_step);
+      int counted [longint];
+      int sent [longint];
+      bit [31:0] data;
+      longint strobe_cycle;
+      longint delta;
+      for (int trial = 0; trial < 36; trial++) begin
+        strobe_cycle = strobe_slot(80, trial % 2);
+        write_near_strobe(ADDR_COUNT_CLEAR, 32'h1, strobe_cycle, trial / 2 - 6, delta);
+        core_wait_until(strobe_cycle + 30);
+        csr_read(ADDR_TAG_DROPS, data);
+        sweep_note(counted, delta, int'(data), "groupdrops: TAG_DROPS after COUNT_CLEAR");
+        csr_read(ADDR_GROUPS_SENT, data);
+        sweep_note(sent, delta, int'(data), "groupdrops: GROUPS_SENT after COUNT_CLEAR");
+        csr_expect(ADDR_ERR, 32'h10, 32'h10, "groupdrops: ERR.tag_drop after COUNT_CLEAR");
+      end
+      step = sweep_step(counted, "groupdrops: TAG_DROPS after COUNT_CLEAR");
+      sent_step = sweep_step(sent, "groupdrops: GROUPS_SENT after COUNT_CLEAR");
+    endtask
+
+    // W1C of ERR.tag_drop near the four drops of a group, with the FIFO held full
+    task automatic err_clear_sweep(output longint step);
+      int flag [longint];
+      bit [31:0] data;
+      bit [31:0] drops;
+      bit [31:0] drops_before;
+      longint strobe_cycle;
+      longint delta;
+      csr_read(ADDR_TAG_DROPS, drops_before);
+      for (int trial = 0; trial < 36; trial++) begin
+        strobe_cycle = strobe_slot(80, trial % 2);
+        write_near_strobe(ADDR_ERR, 32'h10, strobe_cycle, trial / 2 - 6, delta);
+        core_wait_until(strobe_cycle + 30);
+        csr_read(ADDR_ERR, data);
+        sweep_note(flag, delta, int'(data[4]), "groupdrops: ERR.tag_drop after its W1C");
+        csr_read(ADDR_TAG_DROPS, drops);
+        if (drops[15:0] != drops_before[15:0] + 16'd1)
+          fail($sformatf("groupdrops: TAG_DROPS went from %0d to %0d for one group, W1C accepted %0d cycles after the strobe",
+                         drops_before[15:0], drops[15:0], delta));
+        drops_before = drops;
+      end
+      step = sweep_step(flag, "groupdrops: ERR.tag_drop after its W1C");
+    endtask
+
+    // Core reset in a group's writes, with the FIFO held full
+    task automatic core_reset_in_group(int offset);
+      longint strobe_cycle;
+      longint groups_before;
+      fill_tag_fifo();
+      strobe_at(last_strobe_cycle + 80, 0);
+      strobe_cycle = last_strobe_cycle;
+      core_wait_until(strobe_cycle + offset);
+      core_reset_begin(0);
+      core_wait(8);
+      csr_expect(ADDR_TAG_DROPS, 32'h0, 32'hFFFF, "groupdrops: TAG_DROPS during a core reset");
+      csr_expect(ADDR_ERR, 32'h0, 32'h1F, "groupdrops: ERR during a core reset");
+      core_wait_until(core_assert_cycle + 32);
+      core_reset_end();
+      stream_wait();
+      check_counters($sformatf("groupdrops: core reset %0d cycles after a strobe", offset));
+
+      // Fill the emptied FIFO with four groups, then two groups lose all their tags
+      tag_ready_mode = 2;
+      core_wait_until(enable_cycle + 220);
+      manual_strobe(1);
+      for (int group = 1; group < 4; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      groups_before = groups_missing;
+      for (int group = 4; group < 6; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      core_wait(40);
+      check_counters($sformatf("groupdrops: groups after a core reset %0d cycles after a strobe", offset));
+      if (groups_missing - groups_before != 2 || model.tag_drops != 2)
+        fail($sformatf("groupdrops: TAG_DROPS %0d after the core reset, %0d groups lost tags, expected 2", model.tag_drops, groups_missing - groups_before));
+      tag_ready_mode = 2;
+    endtask
+
+    // Take TAG_DROPS and ERR.tag_drop as checked, after an rd reset that the generic checks do not follow
+    function automatic void follow_tag_drops(bit [31:0] drops, bit [31:0] err_value);
+      model.tag_drops = int'(drops[15:0]);
+      model.err[ERR_TAG_DROP] = err_value[4];
+      groups_counted = groups_missing;
+      tag_drops_known = 1;
+    endfunction
+
+    // Rd reset at an offset from a strobe, tag_ready low: tags in the FIFO are emptied, later ones dropped
+    task automatic rd_reset_in_group(int offset, output int increase);
+      bit [31:0] drops_start;
+      bit [31:0] drops_end;
+      bit [31:0] err_value;
+      longint strobe_cycle;
+      settle();
+      err_clear(5'h10);
+      csr_read(ADDR_TAG_DROPS, drops_start);
+      tag_ready_mode = 2;
+      strobe_cycle = last_strobe_cycle + 80;
+      if (strobe_cycle < now_cycle() + 20)
+        strobe_cycle = now_cycle() + 20;
+      if (offset < 0) begin
+        core_wait_until(strobe_cycle + offset);
+        rd_reset_begin();
+        strobe_at(strobe_cycle, 0);
+      end else begin
+        strobe_at(strobe_cycle, 0);
+        core_wait_until(strobe_cycle + offset);
+        rd_reset_begin();
+      end
+      core_wait_until(rd_assert_cycle + 40);
+      rd_reset_end();
+      core_wait(60);
+      csr_read(ADDR_TAG_DROPS, drops_end);
+      csr_read(ADDR_ERR, err_value);
+      increase = int'(drops_end[15:0]) - int'(drops_start[15:0]);
+      if (increase != 0 && increase != 1)
+        fail($sformatf("groupdrops: TAG_DROPS rose by %0d for one group cut by an rd reset %0d cycles after its strobe", increase, offset));
+      if (int'(err_value[4]) != increase)
+        fail($sformatf("groupdrops: ERR.tag_drop %0d with TAG_DROPS up by %0d, rd reset %0d cycles after the strobe", err_value[4], increase, offset));
+      tag_ready_mode = 0;
+      follow_tag_drops(drops_end, err_value);
+    endtask
+
+    // Group written as the FIFO's reset handshake finishes after an rd reset, tag_ready high
+    task automatic group_after_rd_reset(int offset, output int lost);
+      bit [31:0] drops_start;
+      bit [31:0] drops_end;
+      bit [31:0] err_value;
+      longint received_before;
+      int expected;
+      settle();
+      err_clear(5'h10);
+      csr_read(ADDR_TAG_DROPS, drops_start);
+      tag_ready_mode = 0;
+      rd_reset_begin();
+      core_wait_until(rd_assert_cycle + 40);
+      rd_reset_end();
+      received_before = tags_received;
+      strobe_at(rd_release_cycle + offset, 0);
+      settle();
+      lost = 4 - int'(tags_received - received_before);
+      expected = (lost > 0) ? 1 : 0;
+      csr_read(ADDR_TAG_DROPS, drops_end);
+      csr_read(ADDR_ERR, err_value);
+      if (int'(drops_end[15:0]) - int'(drops_start[15:0]) != expected)
+        fail($sformatf("groupdrops: TAG_DROPS rose by %0d for a group that lost %0d tags to the FIFO's reset handshake",
+                       int'(drops_end[15:0]) - int'(drops_start[15:0]), lost));
+      if (int'(err_value[4]) != expected)
+        fail($sformatf("groupdrops: ERR.tag_drop %0d for a group that lost %0d tags to the FIFO's reset handshake", err_value[4], lost));
+      follow_tag_drops(drops_end, err_value);
+    endtask
+
+    task automatic run_group_drops();
+      longint count_step;
+      longint sent_step;
+      longint err_step;
+      int rd_results [longint];
+      int increase;
+      int lost;
+      bit partial_seen;
+      bit all_seen;
+      int delivered_run;
+      $display("cec_tb: groupdrops: TAG_DROPS counts groups that lost tags");
+      queue_null();
+      load_probe_store(0);
+      set_irq_enable(5'h10);
+      set_enable(1);
+      core_wait(250);
+      manual_strobe(1);
+      for (int group = 1; group < 4; group++)
+        strobe_at(last_strobe_cycle + 48, 0);
+      check_counters("groupdrops: no drops");
+
+      $display("cec_tb: groupdrops: a group that keeps 0 to 3 of its tags at a full FIFO");
+      for (int kept = 0; kept < 4; kept++)
+        partial_group(kept);
+
+      $display("cec_tb: groupdrops: COUNT_CLEAR in each cycle around the drops of a group");
+      fill_tag_fifo();
+      count_clear_sweep(count_step, sent_step);
+      $display("cec_tb: groupdrops: COUNT_CLEAR accepted %0d or more cycles after the strobe removes the group from TAG_DROPS, %0d or more from GROUPS_SENT",
+               count_step, sent_step);
+      // GROUPS_SENT counts the group at its swap, its first tag drops on the next edge and is counted on the one after
+      if (count_step - sent_step != 2)
+        fail($sformatf("groupdrops: TAG_DROPS sweep steps at %0d, GROUPS_SENT sweep at %0d, expected 2 cycles apart", count_step, sent_step));
+
+      $display("cec_tb: groupdrops: W1C of ERR.tag_drop in each cycle around the drops of a group");
+      err_clear_sweep(err_step);
+      $display("cec_tb: groupdrops: a W1C accepted %0d or more cycles after the strobe leaves ERR.tag_drop clear", err_step);
+
+      // The first clear that follows the group's last drop comes 4 cycles after the first one that removes its
+      // count: the four tags take consecutive edges, the counter's clear wins and the ERR bit's event wins.
+      if (err_step - count_step != 4)
+        fail($sformatf("groupdrops: ERR.tag_drop sweep steps at %0d, TAG_DROPS sweep at %0d, expected 4 cycles apart", err_step, count_step));
+      $display("cec_tb: groupdrops: a COUNT_CLEAR at deltas %0d to %0d fell between two drops of a group, which was not counted again",
+               count_step, err_step - 1);
+      settle();
+      err_clear(5'h10);
+      count_clear();
+      check_counters("groupdrops: after the clear sweeps");
+
+      $display("cec_tb: groupdrops: core reset in the writes of a group");
+      for (int offset = 1; offset <= 4; offset++)
+        core_reset_in_group(offset);
+      tag_ready_mode = 0;
+      check_counters("groupdrops: after the core resets");
+
+      $display("cec_tb: groupdrops: rd reset in each cycle around the writes of a group");
+      for (int offset = -16; offset <= 4; offset++) begin
+        rd_reset_in_group(offset, increase);
+        rd_results[offset] = increase;
+      end
+
+      // The hold follows rst_rd_n through rd_clk synchronizers, so its cycle moves with the rd_clk phase of each trial
+      if (rd_results[-16] != 1 || rd_results[4] != 0)
+        fail("groupdrops: the rd reset sweep did not give a group that lost tags and one that lost none");
+      for (int offset = -16; offset <= 4; offset++)
+        $display("cec_tb: groupdrops: rd reset %0d cycles from the strobe: TAG_DROPS up by %0d", offset, rd_results[offset]);
+      check_counters("groupdrops: after the rd resets");
+
+      $display("cec_tb: groupdrops: group written as the FIFO's reset handshake finishes");
+      partial_seen = 0;
+      all_seen = 0;
+      delivered_run = 0;
+      for (int offset = 0; offset <= 40 && delivered_run < 3; offset++) begin
+        group_after_rd_reset(offset, lost);
+        if (lost == 4)
+          all_seen = 1;
+        if (lost > 0 && lost < 4)
+          partial_seen = 1;
+        $display("cec_tb: groupdrops: strobe %0d cycles after the rd reset: %0d tags lost, TAG_DROPS up by %0d", offset, lost, lost > 0);
+        if (lost == 0 && (all_seen || partial_seen))
+          delivered_run++;
+      end
+      if (!partial_seen || !all_seen || delivered_run == 0)
+        fail("groupdrops: the handshake sweep did not give groups that lost all, some and none of their tags");
+      check_counters("groupdrops: after the handshake sweep");
+
+      set_enable(0);
+      check_counters("groupdrops: final");
     endtask
 
     //------------------------------------------------------------------------
@@ -2866,8 +3255,8 @@ module cec_tb;
       strobe_at(strobe_one + 48 + 96, 0);
       settle();
       csr_read(ADDR_TAG_DROPS, drops_after);
-      if (drops_after[15:0] - drops_before[15:0] != 4)
-        fail($sformatf("resets: TAG_DROPS rose by %0d for the 4 tags that arrived during an rd reset", drops_after[15:0] - drops_before[15:0]));
+      if (drops_after[15:0] - drops_before[15:0] != 1)
+        fail($sformatf("resets: TAG_DROPS rose by %0d for the one group whose 4 tags arrived during an rd reset", drops_after[15:0] - drops_before[15:0]));
       tag_drops_known = 0;
       check_counters("resets: rd reset with tags arriving");
     endtask
@@ -3100,6 +3489,7 @@ module cec_tb;
       "csr": bench.run_csr();
       "strobes": bench.run_strobes();
       "tagdrops": bench.run_tag_drops();
+      "groupdrops": bench.run_group_drops();
       "resets": bench.run_resets();
       "scan": bench.run_scan();
       default: bench.fail($sformatf("unknown test %s", test_name));
