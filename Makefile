@@ -213,24 +213,24 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 # passes only when the model check fails on both damaged arcs of each, and
 # when the pair check fails with a late model read as the early one.
 .PHONY: handoff handoff-selftest
-handoff: $(BUILD)/handoff/cec_FF.lib
+handoff: $(FINAL_BUILD)/handoff/cec_FF.lib
 
 OWN_REPORTS := build/reports/clock_report.rst build/reports/cell_shares.rst
-HANDOFF_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
+HANDOFF_ENV := FLOW_DIR=flow BUILD_DIR=$(FINAL_BUILD) BASE_ODB=$(BASE_FINAL).odb DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
 	SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT=build/reports/clock_report.rst CELLS_REPORT=build/reports/cell_shares.rst
 
 $(OWN_REPORTS):
 	@echo "handoff: FAIL no $@; make own-checks writes it"; exit 1
 
-$(BUILD)/keys/handoff.key: $(BUILD)/6_final.odb $(BUILD)/6_final.gds constraints/cec_func.sdc $(SHIFT_SDC) \
+$(FINAL_BUILD)/keys/handoff.key: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds constraints/cec_func.sdc $(SHIFT_SDC) \
 		flow/kit.tcl flow/handoff.tcl flow/handoff.sh flow/timing_model.tcl $(OWN_REPORTS) FORCE
 	$(call update_key,openroad -version)
 
-$(BUILD)/handoff/cec_FF.lib: $(BUILD)/keys/handoff.key
-	$(HANDOFF_ENV) flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff.log
+$(FINAL_BUILD)/handoff/cec_FF.lib: $(FINAL_BUILD)/keys/handoff.key
+	$(HANDOFF_ENV) flow/handoff.sh 2>&1 | tee $(FINAL_BUILD)/logs/7_handoff.log
 
-handoff-selftest: $(BUILD)/handoff/cec_FF.lib
-	$(HANDOFF_ENV) HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_selftest.log
+handoff-selftest: $(FINAL_BUILD)/handoff/cec_FF.lib
+	$(HANDOFF_ENV) HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(FINAL_BUILD)/logs/7_handoff_selftest.log
 
 # Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
@@ -247,17 +247,99 @@ clean-flow:
 FORCE:
 
 # ---------------------------------------------------------------------------
+# Release 1.2: a metal-only change on the release 1.1 database
+# ---------------------------------------------------------------------------
+# The base layers are those of release 1.1, built by release 1.1's own flow
+# from its commit, in a folder of their own, at the thread count of its run.
+# The ECO stage applies the patch in eco/ to that database with spare cells
+# and new wires on V1 and M2 to M7, and writes the final views of release 1.2.
+# The rebuilt base must give the DEF of the release 1.1 run byte for byte
+# (its GDS and database carry dates, its DEF none).
+BASE_COMMIT := 091a342
+BASE_THREADS := 8
+BASE_DEF_SHA256 := 6e20cd1f99ae5db5c24d6f4113d4eacca181b8e5801cd20c09f9abd7316dc045
+BASE_DIR := build/base_1_1
+BASE_FINAL := $(BASE_DIR)/build/cec/6_final
+FINAL_BUILD := build/metal_eco
+ECO_PATCH := eco/group_drops.eco
+
+.PHONY: base spare-eco
+base: $(BASE_DIR)/commit
+	cd $(BASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+		make gds final THREADS=$(BASE_THREADS)
+	@sha256sum $(BASE_FINAL).gds | sed 's/^/base: GDS sha256 /'
+	@digest=$$(sha256sum < $(BASE_FINAL).def | cut -d' ' -f1); \
+	if [ "$$digest" != "$(BASE_DEF_SHA256)" ]; then \
+		echo "base: FAIL the DEF's sha256 $$digest is not release 1.1's $(BASE_DEF_SHA256)"; exit 1; \
+	fi; \
+	echo "base: the DEF equals release 1.1's (sha256 $$digest)"
+
+# Extract the release 1.1 tree once for each commit
+$(BASE_DIR)/commit: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ]; then \
+		echo "base: extracting commit $(BASE_COMMIT) into $(BASE_DIR)"; \
+		rm -rf $(BASE_DIR); \
+		mkdir -p $(BASE_DIR); \
+		git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
+		git rev-parse $(BASE_COMMIT) > $@; \
+	fi
+
+$(BASE_FINAL).odb: base ;
+
+# Compare the changed RTL's netlist with release 1.1's before the patch
+$(FINAL_BUILD)/keys/spare_eco.key: $(BASE_FINAL).odb $(BUILD)/1_synth.v $(ECO_PATCH) flow/kit.tcl flow/spare_eco.tcl \
+		scripts/netlist_diff.py FORCE
+	$(call update_key,openroad -version)
+
+$(FINAL_BUILD)/6_final.odb: $(FINAL_BUILD)/keys/spare_eco.key
+	@mkdir -p $(FINAL_BUILD)/logs $(FINAL_BUILD)/reports
+	$(PYTHON) scripts/netlist_diff.py $(BASE_DIR)/build/cec/1_synth.v $(BUILD)/1_synth.v \
+		| tee $(FINAL_BUILD)/reports/netlist_diff.txt
+	FLOW_DIR=flow BUILD_DIR=$(FINAL_BUILD) THREADS=$(THREADS) ECO_START=$(BASE_FINAL).odb ECO_PATCH=$(ECO_PATCH) \
+		$(OPENROAD) flow/spare_eco.tcl 2>&1 | tee $(FINAL_BUILD)/logs/6_eco.log
+
+spare-eco: $(FINAL_BUILD)/6_final.odb
+
+$(FINAL_BUILD)/keys/gds.key: $(FINAL_BUILD)/6_final.odb flow/gds.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(FINAL_BUILD)/6_final.gds: $(FINAL_BUILD)/keys/gds.key
+	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(FINAL_BUILD)/6_final.def $(DESIGN) \
+		$(FINAL_BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(FINAL_BUILD)/logs/6_final_gds.log
+
+$(FINAL_BUILD)/keys/final_image.key: $(FINAL_BUILD)/6_final.odb flow/layout_image.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(FINAL_BUILD)/6_final.png: $(FINAL_BUILD)/keys/final_image.key
+	$(PYTHON_EXE) flow/layout_image.py route $(KIT_DIR)/KLayout/asap7.lyt $(FINAL_BUILD)/6_final.def \
+		$(FINAL_BUILD)/6_final.lefs $@ > $(FINAL_BUILD)/logs/6_final_image.log
+	@grep '^image:' $(FINAL_BUILD)/logs/6_final_image.log
+
+$(FINAL_BUILD)/keys/final_small_image.key: $(FINAL_BUILD)/6_final.odb $(ECO_PATCH) flow/layout_image.py FORCE
+	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+
+$(FINAL_BUILD)/6_final_small.png: $(FINAL_BUILD)/keys/final_small_image.key
+	$(PYTHON_EXE) flow/layout_image.py small $(FINAL_BUILD)/6_final.def $(FINAL_BUILD)/6_final.lefs $@ \
+		--used $(FINAL_BUILD)/used_spares.txt --nets $(FINAL_BUILD)/changed_nets.txt \
+		> $(FINAL_BUILD)/logs/6_final_small_image.log
+	@grep '^image:' $(FINAL_BUILD)/logs/6_final_small_image.log
+
+# ---------------------------------------------------------------------------
 # Own checks: what signoff does not measure
 # ---------------------------------------------------------------------------
 # Each check reads the routed database unless CHECK_ODB names another, and
 # ends with one PASS or FAIL line. own-checks-selftest runs each on a damaged
 # copy and passes only when every one of them fails for the damage.
 
-CHECK_ODB ?= $(BUILD)/6_final.odb
+CHECK_ODB ?= $(FINAL_BUILD)/6_final.odb
+
+# The scan chains and the floorplan of release 1.2 are those of its base
+export SCAN_CHAIN_LIST ?= $(BASE_DIR)/build/cec/scan_chains.txt
+export CELLS_FLOORPLAN_ODB ?= $(BASE_DIR)/build/cec/2_floorplan.odb
 CHECK_SPEF_DIR ?=
 CHECK_THREADS := 4
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
-OWN_CHECKS := clock-report cell-shares spare-check scan-flush xprop-check sync-lag
+OWN_CHECKS := clock-report cell-shares spare-check scan-flush xprop-check sync-lag group-drops mask-compare
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -288,11 +370,23 @@ xprop-check:
 sync-lag:
 	SYNC_LAG_JOBS=$(CHECK_THREADS) tests/sync_lag/run_sync_lag.sh
 
+group-drops:
+	tests/group_drops/run_group_drops.sh
+
+# Compare the masks of the final GDS with the base's: only V1 to M7 may differ
+MASK_BASE ?= $(BASE_FINAL).gds
+MASK_FINAL ?= $(FINAL_BUILD)/6_final.gds
+
+mask-compare:
+	@mkdir -p build/reports
+	$(PYTHON_EXE) scripts/mask_compare.py $(MASK_BASE) $(MASK_FINAL) build/reports/mask_compare.rst
+
 own-checks-selftest:
 	@failed=""; \
-	for check in clock cells spares scan xprop sync; do \
+	for check in clock cells spares scan xprop sync groups mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
-			SCAN_ODB=$(CHECK_ODB) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
+			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(MASK_BASE) MASK_FINAL=$(MASK_FINAL) PYTHON_EXE=$(PYTHON_EXE) \
+			scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS SELFTEST FAIL$$failed"; exit 1; fi; \
 	echo "OWN CHECKS SELFTEST PASS"
@@ -316,11 +410,11 @@ early: $(BUILD)/4_place.odb
 	signoff run signoff/cec.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Test command of the repository
-ci: verify place place-check early xprop-check
+ci: verify place place-check early xprop-check group-drops
 
 # Sign off the routed design: the sign-off command, the own checks on its
 # parasitics, and the hand-off views with the self-test of their model check
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
+signoff: $(BUILD)/1_synth.v $(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/6_final.png $(FINAL_BUILD)/6_final_small.png
 	@status=0; \
 	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \

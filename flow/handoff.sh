@@ -126,6 +126,18 @@ run_step check_sdc_func check-sdc HANDOFF_SDC_FILE="$HANDOFF_DIR/${DESIGN_TOP}_f
     HANDOFF_CLOCKS="core_clk cfg_clk bond_clk mask_clk rd_clk"
 run_step check_sdc_shift check-sdc HANDOFF_SDC_FILE="$HANDOFF_DIR/${DESIGN_TOP}_shift.sdc" HANDOFF_CLOCKS=scan_clk
 run_step check_lef check-lef HANDOFF_LEF="$HANDOFF_DIR/$DESIGN_TOP.lef"
+
+# Compare the LEF with that of the base database, which a metal-only change keeps
+if [ -n "${BASE_ODB:-}" ]; then
+    mkdir -p "$CHECK_DIR"
+    run_step lef_base lef HANDOFF_LEF_ODB="$BASE_ODB" HANDOFF_LEF_OUT="$CHECK_DIR/base.lef"
+    if ! cmp -s "$CHECK_DIR/base.lef" "$HANDOFF_DIR/$DESIGN_TOP.lef"; then
+        diff "$CHECK_DIR/base.lef" "$HANDOFF_DIR/$DESIGN_TOP.lef" | head -20
+        echo "handoff: FAIL the LEF differs from that of $BASE_ODB"
+        exit 1
+    fi
+    echo "handoff: the LEF equals that of $BASE_ODB ($(sha256sum < "$HANDOFF_DIR/$DESIGN_TOP.lef" | cut -c1-16))"
+fi
 run_step check_netlist check-netlist HANDOFF_NETLIST="$HANDOFF_DIR/$DESIGN_TOP.v"
 run_step check_lib check-lib HANDOFF_LIB_DIR="$HANDOFF_DIR"
 

@@ -169,9 +169,16 @@ switch $step {
         # Write the abstract LEF
         # Every layer from M1 to M7 carries the block's wires, so each one is
         # obstructed over the whole block; the top routes across it on M8 and M9.
-        read_db $build_dir/6_final.odb
-        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_top.lef
-        wrote $handoff_dir/$design_top.lef
+        # HANDOFF_LEF_ODB and HANDOFF_LEF_OUT write the LEF of another database
+        set odb_file $build_dir/6_final.odb
+        set lef_file $handoff_dir/$design_top.lef
+        if {[info exists ::env(HANDOFF_LEF_ODB)]} {
+            set odb_file $::env(HANDOFF_LEF_ODB)
+            set lef_file $::env(HANDOFF_LEF_OUT)
+        }
+        read_db $odb_file
+        write_abstract_lef -bloat_occupied_layers $lef_file
+        wrote $lef_file
     }
 
     netlist {

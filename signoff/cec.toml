@@ -5,13 +5,23 @@ patience = 4
 # cfg_clk is core_clk divided by 2 in the sensor PLL, edge-aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# Release 1.2 is release 1.1's database with a change in metal alone
 [vars]
-final = "build/cec/6_final"
+final = "build/metal_eco/6_final"
+base = "build/base_1_1/build/cec/6_final"
 
+# The synthesized netlist of the changed RTL, for equiv
 [files]
 synth = "build/cec/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
+
+# Cells, their places, the clock tree, ports and outline of release 1.1. No layer is held here: a new V1 via's
+# landing on an M1 pin counts as an M1 change, so make mask-compare holds M1 and the layers under it.
+[frozen]
+start = "$base.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "TAG_DROPS counts groups with dropped tags (doc/interface.rst); the change is built from release 1.1's spare cells"
 
 [[mode]]
 name = "func"
