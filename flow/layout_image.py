@@ -9,16 +9,58 @@ import klayout.lay as lay
 # Check the mode and arguments
 # place: cells, macros, blockages and straps of the placed DEF
 # route: routing layers of the routed DEF, with the kit's layer map
-# small: macros, floorplan regions, blockages, logic and spare cells, grid dimmed
-usage = ("usage: layout_image.py place|small DESIGN.def LEF_LIST_FILE OUT.png\n"
-         "       layout_image.py route TECH.lyt DESIGN.def LEF_LIST_FILE OUT.png")
+# small: macros, floorplan regions, blockages, logic and spare cells, grid dimmed;
+# after a metal-only change, the used spares and the changed nets' wires
+usage = ("usage: layout_image.py place DESIGN.def LEF_LIST_FILE OUT.png\n"
+         "       layout_image.py small DESIGN.def LEF_LIST_FILE OUT.png [--used FILE] [--nets FILE]\n"
+         "       layout_image.py route TECH.lyt DESIGN.def LEF_LIST_FILE OUT.png\n"
+         "--used and --nets take a list of names, one a line (used_spares.txt, changed_nets.txt), or the\n"
+         "patch; IMAGE_USED_SPARES and IMAGE_CHANGED_NETS name them where the options are left out")
 mode = sys.argv[1] if len(sys.argv) > 1 else ""
-if mode in ("place", "small") and len(sys.argv) == 5:
-    def_file, lef_list_file, png_file = sys.argv[2:]
-elif mode == "route" and len(sys.argv) == 6:
-    tech_file, def_file, lef_list_file, png_file = sys.argv[2:]
+arguments = sys.argv[2:]
+lists = {"--used": os.environ.get("IMAGE_USED_SPARES", ""), "--nets": os.environ.get("IMAGE_CHANGED_NETS", "")}
+while mode == "small" and len(arguments) > 3 and arguments[-2] in lists:
+    lists[arguments[-2]] = arguments[-1]
+    arguments = arguments[:-2]
+if mode in ("place", "small") and len(arguments) == 3:
+    def_file, lef_list_file, png_file = arguments
+elif mode == "route" and len(arguments) == 4:
+    tech_file, def_file, lef_list_file, png_file = arguments
 else:
     sys.exit(usage)
+
+
+# Read a list of names, or the spares and nets that a patch names
+# A patch names a new net by itself and an existing one by a pin on it; the
+# pins come back apart, as INSTANCE/PIN, for the DEF's connections to resolve.
+def read_names(path, kind):
+    with open(path) as handle:
+        lines = [line.split("#")[0].split() for line in handle]
+    lines = [words for words in lines if words]
+    if not any(words[0] in ("signal", "net", "connect", "move") for words in lines):
+        for words in lines:
+            if len(words) != 1:
+                sys.exit(f"image: small: cannot read line of {path}: {' '.join(words)}")
+        return {words[0] for words in lines}, set()
+    names = set()
+    pins = set()
+    for words in lines:
+        if words[0] == "connect" and len(words) == 3 and "/" in words[1]:
+            if kind == "used":
+                names.add(words[1].rsplit("/", 1)[0])
+        elif words[0] == "signal" and len(words) == 3 and "/" in words[2]:
+            if kind == "nets":
+                pins.add(words[2])
+        elif words[0] == "net" and len(words) == 2:
+            if kind == "nets":
+                names.add(words[1])
+        elif not (words[0] == "move" and len(words) == 4):
+            sys.exit(f"image: small: cannot read patch line of {path}: {' '.join(words)}")
+    return names, pins
+
+
+used_names = read_names(lists["--used"], "used")[0] if lists["--used"] else set()
+net_names, net_pins = read_names(lists["--nets"], "nets") if lists["--nets"] else (set(), set())
 with open(lef_list_file) as handle:
     lef_files = handle.read().split()
 
@@ -103,7 +145,7 @@ if mode == "small":
                 match = re.search(point, line)
                 if match is None:
                     sys.exit(f"image: small: cannot read spare cell line: {line.strip()}")
-                spares.append((words[2], float(match.group(1)) / units, float(match.group(2)) / units))
+                spares.append((words[1], words[2], float(match.group(1)) / units, float(match.group(2)) / units))
             elif words[0] == "BLOCKAGES":
                 in_blockages = True
             elif words[0] == "END" and in_blockages:
@@ -140,15 +182,126 @@ if mode == "small":
     for kind, corners in blockages:
         top.shapes(blockage_layers[kind]).insert(db.DBox(*corners))
 
-    # Draw the spare cells, each at its master's size
+    # Draw the spare cells, each at its master's size, the used ones apart
     spare_layer = layout.layer(235, 7)
-    for master, x, y in spares:
+    used_layer = layout.layer(235, 8)
+    used_groups = {}
+    for name, master, x, y in spares:
         cell = layout.cell(master)
         if cell is None:
             sys.exit(f"image: small: no view of the spare cell master {master}")
         size = cell.dbbox()
-        top.shapes(spare_layer).insert(db.DBox(x, y, x + size.width(), y + size.height()))
-    print(f"image: small: {len(spares)} spare cells drawn")
+        box = db.DBox(x, y, x + size.width(), y + size.height())
+        if name in used_names:
+            group = re.sub(r"^(spare_[a-z]+_\d+)_.*$", r"\1", name)
+            used_groups[group] = used_groups.get(group, db.DBox()) + box
+            top.shapes(used_layer).insert(box)
+        else:
+            top.shapes(spare_layer).insert(box)
+    missing = used_names - {spare[0] for spare in spares}
+    if missing:
+        sys.exit(f"image: small: used spares not in the DEF: {' '.join(sorted(missing))}")
+    print(f"image: small: {len(spares)} spare cells drawn, {len(used_names)} of them used")
+
+    # Ring each group with used spares
+    # A cell is under 1 um wide, a pixel or two at the picture's scale, so a
+    # ring 4 um outside the used cells marks them.
+    for group, extent in sorted(used_groups.items()):
+        radius = max(extent.width(), extent.height()) / 2 + 4.0
+        centre = extent.center()
+        outer = db.DPolygon.ellipse(db.DBox(centre.x - radius - 0.8, centre.y - radius - 0.8,
+                                            centre.x + radius + 0.8, centre.y + radius + 0.8), 64)
+        inner = db.DPolygon.ellipse(db.DBox(centre.x - radius, centre.y - radius,
+                                            centre.x + radius, centre.y + radius), 64)
+        ring = db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu))
+        top.shapes(used_layer).insert(ring)
+        print(f"image: small: {group} ringed, {radius:.1f} um around ({centre.x:.2f}, {centre.y:.2f}) um")
+
+    # Read the changed nets' wires from the NETS section
+    # A pin that the patch names gives its net. Names are compared without
+    # the DEF's escapes.
+    net_layer = layout.layer(235, 9)
+    wanted = {name.replace("\\", "") for name in net_names}
+    if wanted or net_pins:
+        pin_nets = {}
+        wires = {}
+        in_nets = False
+        pending = []
+        with open(def_file) as handle:
+            for line in handle:
+                if not in_nets:
+                    in_nets = line.startswith("NETS ")
+                    continue
+                if line.startswith("END NETS"):
+                    break
+                pending.append(line)
+                if not line.rstrip().endswith(";"):
+                    continue
+                words = " ".join(pending).split()
+                pending = []
+                if len(words) < 2 or words[0] != "-":
+                    continue
+                name = words[1].replace("\\", "")
+                if net_pins:
+                    head = " ".join(words[2:words.index("+")] if "+" in words else words[2:])
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        path = instance.replace("\\", "") + "/" + pin
+                        if path in net_pins:
+                            pin_nets[path] = name
+                            wanted.add(name)
+                if name in wanted:
+                    wires[name] = words
+        unresolved = net_pins - set(pin_nets)
+        if unresolved:
+            sys.exit(f"image: small: pins of the patch on no net of the DEF: {' '.join(sorted(unresolved))}")
+        missing = wanted - set(wires)
+        if missing:
+            sys.exit(f"image: small: changed nets not in the DEF: {' '.join(sorted(missing))}")
+
+        # Draw each wire 0.5 um wide, about two pixels, and each via or patch as a square of that size
+        wire_width = 0.5
+        half = wire_width / 2
+        segments = 0
+        for name in sorted(wanted):
+            words = wires[name]
+            routed = False
+            previous = None
+            index = 2
+            while index < len(words):
+                word = words[index]
+                if word == "+":
+                    routed = words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+                    previous = None
+                    index += 3 if routed else 2
+                elif not routed or word == ";":
+                    index += 1
+                elif word == "NEW":
+                    previous = None
+                    index += 2
+                elif word == "(":
+                    closing = words.index(")", index)
+                    values = words[index + 1:closing]
+                    if previous is None and word == "(" and "*" in values[:2]:
+                        sys.exit(f"image: small: cannot read a wire of net {name}")
+                    x = previous[0] if values[0] == "*" else float(values[0]) / units
+                    y = previous[1] if values[1] == "*" else float(values[1]) / units
+                    if previous is not None:
+                        top.shapes(net_layer).insert(db.DPath([db.DPoint(*previous), db.DPoint(x, y)], wire_width))
+                        segments += 1
+                    previous = (x, y)
+                    index = closing + 1
+                elif word in ("MASK", "STYLE", "TAPERRULE"):
+                    index += 2
+                elif word == "RECT":
+                    index = words.index(")", index) + 1
+                    top.shapes(net_layer).insert(db.DBox(previous[0] - half, previous[1] - half,
+                                                         previous[0] + half, previous[1] + half))
+                else:
+                    if previous is not None:
+                        top.shapes(net_layer).insert(db.DBox(previous[0] - half, previous[1] - half,
+                                                             previous[0] + half, previous[1] + half))
+                    index += 1
+        print(f"image: small: {len(wanted)} changed nets drawn, {segments} wire segments: {' '.join(sorted(wanted))}")
 
     # Drop the outlines of the top cell, fill, decap and tap cells
     outline_layer = layout.find_layer(235, 5)
@@ -173,6 +326,10 @@ if mode == "small":
         [((235, 22), "north band"), ((235, 21), "lane band"), ((235, 20), "south region"), ((60, 0), "power grid, dimmed")],
         [((235, 7), "spare cells")],
     ]
+    if used_groups:
+        legend[2].append(((235, 8), "used spares, ringed"))
+    if wanted:
+        legend[2].append(((235, 9), "changed nets"))
     column = (die[2] - die[0]) / 4
     for row_index, items in enumerate(legend):
         y = die[1] - 9.0 - 7.0 * row_index
@@ -225,6 +382,8 @@ else:
         (235, 30): (0xc03020, 0xe07060, 5),
         (235, 31): (0xe09020, 0xf0b860, 9),
         (235, 10): (0x303030, 0x8c8c8c, 0),
+        (235, 9): (0xd000d0, 0xff30ff, 0),
+        (235, 8): (0x008030, 0x00c040, 0),
         (235, 1): (0x000000, 0x000000, 1),
         (235, 40): (0x000000, 0x000000, 0),
     }

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|cells|spares|scan|xprop|sync}
+check=${1:?usage: scripts/own_selftest.sh clock|cells|spares|scan|xprop|sync|groups|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -40,12 +40,26 @@ case $check in
     sync)
         SYNC_LAG_WORK=$work/sync_lag SYNC_LAG_JOBS=$threads tests/sync_lag/run_sync_lag.sh --damage > "$log" 2>&1
         ;;
+    groups)
+        # Patch copies of the two units with a deliberate bug
+        rm -rf "$work/groups_rtl"
+        mkdir -p "$work/groups_rtl/rtl"
+        cp rtl/cec_tagger.sv rtl/cec_csr.sv "$work/groups_rtl/rtl/"
+        patch -d "$work/groups_rtl" -p1 < tests/group_drops/drop_wins_over_swap.patch > "$log" 2>&1 \
+            || result FAIL "the damage patch does not apply"
+        GROUP_DROPS_RTL=$work/groups_rtl/rtl GROUP_DROPS_WORK=$work/groups tests/group_drops/run_group_drops.sh \
+            >> "$log" 2>&1
+        ;;
+    mask)
+        MASK_DAMAGE=1 $PYTHON_EXE scripts/mask_compare.py "${MASK_BASE:?}" "${MASK_FINAL:?}" "$work/mask_compare.rst" \
+            > "$log" 2>&1
+        ;;
     *)
         result FAIL "unknown check"
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG) (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|MASK) (PASS|FAIL)' "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -73,12 +87,34 @@ case $check in
             [[ -n $name ]] || result FAIL "no spare was damaged ($kind)"
             [[ $verdict == *"$name ${damage#*:}"* ]] || result FAIL "the verdict does not name $name ${damage#*:}"
         done
+
+        # The used spare's patched pin must be named on its new net
+        # Without a patch (SPARES_PATCH set and empty) no spare is used.
+        pin=$(sed -n 's/^spare_check: damaged patched \(spare_[a-z0-9_]* [A-Za-z0-9]*\): .*/\1/p' "$log")
+        if [[ -v SPARES_PATCH && -z $SPARES_PATCH ]]; then
+            grep -q '^spare_check: damaged patched: none' "$log" || result FAIL "a spare was patched without a patch"
+        else
+            [[ -n $pin ]] || result FAIL "no patched pin was damaged"
+            [[ $verdict == *"$pin on "* ]] || result FAIL "the verdict does not name $pin on another net"
+        fi
+
+        # The unused spare's input taken off its tie must be named
+        pin=$(sed -n 's/^spare_check: damaged tie \(spare_[a-z0-9_]*\) \([A-Za-z0-9]*\): .*/\1 input \2/p' "$log")
+        [[ -n $pin ]] || result FAIL "no input was taken off its tie"
+        [[ $verdict == *"$pin driven by "* ]] || result FAIL "the verdict does not name $pin driven by another cell"
         ;;
     scan)
         chain=$(sed -n 's/^scan_netlist: damaged chain \([0-9-]*\):.*/\1/p' "$log")
         [[ -n $chain ]] || result FAIL "no chain was damaged"
         grep -q "^scan: chain $chain: the pattern never appears" "$log" \
             || [[ $chain == -1 ]] || result FAIL "chain $chain still shifts"
+
+        # The spare flop put into a chain must be found there
+        joined='s/^scan_netlist: damaged spare \(spare_[a-z0-9_]*\) joins chain \([0-9]*\) .*/\1 \2/p'
+        read -r spare host <<< "$(sed -n "$joined" "$log")"
+        [[ -n $spare ]] || result FAIL "no spare flop was put into a chain"
+        grep -q "^scan_netlist: spare flop $spare on chain $host, expected on none" "$log" \
+            || result FAIL "$spare on chain $host is not reported"
         ;;
     xprop)
         grep -q '^xprop: irq unknown' "$log" || result FAIL "the undriven cfg_irq is not reported"
@@ -86,6 +122,15 @@ case $check in
     sync)
         grep -q '^sync_lag: case 1 u_write_gray_sync +3 seed 5: BENCH FAIL' "$log" \
             || result FAIL "the late write pointer is not the failing case"
+        ;;
+    groups)
+        grep -q "^GROUP DROPS FAIL A loses lane 3 on B's swap" "$work/groups/run.log" \
+            || result FAIL "the unit bench does not fail the drop on the next swap"
+        ;;
+    mask)
+        for layer in 19/0 10/0; do
+            [[ $verdict == *"$layer: "* ]] || result FAIL "the verdict does not name layer $layer"
+        done
         ;;
 esac
 result PASS "failed as it should: $verdict"

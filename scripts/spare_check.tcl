@@ -14,6 +14,12 @@ set damage [setting SPARES_DAMAGE 0]
 source flow/kit.tcl
 source flow/spare_plan.tcl
 
+# Name the metal-only patch; an empty setting checks every spare as unused
+set patch_file eco/group_drops.eco
+if {[info exists ::env(SPARES_PATCH)]} {
+    set patch_file $::env(SPARES_PATCH)
+}
+
 # Largest distance in um of a spare or a tie from its group centre
 # A group's 16 cells take about 2.2 um2, or 8 um of one row. Put at the free
 # sites nearest the centre, ties first, they fill a diamond of about 1 um
@@ -51,6 +57,53 @@ proc item {name problems detail} {
     puts [format "spare_check: %-30s %-4s %s" $name $result $detail]
 }
 
+# Read the patch: its signals, new nets, spare pin connections and moves
+# A line that is not one of the four statements stops the check.
+set patch_signals {}
+set patch_nets {}
+set patch_pins {}
+set patch_moves {}
+if {$patch_file ne ""} {
+    if {![file exists $patch_file]} {
+        puts "SPARES FAIL no patch $patch_file"
+        exit 1
+    }
+    set handle [open $patch_file]
+    set line_number 0
+    foreach line [split [read $handle] \n] {
+        incr line_number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        set statement [lindex $words 0]
+        if {$statement eq "signal" && [llength $words] == 3 && [regexp {^(.+)/([^/]+)$} [lindex $words 2]]} {
+            dict set patch_signals [lindex $words 1] [lindex $words 2]
+        } elseif {$statement eq "net" && [llength $words] == 2} {
+            dict set patch_nets [lindex $words 1] 1
+        } elseif {$statement eq "connect" && [llength $words] == 3
+                && [regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst_name pin_name]} {
+            set name [lindex $words 2]
+            if {![dict exists $patch_signals $name] && ![dict exists $patch_nets $name]} {
+                puts "SPARES FAIL $patch_file line $line_number connects to $name, which no signal or net names"
+                exit 1
+            }
+            dict set patch_pins $inst_name $pin_name $name
+        } elseif {$statement eq "move" && [llength $words] == 4} {
+            lappend patch_moves [lrange $words 1 3]
+        } else {
+            puts "SPARES FAIL $patch_file line $line_number unparsed: $line"
+            exit 1
+        }
+    }
+    close $handle
+    puts "spare_check: patch $patch_file: [dict size $patch_signals] signals, [dict size $patch_nets] new nets,\
+        [dict size $patch_pins] spares, [llength $patch_moves] moves"
+} else {
+    puts "spare_check: no patch; every spare is checked as unused"
+}
+
 # Read the database and the TT cell libraries
 if {![file exists $odb_file]} {
     puts "SPARES FAIL no database $odb_file"
@@ -66,8 +119,26 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db] getDbuPerMicron]
 puts "spare_check: read $odb_file"
 
+# Find a pin by INSTANCE/PIN, the instance as written or with its brackets escaped
+proc find_pin {path} {
+    global block
+    if {![regexp {^(.+)/([^/]+)$} $path -> inst_name pin_name]} {
+        return NULL
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm $pin_name]
+}
+
 # Damage a copy in memory: one spare moved and unfixed, one output connected,
-# one input disconnected, one spare deleted, each in its own group
+# one input disconnected, one spare deleted, each in its own group; then a
+# used spare's patched input moved to another net and an unused spare's input
+# taken off its tie
 # The database refuses to edit a dont_touch cell or net, so each damaged cell
 # and tie net loses the mark for the edit and gets it back.
 if {$damage} {
@@ -142,6 +213,95 @@ if {$damage} {
         $net setDoNotTouch 1
     }
     puts "spare_check: damaged deleted $deleted_name"
+
+    # Move a used spare's first patched input to the design net above
+    set patched_name ""
+    dict for {inst_name pins} $patch_pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        dict for {pin_name name} $pins {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm ne "NULL" && [$iterm isInputSignal] && $patched_name eq ""} {
+                set patched_name $inst_name
+                set patched_pin $pin_name
+            }
+        }
+    }
+    if {$patched_name ne ""} {
+        set inst [$block findInst $patched_name]
+        set iterm [$inst findITerm $patched_pin]
+        set dont_touch [$inst isDoNotTouch]
+        set old_net [$iterm getNet]
+        $inst setDoNotTouch 0
+        if {$old_net ne "NULL"} {
+            set net_dont_touch [$old_net isDoNotTouch]
+            $old_net setDoNotTouch 0
+        }
+        $iterm disconnect
+        odb::dbITerm_connect $iterm $target
+        $inst setDoNotTouch $dont_touch
+        if {$old_net ne "NULL"} {
+            $old_net setDoNotTouch $net_dont_touch
+        }
+        puts "spare_check: damaged patched $patched_name $patched_pin: on net [$target getName]"
+    } else {
+        puts "spare_check: damaged patched: none, the patch uses no spare"
+    }
+
+    # Take an unused spare's input off its tie, onto a net of the design
+    # The victim sits in the first used group, beside the patched cells, and
+    # goes onto the first signal of the patch; without a patch it sits in the
+    # third group of the first region.
+    set tie_group [format %s%s_02 $spare_prefix [lindex $spare_regions 0]]
+    set tie_target ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [llength [$net getITerms]] >= 2 && $net ne $target
+                && ![string match ${spare_prefix}* [$net getName]]} {
+            set tie_target $net
+            break
+        }
+    }
+    if {[dict size $patch_pins]} {
+        regexp "^(${spare_prefix}\[a-z\]+_\[0-9\]+)_" [lindex [lsort [dict keys $patch_pins]] 0] -> tie_group
+    }
+    dict for {name path} $patch_signals {
+        if {[find_pin $path] ne "NULL" && [[find_pin $path] getNet] ne "NULL"} {
+            set tie_target [[find_pin $path] getNet]
+            break
+        }
+    }
+    set tie_name ""
+    set candidates [lsort [lmap inst [$block getInsts] {
+        if {![string match ${tie_group}_* [$inst getName]]} {
+            continue
+        }
+        $inst getName
+    }]]
+    foreach name $candidates {
+        set inst [$block findInst $name]
+        if {![dict exists $patch_pins $name] && [$inst findITerm A] ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+            set tie_name $name
+            break
+        }
+    }
+    if {$tie_name eq ""} {
+        puts "SPARES FAIL damage: no unused spare with an input A in $tie_group"
+        exit 1
+    }
+    set inst [$block findInst $tie_name]
+    set iterm [$inst findITerm A]
+    set dont_touch [$inst isDoNotTouch]
+    set tie_net [$iterm getNet]
+    set net_dont_touch [$tie_net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    $iterm disconnect
+    odb::dbITerm_connect $iterm $tie_target
+    $inst setDoNotTouch $dont_touch
+    $tie_net setDoNotTouch $net_dont_touch
+    puts "spare_check: damaged tie $tie_name A: off [$tie_net getName], on net [$tie_target getName]"
 }
 
 # Collect the spares by group
@@ -222,6 +382,47 @@ dict for {key found} $counts {
 }
 set totals_text [join [lmap {region found} $region_totals {string cat "$region $found"}] {, }]
 item "count by type and region" $problems "[dict size $spares] of [dict size $expected] planned: $totals_text"
+
+# Count the used and unused spares by region
+# A used spare has a pin in the patch; the ties are counted apart, since the
+# unused cells of a used group keep them.
+set used_groups {}
+dict for {name pins} $patch_pins {
+    if {[dict exists $spares $name]} {
+        dict set used_groups [lindex [dict get $spares $name] 1] 1
+    }
+}
+set usage_rows {}
+foreach {region group_count distance} $spare_regions {
+    set cells 0
+    set used_cells 0
+    set ties 0
+    set region_groups {}
+    dict for {name spare} $spares {
+        lassign $spare inst group spare_region type
+        if {$spare_region ne $region} {
+            continue
+        }
+        dict set region_groups $group 1
+        if {$type eq "tie"} {
+            incr ties
+        } elseif {[dict exists $patch_pins $name]} {
+            incr used_cells
+        } else {
+            incr cells
+        }
+    }
+    set used_text [join [lsort [lmap group [dict keys $region_groups] {
+        if {![dict exists $used_groups $group]} {
+            continue
+        }
+        set group
+    }]] {, }]
+    lappend usage_rows [list $region [dict size $region_groups] [expr {$cells + $used_cells}] $used_cells $cells \
+        $ties [expr {$used_text eq "" ? "-" : $used_text}]]
+    puts [format "spare_check: usage %-5s %d spare cells, %d used, %d unused, %d ties" $region \
+        [expr {$cells + $used_cells}] $used_cells $cells $ties]
+}
 
 # Find each group's centre
 # The median of its cells' centres, so that one cell out of place does not move it.
@@ -360,11 +561,130 @@ dict for {name spare} $spares {
 }
 item "supply pins" $problems "$supply_pins VDD and VSS pins on the supply nets"
 
+# Check the used spares against the patch
+# Each patched pin must be on the net that the patch names: a new net by its
+# name, a signal on the net of the pin that names it. Their master, place and
+# unpatched inputs are judged with every other spare.
+set problems {}
+set used_rows {}
+set patched_count 0
+set signal_nets {}
+dict for {name path} $patch_signals {
+    set iterm [find_pin $path]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend problems "signal $name: $path is on no net"
+        continue
+    }
+    dict set signal_nets $name [$iterm getNet]
+}
+dict for {inst_name pins} $patch_pins {
+    if {![dict exists $spares $inst_name]} {
+        lappend problems "$inst_name, which the patch connects, is no spare cell"
+        continue
+    }
+    lassign [dict get $spares $inst_name] inst group region type
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend problems "$inst_name not FIRM ([$inst getPlacementStatus])"
+    }
+    dict for {pin_name name} $pins {
+        if {[$inst findITerm $pin_name] eq "NULL"} {
+            lappend problems "$inst_name has no pin $pin_name"
+        }
+    }
+    set pin_texts {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_name [$mterm getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+        if {![dict exists $pins $pin_name]} {
+            lappend pin_texts "$pin_name $net_name"
+            continue
+        }
+        set name [dict get $pins $pin_name]
+        incr patched_count
+        if {[dict exists $patch_nets $name]} {
+            set expected [$block findNet $name]
+        } elseif {[dict exists $signal_nets $name]} {
+            set expected [dict get $signal_nets $name]
+        } else {
+            lappend pin_texts "$pin_name $net_name (patch: $name)"
+            continue
+        }
+        if {$expected eq "NULL" || $net ne $expected} {
+            lappend problems "$inst_name $pin_name on $net_name, the patch puts it on $name"
+        }
+        lappend pin_texts [expr {$net_name eq $name ? "$pin_name $name" : "$pin_name $name ($net_name)"}]
+    }
+    lappend used_rows [list $inst_name $group [[$inst getMaster] getName] [join $pin_texts ", "]]
+}
+
+# Check that each new net has one driver and a load, and no port
+dict for {name -} $patch_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        lappend problems "new net $name missing"
+        continue
+    }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$drivers != 1 || !$loads || [llength [$net getBTerms]]} {
+        lappend problems "new net $name with $drivers drivers, $loads loads and [llength [$net getBTerms]] ports"
+    }
+}
+
+# Check that each move left loads outside the spares on its target
+set moved_loads {}
+foreach move $patch_moves {
+    lassign $move from to pattern
+    set net NULL
+    if {[dict exists $patch_nets $to]} {
+        set net [$block findNet $to]
+    } elseif {[dict exists $signal_nets $to]} {
+        set net [dict get $signal_nets $to]
+    }
+    if {$net eq "NULL"} {
+        lappend problems "move $from to $to: no net $to"
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match ${spare_prefix}* [[$iterm getInst] getName]]} {
+            continue
+        }
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    if {![llength $loads]} {
+        lappend problems "move $from to $to: no load of $to outside the spares"
+    }
+    dict set moved_loads $to $loads
+}
+set moved_text [join [lmap {to loads} $moved_loads {string cat "$to: [join $loads {, }]"}] "; "]
+if {$patch_file eq ""} {
+    item "used spares" $problems "no patch; every spare is checked as unused"
+} else {
+    item "used spares" $problems "[llength $used_rows] spares of $patch_file, $patched_count patched pins on their\
+        nets, [dict size $patch_nets] new nets with one driver and a load; moved loads [expr {$moved_text eq "" ?
+        "none" : $moved_text}]"
+}
+
 # Check the dont_touch marks
-# The flip-flops carry none, since a dont_touch flip-flop on a clock net stops
-# the tree builder; they are only counted.
+# The flip-flops carry none after placement, since a dont_touch flip-flop on a
+# clock net stops the tree builder; they are only counted. The metal-only ECO
+# clears the mark on the tie nets that it takes pins from and does not set it
+# again, so the tie nets of a used group are only listed.
 set problems {}
 set marked_flops 0
+set cleared_tie_nets {}
 dict for {name spare} $spares {
     lassign $spare inst group region type
     if {[$inst findITerm CLK] ne "NULL"} {
@@ -376,17 +696,27 @@ dict for {name spare} $spares {
     }
     if {$type eq "tie"} {
         set net [[$inst findITerm L] getNet]
-        if {$net ne "NULL" && ![$net isDoNotTouch]} {
-            lappend problems "net [$net getName] has no dont_touch"
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            continue
         }
+        if {[dict exists $used_groups $group]} {
+            lappend cleared_tie_nets [$net getName]
+            continue
+        }
+        lappend problems "net [$net getName] has no dont_touch"
     }
 }
-item "dont_touch" $problems "on combinational spares, ties and tie nets; $marked_flops flip-flops carry it"
+set cleared_text ""
+if {[llength $cleared_tie_nets]} {
+    set cleared_text "; none on [join [lsort $cleared_tie_nets] {, }], tie nets of used groups, which is allowed"
+}
+item "dont_touch" $problems "on combinational spares, ties and tie nets; $marked_flops flip-flops carry\
+    it$cleared_text"
 
 # Check the tied inputs
 # Every input of a combinational spare, and D, SE and SI of a flip-flop, is
 # driven by a tie of its own group, near the group, and a tie net drives no
-# pin outside its group.
+# pin outside its group. A used spare's patched inputs are judged above.
 set problems {}
 set tied_inputs 0
 set flop_tied_inputs 0
@@ -419,7 +749,8 @@ dict for {name spare} $spares {
     }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"
+                || [dict exists $patch_pins $name [$mterm getName]]} {
             continue
         }
         set pin "$name input [$mterm getName]"
@@ -547,17 +878,22 @@ item "flip-flop clocks" $problems "$flop_count CLK pins behind [join [dict keys 
     $depth_text buffers or inverters; leaf nets $leaf_text"
 
 # Check the open outputs
-# An output has no net, or a net with no other pin.
+# An output has no net, or a net with no other pin. A used spare's patched
+# outputs are judged above.
 set problems {}
 set open_outputs 0
 set flop_outputs_open 1
+set used_flops 0
 dict for {name spare} $spares {
     lassign $spare inst group region type
     if {$type eq "tie"} {
         continue
     }
+    if {[dict exists $patch_pins $name] && [$inst findITerm CLK] ne "NULL"} {
+        incr used_flops
+    }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [dict exists $patch_pins $name [[$iterm getMTerm] getName]]} {
             continue
         }
         set net [$iterm getNet]
@@ -579,13 +915,15 @@ dict for {name spare} $spares {
 item "outputs open" $problems "$open_outputs outputs without a load"
 
 # Judge the scan chains
-# A flip-flop whose SI is tied and whose QN is open cannot be on a chain, so
-# the two items above decide this one.
+# A flip-flop whose SI and SE are tied cannot shift, and an unused one's QN
+# is open, so the items above decide this one. A used flip-flop's QN is on
+# its patch net and drives functional logic, not a scan input.
 set problems {}
 if {$flop_tied_inputs != 2 * $flop_count || !$flop_outputs_open} {
     lappend problems "a spare flip-flop has SI or SE untied or QN connected"
 }
-item "off the scan chains" $problems "$flop_count flip-flops with SI and SE tied and QN open"
+item "off the scan chains" $problems "$flop_count flip-flops with SI and SE tied; QN open on\
+    [expr {$flop_count - $used_flops}] unused ones, on its patch net on $used_flops used ones"
 
 # Measure the distance from each cell to the nearest group of its region
 # Standard cells only: no spare, tap, fill, decap or macro. A cell's region
@@ -595,6 +933,35 @@ foreach {group centre} $centres {
     dict lappend region_centres [lindex [dict get $spares [lindex [dict get $groups $group] 0]] 2] \
         [list $group $centre]
 }
+
+# Find the groups that still hold an unused cell of each type
+# Types held by the same groups share one figure; the ties are left out.
+set holding {}
+dict for {name spare} $spares {
+    lassign $spare inst group region type
+    if {$type ne "tie" && ![dict exists $patch_pins $name]} {
+        dict set holding $region $type $group 1
+    }
+}
+set unused_sets {}
+foreach {region group_count planned_distance} $spare_regions {
+    dict for {type plan} $planned {
+        if {$type eq "tie"} {
+            continue
+        }
+        set holders {}
+        if {[dict exists $holding $region $type]} {
+            set holders [lsort [dict keys [dict get $holding $region $type]]]
+        }
+        set types {}
+        if {[dict exists $unused_sets $region $holders]} {
+            set types [dict get $unused_sets $region $holders]
+        }
+        dict set unused_sets $region $holders [lappend types $type]
+    }
+}
+set unused_reach {}
+
 set reach {}
 set reach_counts {}
 set unplaced 0
@@ -633,11 +1000,32 @@ foreach inst [$block getInsts] {
         continue
     }
     set best ""
+    set to_group {}
     foreach entry [dict get $region_centres $region] {
         lassign $entry group centre
         set distance [distance_um $point $centre]
+        dict set to_group $group $distance
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $group]
+        }
+    }
+
+    # Measure against the groups that hold an unused cell of each type
+    foreach holders [dict keys [dict get $unused_sets $region]] {
+        set nearest ""
+        foreach group $holders {
+            if {[dict exists $to_group $group]
+                    && ($nearest eq "" || [dict get $to_group $group] < [lindex $nearest 0])} {
+                set nearest [list [dict get $to_group $group] $group]
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        set key [list $region $holders]
+        if {![dict exists $unused_reach $key] || [lindex $nearest 0] > [lindex [dict get $unused_reach $key] 0]} {
+            dict set unused_reach $key [list {*}$nearest [$inst getName] [expr {double([lindex $point 0]) / $dbu}] \
+                [expr {double([lindex $point 1]) / $dbu}]]
         }
     }
     if {![dict exists $reach $region] || [lindex $best 0] > [lindex [dict get $reach $region] 0]} {
@@ -672,6 +1060,26 @@ foreach {region group_count planned_distance} $spare_regions {
 }
 item "distance to the nearest group" $problems [join [lmap row $distance_rows {format "%s %s um (plan %s)" \
     [lindex $row 0] [lindex $row 3] [lindex $row 4]}] {, }]
+
+# List the distance to the nearest unused cell of each type
+# Information only: the plan's figure is for every group, used or not.
+set unused_rows {}
+foreach {region group_count planned_distance} $spare_regions {
+    dict for {holders types} [dict get $unused_sets $region] {
+        set key [list $region $holders]
+        if {![llength $holders]} {
+            lappend unused_rows [list $region [join $types {, }] 0 "none left" - -]
+        } elseif {![dict exists $unused_reach $key]} {
+            lappend unused_rows [list $region [join $types {, }] [llength $holders] "no cell measured" - -]
+        } else {
+            lassign [dict get $unused_reach $key] distance group cell x y
+            lappend unused_rows [list $region [join $types {, }] [llength $holders] [format %.2f $distance] \
+                [format "%s at (%.2f, %.2f) um" $cell $x $y] $group]
+        }
+        puts [format "spare_check: unused distance %-5s %s: %s um over %d groups" $region [join $types {, }] \
+            [lindex $unused_rows end 3] [llength $holders]]
+    }
+}
 
 # Measure the leakage at TT
 # OpenSTA's instance power of every spare, against the whole design's.
@@ -747,19 +1155,43 @@ proc write_table {handle header rows} {
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle "Spare cells\n===========\n"
-puts $handle "Database $odb_file, checked against flow/spare_plan.tcl. Leakage is OpenSTA's at TT from\
-    the kit's TT Liberty files.[expr {$damage ? " The database was damaged in memory before the check." : ""}]\n"
+set patch_text "with no metal-only patch, so every spare is checked as unused"
+if {$patch_file ne ""} {
+    set patch_text "and against the metal-only patch $patch_file"
+}
+puts $handle "Database $odb_file, checked against flow/spare_plan.tcl $patch_text. Leakage is OpenSTA's at TT\
+    from the kit's TT Liberty files.[expr {$damage ? " The database was damaged in memory before the check." : ""}]\n"
 puts $handle "Checks\n------\n"
 write_table $handle {Item Result Detail} $rows
-puts $handle "The spare flip-flops are off the scan chains because SI and SE are tied and QN is open,\
-    which the items on inputs and outputs show.\n"
+puts $handle "The spare flip-flops are off the scan chains because SI and SE are tied, which the item on\
+    inputs shows. An unused one's QN is open; a used one's QN drives the functional net that the patch names.\n"
+puts $handle "Used spares\n-----------\n"
+if {[llength $used_rows]} {
+    puts $handle "The spares that the patch connects, with every signal pin and its net. A patched pin shows the\
+        patch's name of its net, and the database's name in parentheses where they differ; the other inputs stay\
+        on their group's tie nets.\n"
+    write_table $handle {Spare Group Master "Pins and nets"} $used_rows
+    if {[dict size $moved_loads]} {
+        puts $handle "Loads moved by the patch, outside the spares: $moved_text.\n"
+    }
+} else {
+    puts $handle "None: [expr {$patch_file eq "" ? "no patch was given" : "the patch connects no spare"}].\n"
+}
 puts $handle "Spares by type and region\n-------------------------\n"
 write_table $handle [concat {Type Master "Per group"} $region_names] $count_rows
+puts $handle "Used and unused spares by region. Spare cells are counted without the ties, which stay in every\
+    group.\n"
+write_table $handle {Region Groups "Spare cells" Used Unused Ties "Used groups"} $usage_rows
 puts $handle "Distance to the nearest group\n-----------------------------\n"
 puts $handle "The largest Manhattan distance from the centre of a standard cell of the region (no spare, tap,\
     fill, decap or macro) to the centre of the nearest group of that region. A group's centre is the median\
     of its cells' centres.\n"
 write_table $handle {Region Groups Cells "Distance um" "Plan um" Result "Reached at" "Nearest group"} $distance_rows
+puts $handle "Distance to the nearest unused spare\n------------------------------------\n"
+puts $handle "The same distance, measured only to the groups that still hold an unused cell of the type, for\
+    the next change. Types held by the same groups share a row; the ties are left out. These figures are not\
+    judged: the plan's figure is for every group.\n"
+write_table $handle {Region Types Groups "Distance um" "Reached at" "Nearest group"} $unused_rows
 puts $handle "Cost\n----\n"
 write_table $handle {Figure Value Detail} $cost_rows
 close $handle
@@ -769,5 +1201,6 @@ if {[llength $failures]} {
     puts "SPARES FAIL [join $failures {; }]"
     exit 1
 }
-puts "SPARES PASS $spare_count spares in [dict size $groups] groups as planned"
+puts "SPARES PASS $spare_count spares in [dict size $groups] groups as planned, [llength $used_rows] used as\
+    the patch names"
 exit 0

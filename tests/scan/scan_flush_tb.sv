@@ -94,6 +94,7 @@ module scan_flush_tb;
 
     $display("scan: %0d chains, %0d scan flops, %0d on traced chains, shifting %0d cycles",
              CHAINS, SCAN_FLOPS, TRACED_FLOPS, SHIFT_CYCLES);
+    $display("scan: functional, not in scan: %s", FUNCTIONAL_OFF_CHAIN == "" ? "none" : FUNCTIONAL_OFF_CHAIN);
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9e3779b9 ^ (32'(chain) * 32'h85ebca6b);
     end
@@ -135,6 +136,9 @@ module scan_flush_tb;
     end
     if (TRACED_FLOPS != SCAN_FLOPS) begin
       fail($sformatf("%0d scan flops on no chain", SCAN_FLOPS - TRACED_FLOPS));
+    end
+    if (FLOP_PROBLEMS != 0) begin
+      fail($sformatf("%0d flop problems, first: %s", FLOP_PROBLEMS, FIRST_FLOP_PROBLEM));
     end
 
     if (failures == 0) begin
