@@ -272,3 +272,90 @@ layout.
      - minor
      - The distance is stated as the reach of one wire; the Cost section and the run are named.
      - ``runs/release_1_1.rst``
+
+Fifth review
+------------
+
+The metal-only change of release 1.2, in which ``TAG_DROPS`` counts groups with dropped tags, was reviewed from
+the specification (``doc/interface.rst``: Tags, Registers, Where requests meet and Resets), the RTL
+(``rtl/cec_tagger.sv``, ``rtl/cec_csr.sv`` and ``rtl/cec.sv``), the patch ``eco/group_drops.eco`` with
+``flow/spare_eco.tcl`` and ``doc/plan.rst`` (Spare cells and Metal-only change of release 1.2), and the bench
+(``tb/cec_tb.sv``, ``tb/cec_model.sv``, ``tests/group_drops/`` and ``runs/group_drops_bench.rst``). The review
+worked concrete cases through the specification, RTL, patch and bench. It ran the bench runs under the sign-off
+command (``--only design,bench``, 16 of 16 items passed), the unit bench and its self-test
+(``scripts/own_selftest.sh groups``, which passes because the deliberate bug fails the unit bench), and simulated
+or timed the cases where this section names a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R51
+     - ``rst_core_n`` is timed so that the tagger first samples the synchronized reset on the edge of a group's
+       lane 0 write, with room in the FIFO and ``tag_ready`` at 1. The FIFO takes lane 0 on that edge, because
+       ``fifo_write`` is ``busy`` and ``write_hold`` rises only on the same edge, and lane 0 then completes its
+       handshake on ``tag_data``. This happened in each of 8 ``rd_clk`` phases of a review simulation (Verilator)
+       of ``cec_tagger``, ``cec_tag_fifo`` and ``cec_rst_sync`` at 1 GHz and 400 MHz. Lane 1, met by the reset in
+       the same way, was delivered in 4 of the 8 phases. The row on ``rst_core_n`` during a group's four tag
+       writes says that the group's remaining tags are neither written nor dropped.
+     - minor
+     - The row now says that the tag of the edge on which the tagger stops is still written when the FIFO has
+       room and can reach ``tag_data`` as part of a group that no counter holds, and that the later tags are
+       neither written nor dropped. The RTL stays as it is.
+     - not covered: case (c) of ``test=groupdrops`` holds the FIFO full, where that tag is neither written nor
+       counted
+   * - R52
+     - The cost of release 1.2 in Scan of used spares counts 62 faults on the 8 cells of the change. On the
+       plan's own premise that a test with one capture cycle cannot load ``group_drop``, the enable of
+       ``u_csr.error_count[4]`` is unknown in every such test, where it came from the scan flop ``tag_drop`` in
+       release 1.1. The review's three-valued simulation of the 48 cells that feed the 16 D pins of that counter,
+       on the routed release 1.2 netlist, over all 65,536 counter values with ``test_mode`` at 1, finds that 157
+       of their 356 stuck-at faults (two a pin, uncollapsed) need ``group_drop`` at a known value. The plan counts
+       8 of them, those on ``_53720_`` and ``_53838_``. The other 149, on 42 cells of the incrementer and of the
+       saturation test (``_53715_`` to ``_53719_``, ``_53721_``, for example), are missing. With ``group_drop``
+       known, all 356 are detected in the same simulation.
+     - minor
+     - The plan (Scan of used spares) now counts the 157 faults of the counter's next-state logic, 149 of them
+       outside the change, and says that they need a sequential test too. The design stays as it is.
+     - not covered (the flow runs no test pattern generator)
+   * - R53
+     - Nothing compares the rebuilt base with the layout of release 1.1. ``make base`` prints the rebuilt GDS's
+       sha256 and compares it with no recorded value, and the repository records none. The ``frozen`` check
+       and ``make mask-compare`` take the rebuilt base as their reference. A rebuild that differs from the
+       release 1.1 run, after a new OpenROAD version (which the base's stage keys follow) or in a stage that is
+       not deterministic, would therefore pass every check with metal that does not fit the base layers of
+       release 1.1. A rebuild of the base seen during the review matched the release 1.1 run through placement
+       (the synthesized netlist, the placement DEF and the scan chain list have the same sha256), so the fault
+       is the missing check, not a known difference.
+     - serious
+     - The Makefile records the sha256 of the release 1.1 run's ``6_final.def``, which carries no date, and
+       ``make base`` fails when the rebuilt DEF differs from it (seen to fail with a wrong value). The rebuilt
+       DEF of ``091a342`` equals the release 1.1 run's byte for byte; its GDS differs only in the dates of the
+       header, and every layer's mask is equal (``runs/release_1_2.rst``).
+     - ``make base``, in every ``make signoff``
+   * - R54
+     - ``runs/group_drops_bench.rst`` names the unit bench ``tests/cases/run_group_drops_unit.sh``, which does
+       not exist, and says that nothing in the Makefile runs it, while ``make group-drops`` runs
+       ``tests/group_drops/run_group_drops.sh`` and ``make ci`` includes it. Its first open point is stale for
+       the same reason.
+     - minor
+     - The record now names the script, the target and the self-test.
+     - none (run record)
+
+The review found no fault in the patch's gate equations against the RTL (the next states of ``drop_seen`` and
+``group_drop`` agree for all 32 combinations of ``busy``, ``fifo_ready``, ``rst``, ``swap`` and ``drop_seen``,
+with the joined nets traced to their drivers in the release 1.1 netlist and the AO22's B inputs on the tie-low
+net), the power-up state of the two spare flops (a core reset clears both through the gates, and ``drop_seen``
+matters only while ``busy`` is 1, which a swap sets while it clears the mark), test mode (``reset_n`` is 1, and
+the spare flops capture D on every ``scan_clk`` edge and reach only the D logic of ``u_csr.error_count[4]``), the
+timing of the new paths (hold slack at least 24.7 ps at FF and setup slack at least 560.9 ps at SS, in both
+modes, from the review's timing run on the routed release 1.2 database with the parasitics that the sign-off
+command extracted from it), the cycle in which ``TAG_DROPS`` changes (two to five edges after ``GROUPS_SENT``),
+drops in different lanes, the drop of lane 3 on the next swap, ``COUNT_CLEAR`` and W1C of ``ERR`` between two
+drops and on the edge of the count, ``rst_rd_n`` and the FIFO's reset handshake in a group's writes, and the
+counter at 0xFFFF.

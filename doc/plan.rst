@@ -442,7 +442,7 @@ reset, so a reset of one side alone can neither create nor repeat a command; a c
 dropped.
 
 The tag FIFO has a reset on each side. A reset of either side freezes the write side at once (tags are then
-dropped and counted), asks the other side through a synchronizer to enter reset, and clears its own pointers
+dropped, and each group that loses one is counted), asks the other side through a synchronizer to enter reset, and clears its own pointers
 only after the other side has acknowledged. Each side leaves reset only after its own reset has ended and the
 other side's acknowledgement has returned to 0, so neither side ever sees the other's pointer jump. The
 ``rd``-domain output register is cleared only by ``rst_rd_n``; a tag on the port during a core reset completes
@@ -632,6 +632,174 @@ The own check reports the spares' cost on the routed database (``build/reports/s
 and share of the placed cells, cell area and its share, the core utilization with and without them inside the
 fixed outline, and their leakage at TT against the design's. The figures of the release 1.1 run are in
 ``runs/release_1_1.rst``.
+
+The spare flip-flops also cost hold buffers, through the clock tree rather than through paths of their own. The
+functional hold stages of the release 1.1 run inserted 1,998 buffers against 1,352 on the release 1.0 run, and
+the first session found 853 endpoints to repair against 482. With the same placement and the 76 spare clock pins
+taken off the tree before the clock tree stage, the first two sessions inserted 1,538 buffers for 559 endpoints
+(experiment 1 in ``runs/skew_cause.rst``). The spare sinks add 14 leaf clusters and make the register tree about
+4 ps slower, and three of the steps set by hand after the tree then come out one step different. The divider
+takes a fifth delay buffer, which makes the core-to-bond hold paths 8 ps harder at FF. Lane 2's shift register
+gate ends 10.7 ps after the core mean and its fill gates up to 14 ps before it, inside the gate step's 15 ps
+window, so 268 of its fill-to-shift paths need repair, against none without the spare clocks. The hang buffer of
+``u_sch1`` lands on a tap 40 ps ahead of the mean instead of 89.5 ps. The other 190 or so buffers come with the
+placement, which the fixed groups shift as a whole (every register moved by a median of 4.2 um, near a group or
+far from one). The rise of the core skew
+from 33.1 to 41.9 ps is not caused by the spares. 7.5 ps of it come from one register, lane 2's
+``u_rotate.first[24]``, which the tree builder left on a branch net one level above the leaves in the new
+placement, with or without the spare clocks on the tree. Without it the skew is 34.4 ps, and the spares lie
+inside the spread.
+
+A release that may change the base layers would build the tree without the spare flip-flops and connect their
+clock pins afterwards. Connected to the nearest register leaf right after the tree builder (experiment 2), they
+kept the hold figures of experiment 1, about 460 buffers fewer than the release 1.1 run (some 34 um2, half a point
+of the hold-buffer share), and the tree needs no leaf buffers of its own for them. The cost falls on the leaves
+that take them. Those registers came 1.1 ps later on average and 11.2 ps on the leaf that took the north groups
+06 and 11 from 43 to 62 um away, and two north groups became the latest pins, 4.5 ps more skew. That release
+would therefore give each group farther than about 20 um from a register leaf a small buffer of its own beside
+the group, hung on a tap as the macros are, before the hand-set steps run. Two changes of the tree step would
+help with or without spares, since both act on any change of placement: balancing each lane's fill gates against
+its own shift gate instead of each gate against the core mean, and moving a register that the tree builder
+leaves on a branch net to its nearest leaf. Neither was run, and the 1.1 base keeps its tree.
+
+Scan of used spares
+~~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop that a metal-only change puts into service stays out of the scan chains. Its SE and SI stay on
+the group's tie-low net, D and QN carry the function, and CLK stays on the core clock tree. Putting it on a chain
+in metal would take three new nets for each flop (SI from the chain, SE from the scan enable and QN to the next
+scan input) and would add a scan path from a nearby flop that is hold-critical in shift mode at FF. After the
+base layers are fixed, only spare buffers could repair that hold. The scan flush check (``make scan-flush``)
+lists the flops that the patch names as functional and not in scan, accepts exactly those, and fails on any other
+flop off a chain and on any spare flop on one.
+
+The cost of release 1.2 (``eco/group_drops.eco``), from ``make scan-flush`` on the ECO stage's
+``build/metal_eco/6_final.odb``, is 2 of the 9,527 functional flip-flops (0.021%) outside the 16 chains, which
+hold the other 9,525. The cells of the change, its 6 spares and the 2 counter gates that ``group_drop`` drives
+(``_53720_`` and ``_53838_``), have 31 signal pins, or 62 stuck-at faults of the 274,198 on the logic cells (two
+a pin, uncollapsed). A test with one capture cycle can neither load the two flops nor observe their D pins, so it
+detects 4 of the 62, the B and Y faults of ``_53838_``. No test detects 10 of them, on the pins that are tied or
+act only through a tie (B1 and B2 of the AO22, SI of both flops and their SE stuck at 0). The other 48 (0.018% of
+the logic's faults) need a sequential test of two to four capture cycles, which sets ``drop_seen``, then
+``group_drop``, and captures the error counter last. The loss reaches past those cells: with ``group_drop``
+unknown, the enable of ``u_csr.error_count[4]`` is unknown in a one-capture test, and 157 of the 356 stuck-at
+faults on the 48 cells that feed the counter's D pins need ``group_drop`` at a known value (a three-valued
+simulation of that cone, ``doc/design_review.rst``, R52), 149 of them on 42 cells outside the change. These counts
+follow from the netlist; the flow runs no test pattern generator, so no fault coverage is measured.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 changes one function on the base layers of release 1.1: ``TAG_DROPS`` counts groups with one or more
+dropped tags instead of dropped tags (``doc/interface.rst``, Tags). The change is made in the RTL with that
+reason, and in the layout by connecting spare cells in metal. Cells, their places, the clock tree, the ports
+and the outline are those of release 1.1, and only wires and vias on V1 and M2 to M7 change.
+
+Base database
+~~~~~~~~~~~~~
+
+The start database is release 1.1's ``6_final.odb``, built by release 1.1's own flow from its commit
+``091a342``. ``make base`` extracts that commit into ``build/base_1_1/`` with ``git archive`` and runs its own
+``make gds final`` there at 8 threads, the thread count of the release 1.1 run, so the flow of later commits
+never touches it. ``make signoff`` builds it first, and it needs the repository's history for that. The rebuilt
+base must give the release 1.1 run's ``6_final.def`` byte for byte (its sha256 is in the Makefile), or
+``make base`` stops; the GDS and the database carry dates and are not compared byte for byte.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The changed RTL adds two registers to the tagger and moves one counter's event. Synthesized with the flow's
+script and compared with release 1.1's netlist (``scripts/netlist_diff.py``, written by the ECO stage to
+``build/metal_eco/reports/netlist_diff.txt``), it has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Difference
+     - Function
+   * - register ``u_tagger.drop_seen`` added
+     - set by a dropped tag, cleared by a core reset or a swap; ``drop_seen <= !(rst || swap) && (drop_seen || drop)``
+   * - register ``group_drop`` added
+     - the first dropped tag of a group; ``group_drop <= drop && !drop_seen`` (``drop`` already includes ``!rst``)
+   * - ``u_csr.error_count[4]`` enable
+     - counts ``group_drop`` in place of ``tag_drop``; ``ERR.tag_drop`` keeps ``tag_drop``
+   * - two unnamed registers renumbered
+     - the same registers, numbered differently by synthesis (``_55287_``, ``_55288_`` to ``_55237_``, ``_55238_``)
+
+Every other difference is in the combinational cells that technology mapping gives (33,390 cells before, 33,366
+after). In the routed database the change needs two flip-flops and five gates, and the move of the counter's two
+enable gates from ``tag_drop`` to ``group_drop``. The existing nets that it joins are found by a pin on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Signal
+     - Pin on the net
+     - Function
+   * - ``drop_next``
+     - ``tag_drop$_SDFF_PP0_/D``
+     - ``busy && !fifo_ready && !rst``, the per-tag drop before its register
+   * - ``tag_drop_n``
+     - ``tag_drop$_SDFF_PP0_/QN``
+     - ``!tag_drop``; its loads whose fan-out reaches only ``u_csr.error_count[4]`` move to ``group_drop_n``
+   * - ``swap_n``
+     - ``place3227/Y``
+     - ``!swap``, buffered from the row buffer's swap register
+   * - ``reset_n``
+     - ``place2927/Y``
+     - ``!rst`` of the core domain (high in test mode)
+
+Patch
+~~~~~
+
+The patch (``eco/group_drops.eco``) uses six cells of the spare group ``south_09``, whose centre lies 16 um north
+of the tagger's drop logic. Its distance to the pins that the change joins, measured between cell centres by the
+ECO stage, is within the south region's plan figure of 31 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Spare (group ``south_09``)
+     - Function
+     - Pins joined, distance from the spare
+   * - ``invx2_0``
+     - ``drop_next_n``
+     - A on ``drop_next``: the AND3 that drives it 22.5 um, ``tag_drop``'s D 23.8 um
+   * - ``nand2x1_0``
+     - ``seen_clear = !(reset_n && swap_n)``
+     - A on ``reset_n``: nearest of its 57 loads 12.7 um; B on ``swap_n``: nearest of its 52 loads 6.6 um
+   * - ``aoi22x1_0``
+     - ``drop_seen_next``
+     - A1 and A2 on ``seen_clear``, B1 on ``drop_seen_n``, B2 on ``drop_next_n``: all within the group
+   * - ``sdfhx1_0``
+     - register ``drop_seen``
+     - D on ``drop_seen_next``, QN drives ``drop_seen_n``: within the group
+   * - ``ao22x1_0``
+     - ``group_drop_next = drop_next && !drop_seen``
+     - A1 on ``drop_next`` (as the inverter), A2 on ``drop_seen_n``; B1 and B2 stay tied low
+   * - ``sdfhx1_1``
+     - register ``group_drop``
+     - D on ``group_drop_next``, QN drives ``group_drop_n`` to the counter's enable gates 29.5 and 30.1 um away
+
+Nothing else connects: the AO22's second term stays on its tie, and the flip-flops' scan inputs and enables stay
+tied low, since the used flip-flops stay out of scan (Spare cells, Scan of used spares). The move of the counter's
+loads finds them by query: of the loads of ``tag_drop_n``, those whose fan-out reaches registers of
+``u_csr.error_count[4]`` alone (``_53838_/A1`` with one register, ``_53720_/A`` with fifteen). ``tag_drop`` keeps
+its loads into ``ERR`` and its scan path, so no cell is left without a load.
+
+ECO stage
+~~~~~~~~~
+
+``flow/spare_eco.tcl`` reads the start database and the patch, starts the incremental global route, takes the
+named spares off their ties, connects them, and checks that no cell was added, removed, moved or resized and that
+no output lost its last load. The changed nets lose their wires and get new guides from the incremental global
+route; the detailed router then routes them on M2 to M7, reaching the cells' M1 pins with V1 vias, and repairs
+what they break in their neighbours' wires. The stage writes ``build/metal_eco/6_final.odb``, its DEF, the lists
+of used spares and changed nets, and the reports; ``flow/gds.py`` streams the GDS from the DEF as before.
+Sign-off judges the result as a metal-only change with its ``frozen`` check against the start database.
 
 Power
 -----
