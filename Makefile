@@ -7,6 +7,17 @@ SHELL := /bin/bash
 
 DESIGN := cec
 BUILD := build/$(DESIGN)
+
+# Release 1.2: release 1.1's database (its own flow, from its commit) with a
+# metal-only change. The rebuilt base must give the DEF of the release 1.1
+# run byte for byte (its GDS and database carry dates, its DEF none).
+BASE_COMMIT := 091a342
+BASE_THREADS := 8
+BASE_DEF_SHA256 := 6e20cd1f99ae5db5c24d6f4113d4eacca181b8e5801cd20c09f9abd7316dc045
+BASE_DIR := build/base_1_1
+BASE_FINAL := $(BASE_DIR)/build/cec/6_final
+FINAL_BUILD := build/metal_eco
+ECO_PATCH := eco/group_drops.eco
 THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -253,16 +264,6 @@ FORCE:
 # from its commit, in a folder of their own, at the thread count of its run.
 # The ECO stage applies the patch in eco/ to that database with spare cells
 # and new wires on V1 and M2 to M7, and writes the final views of release 1.2.
-# The rebuilt base must give the DEF of the release 1.1 run byte for byte
-# (its GDS and database carry dates, its DEF none).
-BASE_COMMIT := 091a342
-BASE_THREADS := 8
-BASE_DEF_SHA256 := 6e20cd1f99ae5db5c24d6f4113d4eacca181b8e5801cd20c09f9abd7316dc045
-BASE_DIR := build/base_1_1
-BASE_FINAL := $(BASE_DIR)/build/cec/6_final
-FINAL_BUILD := build/metal_eco
-ECO_PATCH := eco/group_drops.eco
-
 .PHONY: base spare-eco
 base: $(BASE_DIR)/commit
 	cd $(BASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
