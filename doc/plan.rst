@@ -795,7 +795,8 @@ ECO stage
 
 ``flow/spare_eco.tcl`` reads the start database and the patch, starts the incremental global route, takes the
 named spares off their ties, connects them, and checks that no cell was added, removed, moved or resized and that
-no output lost its last load. The changed nets lose their wires and get new guides from the incremental global
+no output lost its last load. It then marks every spare, used or not, the flip-flops among them, and every tie
+net dont_touch, since no clock tree is built after it. The changed nets lose their wires and get new guides from the incremental global
 route; the detailed router then routes them on M2 to M7, reaching the cells' M1 pins with V1 vias, and repairs
 what they break in their neighbours' wires. The stage writes ``build/metal_eco/6_final.odb``, its DEF, the lists
 of used spares and changed nets, and the reports; ``flow/gds.py`` streams the GDS from the DEF as before.

@@ -143,3 +143,30 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,598
+   * - ``skew_cause.rst``, control and experiments 1 and 2 (spare clock pins off the tree; hung after it)
+     - first two hold sessions
+     - work folders of ``091a342``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``release_1_2.rst``, trial ECO on the release 1.1 run's database
+     - GDS, ``SIGNOFF PASS``
+     - work folder, ``eco/group_drops.eco`` before ``a1cfe42``
+     - +24.6
+     - 0
+     - +3.8 (func FF)
+     - 0
+     - 0
+     - 6,598
+   * - ``release_1_2.rst``, release 1.2 run
+     - GDS, ``SIGNOFF PASS``, hand-off
+     - ``7cb6017``
+     - +24.6
+     - 0
+     - +3.8 (func FF)
+     - 0
+     - 0
+     - 6,598
