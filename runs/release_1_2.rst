@@ -298,7 +298,8 @@ What was not run or is not met
   ``SIGNOFF PASS cec: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (``record`` passed against the
   renewed ``runs/signoff.csv``), and ``make own-checks-selftest`` gave ``OWN CHECKS SELFTEST PASS`` (all eight
   checks fail on their damaged copies, the mask comparison on an M1 wire and a gate cut drawn into the final
-  GDS, the unit bench on ``tests/group_drops/drop_wins_over_swap.patch``).
+  GDS, the unit bench on ``tests/group_drops/drop_wins_over_swap.patch``). ``.ci/run`` (``make ci``) from a new
+  clone of ``9d2a21b`` with an empty ``HOME`` passed in 641 s.
 - The requested ``[frozen] layers`` of V1 to M7 could not be used: the key holds the listed layers, and M1 cannot
   be held either, since every new V1 via lands on M1 (Trials). ``make mask-compare`` holds M1, landings apart, and
   every layer under it.
