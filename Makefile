@@ -30,10 +30,14 @@ PYTHON_EXE ?= python3
 # hashes of its scripts, inputs and previous database; the key is rewritten
 # only when that content differs, and the stage's database depends on the key.
 
-FLOW_SDC ?= constraints/cec_func.sdc
+# The flow builds one database for both grades at the faster one: the core clock of
+# the 1,200 MHz grade (832 ps) in synthesis and in every stage's constraints. Sign-off
+# judges it at both grades (signoff/cec.toml and signoff/cec_1200.toml).
+CORE_PERIOD_PS := 832
+FLOW_SDC ?= constraints/cec_1200_func.sdc
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_ENV := FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) \
-	FLOW_SDC="$(FLOW_SDC)" RTL_FILES="$(RTL_FILES)"
+	FLOW_SDC="$(FLOW_SDC)" RTL_FILES="$(RTL_FILES)" CORE_PERIOD_PS=$(CORE_PERIOD_PS)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_SCRIPTS := flow/kit.tcl flow/setup.tcl
 
@@ -61,7 +65,7 @@ define update_key
 endef
 
 $(BUILD)/keys/synth.key: design.json $(RTL_FILES) flow/kit.tcl flow/synth.tcl FORCE
-	$(call update_key,yosys -V)
+	$(call update_key,yosys -V; echo "core period $(CORE_PERIOD_PS) ps")
 
 $(BUILD)/1_synth.v: $(BUILD)/keys/synth.key
 	$(FLOW_ENV) yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
@@ -152,7 +156,7 @@ $(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
 	$(call stage_report,4_2_hold_SS,placement)
 
 # Shift mode has paths between trees that only it times
-SHIFT_SDC := constraints/cec_shift.sdc
+SHIFT_SDC := constraints/cec_1200_shift.sdc
 
 $(BUILD)/keys/shift.key: $(BUILD)/4_2_hold_SS.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl FORCE
 	$(call update_key,openroad -version)

@@ -3,13 +3,22 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ps: 1000 for the 1,000 MHz grade (level cec). The 1,200 MHz
+# grade's file, constraints/cec_1200_func.sdc, sets cec_core_period to 832 and reads
+# this file. cfg_clk is exactly twice the core period, bond_clk and mask_clk four times.
+if {[info exists ::cec_core_period]} {
+    set core_period $::cec_core_period
+} else {
+    set core_period 1000
+}
+
 # Hold the test controls at their functional values
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Core and register clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
 
 # Bond clock from the divide-by-4 register; defined on the buffer after it, not on the register output
 create_generated_clock -name bond_clk -source [get_ports core_clk] -divide_by 4 \
@@ -102,12 +111,14 @@ set_input_delay {*}$rd_io -min 0 $rd_scan_in
 set_output_delay {*}$rd_io -max 450 $rd_scan_out
 set_output_delay {*}$rd_io -min 0 $rd_scan_out
 
-# Bound the asynchronous reset inputs; each enters a two-stage synchronizer, so hold is not checked
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
+# Bound the asynchronous reset inputs to one core period; each enters a two-stage synchronizer, so hold is
+# not checked
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rd_n}]
 
-# Bound the tag FIFO crossings to one core period; Gray pointers and reset handshakes pass synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rd_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks core_clk]
+# Bound the tag FIFO crossings to one core period, the write pointer's shortest step; Gray pointers and reset
+# handshakes pass synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rd_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks core_clk]

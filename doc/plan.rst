@@ -802,6 +802,108 @@ what they break in their neighbours' wires. The stage writes ``build/metal_eco/6
 of used spares and changed nets, and the reports; ``flow/gds.py`` streams the GDS from the DEF as before.
 Sign-off judges the result as a metal-only change with its ``frozen`` check against the start database.
 
+The 1,200 MHz grade
+-------------------
+
+Release 2.0 builds the same block, outline and macros for a 1.2 GHz core clock on new base layers, and one
+database signs off at both grades: level ``cec`` (``signoff/cec.toml``, 1.0 GHz) and level ``cec_1200``
+(``signoff/cec_1200.toml``, 1.2 GHz). Both configurations include their locked limits and
+``signoff/cec_common.toml`` (macros, crossings, port budgets that both grades share, the files of the build).
+
+Constraints
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Level ``cec``
+     - Level ``cec_1200``, bound
+     - Level ``cec_1200``, constrained and simulated
+   * - ``core_clk``
+     - 1.0 ns
+     - 0.8333 ns
+     - 0.832 ns
+   * - ``cfg_clk`` (2:1, edge-aligned)
+     - 2.0 ns
+     - 1.6667 ns
+     - 1.664 ns
+   * - ``bond_clk``, ``mask_clk`` (4:1, generated)
+     - 4.0 ns
+     - 3.3333 ns
+     - 3.328 ns
+   * - ``rd_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_clk`` (shift mode)
+     - 10 ns
+     - 10 ns
+     - 8.32 ns (ten core periods)
+
+The bench builds ``core_clk`` from two half periods with 1 ps precision, so the grade runs at 832 ps, the
+largest period under the bound whose half is a whole number of ps; ``cfg_clk`` is exactly twice it, so that the
+timer finds the common period of the two. ``constraints/cec_func.sdc`` and ``cec_shift.sdc`` read the core period
+from ``cec_core_period`` (1000 ps when unset); ``constraints/cec_1200_func.sdc`` and ``cec_1200_shift.sdc`` set it
+to 832 and read them. Every budget in ns stays: the west stream's 450 ps and the strobes' 550 ps input delays,
+AXI 1.0 ns, the mask bus window, the tags. What follows the period: ``cfg_clk``; the tag FIFO's crossing bound,
+one core period (832 ps: the write pointer can step on consecutive core edges); the reset inputs' bound, one core
+period; in shift mode ``scan_clk`` at ten core periods and the tester budget, a fifth of it (1.664 ns).
+``design_1200.json`` states the grade's clocks for the bench and sign-off's design checks.
+
+The flow builds for the faster grade: synthesis maps for 832 ps (``CORE_PERIOD_PS`` in the Makefile) and every
+stage reads the grade's SDC. Hold does not depend on the period except through ``mask_clk``'s window, whose
+hold margin is smaller at 1.2 GHz (0.33 ns against 0.5 ns), so the 1.2 GHz constraints cover the 1.0 GHz ones.
+
+Gap before any change
+~~~~~~~~~~~~~~~~~~~~~
+
+``runs/grade_1200_trial.rst``: release 1.2's netlist (synthesis at 832 ps gave the same file) placed at 832 ps
+with ideal clocks. Starting utilization on level ``cec``'s outline 55.99% (plan: 56%). Every path class keeps
+67 ps or more at placement except the west stream inputs (+0.1 ps, eight cells of the loader's header check after
+the port). Release 1.1 lost 39 ps on that class between placement and sign-off (+63.8 to +24.6 ps at 1.0 ns),
+which would leave it near -39 ps at 832 ps, the strobes near +28 ps and ``ms_tready`` near +48 ps.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+West stream inputs (fail). The loader gets an input register: ``ms_tdata``, ``ms_tvalid`` (as the beat taken)
+and ``ms_tlast`` go straight into flip-flops, and the record parser works on that register one cycle later, with
+the load window delayed by the same cycle. ``ms_tready`` is decoded from the parser's next state, so the port
+takes beats in exactly the cycles in which release 1.2's loader takes them and every beat in the register is
+parsed; the bench's acceptance checks see no change. The store writes leave one cycle later: the last write
+reaches the macros in the third cycle after the window closes, one cycle before ``lane_start`` and the schedule
+read, which the sequencer starts at ``close_age`` 3 (the lanes' and the schedule's assertions check that no write
+meets a read). The port path becomes a buffer and a flip-flop; the header check moves to a register-to-register
+path of 802 ps. The new port path is ``ms_tready``: from the parser's registers through the header check to the
+output, inside the 352 ps that its 450 ps budget leaves; it is judged at placement.
+
+Strobes (+67.1 ps at placement). No RTL change (the strobe register is the first of the counted chain). The strobe
+registers stand by their pins and their input buffers are the first candidates for SLVT if the routed figure
+falls under 20 ps.
+
+Macros (G5). With ideal clocks the paths into the macros keep +181.6 ps and those out of them +153.7 ps. A macro
+clock that leads the register mean by t takes t from the first and gives it to the second. Release 1.2's
+schedule (55 to 80 ps early at sign-off, stage aim 88 ps) was set for hold into the macros at FF; at 832 ps it
+leaves setup into them about +15 ps after the tree. The grade's schedule balances the two setup figures, with
+what the tree and wires take from each left to the measurement: the window at sign-off is 15 to 45 ps early
+(aim 30 ps), and the stage aims at 38 ps (sign-off keeps 75 to 84% of the stage's offset, Measured SRAM and
+cfg schedules). Hold into the macros, which needs about 50 ps at every corner, is then paid by hold buffers on
+their inputs. The offset table of the clock report gives setup and hold slack into each macro at SS and FF.
+
+Spare flip-flops (release 1.1's finding, ``runs/skew_cause.rst``). The 76 spare flip-flops come off the core
+tree before the tree builder runs and are hung on their nearest register leaf after it, ahead of the hand-set
+steps, as in experiment 2 there.
+
+Other classes: no change. The swap register drives the shift halves' loads and clock gates at +220.6 ps; it is
+duplicated only if a routed report shows the class failing. Pipelining inside the lane decode is not needed at
+placement.
+
+If a class still fails after routing and the ECO stage, the next attempt names its path and fixes its cause;
+after three attempts the best period and what limits it are listed as pending rows of ``cec_1200``, and level
+``cec`` is signed off on the new database.
+
 Power
 -----
 

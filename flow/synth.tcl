@@ -45,7 +45,7 @@ dfflibmap {*}$slow_lib_args {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for 1000 ps at the slow corner
+# Map logic for the flow's core period at the slow corner
 # Yosys's on-disk cache of merged libraries lost the inverters and buffers
 # (ABC's &nf then stopped without a message), so ABC reads the Liberty files itself.
 libcache -scl -disable
@@ -55,7 +55,7 @@ puts $handle "set_driving_cell $port_buffer"
 puts $handle "set_load 3.898"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$slow_lib_args {*}$dont_use_args \
-    -constr $constraint_file -D 1000
+    -constr $constraint_file -D $::env(CORE_PERIOD_PS)
 puts "synth: logic mapped"
 
 # Clean up and tie constants
