@@ -8,16 +8,14 @@ SHELL := /bin/bash
 DESIGN := cec
 BUILD := build/$(DESIGN)
 
-# Release 1.2: release 1.1's database (its own flow, from its commit) with a
-# metal-only change. The rebuilt base must give the DEF of the release 1.1
-# run byte for byte (its GDS and database carry dates, its DEF none).
-BASE_COMMIT := 091a342
-BASE_THREADS := 8
-BASE_DEF_SHA256 := 6e20cd1f99ae5db5c24d6f4113d4eacca181b8e5801cd20c09f9abd7316dc045
-BASE_DIR := build/base_1_1
-BASE_FINAL := $(BASE_DIR)/build/cec/6_final
-FINAL_BUILD := build/metal_eco
-ECO_PATCH := eco/group_drops.eco
+# Release 2.0: one database, built by the flow below at the 1,200 MHz grade,
+# signed off at both grades. Each grade is a sign-off level with its own
+# constraints: cec (1.0 GHz, constraints/cec_*.sdc) and cec_1200 (1.2 GHz,
+# constraints/cec_1200_*.sdc).
+LEVELS := cec cec_1200
+PERIOD_cec := 1000
+PERIOD_cec_1200 := 832
+FINAL_BUILD := $(BUILD)
 THREADS ?= 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
@@ -89,6 +87,7 @@ $(BUILD)/keys/place.key: $(BUILD)/3_pdn.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow
 
 $(BUILD)/4_place.odb: $(BUILD)/keys/place.key
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+	$(call class_report,4_place,placement,0)
 
 $(BUILD)/keys/place_image.key: $(BUILD)/4_place.odb flow/layout_image.py FORCE
 	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
@@ -117,6 +116,14 @@ define stage_report
 	done
 endef
 
+# Worst setup path of each path class at SS: $(1) stage, $(2) parasitics,
+# $(3) 1 once the clock tree is built (flow/path_classes.tcl)
+define class_report
+	@$(FLOW_ENV) FLOW_CORNERS=SS REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_LABEL=$(1) CLOCK_TREE_BUILT=$(3) \
+		$(OPENROAD) flow/path_classes.tcl > $(BUILD)/logs/$(1)_classes.log 2>&1 || exit 1; \
+	grep '^classes:' $(BUILD)/logs/$(1)_classes.log
+endef
+
 $(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl \
 		flow/spare_plan.tcl FORCE
 	$(call update_key,openroad -version)
@@ -130,6 +137,7 @@ $(BUILD)/keys/cts.key: $(BUILD)/4_1_scan.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow
 $(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 	$(call stage_report,4_2_cts,placement)
+	$(call class_report,4_2_cts,placement,1)
 
 # Repair hold at both corners, then the generated clocks' paths at the fast
 # corner and at the slow one, each loaded alone
@@ -154,6 +162,7 @@ $(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
 	$(FLOW_ENV) FLOW_CORNERS=SS HOLD_INPUT=4_2_hold_FF.odb HOLD_OUTPUT=4_2_hold_SS.odb \
 		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_SS.log
 	$(call stage_report,4_2_hold_SS,placement)
+	$(call class_report,4_2_hold_SS,placement,1)
 
 # Shift mode has paths between trees that only it times
 SHIFT_SDC := constraints/cec_1200_shift.sdc
@@ -170,6 +179,7 @@ $(BUILD)/keys/grt.key: $(BUILD)/4_3_shift.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flo
 $(BUILD)/5_1_grt.odb: $(BUILD)/keys/grt.key
 	$(FLOW_ENV) $(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 	$(call stage_report,5_1_grt,global_route)
+	$(call class_report,5_1_grt,global_route,1)
 
 $(BUILD)/keys/route.key: $(BUILD)/5_1_grt.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/route.tcl FORCE
 	$(call update_key,openroad -version)
@@ -221,31 +231,44 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(BUILD)/6_final.def $(DESIGN) \
 		$(BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(BUILD)/logs/6_final_gds.log
 
-# Write the hand-off views for the chip top and read each one back
-# The offset table and the hold-buffer share come from the own checks
-# (make own-checks), which make signoff runs first; the hand-off fails without
-# them. handoff-selftest damages copies of two late models and an early one and
-# passes only when the model check fails on both damaged arcs of each, and
-# when the pair check fails with a late model read as the early one.
+# Write the hand-off views for the chip top and read each one back, for each
+# grade into build/cec/handoff/LEVEL. The offset table and the hold-buffer
+# share come from the own checks (make own-checks), which make signoff runs
+# first; the hand-off fails without them. handoff-selftest damages copies of
+# two late models and an early one of each grade and passes only when the
+# model check fails on both damaged arcs of each, and when the pair check
+# fails with a late model read as the early one.
 .PHONY: handoff handoff-selftest
-handoff: $(FINAL_BUILD)/handoff/cec_FF.lib
+handoff: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(level)/cec_FF.lib)
 
-OWN_REPORTS := build/reports/clock_report.rst build/reports/cell_shares.rst
-HANDOFF_ENV := FLOW_DIR=flow BUILD_DIR=$(FINAL_BUILD) BASE_ODB=$(BASE_FINAL).odb DESIGN_TOP=$(DESIGN) THREADS=4 FUNC_SDC=constraints/cec_func.sdc \
-	SHIFT_SDC=$(SHIFT_SDC) CLOCK_REPORT=build/reports/clock_report.rst CELLS_REPORT=build/reports/cell_shares.rst
+CELLS_REPORT_FILE := build/reports/cell_shares.rst
+HANDOFF_ENV = FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 HANDOFF_LEVEL=$(1) \
+	CORE_PERIOD_PS=$(PERIOD_$(1)) CLOCK_REPORT=build/reports/$(1)/clock_report.rst CELLS_REPORT=$(CELLS_REPORT_FILE)
 
-$(OWN_REPORTS):
+build/reports/%/clock_report.rst:
 	@echo "handoff: FAIL no $@; make own-checks writes it"; exit 1
 
-$(FINAL_BUILD)/keys/handoff.key: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.gds constraints/cec_func.sdc $(SHIFT_SDC) \
-		flow/kit.tcl flow/handoff.tcl flow/handoff.sh flow/timing_model.tcl $(OWN_REPORTS) FORCE
-	$(call update_key,openroad -version)
+$(CELLS_REPORT_FILE):
+	@echo "handoff: FAIL no $@; make own-checks writes it"; exit 1
 
-$(FINAL_BUILD)/handoff/cec_FF.lib: $(FINAL_BUILD)/keys/handoff.key
-	$(HANDOFF_ENV) flow/handoff.sh 2>&1 | tee $(FINAL_BUILD)/logs/7_handoff.log
+define handoff_rules
+$(BUILD)/keys/handoff_$(1).key: $(BUILD)/6_final.odb $(BUILD)/6_final.gds constraints/$(1)_func.sdc \
+		constraints/$(1)_shift.sdc constraints/cec_func.sdc constraints/cec_shift.sdc flow/kit.tcl flow/handoff.tcl \
+		flow/handoff.sh flow/timing_model.tcl build/reports/$(1)/clock_report.rst $(CELLS_REPORT_FILE) FORCE
+	$$(call update_key,openroad -version)
 
-handoff-selftest: $(FINAL_BUILD)/handoff/cec_FF.lib
-	$(HANDOFF_ENV) HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(FINAL_BUILD)/logs/7_handoff_selftest.log
+$(BUILD)/handoff/$(1)/cec_FF.lib: $(BUILD)/keys/handoff_$(1).key
+	@mkdir -p $(BUILD)/logs
+	$(call HANDOFF_ENV,$(1)) flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_$(1).log
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff-selftest: handoff
+	@for level in $(LEVELS); do \
+		period=$$([ $$level = cec ] && echo $(PERIOD_cec) || echo $(PERIOD_cec_1200)); \
+		FLOW_DIR=flow BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN) THREADS=4 HANDOFF_LEVEL=$$level CORE_PERIOD_PS=$$period \
+			HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_selftest_$$level.log || exit 1; \
+	done
 
 # Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
@@ -262,72 +285,28 @@ clean-flow:
 FORCE:
 
 # ---------------------------------------------------------------------------
-# Release 1.2: a metal-only change on the release 1.1 database
+# Metal-only ECO on this release's database, for the next change
 # ---------------------------------------------------------------------------
-# The base layers are those of release 1.1, built by release 1.1's own flow
-# from its commit, in a folder of their own, at the thread count of its run.
-# The ECO stage applies the patch in eco/ to that database with spare cells
-# and new wires on V1 and M2 to M7, and writes the final views of release 1.2.
-.PHONY: base spare-eco
-base: $(BASE_DIR)/commit
-	cd $(BASE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
-		make gds final THREADS=$(BASE_THREADS)
-	@sha256sum $(BASE_FINAL).gds | sed 's/^/base: GDS sha256 /'
-	@digest=$$(sha256sum < $(BASE_FINAL).def | cut -d' ' -f1); \
-	if [ "$$digest" != "$(BASE_DEF_SHA256)" ]; then \
-		echo "base: FAIL the DEF's sha256 $$digest is not release 1.1's $(BASE_DEF_SHA256)"; exit 1; \
-	fi; \
-	echo "base: the DEF equals release 1.1's (sha256 $$digest)"
+# A later metal-only release applies a patch in eco/ (the grammar of
+# doc/plan.rst, Metal-only change of release 1.2) to this release's routed
+# database with spare cells and new wires on V1 and M2 to M7, in a folder of
+# its own: make spare-eco ECO_PATCH=eco/NAME.eco. No patch is applied in
+# release 2.0.
+ECO_BUILD := build/metal_eco
+ECO_START := $(BUILD)/6_final.odb
+ECO_PATCH ?=
+.PHONY: spare-eco
 
-# Extract the release 1.1 tree once for each commit
-$(BASE_DIR)/commit: FORCE
-	@if [ "$$(cat $@ 2>/dev/null)" != "$$(git rev-parse $(BASE_COMMIT))" ]; then \
-		echo "base: extracting commit $(BASE_COMMIT) into $(BASE_DIR)"; \
-		rm -rf $(BASE_DIR); \
-		mkdir -p $(BASE_DIR); \
-		git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
-		git rev-parse $(BASE_COMMIT) > $@; \
-	fi
-
-$(BASE_FINAL).odb: base ;
-
-# Compare the changed RTL's netlist with release 1.1's before the patch
-$(FINAL_BUILD)/keys/spare_eco.key: $(BASE_FINAL).odb $(BUILD)/1_synth.v $(ECO_PATCH) flow/kit.tcl flow/spare_eco.tcl \
-		scripts/netlist_diff.py FORCE
+$(ECO_BUILD)/keys/spare_eco.key: $(ECO_START) $(ECO_PATCH) flow/kit.tcl flow/spare_eco.tcl FORCE
+	@if [ -z "$(ECO_PATCH)" ]; then echo "spare-eco: FAIL name the patch, make spare-eco ECO_PATCH=eco/NAME.eco"; exit 1; fi
 	$(call update_key,openroad -version)
 
-$(FINAL_BUILD)/6_final.odb: $(FINAL_BUILD)/keys/spare_eco.key
-	@mkdir -p $(FINAL_BUILD)/logs $(FINAL_BUILD)/reports
-	$(PYTHON) scripts/netlist_diff.py $(BASE_DIR)/build/cec/1_synth.v $(BUILD)/1_synth.v \
-		| tee $(FINAL_BUILD)/reports/netlist_diff.txt
-	FLOW_DIR=flow BUILD_DIR=$(FINAL_BUILD) THREADS=$(THREADS) ECO_START=$(BASE_FINAL).odb ECO_PATCH=$(ECO_PATCH) \
-		$(OPENROAD) flow/spare_eco.tcl 2>&1 | tee $(FINAL_BUILD)/logs/6_eco.log
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/keys/spare_eco.key
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	FLOW_DIR=flow BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) \
+		$(OPENROAD) flow/spare_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/6_eco.log
 
-spare-eco: $(FINAL_BUILD)/6_final.odb
-
-$(FINAL_BUILD)/keys/gds.key: $(FINAL_BUILD)/6_final.odb flow/gds.py FORCE
-	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
-
-$(FINAL_BUILD)/6_final.gds: $(FINAL_BUILD)/keys/gds.key
-	$(PYTHON_EXE) flow/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(FINAL_BUILD)/6_final.def $(DESIGN) \
-		$(FINAL_BUILD)/6_final.lefs $@ $(KIT_GDS) 2>&1 | tee $(FINAL_BUILD)/logs/6_final_gds.log
-
-$(FINAL_BUILD)/keys/final_image.key: $(FINAL_BUILD)/6_final.odb flow/layout_image.py FORCE
-	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
-
-$(FINAL_BUILD)/6_final.png: $(FINAL_BUILD)/keys/final_image.key
-	$(PYTHON_EXE) flow/layout_image.py route $(KIT_DIR)/KLayout/asap7.lyt $(FINAL_BUILD)/6_final.def \
-		$(FINAL_BUILD)/6_final.lefs $@ > $(FINAL_BUILD)/logs/6_final_image.log
-	@grep '^image:' $(FINAL_BUILD)/logs/6_final_image.log
-
-$(FINAL_BUILD)/keys/final_small_image.key: $(FINAL_BUILD)/6_final.odb $(ECO_PATCH) flow/layout_image.py FORCE
-	$(call update_key,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
-
-$(FINAL_BUILD)/6_final_small.png: $(FINAL_BUILD)/keys/final_small_image.key
-	$(PYTHON_EXE) flow/layout_image.py small $(FINAL_BUILD)/6_final.def $(FINAL_BUILD)/6_final.lefs $@ \
-		--used $(FINAL_BUILD)/used_spares.txt --nets $(FINAL_BUILD)/changed_nets.txt \
-		> $(FINAL_BUILD)/logs/6_final_small_image.log
-	@grep '^image:' $(FINAL_BUILD)/logs/6_final_small_image.log
+spare-eco: $(ECO_BUILD)/6_final.odb
 
 # ---------------------------------------------------------------------------
 # Own checks: what signoff does not measure
@@ -337,16 +316,15 @@ $(FINAL_BUILD)/6_final_small.png: $(FINAL_BUILD)/keys/final_small_image.key
 # copy and passes only when every one of them fails for the damage.
 
 CHECK_ODB ?= $(FINAL_BUILD)/6_final.odb
-
-# The scan chains and the floorplan of release 1.2 are those of its base
-export SCAN_CHAIN_LIST ?= $(BASE_DIR)/build/cec/scan_chains.txt
-export CELLS_FLOORPLAN_ODB ?= $(BASE_DIR)/build/cec/2_floorplan.odb
 CHECK_SPEF_DIR ?=
 CHECK_THREADS := 4
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
-OWN_CHECKS := clock-report cell-shares spare-check scan-flush xprop-check sync-lag group-drops mask-compare
+# The clock report times the database at each grade; the other checks do not
+# depend on the period and run once.
+CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
+OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+.PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) mask-compare
 
 own-checks:
 	@failed=""; \
@@ -356,12 +334,15 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-clock-report:
-	CLOCK_ODB=$(CHECK_ODB) CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_THREADS=$(CHECK_THREADS) \
+clock-report: $(CLOCK_REPORTS)
+
+$(CLOCK_REPORTS): clock-report-%:
+	CLOCK_LEVEL=$* CLOCK_ODB=$(CHECK_ODB) CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR) CLOCK_THREADS=$(CHECK_THREADS) \
+		CLOCK_REPORT=build/reports/$*/clock_report.rst CLOCK_DATA_DIR=build/reports/$*/clock \
 		$(CHECK_OPENROAD) scripts/clock_report.tcl
 
 cell-shares:
-	CELLS_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/cell_shares.tcl
+	CELLS_ODB=$(CHECK_ODB) CELLS_REPORT=$(CELLS_REPORT_FILE) $(CHECK_OPENROAD) scripts/cell_shares.tcl
 
 spare-check:
 	SPARES_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/spare_check.tcl
@@ -378,20 +359,23 @@ sync-lag:
 group-drops:
 	tests/group_drops/run_group_drops.sh
 
-# Compare the masks of the final GDS with the base's: only V1 to M7 may differ
-MASK_BASE ?= $(BASE_FINAL).gds
-MASK_FINAL ?= $(FINAL_BUILD)/6_final.gds
+# After a metal-only ECO, compare the masks of its GDS with the start's: only
+# V1 to M7 may differ
+MASK_BASE ?= $(BUILD)/6_final.gds
+MASK_FINAL ?= $(ECO_BUILD)/6_final.gds
 
 mask-compare:
 	@mkdir -p build/reports
 	$(PYTHON_EXE) scripts/mask_compare.py $(MASK_BASE) $(MASK_FINAL) build/reports/mask_compare.rst
 
+# The clock check's damage is timed at both grades; the mask comparison's
+# damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock cells spares scan xprop sync groups mask; do \
+	for check in clock clock_1200 cells spares scan xprop sync groups mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
-			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(MASK_BASE) MASK_FINAL=$(MASK_FINAL) PYTHON_EXE=$(PYTHON_EXE) \
-			scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
+			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds MASK_FINAL=$(BUILD)/6_final.gds \
+			PYTHON_EXE=$(PYTHON_EXE) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS SELFTEST FAIL$$failed"; exit 1; fi; \
 	echo "OWN CHECKS SELFTEST PASS"
@@ -405,23 +389,31 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci verify early signoff
 
-# Run the bench, coverage and mutants under the sign-off command
+# Run the bench, coverage and mutants under the sign-off command, at each grade
 verify:
-	signoff run signoff/cec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out build/signoff/verify
+	@for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+			--out build/signoff/verify_$$level || exit 1; \
+	done
 
-# Judge constraints and taps on the placed database in both modes
+# Judge constraints and taps on the placed database in both modes, at each grade
 early: $(BUILD)/4_place.odb
-	signoff run signoff/cec.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	@for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) \
+			--out build/signoff/early_$$level || exit 1; \
+	done
 
 # Test command of the repository
 ci: verify place place-check early xprop-check group-drops
 
-# Sign off the routed design: the sign-off command, the own checks on its
-# parasitics, and the hand-off views with the self-test of their model check
-signoff: $(BUILD)/1_synth.v $(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/6_final.png $(FINAL_BUILD)/6_final_small.png
+# Sign off the routed design at both grades: the sign-off command for each
+# level, the own checks on its parasitics, and the hand-off views of each
+# grade with the self-test of their model check
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
 	@status=0; \
-	signoff run signoff/cec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cec || status=1; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \

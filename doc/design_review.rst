@@ -359,3 +359,76 @@ command extracted from it), the cycle in which ``TAG_DROPS`` changes (two to fiv
 drops in different lanes, the drop of lane 3 on the next swap, ``COUNT_CLEAR`` and W1C of ``ERR`` between two
 drops and on the edge of the count, ``rst_rd_n`` and the FIFO's reset handshake in a group's writes, and the
 counter at 0xFFFF.
+
+Review of the 1,200 MHz grade
+-----------------------------
+
+Seven findings on the plan of the 1,200 MHz grade (release 2.0), found by reading the requirements, the plan
+with its section on the grade, the grade's limits, the interface specification, the offset table and the bench
+against the grade's budgets. Each row names the fix and the run that covers it; the runs are in ``runs/`` and
+``doc/plan.rst``, The 1,200 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench builds ``core_clk`` from two half periods with 1 ps precision: at 0.8333 ns the half period
+       runs as 417 ps, the bench's 2-period ``mask_clk`` check sees 1.668 ns against 1.6666 ns (1.4 ps outside
+       its 1 ps tolerance) in every run, and the cycle count drifts by one every 1,190 cycles.
+     - serious
+     - The grade is constrained and simulated at 0.832 ns (``design_1200.json``,
+       ``constraints/cec_1200_*.sdc``), under the locked bound of 0.8333 ns.
+     - ``signoff run signoff/cec_1200.toml --only lock,design,bench``: 16 of 16 items passed on release 1.2's
+       RTL and on the grade's RTL
+   * - G2
+     - Core and cfg periods that are not exactly 2:1 (833.3 and 1,666.7 ps) put the second core edge 0.1 ps
+       before the cfg edge; the timer finds no common period and times every core-to-cfg path against 0.1 ps.
+     - serious
+     - ``cfg_clk`` is exactly twice the core period in the SDC (1,664 ps).
+     - ``runs/grade_1200_trial.rst``: core to cfg +438.0 ps at placement, captured one core period after the
+       launch
+   * - G3
+     - ``scan_clk`` at 10 ns in the constraints and 8.33 ns in the bench (ten core periods) breaks the design
+       check that some run applies each clock's period within 1%.
+     - serious
+     - ``scan_clk`` is constrained and stated at 8.32 ns for the grade (``constraints/cec_1200_shift.sdc``,
+       ``design_1200.json``); the tester budget is a fifth of it.
+     - ``signoff run signoff/cec_1200.toml --only lock,design,bench``: design 14 of 14 items passed
+   * - G4
+     - The locked bench fixes the strobe latency (7 to 10 cycles by divider phase), the group start and the
+       cycles in which payload may be accepted; one more stage on the strobe chain or a second register on
+       ``tg_*`` fails every run that sends a group.
+     - serious
+     - The strobe chain keeps its cycle counts. The one RTL change of the grade is an input register on the
+       mask stream, with ``ms_tready`` decoded from the parser's next state, so acceptance is unchanged but for
+       one case stated in ``doc/interface.rst``.
+     - Locked bench runs pass at 0.832 ns and 1.0 ns on the grade's RTL (``--only lock,design,bench`` of both
+       levels); coverage 100% lines and branches, mutants 29 of 30 and 20 of 20
+   * - G5
+     - Setup into the macros keeps about +15 ps at 832 ps with release 1.2's offsets (55 to 80 ps early),
+       against about +140 ps out of them.
+     - serious
+     - The SRAM schedule aims at 30 ps early at sign-off (window 15 to 45 ps), from the trial's paths into and
+       out of the macros; hold into the macros is paid with hold buffers.
+     - The offset table of the clock report at both grades, with setup and hold slack into and out of each
+       macro at SS and FF
+   * - G6
+     - The tag FIFO's crossing bound of 1,000 ps lets two Gray steps of the write pointer overlap at the
+       reader when the core edges are 832 ps apart.
+     - serious
+     - The crossing bound is one core period of the grade (``set_max_delay $core_period`` in
+       ``constraints/cec_func.sdc``, 832 ps at the grade).
+     - The ``cec_1200`` SDC and the max-delay paths of its sign-off run
+   * - G7
+     - The outline of level ``cec`` was set by 56% starting utilization of its freeze netlist; the grade's
+       netlist cannot grow the die.
+     - minor
+     - The die binds; the grade reports its own starting utilization against 56%.
+     - Floorplan of the grade's netlist: 56.03% (``runs/grade_1200_trial.rst``: 55.99% for release 1.2's
+       netlist)

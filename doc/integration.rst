@@ -7,25 +7,33 @@ These notes are for the chip top that instantiates ``cec``. The ports, records a
 Clocks
 ------
 
+One part serves two grades: the same GDS, LEF, netlist and parasitics are signed off at a 1.0 GHz core clock
+(level ``cec``) and at 1.2 GHz (level ``cec_1200``). Take the SDC and the timing models of your grade (Views).
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 16 16 53
 
    * - Clock
-     - Frequency
+     - 1,000 MHz grade
+     - 1,200 MHz grade
      - Requirement at the top
    * - ``core_clk``
      - 1.0 GHz
+     - 1.2 GHz (832 ps)
      - from the sensor PLL
    * - ``cfg_clk``
      - 500 MHz
+     - 601 MHz (1,664 ps)
      - from the same PLL, divided by 2 and edge-aligned with ``core_clk``; paths between the two are timed, so
        the top must balance the two clock ports to within the budgets it gives the block
    * - ``rd_clk``
      - 400 MHz
+     - 400 MHz
      - asynchronous; it must run during a core reset, because the tag FIFO's reset handshake needs both sides
    * - ``scan_clk``
      - 100 MHz
+     - up to 120 MHz (8.32 ns)
      - scan shift only, with ``test_mode`` at 1
 
 ``bond_clk`` is made inside the block. The pixel die receives ``mask_clk``, which rises three core cycles after

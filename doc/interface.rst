@@ -215,6 +215,13 @@ beats at once, and payload beats only while the store is free of lane reads (the
 dictionary fill holds ``ms_tready`` at 0 while it writes its ``count`` entries, one per core cycle of the
 window.
 
+Since release 2.0 the loader registers each accepted beat and parses it in the next cycle, and ``ms_tready``
+is decided without the header's range check (``start + count`` over 256). One case shows at the port: after a
+header that fails only that check, the next beat is a discarded one, but while the load window is closed
+``ms_tready`` stays 0 for one cycle more before it is accepted (release 1.2 accepted it at once). Acceptance is
+unchanged in every other case, and the writes into the store, the record errors and their count come one core
+cycle later than in release 1.2.
+
 Store formats
 -------------
 

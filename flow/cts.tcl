@@ -122,6 +122,31 @@ foreach iterm $detached {
 }
 puts "cts: [llength $detached] clock pins taken off the core tree"
 
+# Take the spare flip-flops off the core tree
+# Their clock pins would add leaf clusters far from the logic and slow the
+# register tree by some ps, which moves the hand-set steps below (release 1.1,
+# runs/skew_cause.rst). Each is hung on its nearest register leaf once the
+# tree is built.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "cts: spare flip-flop [$inst getName] has no clock net"
+    }
+    if {[$iterm getNet] ne $core_root_net} {
+        error "cts: spare flip-flop [$inst getName] is clocked by [[$iterm getNet] getName], not the core root"
+    }
+    odb::dbITerm_disconnect $iterm
+    lappend spare_clocks $iterm
+}
+if {![llength $spare_clocks]} {
+    error "cts: no spare flip-flop found"
+}
+puts "cts: [llength $spare_clocks] spare flip-flops taken off the core tree"
+
 # Build the trees
 # Buffers may stand where the tree wants them, over macros too, and are
 # legalized into the nearest rows; avoiding the lane band instead moved
@@ -182,6 +207,37 @@ dict for {tree drivers} $leaf_drivers {
     }
 }
 puts "cts: $moved_sinks sinks moved to a nearer leaf"
+
+# Hang the spare flip-flops on their nearest register leaf
+# The tree builder clustered the registers without them; each spare clock
+# pin joins the leaf buffer nearest to it, ahead of the hand-set steps.
+set register_leaves {}
+dict for {tree drivers} $leaf_drivers {
+    if {[string match core_clock_regs* $tree]} {
+        set register_leaves [concat $register_leaves $drivers]
+    }
+}
+if {![llength $register_leaves]} {
+    error "cts: no register leaf of the core tree found for the spare flip-flops"
+}
+set farthest_spare 0.0
+foreach iterm $spare_clocks {
+    set inst [$iterm getInst]
+    set best_net ""
+    set best_distance 1e9
+    foreach entry $register_leaves {
+        lassign $entry net driver
+        set distance [distance_um $driver $inst]
+        if {$distance < $best_distance} {
+            set best_net $net
+            set best_distance $distance
+        }
+    }
+    odb::dbITerm_connect $iterm $best_net
+    set farthest_spare [expr {max($farthest_spare, $best_distance)}]
+}
+puts [format "cts: %d spare flip-flops hung on register leaves, farthest %.1f um from its leaf buffer" \
+    [llength $spare_clocks] $farthest_spare]
 
 # Reorder each scan chain leaf by leaf
 # The chains were cut by place before the tree existed, so neighbours in a
@@ -468,18 +524,23 @@ odb::dbITerm_connect [$divider findITerm CLK] $divider_net
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the SRAMs about 70 ps ahead of the register mean
-# The offset serves hold at the macro inputs at FF. A tap step is 25 to 35 ps,
-# too coarse for the 60 to 80 ps window, so each pin is first made early, its
-# buffer moving up the tree while it is late, and then delayed by small
-# buffers ahead of its hang buffer, about 15 ps each. The register mean is
-# measured again each round, since the hung buffers load the tree. The aim is
-# 83 to 98 ps here (late edge, placement parasitics): on the third pass the
-# pins lost 16 to 25% of their offset between this stage and the sign-off
-# measure, the midpoint of the early and late edges with extracted wires. The
-# tree's nets span 60 to 80 um over the lanes, so a hang buffer may move up to
-# a tap 90 um away.
-set sram_offset 88.0
+# Hang the SRAMs about 30 ps ahead of the register mean
+# At the 1,200 MHz grade the offset is set by setup: with ideal clocks the
+# paths into the macros keep +181.6 ps and those out of them +153.7 ps at
+# 832 ps (runs/grade_1200_trial.rst), and a macro clock that leads the
+# register mean by t takes t from the first and gives it to the second. The
+# window at sign-off is 15 to 45 ps early (aim 30); hold into the macros is
+# paid by hold buffers on their inputs (doc/plan.rst, The 1,200 MHz grade).
+# A tap step is 25 to 35 ps, too coarse for the window, so each pin is first
+# made early, its buffer moving up the tree while it is late, and then
+# delayed by small buffers ahead of its hang buffer, about 15 ps each. The
+# register mean is measured again each round, since the hung buffers load the
+# tree. The aim is 38 ps here (late edge, placement parasitics): on the third
+# pass the pins lost 16 to 25% of their offset between this stage and the
+# sign-off measure, the midpoint of the early and late edges with extracted
+# wires. The tree's nets span 60 to 80 um over the lanes, so a hang buffer may
+# move up to a tap 90 um away.
+set sram_offset 38.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}

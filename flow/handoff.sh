@@ -8,13 +8,17 @@ export FLOW_DIR=${FLOW_DIR:-flow}
 export BUILD_DIR=${BUILD_DIR:?set BUILD_DIR to the folder of 6_final.odb}
 export DESIGN_TOP=${DESIGN_TOP:-cec}
 export THREADS=${THREADS:-4}
-FUNC_SDC=${FUNC_SDC:-constraints/cec_func.sdc}
-SHIFT_SDC=${SHIFT_SDC:-constraints/cec_shift.sdc}
-CLOCK_REPORT=${CLOCK_REPORT:-build/reports/clock_report.rst}
+# The grade: its level names the constraints and the folder of its views
+LEVEL=${HANDOFF_LEVEL:-cec}
+export CORE_PERIOD_PS=${CORE_PERIOD_PS:?set CORE_PERIOD_PS to the grade's core period in ps}
+FUNC_SDC=${FUNC_SDC:-constraints/${LEVEL}_func.sdc}
+SHIFT_SDC=${SHIFT_SDC:-constraints/${LEVEL}_shift.sdc}
+CLOCK_REPORT=${CLOCK_REPORT:-build/reports/$LEVEL/clock_report.rst}
 CELLS_REPORT=${CELLS_REPORT:-build/reports/cell_shares.rst}
-HANDOFF_DIR=$BUILD_DIR/handoff
-CHECK_DIR=$BUILD_DIR/handoff_check
-LOG_DIR=$BUILD_DIR/logs
+export HANDOFF_DIR=$BUILD_DIR/handoff/$LEVEL
+export HANDOFF_CHECK_DIR=$BUILD_DIR/handoff_check/$LEVEL
+CHECK_DIR=$HANDOFF_CHECK_DIR
+LOG_DIR=$BUILD_DIR/logs/handoff_$LEVEL
 
 # Clock ports of both modes; in each mode the other mode's clocks are held off
 export HANDOFF_CLOCK_PORTS="core_clk cfg_clk rd_clk scan_clk"

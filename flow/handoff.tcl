@@ -9,8 +9,12 @@ set_thread_count $::env(THREADS)
 
 # Take the step to run; flow/handoff.sh gives each a session of its own
 set step $::env(HANDOFF_STEP)
-set handoff_dir $build_dir/handoff
+# The views of one grade go to a folder of their own (flow/handoff.sh)
+set handoff_dir $::env(HANDOFF_DIR)
+set check_dir $::env(HANDOFF_CHECK_DIR)
 file mkdir $handoff_dir
+# Core period of the grade, in ps
+set core_period $::env(CORE_PERIOD_PS)
 
 # Largest difference between a model's figure and flat timing, in ps
 set model_tolerance 1.0
@@ -362,7 +366,7 @@ switch $step {
             puts [format "handoff: %s flat mask bus against mask_clk: setup %.2f ps, hold %.2f ps" $name \
                 {*}[dict values [dict get $measures mask_bus]]]
         }
-        set check_dir $build_dir/handoff_check
+        global check_dir
         file mkdir $check_dir
         write_measures $check_dir/flat_$name.tcl $measures
         wrote $check_dir/flat_$name.tcl
@@ -720,7 +724,7 @@ switch $step {
         }
 
         # Instance the block between ports that time a few of its arcs
-        set check_dir $build_dir/handoff_check
+        global check_dir
         file mkdir $check_dir
         set handle [open $check_dir/handoff_check.v w]
         puts $handle "module handoff_check (core_clk, cfg_clk, rd_clk, ms_tvalid, mask_valid, cfg_rvalid, tag_valid);"
@@ -732,8 +736,9 @@ switch $step {
         close $handle
         read_verilog $check_dir/handoff_check.v
         link_design handoff_check
-        create_clock -name core_clk -period 1000 [get_ports core_clk]
-        create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
+        global core_period
+        create_clock -name core_clk -period $core_period [get_ports core_clk]
+        create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
         create_clock -name rd_clk -period 2500 [get_ports rd_clk]
 
         # Propagate the clocks, so that the views' clock tree arcs count
@@ -765,7 +770,7 @@ switch $step {
                 require {[llength $paths] == 1} "$corner: a path for $label"
                 set path [lindex $paths 0]
                 if {[string match *setup* $label]} {
-                    set value [expr {1000.0 - [get_property $path slack]}]
+                    set value [expr {$core_period - [get_property $path slack]}]
                 } else {
                     set value [get_property [lindex [get_property $path points] end] arrival]
                 }

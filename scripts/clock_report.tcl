@@ -16,6 +16,8 @@ set report_file [setting CLOCK_REPORT build/reports/clock_report.rst]
 set data_dir [setting CLOCK_DATA_DIR build/reports/clock]
 set threads [setting CLOCK_THREADS 4]
 set damage [setting CLOCK_DAMAGE 0]
+# Level of the grade whose constraints time the database: cec (1.0 GHz) or cec_1200 (1.2 GHz)
+set level [setting CLOCK_LEVEL cec]
 
 # Limits in ps
 set insertion_limits {core_clk 350 bond_clk 420}
@@ -33,7 +35,7 @@ proc ps {value} {
 
 # Measure one mode at one corner
 proc measure_scene {mode corner} {
-    global odb_file spef_dir data_dir damage platform_dir vt_flavours macro_libs
+    global odb_file spef_dir data_dir damage platform_dir vt_flavours macro_libs level
 
     define_corners $corner
     foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
@@ -63,7 +65,7 @@ proc measure_scene {mode corner} {
     # Read the mode's constraints with the tree in place
     # The port loads that the SDC sets are timed only once the parasitics are read again.
     set ::clock_tree_built 1
-    read_sdc constraints/cec_$mode.sdc
+    read_sdc constraints/${level}_$mode.sdc
     set_propagated_clock [all_clocks]
     {*}$parasitics
     report_worst_slack -max -digits 1
@@ -519,7 +521,7 @@ proc format_table {header rows} {
 
 # Merge the scenes, write the report and judge the limits
 proc merge_scenes {} {
-    global modes corners data_dir report_file insertion_limits skew_limit offset_limit launch_skew_limit
+    global modes corners data_dir report_file insertion_limits skew_limit offset_limit launch_skew_limit level
     set failures {}
     set scenes {}
     foreach mode $modes {
@@ -733,8 +735,9 @@ proc merge_scenes {} {
     file mkdir [file dirname $report_file]
     set handle [open $report_file w]
     puts $handle "Clock tree report\n=================\n"
-    puts $handle "Database [dict get $first odb]. Each mode and corner was timed in an OpenROAD session of\
-        its own, with these parasitics:\n"
+    puts $handle "Database [dict get $first odb], timed with the constraints of level $level\
+        (constraints/${level}_func.sdc and constraints/${level}_shift.sdc). Each mode and corner was timed in an\
+        OpenROAD session of its own, with these parasitics:\n"
     foreach mode $modes {
         foreach corner $corners {
             puts $handle "- $mode $corner: [dict get $scenes $mode $corner parasitics]"

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|cells|spares|scan|xprop|sync|groups|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|cells|spares|scan|xprop|sync|groups|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -19,8 +19,13 @@ result() {
 echo "selftest: $check on a damaged copy, log $log"
 case $check in
     clock)
-        CLOCK_DAMAGE=1 CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock \
+        CLOCK_LEVEL=cec CLOCK_DAMAGE=1 CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock \
             CLOCK_REPORT=$work/clock_report.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    clock_1200)
+        CLOCK_LEVEL=cec_1200 CLOCK_DAMAGE=1 CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_1200 \
+            CLOCK_REPORT=$work/clock_report_1200.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
         ;;
     cells)
@@ -89,9 +94,9 @@ case $check in
         done
 
         # The used spare's patched pin must be named on its new net
-        # Without a patch (SPARES_PATCH set and empty) no spare is used.
+        # Without a patch (SPARES_PATCH unset or empty) no spare is used.
         pin=$(sed -n 's/^spare_check: damaged patched \(spare_[a-z0-9_]* [A-Za-z0-9]*\): .*/\1/p' "$log")
-        if [[ -v SPARES_PATCH && -z $SPARES_PATCH ]]; then
+        if [[ -z ${SPARES_PATCH-} ]]; then
             grep -q '^spare_check: damaged patched: none' "$log" || result FAIL "a spare was patched without a patch"
         else
             [[ -n $pin ]] || result FAIL "no patched pin was damaged"

@@ -14,8 +14,8 @@ set damage [setting SPARES_DAMAGE 0]
 source flow/kit.tcl
 source flow/spare_plan.tcl
 
-# Name the metal-only patch; an empty setting checks every spare as unused
-set patch_file eco/group_drops.eco
+# Name the metal-only patch (SPARES_PATCH); without one every spare is checked as unused, as in release 2.0
+set patch_file ""
 if {[info exists ::env(SPARES_PATCH)]} {
     set patch_file $::env(SPARES_PATCH)
 }

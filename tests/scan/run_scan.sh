@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 export SCAN_ODB=${SCAN_ODB:-build/cec/6_final.odb}
 export SCAN_CHAIN_LIST=${SCAN_CHAIN_LIST-build/cec/scan_chains.txt}
 export SCAN_WORK=${SCAN_WORK:-build/own-checks/scan}
-export SCAN_PATCH=${SCAN_PATCH-eco/group_drops.eco}
+export SCAN_PATCH=${SCAN_PATCH-}
 threads=${SCAN_THREADS:-4}
 export SCAN_DAMAGE=0
 if [[ "${1:-}" == "--damage" ]]; then

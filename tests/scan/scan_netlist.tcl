@@ -18,8 +18,8 @@ if {[info exists ::env(SCAN_CHAIN_LIST)]} {
     set chain_list $::env(SCAN_CHAIN_LIST)
 }
 
-# Name the metal-only patch; an empty setting has every spare unused
-set patch_file eco/group_drops.eco
+# Name the metal-only patch (SCAN_PATCH); without one every spare is unused, as in release 2.0
+set patch_file ""
 if {[info exists ::env(SCAN_PATCH)]} {
     set patch_file $::env(SCAN_PATCH)
 }
