@@ -89,27 +89,34 @@ set_input_delay {*}$rd_io -max 1100 [get_ports tag_ready]
 set_input_delay {*}$rd_io -min 0 [get_ports tag_ready]
 
 # Scan ports, south; static in this mode, timed with the mask stream's budget
-# The chains are shared among the trees in the order core, bond, cfg, rd, so
-# the last chain holds the rd_clk registers and its ports are timed on rd_clk.
-set rd_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < $rd_chain} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
+# The chains are shared among the trees in the order core, bond, cfg, rd
+# (flow/scan_stitch.tcl), one chain each for the last three, so the ports of
+# each chain are timed on the clock of its registers.
+set chain_count [llength [get_ports {scan_in[*]}]]
+set chain_clocks {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    switch [expr {$chain_count - 1 - $chain}] {
+        0 {lappend chain_clocks rd_clk}
+        1 {lappend chain_clocks cfg_clk}
+        2 {lappend chain_clocks bond_clk}
+        default {lappend chain_clocks core_clk}
+    }
 }
-set core_scan_in [get_ports $core_scan_in]
-set core_scan_out [get_ports $core_scan_out]
-set rd_scan_in [get_ports "scan_in\[$rd_chain\]"]
-set rd_scan_out [get_ports "scan_out\[$rd_chain\]"]
-set_input_delay {*}$core_io -max 450 $core_scan_in
-set_input_delay {*}$core_io -min 0 $core_scan_in
-set_output_delay {*}$core_io -max 450 $core_scan_out
-set_output_delay {*}$core_io -min 0 $core_scan_out
-set_input_delay {*}$rd_io -max 450 $rd_scan_in
-set_input_delay {*}$rd_io -min 0 $rd_scan_in
-set_output_delay {*}$rd_io -max 450 $rd_scan_out
-set_output_delay {*}$rd_io -min 0 $rd_scan_out
+foreach clock {core_clk bond_clk cfg_clk rd_clk} {
+    set scan_inputs {}
+    set scan_outputs {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        if {[lindex $chain_clocks $chain] eq $clock} {
+            lappend scan_inputs "scan_in\[$chain\]"
+            lappend scan_outputs "scan_out\[$chain\]"
+        }
+    }
+    set scan_io [at_mean_arrival $clock]
+    set_input_delay {*}$scan_io -max 450 [get_ports $scan_inputs]
+    set_input_delay {*}$scan_io -min 0 [get_ports $scan_inputs]
+    set_output_delay {*}$scan_io -max 450 [get_ports $scan_outputs]
+    set_output_delay {*}$scan_io -min 0 [get_ports $scan_outputs]
+}
 
 # Bound the asynchronous reset inputs to one core period; each enters a two-stage synchronizer, so hold is
 # not checked

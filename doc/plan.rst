@@ -4,8 +4,9 @@ Anchorage-CEC plan
 ``cec`` is the per-pixel coded exposure controller of one column slice of a stacked 12.6 MP image sensor.
 It stores a dictionary of 64-bit column patterns and a set of row recipes, decodes one four-row group of mask
 bits every 48 core cycles, sends each group to the pixel die on a 256-bit bus, and stamps every row that it
-sends with a tag. The block is implemented on ASAP7 at 1.0 GHz as one flat level with 18 SRAM macros. The
-ports, record formats and registers are in ``interface.rst``; this document gives the implementation.
+sends with a tag. The block is implemented on ASAP7 as one flat level with 18 SRAM macros; since release 2.0
+one database serves two grades, a 1.0 GHz and a 1.2 GHz core clock (The 1,200 MHz grade). The ports, record
+formats and registers are in ``interface.rst``; this document gives the implementation.
 
 Targets
 -------
@@ -278,7 +279,9 @@ Each tree starts at its scan clock mux, which stays beside its port with a root 
 tree builder (OpenROAD's clock tree synthesis) builds the core, cfg, rd and bond trees from SLVT buffers on
 M5 to M7, with the trunks on a double-spacing rule; the muxes and the divider's clock stage are SLVT as well,
 and the clock gates stay LVT. Registers that the builder's clustering leaves more than 30 um from their leaf
-buffer are moved to the nearest leaf of the same tree, so that no clock pin sees a long wire.
+buffer are moved to the nearest leaf of the same tree, so that no clock pin sees a long wire. Since release
+2.0 the 76 spare flip-flops are taken off the core tree before the builder runs and hung on their nearest
+register leaf after it, so that they do not add clusters to the tree (``runs/skew_cause.rst``).
 
 Five schedules are set by hand after the tree is built:
 
@@ -290,8 +293,9 @@ Five schedules are set by hand after the tree is built:
      - Offset against the core register mean
      - Reason
    * - 18 SRAM clock pins
-     - 55 to 80 ps early at SS (aim 70 ps)
-     - hold at the macro inputs at FF, where the macros' 55 ps hold time (10% derate included) exceeds a
+     - 15 to 45 ps early at SS (aim 30 ps) since release 2.0; 55 to 80 ps (aim 70 ps) before it
+     - setup into the macros at 832 ps against setup out of them (The 1,200 MHz grade), and before release 2.0
+       hold at the macro inputs at FF, where the macros' 55 ps hold time (10% derate included) exceeds a
        register's clock-to-output; the offset costs the same amount of setup on the paths into the macros
        (address, data and enables). The macro outputs are registered before the rotate and scramble stages, so
        those stages gain nothing from it. Each pin is driven by its own buffer hung on an ungated net of the
