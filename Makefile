@@ -322,7 +322,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # The clock report times the database at each grade; the other checks do not
 # depend on the period and run once.
 CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
-OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops
+OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops loader-ready
 
 .PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) mask-compare
 
@@ -359,6 +359,10 @@ sync-lag:
 group-drops:
 	tests/group_drops/run_group_drops.sh
 
+# The loader's ms_tready cycle by cycle against release 1.2's port behaviour
+loader-ready:
+	tests/loader_ready/run_loader_ready.sh
+
 # After a metal-only ECO, compare the masks of its GDS with the start's: only
 # V1 to M7 may differ
 MASK_BASE ?= $(BUILD)/6_final.gds
@@ -372,7 +376,7 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 cells spares scan xprop sync groups mask; do \
+	for check in clock clock_1200 cells spares scan xprop sync groups loader mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds MASK_FINAL=$(BUILD)/6_final.gds \
 			PYTHON_EXE=$(PYTHON_EXE) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
@@ -404,7 +408,7 @@ early: $(BUILD)/4_place.odb
 	done
 
 # Test command of the repository
-ci: verify place place-check early xprop-check group-drops
+ci: verify place place-check early xprop-check group-drops loader-ready
 
 # Sign off the routed design at both grades: the sign-off command for each
 # level, the own checks on its parasitics, and the hand-off views of each

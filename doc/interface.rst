@@ -220,7 +220,8 @@ is decided without the header's range check (``start + count`` over 256). One ca
 header that fails only that check, the next beat is a discarded one, but while the load window is closed
 ``ms_tready`` stays 0 for one cycle more before it is accepted (release 1.2 accepted it at once). Acceptance is
 unchanged in every other case, and the writes into the store, the record errors and their count come one core
-cycle later than in release 1.2.
+cycle later than in release 1.2. A beat accepted in the last cycle before a core reset takes effect is neither
+stored nor counted, as in release 1.2, whose write and error for it met the reset one stage later.
 
 Store formats
 -------------

@@ -11,16 +11,267 @@ set_thread_count $threads
 set work_dir $build_dir/work
 file mkdir $work_dir $build_dir/reports $build_dir/logs
 
+# Nets that the patch does not name keep the wires of the start database
+# The detailed router writes back some nets that it was not asked to change:
+# run on the start database alone, with no change and no violation, it
+# rewrites the bond_clk leaf nets clknet_leaf_8 and clknet_leaf_14 with the
+# same shapes, and their pin segments on M1 and M2 lose the TAPER (default
+# width) mark of their clock_trunk rule (runs/eco_nets.rst). The procedures
+# below compare each net's wire, word for word, with that of the start
+# database; the route session puts back the start wire of a net whose shapes
+# did not change and stops on any other, and a session of its own checks the
+# routed database before it becomes the stage's result.
+
+# Read the names of the nets that the patch changes
+proc read_changed {file} {
+    set changed [dict create]
+    set handle [open $file]
+    foreach name [split [string trim [read $handle]] \n] {
+        if {$name ne ""} {
+            dict set changed $name 1
+        }
+    }
+    close $handle
+    return $changed
+}
+
+# Read the start database beside the one in the session, and check that the
+# two share their layers and vias in the same order, so that the words of a
+# wire mean the same in both
+proc read_start {start_odb} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $start_odb
+    set start_block [[$db getChip] getBlock]
+    set tech [ord::get_db_tech]
+    set start_tech [$db getTech]
+    foreach kind {getLayers getVias} {
+        set now [lmap object [$tech $kind] {$object getName}]
+        set then [lmap object [$start_tech $kind] {$object getName}]
+        if {$now ne $then} {
+            error "spare_eco: the technology's [string range $kind 3 end] differ from the start database's"
+        }
+    }
+    set then [lmap via [$start_block getVias] {$via getName}]
+    set now [lmap via [lrange [[ord::get_db_block] getVias] 0 [expr {[llength $then] - 1}]] {$via getName}]
+    if {$now ne $then} {
+        error "spare_eco: the block's vias differ from the start database's"
+    }
+    return $start_block
+}
+
+# The words of a net's wire: opcode and datum of each
+proc wire_words {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set words {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        lappend words [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $words
+}
+
+# The words without the marks of width: the rule words are left out, the
+# default-width bit of the point words is cleared, and junction references
+# follow the words that are left
+proc wire_shape_words {words} {
+    set kept {}
+    set index {}
+    set i 0
+    set j 0
+    foreach {op datum} $words {
+        lappend index $j
+        if {($op & 0x1f) != 3} {
+            incr j
+        }
+        incr i
+    }
+    foreach {op datum} $words {
+        set code [expr {$op & 0x1f}]
+        if {$code == 3} {
+            continue
+        }
+        if {$code in {4 5 6}} {
+            set op [expr {$op & ~0x40}]
+        }
+        if {$code in {1 2 13}} {
+            set datum [lindex $index $datum]
+        }
+        lappend kept $op $datum
+    }
+    return $kept
+}
+
+# The shapes of a wire: segments and vias, by layer or via name and box
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set name [$via getName]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Whether a net's rule gives every layer the default width, so that a
+# segment's width mark does not change its shape
+proc rule_widths_default {net} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 1
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Clock nets first, then the others, each by name
+proc clocks_first {block names} {
+    set clocks {}
+    set others {}
+    foreach name [lsort $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clocks $name
+        } else {
+            lappend others $name
+        }
+    }
+    return [concat $clocks $others]
+}
+
+# Compare every net that the patch does not name with the start database
+# Returns a dict: differ (names whose wire differs), restorable (those of them
+# whose shapes are the start's, with the width marks alone changed), missing
+# and added (names on one side only).
+proc compare_unnamed {block start_block changed} {
+    set result [dict create differ {} restorable {} missing {} added {} count 0]
+    set names [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        dict set names $name 1
+        if {[dict exists $changed $name]} {
+            continue
+        }
+        dict incr result count
+        set start_net [$start_block findNet $name]
+        if {$start_net eq "NULL"} {
+            dict lappend result added $name
+            continue
+        }
+        set words [wire_words $net]
+        set start_words [wire_words $start_net]
+        if {$words eq $start_words} {
+            continue
+        }
+        dict lappend result differ $name
+        if {[wire_shape_words $words] eq [wire_shape_words $start_words]
+                && [rule_widths_default $net]
+                && [wire_shapes $net] eq [wire_shapes $start_net]} {
+            dict lappend result restorable $name
+        }
+    }
+    foreach start_net [$start_block getNets] {
+        if {![dict exists $names [$start_net getName]]} {
+            dict lappend result missing [$start_net getName]
+        }
+    }
+    return $result
+}
+
 # Route the changed nets in a session of their own, on M2 and above
 # The cells' pins are on M1 and are reached by V1 vias from M2, so M1 and
-# everything under it keep their shapes.
+# everything under it keep their shapes. A net that the patch does not name
+# and that the router rewrote with its shapes unchanged gets the start
+# database's wire back; one whose shapes changed stops the stage.
 if {[info exists ::env(SPARE_ECO_PASS)] && $::env(SPARE_ECO_PASS) eq "route"} {
     read_db $work_dir/1_patched.odb
     set_routing_layers -signal M2-M7 -clock M5-M7
     detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1 -droute_end_iter 12
     check_placement -verbose
+    set block [ord::get_db_block]
+    set changed [read_changed $build_dir/changed_nets.txt]
+    set start_block [read_start $start_odb]
+    set result [compare_unnamed $block $start_block $changed]
+    set differ [clocks_first $block [dict get $result differ]]
+    puts "spare_eco: the router rewrote [llength $differ] nets that the patch does not name: $differ"
+    set moved [clocks_first $block [lmap name $differ {
+        if {$name in [dict get $result restorable]} continue
+        set name
+    }]]
+    if {[llength $moved]} {
+        error "spare_eco: the router changed the shapes of [llength $moved] nets that the patch does not name: $moved"
+    }
+    foreach name $differ {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append [[$start_block findNet $name] getWire]
+        if {[wire_words $net] ne [wire_words [$start_block findNet $name]]} {
+            error "spare_eco: the start wire of $name could not be put back"
+        }
+        puts "spare_eco: $name has the start database's wire again (same shapes, width marks of the start)"
+    }
     write_db $work_dir/2_routed.odb
     write_def $work_dir/2_routed.def
+    exit
+}
+
+# Check a routed database: every net that the patch does not name has the
+# start database's wire, word for word, and no net was added or lost
+# Ends with one PASS or FAIL line; the failure lists the nets, clocks first.
+if {[info exists ::env(SPARE_ECO_PASS)] && $::env(SPARE_ECO_PASS) eq "check"} {
+    read_db $::env(SPARE_ECO_CHECK_ODB)
+    set block [ord::get_db_block]
+    set changed [read_changed $build_dir/changed_nets.txt]
+    set start_block [read_start $start_odb]
+    set result [compare_unnamed $block $start_block $changed]
+    set differ [clocks_first $block [dict get $result differ]]
+    set handle [open $build_dir/reports/6_eco_unnamed_nets.txt w]
+    foreach kind {differ added missing} {
+        foreach name [clocks_first $block [dict get $result $kind]] {
+            puts $handle "$kind $name"
+        }
+    }
+    close $handle
+    set failures {}
+    if {[llength $differ]} {
+        lappend failures "[llength $differ] nets that the patch does not name differ from the start database: $differ"
+    }
+    if {[llength [dict get $result added]]} {
+        lappend failures "nets added that the patch does not name: [dict get $result added]"
+    }
+    if {[llength [dict get $result missing]]} {
+        lappend failures "nets of the start database missing: [dict get $result missing]"
+    }
+    if {[llength $failures]} {
+        puts "spare_eco: UNNAMED NETS FAIL [join $failures {; }]"
+        exit 1
+    }
+    puts "spare_eco: UNNAMED NETS PASS [dict get $result count] nets that the patch does not name have the start database's wires, word for word"
     exit
 }
 
@@ -315,9 +566,9 @@ puts "spare_eco: guides made for $guided local nets"
 write_db $work_dir/1_patched.odb
 
 # Route in a session of its own
-# The router can stop with DRT-1231 on a pin of an untouched cell beside a
-# changed net; that pin's net then loses its wires too and the route runs
-# again, at most four times.
+# The router can stop with DRT-1231 on a pin beside a changed net. A pin of a
+# changed net is routed again, at most four times; a pin of a net that the
+# patch does not name stops the stage, since that net keeps its wire.
 set route_start [clock seconds]
 set attempt 1
 while 1 {
@@ -337,6 +588,9 @@ while 1 {
     }
     foreach {match pin} $pins {
         set net [[find_pin [string map {\\ {}} $pin]] getNet]
+        if {![dict exists $changed [$net getName]]} {
+            error "spare_eco: route attempt $attempt stopped at $pin (DRT-1231) on net [$net getName], which the patch does not name and which keeps its wire; see $log"
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -346,6 +600,20 @@ while 1 {
     incr attempt
 }
 puts "spare_eco: detailed route took [expr {[clock seconds] - $route_start}] s"
+
+# Check the routed database against the start, in a session of its own
+set log $build_dir/logs/6_eco_unnamed_nets.log
+set ::env(SPARE_ECO_PASS) check
+set ::env(SPARE_ECO_CHECK_ODB) $work_dir/2_routed.odb
+set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
+unset ::env(SPARE_ECO_PASS) ::env(SPARE_ECO_CHECK_ODB)
+set handle [open $log]
+set verdict [regexp -all -inline -line {^spare_eco: UNNAMED NETS .*$} [read $handle]]
+close $handle
+puts [join $verdict \n]
+if {$failed || ![string match "*UNNAMED NETS PASS*" $verdict]} {
+    error "spare_eco: nets that the patch does not name changed, see $log and $build_dir/reports/6_eco_unnamed_nets.txt"
+}
 
 # Write the final database, its DEF and the LEF list for the GDS
 set markers 0

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|cells|spares|scan|xprop|sync|groups|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|cells|spares|scan|xprop|sync|groups|loader|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -55,6 +55,16 @@ case $check in
         GROUP_DROPS_RTL=$work/groups_rtl/rtl GROUP_DROPS_WORK=$work/groups tests/group_drops/run_group_drops.sh \
             >> "$log" 2>&1
         ;;
+    loader)
+        # Patch a copy of the loader with the mutation that the system bench leaves alive
+        rm -rf "$work/loader_rtl"
+        mkdir -p "$work/loader_rtl/rtl"
+        cp rtl/cec_loader.sv "$work/loader_rtl/rtl/"
+        patch -d "$work/loader_rtl" -p1 < tests/loader_ready/last_beat_ignored.patch > "$log" 2>&1 \
+            || result FAIL "the damage patch does not apply"
+        LOADER_READY_RTL=$work/loader_rtl/rtl LOADER_READY_WORK=$work/loader_ready \
+            tests/loader_ready/run_loader_ready.sh >> "$log" 2>&1
+        ;;
     mask)
         MASK_DAMAGE=1 $PYTHON_EXE scripts/mask_compare.py "${MASK_BASE:?}" "${MASK_FINAL:?}" "$work/mask_compare.rst" \
             > "$log" 2>&1
@@ -64,7 +74,7 @@ case $check in
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|MASK) (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MASK) (PASS|FAIL)' "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -76,6 +86,12 @@ case $check in
         pin=$(sed -n 's/^clock_report: damaged \(.*\) behind four.*/\1/p' "$log")
         [[ -n $pin ]] || result FAIL "no register was damaged"
         awk -v pin="$pin" '$NF == pin && / FAIL / { found = 1 } END { exit !found }' "$work/clock_report.rst" \
+            || result FAIL "$pin is not the latest pin of a failing tree"
+        ;;
+    clock_1200)
+        pin=$(sed -n 's/^clock_report: damaged \(.*\) behind four.*/\1/p' "$log")
+        [[ -n $pin ]] || result FAIL "no register was damaged"
+        awk -v pin="$pin" '$NF == pin && / FAIL / { found = 1 } END { exit !found }' "$work/clock_report_1200.rst" \
             || result FAIL "$pin is not the latest pin of a failing tree"
         ;;
     cells)
@@ -131,6 +147,10 @@ case $check in
     groups)
         grep -q "^GROUP DROPS FAIL A loses lane 3 on B's swap" "$work/groups/run.log" \
             || result FAIL "the unit bench does not fail the drop on the next swap"
+        ;;
+    loader)
+        grep -q '^LOADER READY FAIL .*ms_tready 0, release 1.2 model 1' "$work/loader_ready/run.log" \
+            || result FAIL "the unit bench does not fail the header wait after the last payload beat"
         ;;
     mask)
         for layer in 19/0 10/0; do
