@@ -213,17 +213,20 @@ base layers, the pins and the outline as they are, so your floorplan and the blo
 flip-flops' clock pins are on the ``core_clk`` tree, so they are part of the block's clock load and of the timing
 models' clock tree arcs.
 
-Release 1.2 is such a change. It uses six spares of the group ``spare_south_09`` (``eco/group_drops.eco``), so
-that ``TAG_DROPS`` counts groups with dropped tags. The hand-off writes the LEF of the release 1.2 database and
-the LEF of the release 1.1 database with the same command, and fails unless the two files are equal, so you can
-keep the release 1.1 abstract. The netlist, the SPEF, the GDS, the SDC and the timing models are new views of the
-release 1.2 database and replace those of release 1.1.
+Release 1.2 was such a change: six spares of the group ``spare_south_09`` (``eco/group_drops.eco``), so that
+``TAG_DROPS`` counts groups with dropped tags. Release 2.0 has new base layers, with ``TAG_DROPS`` in its RTL, and
+uses no spare; its 608 spares are all free. Its LEF, netlist, SPEF, GDS, SDCs and timing models replace those
+of release 1.2, and the block keeps the outline and the pin map.
 
 Views
 -----
 
-``make handoff`` writes the views for the chip top into ``build/metal_eco/handoff/`` from the final database
-``6_final.odb`` of release 1.2 and its GDS, with ``flow/handoff.sh``, ``flow/handoff.tcl`` and ``flow/timing_model.tcl``. Each
+``make handoff`` writes the views for the chip top from the final database ``build/cec/6_final.odb`` and its
+GDS, once for each grade: ``build/cec/handoff/cec/`` for the 1,000 MHz grade and ``build/cec/handoff/cec_1200/``
+for the 1,200 MHz grade. The GDS, LEF, netlists and SPEF are the same in both folders (one database); the SDCs,
+the timing models and the clock report differ, since each grade's are written and compared with that grade's
+constraints (``constraints/cec_*.sdc`` and ``constraints/cec_1200_*.sdc``). Take all views from the folder of
+your grade. Both come from ``flow/handoff.sh``, ``flow/handoff.tcl`` and ``flow/timing_model.tcl``. Each
 step runs in an OpenROAD session of its own at 4 threads, and the run stops at the first step or read-back check
 that fails. The run first copies two reports of the own checks (``make own-checks``, which ``make signoff`` runs
 before the hand-off) and fails if either is missing. The figures below come from the hand-off run of the
@@ -239,7 +242,7 @@ apart from those of the timing models, which name their run in Timing models bel
      - How it is made
    * - ``cec.gds``
      - the layout, with fill, decap and tap cells and the supply grid
-     - a copy of ``6_final.gds`` of the ECO stage (``make spare-eco``), streamed from its DEF
+     - a copy of ``6_final.gds`` of the flow, streamed from its DEF
    * - ``cec.lef``
      - abstract, 199.314 x 166.860 um: 553 pins (signals on M4 and M5, ``VDD`` and ``VSS`` on M7), and M1 to
        M7 obstructed over the whole block, so your router crosses it on M8 and M9
@@ -275,7 +278,7 @@ apart from those of the timing models, which name their run in Timing models bel
    * - ``clock_report.rst``
      - insertion delay and skew per tree, the offset table (section Scheduled offsets) with the setup and hold
        slack of each offset at SS and FF, and the mask bus launch skew
-     - a copy of ``build/reports/clock_report.rst`` from ``make own-checks``
+     - a copy of ``build/reports/LEVEL/clock_report.rst`` of the folder's grade from ``make own-checks``
    * - ``cell_shares.rst``
      - the hold-buffer share of standard-cell area, the SLVT share and the utilization
      - a copy of ``build/reports/cell_shares.rst`` from ``make own-checks``

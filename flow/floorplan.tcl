@@ -94,8 +94,6 @@ puts [format "floorplan: register area north %.1f, lane channels %.1f, south %.1
     [dict get $region_area north] [dict get $region_area channel] [dict get $region_area south] $north_share]
 
 # Set the floorplan targets
-set utilization 0.56
-set aspect 1.2
 set row_height 0.27
 set site_width 0.054
 set margin 2.16
@@ -131,8 +129,8 @@ proc block_area {x1 y1 x2 y2 soft} {
 # Returns the area of the taps, which depends on the row segments that the
 # macros leave, so the core is laid out twice: once to measure the taps and
 # once at the area that includes them.
-proc lay_out_core {core_area} {
-    global block dbu aspect row_height site_width margin site_name platform_dir tap_master
+proc lay_out_core {width height} {
+    global block dbu row_height site_width margin site_name platform_dir tap_master
     global core_width core_height core_lx core_ly core_ux core_uy
     global ram_width ram_height channel_width lane_width band_width band_height
     global band_lx band_ux band_ly band_uy middle_x lane_macros schedule_macros stack_pitch
@@ -150,9 +148,9 @@ proc lay_out_core {core_area} {
         odb::dbBlockage_destroy $blockage
     }
 
-    # Size the core on the site grid
-    set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-    set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+    # Put the core on the site grid
+    set core_width [expr {round($width / $site_width) * $site_width}]
+    set core_height [expr {round($height / $row_height) * $row_height}]
     set core_lx $margin
     set core_ly $margin
     set core_ux [expr {$core_lx + $core_width}]
@@ -239,13 +237,16 @@ proc lay_out_core {core_area} {
     return $tap_area
 }
 
-# Size the core from 56% utilization with its taps
-# Four lanes with abutted backs, and 2 um at each core edge, must fit the
-# core's width.
+# Lay out the core on the outline fixed at the RTL freeze
+# The freeze netlist set it at 56% starting utilization with its taps at an
+# aspect of 1.2: a 194.994 x 162.540 um core in a 199.314 x 166.860 um die.
+# The die cannot grow, so a later netlist keeps this outline and reports its
+# own starting utilization against 56%. Four lanes with abutted backs, and
+# 2 um at each core edge, must fit the core's width.
+set frozen_core {194.994 162.540}
 set halo 2.0
 set edge_room 2.0
-set tap_area [lay_out_core [expr {($cell_area + $macro_area) / $utilization}]]
-set tap_area [lay_out_core [expr {($cell_area + $macro_area + $tap_area) / $utilization}]]
+set tap_area [lay_out_core {*}$frozen_core]
 
 # Report the outline
 set core_area [expr {$core_width * $core_height}]

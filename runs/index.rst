@@ -170,3 +170,30 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,598
+   * - ``eco_nets.rst``, release 1.2's patch again on release 1.1's base with the changed ECO stage
+     - GDS (frozen, lvs, drc, routing pass)
+     - work folder, ``flow/spare_eco.tcl`` of ``484375b``
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 6,598
+   * - ``grade_1200_trial.rst``, release 1.2's netlist at 832 ps
+     - placement
+     - ``707afca``
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,735
+   * - ``grade_1200_trial.rst``, the grade's loader at 832 ps
+     - placement
+     - ``88788c0``
+     - +80.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,756
