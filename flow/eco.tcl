@@ -17,11 +17,14 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # Slew margin in percent of the limit
 set slew_margin 5
 
+# Setup margin in ps under which a path's cells move to SLVT
+set slvt_margin 15
+
 # Repair passes: mode, corner, database read, database written
 # The mask bus passes (flow/eco_bus.tcl) come first, so that hold is repaired
 # on the bus as it will be routed.
 set pass_list {
-    {func  SS eco/0_slew_FF.odb eco/1_func_SS.odb}
+    {func  SS eco/0_slvt.odb     eco/1_func_SS.odb}
     {func  FF eco/1_func_SS.odb  eco/2_func_FF.odb}
     {shift SS eco/2_func_FF.odb  eco/3_shift_SS.odb}
     {shift FF eco/3_shift_SS.odb eco/4_shift_FF.odb}
@@ -130,6 +133,52 @@ proc split_slow_nets {margin tag} {
     puts "$tag [dict size $nets] nets within $margin% of the slew limit, $split split"
 }
 
+# Move the cells of the paths that end within a margin of setup to SLVT
+# Placement, the hold buffers and the routed wires can take a few ps more than
+# the stages before routing estimated from a path that had some; on the 1,200
+# MHz grade the west stream's inputs into the loader's header flag end there
+# (doc/plan.rst, The 1,200 MHz grade). Each data cell of such a path whose
+# flavour is LVT or RVT takes its SLVT twin, which has the same footprint, so
+# no wire changes; hold buffers and the clock network are left alone, and the
+# hold passes that follow repair what the faster cells take from hold.
+proc swap_to_slvt {margin tag} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach round {1 2 3} {
+        set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+        set round_swaps 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                set name [[$inst getMaster] getName]
+                if {[string match hold* [$inst getName]] || [$inst isFixed] || [$inst isDoNotTouch]} {
+                    continue
+                }
+                if {![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} {
+                    continue
+                }
+                set fast [$db findMaster $fast_name]
+                if {$fast eq "NULL" || [$fast getWidth] != [[$inst getMaster] getWidth]} {
+                    continue
+                }
+                $inst swapMaster $fast
+                incr round_swaps
+            }
+        }
+        if {!$round_swaps} {
+            break
+        }
+        incr swapped $round_swaps
+        puts "$tag round $round: $round_swaps cells on [llength $paths] paths within $margin ps moved to SLVT,\
+            setup WNS [worst max] ps"
+    }
+    puts "$tag $swapped cells moved to SLVT"
+}
+
 # Append lines to a list file of the ECO
 proc append_list {file_name lines} {
     set handle [open $file_name a]
@@ -159,7 +208,7 @@ proc read_list {file_name} {
 # from a mean over both corners. Setup is kept only at the loaded corner; the
 # fast-corner buffers go on paths with hundreds of ps of setup to spare, and
 # the reports after routing time every mode and corner again.
-# ECO_PASS = extract, bus, align, slew, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+# ECO_PASS = extract, bus, align, slew, slvt, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
 # Route in a session of its own, from the placed database
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
     read_db $eco_dir/5_placed.odb
@@ -236,6 +285,8 @@ if {[info exists ::env(ECO_PASS)]} {
         source $::env(FLOW_DIR)/eco_bus.tcl
     } elseif {$pass eq "slew"} {
         split_slow_nets $slew_margin $tag
+    } elseif {$pass eq "slvt"} {
+        swap_to_slvt $slvt_margin $tag
     } else {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
@@ -353,6 +404,10 @@ puts "eco: forwarded clock alignment took [expr {[clock seconds] - $align_start}
 # Split the nets near their slew limit at each corner
 run_pass slew func SS eco/0_align.odb eco/0_slew_SS.odb
 run_pass slew func FF eco/0_slew_SS.odb eco/0_slew_FF.odb
+
+# Move the cells of the paths that end within the margin of setup to SLVT,
+# ahead of the hold passes
+run_pass slvt func SS eco/0_slew_FF.odb eco/0_slvt.odb
 foreach entry $pass_list {
     lassign $entry mode corner in out
     run_pass repair $mode $corner $in $out

@@ -10,7 +10,7 @@ export DESIGN_TOP=${DESIGN_TOP:-cec}
 export THREADS=${THREADS:-4}
 # The grade: its level names the constraints and the folder of its views
 LEVEL=${HANDOFF_LEVEL:-cec}
-export CORE_PERIOD_PS=${CORE_PERIOD_PS:?set CORE_PERIOD_PS to the grade's core period in ps}
+export CORE_PERIOD_PS=${CORE_PERIOD_PS:?set CORE_PERIOD_PS to the core period of the grade in ps}
 FUNC_SDC=${FUNC_SDC:-constraints/${LEVEL}_func.sdc}
 SHIFT_SDC=${SHIFT_SDC:-constraints/${LEVEL}_shift.sdc}
 CLOCK_REPORT=${CLOCK_REPORT:-build/reports/$LEVEL/clock_report.rst}
