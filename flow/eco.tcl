@@ -73,9 +73,14 @@ proc split_slow_nets {margin tag} {
     set nets {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst $inst_name]
+            # The report writes a name as the netlist has it; the database may
+            # keep its brackets escaped
+            set inst "NULL"
+            foreach candidate [list [string map {\\ {}} $inst_name] $inst_name \
+                    [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] {
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst $candidate]
+                }
             }
             if {$inst eq "NULL"} {
                 error "$tag no instance $inst_name in the slew report"
