@@ -270,6 +270,19 @@ handoff-selftest: handoff
 			HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_selftest_$$level.log || exit 1; \
 	done
 
+# Worst setup path of each class on the final database at each grade, with the
+# parasitics that the sign-off run of level cec extracted
+.PHONY: classes-final
+classes-final: $(BUILD)/6_final.odb
+	@for level in $(LEVELS); do \
+		$(FLOW_ENV) FLOW_SDC=constraints/$${level}_func.sdc FLOW_CORNERS=SS REPORT_STAGE=6_final \
+			REPORT_PARASITICS=extracted REPORT_SPEF_DIR=build/signoff/cec/parasitics REPORT_LABEL=6_final_$$level \
+			CLOCK_TREE_BUILT=1 $(OPENROAD) flow/path_classes.tcl > $(BUILD)/logs/6_final_classes_$$level.log 2>&1 \
+			|| { echo "classes-final: FAIL $$level, see $(BUILD)/logs/6_final_classes_$$level.log"; exit 1; }; \
+		echo "classes-final: level $$level"; \
+		grep '^classes:' $(BUILD)/logs/6_final_classes_$$level.log; \
+	done
+
 # Time the final database in each mode and corner, with extracted parasitics
 final-report: $(BUILD)/6_final.odb flow/final_report.tcl
 	for mode in func shift; do \

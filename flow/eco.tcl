@@ -103,7 +103,7 @@ proc split_slow_nets {margin tag} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] < 4} {
+        if {$driver eq "" || [llength $loads] < 1} {
             puts "$tag $name left as it is: [llength $loads] loads"
             continue
         }
@@ -114,7 +114,20 @@ proc split_slow_nets {margin tag} {
             lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
         }
         set ranked [lsort -real -decreasing -index 0 $ranked]
-        set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+        if {[llength $loads] >= 4} {
+            set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+        } else {
+            # A net of few loads is slow through its wire: the loads beyond half
+            # the farthest one's distance go behind a buffer halfway to them (a
+            # scan chain's hop between two lanes, 90 um, on a release run)
+            set reach [lindex $ranked 0 0]
+            set far {}
+            foreach entry $ranked {
+                if {[lindex $entry 0] >= $reach / 2.0} {
+                    lappend far [lindex $entry 1]
+                }
+            }
+        }
         set sum_x 0
         set sum_y 0
         foreach iterm $far {
@@ -122,8 +135,14 @@ proc split_slow_nets {margin tag} {
             incr sum_x $x
             incr sum_y $y
         }
+        set far_x [expr {$sum_x / [llength $far]}]
+        set far_y [expr {$sum_y / [llength $far]}]
+        if {[llength $loads] < 4} {
+            set far_x [expr {($far_x + $dx) / 2}]
+            set far_y [expr {($far_y + $dy) / 2}]
+        }
         set buffer [odb::dbInst_create $block [$db findMaster BUFx10_ASAP7_75t_L] ${name}_split]
-        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setLocation $far_x $far_y
         $buffer setPlacementStatus PLACED
         set far_net [odb::dbNet_create $block ${name}_far]
         foreach iterm $far {

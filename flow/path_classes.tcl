@@ -20,6 +20,10 @@ switch $::env(REPORT_PARASITICS) {
     global_route {
         read_spef $build_dir/${stage}_$corner.spef
     }
+    extracted {
+        # Parasitics extracted from the routed database, as the sign-off command writes them
+        read_spef $::env(REPORT_SPEF_DIR)/$corner.spef
+    }
     default {
         error "classes: unknown parasitics $::env(REPORT_PARASITICS)"
     }
