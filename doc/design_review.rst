@@ -409,7 +409,8 @@ against the grade's budgets. Each row names the fix and the run that covers it; 
        mask stream, with ``ms_tready`` decoded from the parser's next state, so acceptance is unchanged but for
        one case stated in ``doc/interface.rst``.
      - Locked bench runs pass at 0.832 ns and 1.0 ns on the grade's RTL (``--only lock,design,bench`` of both
-       levels); coverage 100% lines and branches, mutants 29 of 30 and 20 of 20
+       levels); coverage 100% lines and branches, mutants 28 of 30 and 20 of 20 at both levels (survivor 4 in
+       the ready decode, caught by ``make loader-ready``)
    * - G5
      - Setup into the macros keeps about +15 ps at 832 ps with release 1.2's offsets (55 to 80 ps early),
        against about +140 ps out of them.
@@ -417,18 +418,21 @@ against the grade's budgets. Each row names the fix and the run that covers it; 
      - The SRAM schedule aims at 30 ps early at sign-off (window 15 to 45 ps), from the trial's paths into and
        out of the macros; hold into the macros is paid with hold buffers.
      - The offset table of the clock report at both grades, with setup and hold slack into and out of each
-       macro at SS and FF
+       macro at SS and FF (``runs/release_2_0.rst``, run B: setup into the macros +268.4 ps at 1.0 ns and
+       +100.4 ps at 0.832 ns by the class report; ten pins outside the window, which stays open)
    * - G6
      - The tag FIFO's crossing bound of 1,000 ps lets two Gray steps of the write pointer overlap at the
        reader when the core edges are 832 ps apart.
      - serious
      - The crossing bound is one core period of the grade (``set_max_delay $core_period`` in
        ``constraints/cec_func.sdc``, 832 ps at the grade).
-     - The ``cec_1200`` SDC and the max-delay paths of its sign-off run
+     - The ``cec_1200`` SDC and its sign-off run (``runs/release_2_0.rst``, run B: ``exceptions``, ``crossings``
+       and ``slack`` pass)
    * - G7
      - The outline of level ``cec`` was set by 56% starting utilization of its freeze netlist; the grade's
        netlist cannot grow the die.
      - minor
      - The die binds; the grade reports its own starting utilization against 56%.
-     - Floorplan of the grade's netlist: 56.03% (``runs/grade_1200_trial.rst``: 55.99% for release 1.2's
-       netlist)
+     - Floorplan of the grade's netlist on the freeze outline: 56.08% (``runs/release_2_0.rst``, run B; the
+       first release run sized the core from the netlist and failed the die-area goal, fixed in
+       ``flow/floorplan.tcl``); ``runs/grade_1200_trial.rst``: 55.99% for release 1.2's netlist

@@ -904,6 +904,20 @@ Other classes: no change. The swap register drives the shift halves' loads and c
 duplicated only if a routed report shows the class failing. Pipelining inside the lane decode is not needed at
 placement.
 
+Floorplan. The outline is the one fixed at the RTL freeze (G7): ``flow/floorplan.tcl`` lays the core out at
+194.994 x 162.540 um instead of sizing it from 56% of the netlist, which the first release run of the grade
+did (its die came out 0.162 um wider and failed sign-off's die-area goal). The grade's netlist starts at
+56.08% on it.
+
+Setup in the routed ECO stage. The input register leaves the west stream's header flag (``in_payload_header``)
+with the port's decode: three cells after the input buffer. The hold stages put their buffers for the input
+register beside it on the port net, ahead of the split, so the flag's path carries them too (about 97 ps for
+three ``BUFx2`` at SS on the first release run). Its slack came out +6.3 ps at global route on that run and
+-9.7 ps on the second, whose placement differs. The ECO stage therefore moves every LVT or RVT data cell of a
+path that ends within 15 ps of setup at SS to its SLVT twin, before its hold passes (``flow/eco.tcl``, pass
+``slvt``); the twin has the same footprint, so no wire changes, and hold buffers and clock cells keep their
+flavour.
+
 If a class still fails after routing and the ECO stage, the next attempt names its path and fixes its cause;
 after three attempts the best period and what limits it are listed as pending rows of ``cec_1200``, and level
 ``cec`` is signed off on the new database.

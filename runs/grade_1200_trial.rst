@@ -222,3 +222,10 @@ Reading
   The 1,200 MHz grade).
 - Core to cfg paths are timed against the common period of the 832 and 1,664 ps clocks (+438.0 ps, the
   capture one core period after the launch), not against 0.1 ps.
+
+After the changes
+-----------------
+
+With the loader's input register (``88788c0``) every class kept +80.8 ps or more at placement (``ms_tready``
++80.8, strobes +97.1, west stream +148.1). The classes of the release runs at each stage, and on the final
+database at both grades, are in ``runs/release_2_0.rst``.

@@ -197,3 +197,21 @@ placement runs use ideal clocks and estimated parasitics.
      - not run
      - not run
      - 5,756
+   * - ``release_2_0.rst``, run A' (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF FAIL`` (goals: die area), own checks pass
+     - ``12f47e4``
+     - +14.8 (0.832 ns)
+     - 0
+     - +2.3 (func FF)
+     - 0
+     - 0
+     - 6,611
+   * - ``release_2_0.rst``, run B, resumed from its ECO stage (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF FAIL`` (electrical: one pin's slew)
+     - ``d139360``, ``954f0f6`` from the ECO stage
+     - +15.7 (0.832 ns)
+     - 0
+     - +2.4 (func FF)
+     - 0
+     - 0
+     - 6,613
