@@ -75,7 +75,11 @@ it, on the routed database), hold +2.4 ps at FF.
 
 Fix trial (``79651fa``): the slew pass now gives a net of fewer than four loads a buffer halfway to its far loads;
 on a copy of run B's build it split ``_06106_`` (1 of 3 loads behind ``_06106__split``).
-{FIXTRIAL}
+Its ECO stage (6 threads, from run B's ``5_2_route.odb``) ended with 0 router markers, and sign-off's checks
+``electrical``, ``slack`` and ``routing`` of level ``cec_1200`` and ``electrical`` and ``slack`` of level ``cec``
+passed on the result (``--only``, each with its own ``--out``): setup +15.0 ps at 0.832 ns and +183.0 ps at 1.0 ns,
+hold +2.2 ps. The own clock report of level ``cec_1200`` on it still fails the mask bus launch skew at SS (86.5 ps at
+the register outputs), as the tree is run B's. The other checks were not run on it, and it is not a release run.
 
 Stage wall times of run B
 -------------------------
@@ -127,10 +131,11 @@ stage and class reports.
      - 12 min 55 s
      - 
    * - own checks
-     - {OWNTIME}
-     - 
+     - 18 min 22 s
+     - ``OWN CHECKS FAIL clock-report-cec clock-report-cec_1200`` (mask bus launch skew); cell shares, spares,
+       scan flush, four-state, sync lag, ``TAG_DROPS`` and loader unit benches pass
    * - hand-off of both grades and self-test
-     - {HANDOFFTIME}
+     - 31 min 25 s: level ``cec`` 15 min, level ``cec_1200`` 15 min 22 s, each with every view read back and every model within 1 ps of flat timing alone and as a pair; self-test of both 29 s, ``SELFTEST PASS`` twice. The run ended at 02:29:44 with status 2 (sign-off and own checks failed), 6,897 s after the resume
      - 
 
 Worst setup path of each class
@@ -363,8 +368,10 @@ Clock tree figures of run B (own clock report, level ``cec``, at SS; the tree is
 insertion of the latest register 307.4 ps on ``core_clk`` (limit 350; release 1.2: 302.0) and 367.6 ps on
 ``bond_clk`` (limit 420; release 1.2: 389.2); skew 53.1 ps on the core tree (limit 80; release 1.2: 41.9, run A'
 45.3), 7.4 bond, 2.5 cfg, 4.2 rd. SRAM offsets at SS from 38.5 ps early to 9.5 ps late (release 1.2: 28.8 to
-71.3 ps early), so ten of the 18 pins are outside the plan's 15 to 45 ps window; the worst hold into a macro at
-FF is 4.6 ps (``u_schedule.u_sch1``). The mask bus launch skew at SS fails the own check: the late clock spread
+71.3 ps early), so ten of the 18 pins are outside the plan's 15 to 45 ps window (mean 23.3 ps early); at 0.832 ns the worst
+setup into a macro is +100.4 ps and out of one +158.0 ps at SS, the worst hold into one +43.0 ps at SS and
++4.6 ps at FF (``u_schedule.u_sch1``). Copies of the reports: ``runs/clock_report_2_0_cec.rst``,
+``runs/clock_report_2_0_cec_1200.rst``, ``runs/cell_shares_2_0.rst``, ``runs/spare_report_2_0.rst``. The mask bus launch skew at SS fails the own check: the late clock spread
 over the bus registers is 97.1 ps and the spread at their outputs 86.4 ps (limit 60; early 16.7 and 16.8 ps; at
 the ports 44.7 ps); run A' passed it (12.3, 20.4 and 18.9 ps). Run B's alignment pass put five side-path delay
 buffers on ``mask_valid``'s idle input, a ``BUFx3`` delay cell on the ``mask_clk`` register's clock pin and that

@@ -27,8 +27,10 @@ reaches 322.2 ps of slew at SS against 320 ps, at the end of a 90 um scan hop; 2
 `lock`, `slack`, `clocks`, `sdc`, `goals`, `drc`, `lvs`, `power`, `ir`, `gatesim`, `equiv`, `bench`, `coverage` and
 `mutants` among them. Timing is met at both grades. The own checks fail the mask bus launch skew at SS (86.4 ps at
 the register outputs against 60 ps). Commit `79651fa` buffers the slow scan hop in the ECO stage's slew pass; it
-was tried on a copy of run B's build only. No run was a clean run of one commit from start to end that passed, so
-the clean release run, `runs/signoff.csv` for both levels and the hand-off of the released database are open. The
+was tried on a copy of run B's build only. On run B's build the hand-off of both grades wrote and read back every view, every timing model within
+1 ps of flat timing, and both self-tests passed. No run was a clean run of one commit from start to end that
+passed, so the clean release run and `runs/signoff.csv` for both levels (it holds release 1.2's `cec` rows) are
+open. The
 figures below come from run B's build; the release 1.2 column of `runs/release_2_0.rst` gives the comparison.
 `signoff/pending` is empty.
 
@@ -43,9 +45,9 @@ estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a ro
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% lines and branches; 28/30 and 20/20 | 100% lines and branches; 28/30 and 20/20 | `make signoff` (coverage, mutants) |
 | setup, 5% OCV | met at SS in both modes | func +183.7 ps at SS (TT +268.0, FF +306.5); shift +1895.4 ps at SS | func +15.7 ps at SS (TT +100.0, FF +138.5); shift +1559.4 ps at SS | `make signoff` (slack) |
 | hold | met at SS and FF (and TT) in both modes | worst +2.4 ps (func FF and shift FF); func SS +14.3, TT +6.9; shift SS +8.4, TT +7.4 | worst +2.4 ps (func FF and shift FF); the same as at 1.0 GHz | same |
-| insertion delay | core_clk 350 ps, bond_clk 420 ps | 307.4 ps core, 367.6 ps bond at SS (latest register) | same database | `make clock-report-cec`, `-cec_1200` |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps | 307.4 ps core, 367.6 ps bond at SS (latest register) | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_0_*.rst`) |
 | skew per domain | 80 ps | core 53.1, bond 7.4, cfg 2.5, rd 4.2 ps at SS | same database | same |
-| scheduled offsets | 150 ps each, listed with their paths | SRAMs 38.5 ps early to 9.5 ps late at SS: ten of 18 outside the plan's 15 to 45 ps window; divider 112.7 ps early, mask_clk register 105.2 ps late | same offsets; slacks of the 1.2 GHz constraints in `build/reports/cec_1200/clock_report.rst` | same, offset table |
+| scheduled offsets | 150 ps each, listed with their paths | SRAMs 38.5 ps early to 9.5 ps late at SS: ten of 18 outside the plan's 15 to 45 ps window; divider 112.7 ps early, mask_clk register 105.2 ps late | same offsets (mean 23.3 ps early); worst slack into the macros +100.4 ps setup at SS, +4.6 ps hold at FF; out of them +158.0 ps setup (`runs/clock_report_2_0_cec_1200.rst`) | same, offset table |
 | mask bus launch skew | 60 ps | **fails**: 86.4 ps at the register outputs, 97.1 ps clock spread (late edge at SS); 44.7 ps at the ports | same database | same, mask bus table |
 | hold buffers | 10% of standard-cell area | 2.41% (2,189 cells, 159.6 um2; release 1.2: 2.49%, 2,252) | same database | `make cell-shares` |
 | SLVT | 25% of instances | 5.38% (2,138 of 39,722; release 1.2: 5.36%) | same database | same |
@@ -139,8 +141,7 @@ is judged too.
 ### Open and known weaknesses
 - Release 2.0 is not signed off: sign-off's slew check fails one scan input at SS at both levels (fix in `79651fa`,
   tried on a copy of the build only), and the own clock report fails the mask bus launch skew at SS (cause not
-  traced). The clean run of one commit, its hand-off (exercised on the build of run A', both grades, self-tests
-  passing) and `runs/signoff.csv` for both levels are to be done.
+  traced). The clean run of one commit and `runs/signoff.csv` for both levels are to be done.
 - SRAM clock offsets: -9.5 to 38.5 ps early at SS on run B, ten pins outside the plan's 15 to 45 ps window, and hold
   into `u_schedule.u_sch1` 4.6 ps at FF; the stage's aim lost more than the plan's 16 to 25% by sign-off.
 - Core skew 53.1 ps at SS on run B (release 1.2: 41.9 ps) although the spare flip-flops now come off the tree for
