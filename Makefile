@@ -385,11 +385,12 @@ mask-compare:
 	@mkdir -p build/reports
 	$(PYTHON_EXE) scripts/mask_compare.py $(MASK_BASE) $(MASK_FINAL) build/reports/mask_compare.rst
 
-# The clock check's damage is timed at both grades; the mask comparison's
+# The clock check's damage is timed at both grades, a delayed mask bus
+# register at the faster one; the mask comparison's
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 cells spares scan xprop sync groups loader mask; do \
+	for check in clock clock_1200 clock_bus cells spares scan xprop sync groups loader mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds MASK_FINAL=$(BUILD)/6_final.gds \
 			PYTHON_EXE=$(PYTHON_EXE) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \

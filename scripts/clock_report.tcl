@@ -71,8 +71,15 @@ proc measure_scene {mode corner} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 
-    # Damage a copy in memory: four delay cells before the latest register
-    if {$damage} {
+    # Damage a copy in memory: four delay cells before the latest register,
+    # or before the register of mask_data[0]
+    if {$damage eq "mask"} {
+        damage_mask_register
+        if {$spef_dir eq ""} {
+            estimate_parasitics -placement
+        }
+        report_worst_slack -max -digits 1
+    } elseif {$damage} {
         damage_clock_pin
         if {$spef_dir eq ""} {
             estimate_parasitics -placement
@@ -123,6 +130,37 @@ proc structural_generators {} {
     return $found
 }
 
+# Insert four delay cells ahead of a register's clock pin
+proc delay_clock_pin {target} {
+    set block [ord::get_db_block]
+    set clock_pin [$target findITerm CLK]
+    set net [$clock_pin getNet]
+    set location [$target getLocation]
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    for {set index 0} {$index < 4} {incr index} {
+        set cell [odb::dbInst_create $block $master damage_delay_$index]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        set next [odb::dbNet_create $block damage_clock_$index]
+        odb::dbITerm_connect [$cell findITerm A] $net
+        odb::dbITerm_connect [$cell findITerm Y] $next
+        set net $next
+    }
+    $clock_pin disconnect
+    odb::dbITerm_connect $clock_pin $net
+}
+
+# Delay the clock of the bus register that launches mask_data[0]
+proc damage_mask_register {} {
+    set path [lindex [find_timing_paths -from [get_clocks bond_clk] -to [get_ports {mask_data[0]}] -path_delay max] 0]
+    if {$path eq ""} {
+        error "damage: no bond_clk path to mask_data\[0\]"
+    }
+    set register [[get_property [lindex [get_property $path points] 0] pin] instance]
+    delay_clock_pin [sta::sta_to_db_inst $register]
+    puts "clock_report: damaged the mask bus register [get_full_name $register] behind four HB4xp67 cells"
+}
+
 # Insert four delay cells ahead of the register clock pin with the latest arrival
 proc damage_clock_pin {} {
     set block [ord::get_db_block]
@@ -144,22 +182,7 @@ proc damage_clock_pin {} {
     if {$latest eq ""} {
         error "damage: no scan register with a clock"
     }
-    set target [sta::sta_to_db_inst [$latest instance]]
-    set clock_pin [$target findITerm CLK]
-    set net [$clock_pin getNet]
-    set location [$target getLocation]
-    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-    for {set index 0} {$index < 4} {incr index} {
-        set cell [odb::dbInst_create $block $master damage_delay_$index]
-        $cell setLocation {*}$location
-        $cell setPlacementStatus PLACED
-        set next [odb::dbNet_create $block damage_clock_$index]
-        odb::dbITerm_connect [$cell findITerm A] $net
-        odb::dbITerm_connect [$cell findITerm Y] $next
-        set net $next
-    }
-    $clock_pin disconnect
-    odb::dbITerm_connect $clock_pin $net
+    delay_clock_pin [sta::sta_to_db_inst [$latest instance]]
     puts "clock_report: damaged [get_full_name $latest] behind four HB4xp67 cells"
 }
 
@@ -427,19 +450,40 @@ proc clock_path_arrival {pin clock kind side edges} {
 }
 
 # Launch skew of the mask bus, at its registers' outputs and at the ports
+# A port's register is the start of its worst path launched by bond_clk, the
+# clock of the bus registers. mask_valid's gate also takes u_bond.bus_idle, a
+# core_clk register that changes only on a launch edge (multicycle path in
+# the functional SDC); the ECO stage delays that input, so its path can be the
+# port's latest one. Such a path of another clock counts at the port, where
+# every path to the port is timed, and is listed as a side launch; its
+# register is not a bus register and does not count at the register outputs.
 proc measure_mask_bus {} {
     set ports [get_ports {mask_data[*] mask_grp[*] mask_valid}]
+    set bus_clock [get_clocks bond_clk]
     set result {}
     foreach delay {max min} {
         set at_output {}
         set at_port {}
         set at_clock {}
+        set side {}
         foreach port $ports {
             set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
             if {[llength $ends] != 1} {
                 error "[get_full_name $port]: [llength $ends] $delay paths"
             }
-            set points [get_property [lindex $ends 0] points]
+            set any_points [get_property [lindex $ends 0] points]
+            dict set at_port [get_full_name $port] [get_property [lindex $any_points end] arrival]
+            set launched [find_timing_paths -from $bus_clock -to $port -path_delay $delay \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $launched] != 1} {
+                error "[get_full_name $port]: [llength $launched] $delay paths launched by bond_clk"
+            }
+            set points [get_property [lindex $launched 0] points]
+            set start [get_property [lindex $any_points 0] pin]
+            if {[get_full_name $start] ne [get_full_name [get_property [lindex $points 0] pin]]} {
+                dict set side [get_full_name $port] [list [get_full_name $start] \
+                    [get_property [lindex $any_points end] arrival] [get_property [lindex $points end] arrival]]
+            }
             set output_point ""
             foreach point $points {
                 if {[get_property [get_property $point pin] direction] eq "output"} {
@@ -452,19 +496,25 @@ proc measure_mask_bus {} {
             }
             set register [[get_property $output_point pin] instance]
             dict set at_output [get_full_name $port] [get_property $output_point arrival]
-            dict set at_port [get_full_name $port] [get_property [lindex $points end] arrival]
             set clock_pin [get_pins -of_objects $register -filter "direction==input"]
             foreach pin $clock_pin {
                 if {![sta::is_clock $pin]} {
                     continue
                 }
                 dict for {clock pair} [sink_latency $pin] {
-                    dict set at_clock [get_full_name $port] [lindex $pair [expr {$delay eq "min" ? 0 : 1}]]
+                    if {$clock eq "bond_clk"} {
+                        dict set at_clock [get_full_name $port] [lindex $pair [expr {$delay eq "min" ? 0 : 1}]]
+                    }
                 }
             }
         }
         if {[dict size $at_clock] != [llength $ports]} {
-            error "mask bus: [dict size $at_clock] of [llength $ports] registers have a clock arrival"
+            error "mask bus: [dict size $at_clock] of [llength $ports] registers have a bond_clk arrival"
+        }
+        dict for {port figures} $side {
+            lassign $figures start any bus
+            puts [format "clock_report: mask bus %s: %s side launch from %s at the port %.1f ps, bond_clk launch %.1f ps" \
+                $delay $port $start $any $bus]
         }
 
         # Add the forwarded clock, launched three core cycles later by its own register
@@ -481,7 +531,7 @@ proc measure_mask_bus {} {
         dict set at_output mask_clk [clock_path_arrival [get_pins [get_full_name $register]/QN] core_clk genclk $delay {rise fall}]
         dict set at_port mask_clk [clock_path_arrival [sta::get_port_pin $clock_port] mask_clk "clock prop" $delay rise]
         dict set result $delay [dict create clock [summarise $at_clock] output [summarise $at_output] \
-            port [summarise $at_port]]
+            port [summarise $at_port] side $side]
         puts [format "clock_report: mask bus %s: clock spread %s ps, register output spread %s ps, port spread %s ps" \
             $delay [ps [lindex [summarise $at_clock] 4]] [ps [lindex [summarise $at_output] 4]] \
             [ps [lindex [summarise $at_port] 4]]]
@@ -730,6 +780,18 @@ proc merge_scenes {} {
     }
     set mask_table [format_table {Corner Arrival "Clock spread" "Output spread" "Port spread" Result \
         "Earliest port" "Latest port"} $rows]
+    set side_lines {}
+    if {"func" in $modes} {
+        foreach corner $corners {
+            foreach delay {max min} {
+                dict for {port figures} [dict get $scenes func $corner mask $delay side] {
+                    lassign $figures start any bus
+                    lappend side_lines [format "- %s %s: %s from %s reaches the port at %.1f ps; its bond_clk launch at %.1f ps" \
+                        $corner [expr {$delay eq "max" ? "late" : "early"}] $port $start $any $bus]
+                }
+            }
+        }
+    }
 
     # Write the report
     file mkdir [file dirname $report_file]
@@ -761,6 +823,14 @@ proc merge_scenes {} {
         of the arrival at the register outputs (clock plus clock-to-output) and at the ports, each\
         at most $launch_skew_limit ps.\n"
     puts $handle "$mask_table\n"
+    puts $handle "A port's register is the start of its worst path launched by bond_clk. A port whose worst path starts\
+        elsewhere (mask_valid's idle input, launched by u_bond.bus_idle on core_clk) counts that path in the port\
+        spread only; such side launches:\n"
+    if {[llength $side_lines]} {
+        puts $handle "[join $side_lines \n]\n"
+    } else {
+        puts $handle "- none\n"
+    }
     puts $handle "Result\n------\n"
     if {[llength $failures]} {
         foreach failure $failures {

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|cells|spares|scan|xprop|sync|groups|loader|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|xprop|sync|groups|loader|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -26,6 +26,12 @@ case $check in
     clock_1200)
         CLOCK_LEVEL=cec_1200 CLOCK_DAMAGE=1 CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_1200 \
             CLOCK_REPORT=$work/clock_report_1200.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    clock_bus)
+        # Four delay cells ahead of the clock pin of mask_data[0]'s register
+        CLOCK_LEVEL=cec_1200 CLOCK_DAMAGE=mask CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_bus \
+            CLOCK_REPORT=$work/clock_report_bus.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
         ;;
     cells)
@@ -93,6 +99,12 @@ case $check in
         [[ -n $pin ]] || result FAIL "no register was damaged"
         awk -v pin="$pin" '$NF == pin && / FAIL / { found = 1 } END { exit !found }' "$work/clock_report_1200.rst" \
             || result FAIL "$pin is not the latest pin of a failing tree"
+        ;;
+    clock_bus)
+        # The report must fail the launch skew at the register outputs
+        grep -q '^clock_report: damaged the mask bus register' "$log" || result FAIL "no bus register was damaged"
+        grep -q '^- func SS mask bus launch skew at the register outputs' "$work/clock_report_bus.rst" \
+            || result FAIL "the launch skew at the register outputs does not fail"
         ;;
     cells)
         for reason in "hold buffers" "SLVT" "starting utilization"; do
