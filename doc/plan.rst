@@ -892,9 +892,18 @@ clock that leads the register mean by t takes t from the first and gives it to t
 schedule (55 to 80 ps early at sign-off, stage aim 88 ps) was set for hold into the macros at FF; at 832 ps it
 leaves setup into them about +15 ps after the tree. The grade's schedule balances the two setup figures, with
 what the tree and wires take from each left to the measurement: the window at sign-off is 15 to 45 ps early
-(aim 30 ps), and the stage aims at 38 ps (sign-off keeps 75 to 84% of the stage's offset, Measured SRAM and
-cfg schedules). Hold into the macros, which needs about 50 ps at every corner, is then paid by hold buffers on
+(aim 30 ps), and the stage aims at 40 ps (see below). Hold into the macros, which needs about 50 ps at every corner, is then paid by hold buffers on
 their inputs. The offset table of the clock report gives setup and hold slack into each macro at SS and FF.
+
+The first release runs of the grade did not hold that window. In the clean run of ``d139360`` (run B,
+``runs/release_2_0.rst``) the clock tree stage left the pins 0.3 ps late to 44.5 ps early and sign-off measured
+9.5 ps late to 38.5 ps early (six of 18 outside the window at SS). A pin's second trim moved it by up to 47 ps,
+not 15, and the pins drift as trims, placement and the register mean change, so lane 1's ``u_rcp0`` and
+``u_rcp2`` and ``u_sch1`` ended late with two trims each. The stage now times each trim after placement and
+takes it out again when it leaves its pin further from the aim; then takes the last trim off any pin still more
+than 8 ps late, and gives a late pin without trims a faster hang buffer. Between that stage and sign-off the pins
+lost 3.7 to 16.7 ps (mean 8.3 ps), so the stage aims at 40 ps. On run B's scan database at 8 threads (the clean
+run's input) the stage put all 18 pins 37.7 to 47.8 ps early, against 0.3 ps late to 44.5 ps early before.
 
 Spare flip-flops (release 1.1's finding, ``runs/skew_cause.rst``). The 76 spare flip-flops come off the core
 tree before the tree builder runs and are hung on their nearest register leaf after it, ahead of the hand-set

@@ -535,12 +535,13 @@ estimate_parasitics -placement
 # made early, its buffer moving up the tree while it is late, and then
 # delayed by small buffers ahead of its hang buffer, about 15 ps each. The
 # register mean is measured again each round, since the hung buffers load the
-# tree. The aim is 38 ps here (late edge, placement parasitics): on the third
-# pass the pins lost 16 to 25% of their offset between this stage and the
-# sign-off measure, the midpoint of the early and late edges with extracted
-# wires. The tree's nets span 60 to 80 um over the lanes, so a hang buffer may
+# tree. The aim is 40 ps here (late edge, placement parasitics): in the clean
+# run of d139360 the pins lost 3.7 to 16.7 ps (mean 8.3) of their offset
+# between this stage and the sign-off measure at SS, the midpoint of the early
+# and late edges with extracted wires, so 32 to 48 ps here (the aim and the
+# trims' 8 ps either way) lands within the window. The tree's nets span 60 to 80 um over the lanes, so a hang buffer may
 # move up to a tap 90 um away.
-set sram_offset 38.0
+set sram_offset 40.0
 set target_mean [core_mean]
 set taps [core_tree_taps]
 set sram_buffers {}
@@ -571,46 +572,128 @@ foreach round {1 2 3 4} {
 # Speed up the hang buffers of pins still late
 # Where no earlier tap lies within reach (the lower macros of the outer lanes
 # hang on a net whose pins lie 40 um and more away), the buffer goes to SLVT
-# and then to larger sizes.
-foreach master_name {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
-    set swapped 0
-    dict for {buffer pin} $sram_buffers {
-        if {[sram_error $pin] > 5.0} {
+# and then to larger sizes, one step a round. This runs again after the trims.
+proc speed_up_late {} {
+    global db sram_buffers target_mean
+    set ladder {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    foreach round {1 2 3} {
+        set swapped 0
+        dict for {buffer pin} $sram_buffers {
+            set error [sram_error $pin]
+            set step [lsearch -exact $ladder [[$buffer getMaster] getName]]
+            if {$error <= 5.0 || $step + 1 >= [llength $ladder]} {
+                continue
+            }
+            set master_name [lindex $ladder [expr {$step + 1}]]
+            puts [format "cts: %s %.1f ps late, its hang buffer to %s" $pin $error $master_name]
             $buffer swapMaster [$db findMaster $master_name]
             incr swapped
         }
+        if {!$swapped} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set target_mean [core_mean]
     }
-    if {!$swapped} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set target_mean [core_mean]
 }
+speed_up_late
 
 # Delay the early SRAMs by small buffers
 # A trim drives the hang buffer's input, not the macro's 25 fF clock pin,
 # where one BUFx2 took about 84 ps on the third pass. An SLVT BUFx2 there
-# moves the pin by about 15 ps at SS, half the window.
+# moves the pin by about 15 ps at SS, half the window. The pins drift as
+# trims, placement and the register mean move, though: in the CTS stage of
+# the clean run of d139360 (8 threads) lane 1's rcp0 and rcp2 and u_sch1
+# took a second trim and ended 10.8, 10.7 and -0.3 ps ahead of the register
+# mean against the aim of 38; on the same input with each trim timed after
+# placement, the second trim measured 27.2 ps late on lane 1 (19.5 ps early
+# before it) and 11.8 ps late once taken out again. So a trim that leaves its
+# pin further from the aim than before is taken out and ends that pin's
+# trimming, and at the end the last trim of a pin still more than 8 ps late
+# is taken out, again while any is.
+proc remove_delay_buffer {buffer} {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        odb::dbITerm_disconnect $iterm
+        odb::dbITerm_connect $iterm $input_net
+    }
+    odb::dbNet_destroy $output_net
+}
 set sram_trim_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
+set trim_settled {}
+set trim_lists {}
 foreach stage {1 2 3 4 5 6} {
     set target_mean [core_mean]
-    set trimmed 0
+    set trims {}
     dict for {buffer pin} $sram_buffers {
-        if {[sram_error $pin] >= -8.0} {
+        if {[dict exists $trim_settled $buffer]} {
             continue
         }
-        insert_delay_buffer [$buffer findITerm A] $sram_trim_master [$buffer getName]_trim_$stage \
-            [$buffer getLocation]
-        incr trimmed
+        set before [sram_error $pin]
+        if {$before >= -8.0} {
+            continue
+        }
+        set trim [insert_delay_buffer [$buffer findITerm A] $sram_trim_master [$buffer getName]_trim_$stage \
+            [$buffer getLocation]]
+        dict set trims $buffer [list $trim $before]
+        dict lappend trim_lists $buffer $trim
     }
-    if {!$trimmed} {
+    if {![dict size $trims]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set target_mean [core_mean]
+    set removed 0
+    dict for {buffer entry} $trims {
+        lassign $entry trim before
+        set pin [dict get $sram_buffers $buffer]
+        set after [sram_error $pin]
+        if {abs($after) > abs($before)} {
+            puts [format "cts: trim %d of %s taken out: %.1f ps from the aim with it, %.1f without" \
+                $stage $pin $after $before]
+            remove_delay_buffer $trim
+            dict set trim_lists $buffer [lrange [dict get $trim_lists $buffer] 0 end-1]
+            dict set trim_settled $buffer 1
+            incr removed
+        }
+    }
+    if {$removed} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+foreach round {1 2 3} {
+    set target_mean [core_mean]
+    set removed 0
+    dict for {buffer trim_list} $trim_lists {
+        set pin [dict get $sram_buffers $buffer]
+        set error [sram_error $pin]
+        if {$error <= 8.0 || ![llength $trim_list]} {
+            continue
+        }
+        puts [format "cts: last trim of %s taken out, %.1f ps late with it" $pin $error]
+        remove_delay_buffer [lindex $trim_list end]
+        dict set trim_lists $buffer [lrange $trim_list 0 end-1]
+        incr removed
+    }
+    if {!$removed} {
         break
     }
     detailed_placement
     estimate_parasitics -placement
 }
+speed_up_late
 set target_mean [core_mean]
 dict for {buffer pin} $sram_buffers {
     set measured [pin_arrival $pin core_clk SS]
