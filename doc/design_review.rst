@@ -418,21 +418,22 @@ against the grade's budgets. Each row names the fix and the run that covers it; 
      - The SRAM schedule aims at 30 ps early at sign-off (window 15 to 45 ps), from the trial's paths into and
        out of the macros; hold into the macros is paid with hold buffers.
      - The offset table of the clock report at both grades, with setup and hold slack into and out of each
-       macro at SS and FF (``runs/release_2_0.rst``, run B: setup into the macros +268.4 ps at 1.0 ns and
-       +100.4 ps at 0.832 ns by the class report; ten pins outside the window, which stays open)
+       macro at SS and FF (``runs/release_2_0.rst``, run C: all 18 pins 21.3 to 42.3 ps early at SS; setup into
+       the macros +226.1 ps at 1.0 ns and +58.1 ps at 0.832 ns by the class report, hold into them +7.3 ps at FF;
+       run B had six pins outside the window, closed by the timed trims of ``flow/cts.tcl``)
    * - G6
      - The tag FIFO's crossing bound of 1,000 ps lets two Gray steps of the write pointer overlap at the
        reader when the core edges are 832 ps apart.
      - serious
      - The crossing bound is one core period of the grade (``set_max_delay $core_period`` in
        ``constraints/cec_func.sdc``, 832 ps at the grade).
-     - The ``cec_1200`` SDC and its sign-off run (``runs/release_2_0.rst``, run B: ``exceptions``, ``crossings``
-       and ``slack`` pass)
+     - The ``cec_1200`` SDC and its sign-off run (``runs/release_2_0.rst``, run C: ``exceptions``, ``crossings``
+       and ``slack`` pass, ``SIGNOFF PASS``)
    * - G7
      - The outline of level ``cec`` was set by 56% starting utilization of its freeze netlist; the grade's
        netlist cannot grow the die.
      - minor
      - The die binds; the grade reports its own starting utilization against 56%.
-     - Floorplan of the grade's netlist on the freeze outline: 56.08% (``runs/release_2_0.rst``, run B; the
+     - Floorplan of the grade's netlist on the freeze outline: 56.08% (``runs/release_2_0.rst``, runs B and C; the
        first release run sized the core from the netlist and failed the die-area goal, fixed in
        ``flow/floorplan.tcl``); ``runs/grade_1200_trial.rst``: 55.99% for release 1.2's netlist

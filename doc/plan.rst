@@ -903,7 +903,10 @@ not 15, and the pins drift as trims, placement and the register mean change, so 
 takes it out again when it leaves its pin further from the aim; then takes the last trim off any pin still more
 than 8 ps late, and gives a late pin without trims a faster hang buffer. Between that stage and sign-off the pins
 lost 3.7 to 16.7 ps (mean 8.3 ps), so the stage aims at 40 ps. On run B's scan database at 8 threads (the clean
-run's input) the stage put all 18 pins 37.7 to 47.8 ps early, against 0.3 ps late to 44.5 ps early before.
+run's input) the stage put all 18 pins 37.7 to 47.8 ps early, against 0.3 ps late to 44.5 ps early before. Run C
+(``20147db``, the release run) repeated those stage figures exactly, and sign-off measured all 18 pins 21.3 to
+42.3 ps early at SS (loss 3.0 to 17.3 ps), with setup into the macros +58.1 ps at 0.832 ns and hold into them
++7.3 ps at FF.
 
 Spare flip-flops (release 1.1's finding, ``runs/skew_cause.rst``). The 76 spare flip-flops come off the core
 tree before the tree builder runs and are hung on their nearest register leaf after it, ahead of the hand-set

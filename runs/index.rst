@@ -215,3 +215,12 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,613
+   * - ``release_2_0.rst``, run C, the release run (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels, own checks and hand-off pass
+     - ``20147db``
+     - +16.0 (0.832 ns)
+     - 0
+     - +0.2 (func and shift FF)
+     - 0
+     - 0
+     - 6,610

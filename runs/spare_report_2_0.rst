@@ -1,4 +1,4 @@
-.. Copy of build/reports/spare_report.rst of release 2.0's run B; written by scripts/spare_check.tcl
+.. Copy of build/reports/spare_report.rst of release 2.0's run C (commit 20147db); written by scripts/spare_check.tcl
 
 Spare cells
 ===========
@@ -23,7 +23,7 @@ flip-flop clocks               ok      76 CLK pins behind u_core_clkmux.u_mux th
 outputs open                   ok      532 outputs without a load
 off the scan chains            ok      76 flip-flops with SI and SE tied; QN open on 76 unused ones, on its patch net on 0 used ones
 distance to the nearest group  ok      south 25.57 um (plan 31.0), north 25.92 um (plan 27.0), band 26.68 um (plan 28.0)
-cost                           ok      608 spares, 82.00 um2, utilization 59.03% with, 58.77% without, leakage 0.7208 uW
+cost                           ok      608 spares, 82.00 um2, utilization 59.01% with, 58.76% without, leakage 0.7208 uW
 =============================  ======  ==================================================================================================================
 
 The spare flip-flops are off the scan chains because SI and SE are tied, which the item on inputs shows. An unused one's QN is open; a used one's QN drives the functional net that the patch names.
@@ -70,9 +70,9 @@ The largest Manhattan distance from the centre of a standard cell of the region 
 ======  ======  =====  ===========  =======  ======  ==============================================================  ==============
 Region  Groups  Cells  Distance um  Plan um  Result  Reached at                                                      Nearest group
 ======  ======  =====  ===========  =======  ======  ==============================================================  ==============
-south   14      15562  25.57        31.0     ok      _45289_ at (169.78, 46.84) um                                   spare_south_01
-north   12      13421  25.92        27.0     ok      output274 at (152.96, 164.56) um                                spare_north_05
-band    12      10131  26.68        28.0     ok      lane1_u_lane_u_dict_u_macro_clock_buffer at (74.01, 134.59) um  spare_band_07
+south   14      15464  25.57        31.0     ok      _45289_ at (169.78, 46.84) um                                   spare_south_01
+north   12      13451  25.92        27.0     ok      output274 at (152.96, 164.56) um                                spare_north_05
+band    12      10148  26.68        28.0     ok      lane1_u_lane_u_dict_u_macro_clock_buffer at (74.01, 134.59) um  spare_band_07
 ======  ======  =====  ===========  =======  ======  ==============================================================  ==============
 
 Distance to the nearest unused spare
@@ -94,10 +94,10 @@ Cost
 ===============================  =========  =========================================================================================
 Figure                           Value      Detail
 ===============================  =========  =========================================================================================
-Spare instances                  608        1.53% of 39722 placed standard cells
-Spare cell area                  82.00 um2  1.24% of 6613.3 um2 of standard cells
-Core utilization with spares     59.03%     (6613.3 cells + 156.4 taps + 11938.1 macros) / 31694.3 um2
-Core utilization without spares  58.77%     0.26 points for the spares
-Spare leakage at TT              0.7208 uW  0.59% of the standard cells' 123.029 uW, 0.030% of the design's 2443.2 uW with the macros
+Spare instances                  608        1.53% of 39671 placed standard cells
+Spare cell area                  82.00 um2  1.24% of 6609.9 um2 of standard cells
+Core utilization with spares     59.01%     (6609.9 cells + 156.4 taps + 11938.1 macros) / 31694.3 um2
+Core utilization without spares  58.76%     0.26 points for the spares
+Spare leakage at TT              0.7208 uW  0.59% of the standard cells' 122.892 uW, 0.030% of the design's 2443.1 uW with the macros
 ===============================  =========  =========================================================================================
 

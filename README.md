@@ -9,30 +9,23 @@ Yosys. One database serves two grades: the 1,000 MHz grade (level `cec`, core cl
 grade (level `cec_1200`, core clock 0.832 ns, about 32,500 subframes per second), each signed off with its own
 constraints and handed off with its own SDCs and timing models.
 
-![layout of release 2.0's run B: SRAM macros in grey, placed cells in blue, spare cells in red, lane band, north bond band and south region](runs/layout_2_0_run_b.png)
+![layout of release 2.0's run C: SRAM macros in grey, placed cells in blue, spare cells in red, lane band, north bond band and south region](runs/layout_2_0_run_c.png)
 
 The specification is in `doc/plan.rst` (implementation, clocks and clock trees, resets, floorplan) and
 `doc/interface.rst` (ports, records, registers and every case where requests meet); `doc/design_review.rst` lists
 the review findings and what covers each; `doc/integration.rst` is for the chip top, with the hand-off views.
-The routed layout of release 2.0's run B is `runs/routed_layout_2_0_run_b.png`; release 1.2's pictures are
+The routed layout of release 2.0's run C is `runs/routed_layout_2_0_run_c.png`; release 1.2's pictures are
 `runs/layout.png` and `runs/routed_layout.png`.
 
 ## Status
 
-Release 2.0 (the 1,200 MHz grade on new base layers) is built but **not signed off**; release 1.2 (commit
-`7cb6017`, `runs/release_1_2.rst`) stays the signed-off release. The last run of this work (run B in
-`runs/release_2_0.rst`: commit `d139360`, resumed with the ECO fix `954f0f6` from its ECO stage in the same build
-folder) gave `SIGNOFF FAIL` at both levels on `electrical` alone: one scan input, `lane[3].u_lane.dictionary_word[38]$_DFF_P_/SI`,
-reaches 322.2 ps of slew at SS against 320 ps, at the end of a 90 um scan hop; 27 checks passed at each level,
-`lock`, `slack`, `clocks`, `sdc`, `goals`, `drc`, `lvs`, `power`, `ir`, `gatesim`, `equiv`, `bench`, `coverage` and
-`mutants` among them. Timing is met at both grades. The own checks fail the mask bus launch skew at SS (86.4 ps at
-the register outputs against 60 ps). Commit `79651fa` buffers the slow scan hop in the ECO stage's slew pass; it
-was tried on a copy of run B's build only. On run B's build the hand-off of both grades wrote and read back every view, every timing model within
-1 ps of flat timing, and both self-tests passed. No run was a clean run of one commit from start to end that
-passed, so the clean release run and `runs/signoff.csv` for both levels (it holds release 1.2's `cec` rows) are
-open. The
-figures below come from run B's build; the release 1.2 column of `runs/release_2_0.rst` gives the comparison.
-`signoff/pending` is empty.
+Release 2.0 (the 1,200 MHz grade on new base layers) is signed off at both grades by run C of
+`runs/release_2_0.rst`: one `make signoff` of commit `20147db` from a new clone, 03:16 to 06:09:17 UTC on
+2026-12-27 (173 min), gave `SIGNOFF PASS` for `signoff/cec.toml` and for `signoff/cec_1200.toml` (28 checks passed at each
+level, `lock` included), `OWN CHECKS PASS` at both grades, and the hand-off views of both grades with their
+self-test. `runs/signoff.csv` holds that run's figures for both levels. The figures below are from run C unless a
+row says otherwise; the release 1.2 column of `runs/release_2_0.rst` gives the comparison. `signoff/pending` is
+empty.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
 estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a row says otherwise.
@@ -43,20 +36,20 @@ estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a ro
 | throughput | one group per 48 core cycles | 48 cycles | 48 cycles | bench `+test=workload`, `FIGURE group_cycles` |
 | latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | 10 cycles | same, `FIGURE strobe_latency_cycles` |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% lines and branches; 28/30 and 20/20 | 100% lines and branches; 28/30 and 20/20 | `make signoff` (coverage, mutants) |
-| setup, 5% OCV | met at SS in both modes | func +183.7 ps at SS (TT +268.0, FF +306.5); shift +1895.4 ps at SS | func +15.7 ps at SS (TT +100.0, FF +138.5); shift +1559.4 ps at SS | `make signoff` (slack) |
-| hold | met at SS and FF (and TT) in both modes | worst +2.4 ps (func FF and shift FF); func SS +14.3, TT +6.9; shift SS +8.4, TT +7.4 | worst +2.4 ps (func FF and shift FF); the same as at 1.0 GHz | same |
-| insertion delay | core_clk 350 ps, bond_clk 420 ps | 307.4 ps core, 367.6 ps bond at SS (latest register) | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_0_*.rst`) |
-| skew per domain | 80 ps | core 53.1, bond 7.4, cfg 2.5, rd 4.2 ps at SS | same database | same |
-| scheduled offsets | 150 ps each, listed with their paths | SRAMs 38.5 ps early to 9.5 ps late at SS: ten of 18 outside the plan's 15 to 45 ps window; divider 112.7 ps early, mask_clk register 105.2 ps late | same offsets (mean 23.3 ps early); worst slack into the macros +100.4 ps setup at SS, +4.6 ps hold at FF; out of them +158.0 ps setup (`runs/clock_report_2_0_cec_1200.rst`) | same, offset table |
-| mask bus launch skew | 60 ps | **fails**: 86.4 ps at the register outputs, 97.1 ps clock spread (late edge at SS); 44.7 ps at the ports | same database | same, mask bus table |
-| hold buffers | 10% of standard-cell area | 2.41% (2,189 cells, 159.6 um2; release 1.2: 2.49%, 2,252) | same database | `make cell-shares` |
-| SLVT | 25% of instances | 5.38% (2,138 of 39,722; release 1.2: 5.36%) | same database | same |
-| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 56.08% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2); 59.03% after routing | same database | same; `signoff` goals |
-| power (workload, TT) | reported | 120.8 mW (macros 101.9) | 144.7 mW (macros 121.9, at 3.6 and 1.8 mW a macro) | `make signoff` (power) |
+| setup, 5% OCV | met at SS in both modes | func +184.0 ps at SS (TT +281.0, FF +319.4); shift +1894.9 ps at SS | func +16.0 ps at SS (TT +113.0, FF +151.4); shift +1558.9 ps at SS | `make signoff` (slack) |
+| hold | met at SS and FF (and TT) in both modes | worst +0.2 ps (func FF and shift FF, a scan path into `u_bond.bus_idle`); func SS +14.8, TT +7.2; shift SS +8.5, TT +6.6 | the same database and hold constraints: the same figures | same |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps | 316.3 ps core, 366.8 ps bond at SS (latest register) | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_0_*.rst`) |
+| skew per domain | 80 ps | core 64.2 (54.2 over the functional registers; the spare flip-flops are the latest sinks), bond 7.5, cfg 2.6, rd 4.2 ps at SS | same database | same |
+| scheduled offsets | 150 ps each, listed with their paths | SRAMs 21.3 to 42.3 ps early at SS, all 18 inside the plan's 15 to 45 ps window; divider 113.4 ps early, mask_clk register 107.0 ps late | same offsets; worst slack into the macros +58.1 ps setup at SS, +7.3 ps hold at FF; out of them +149.9 ps setup | same, offset table |
+| mask bus launch skew | 60 ps | 13.6 ps at the register outputs, 14.1 ps at the ports (late edge at SS); 24.1 and 20.9 ps at FF | same database | same, mask bus table |
+| hold buffers | 10% of standard-cell area | 2.37% (2,151 cells, 156.8 um2; release 1.2: 2.49%, 2,252) | same database | `make cell-shares` (`runs/cell_shares_2_0.rst`) |
+| SLVT | 25% of instances | 5.34% (2,117 of 39,671; release 1.2: 5.36%) | same database | same |
+| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 56.08% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2); 59.01% after routing | same database | same; `signoff` goals |
+| power (workload, TT) | reported | 120.8 mW (macros 101.9) | 144.6 mW (macros 121.8, at 3.6 and 1.8 mW a macro) | `make signoff` (power) |
 | static IR drop | 3% per rail | 0.84% on the worst rail (estimate) | 1.01% on the worst rail (estimate) | `make signoff` (ir) |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | same database | same |
 | routing | M1 to M7 | M2 to M7 signals, M5 to M7 clocks, 0 router markers | same database | same (routing) |
-| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes; largest distance to a group 25.6, 25.9, 26.7 um (south, north, lane band; plan 31, 27, 28) | same database | `make spare-check` |
+| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes; largest distance to a group 25.6, 25.9, 26.7 um (south, north, lane band; plan 31, 27, 28) | same database | `make spare-check` (`runs/spare_report_2_0.rst`) |
 
 ### RTL freeze
 The RTL was frozen at commit `f544cba`; every later change to it needs a reason from a report, a review or a
@@ -77,7 +70,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 1.0 | `31e31fe` (flow of `b49d5bd`) | `make signoff` of `b49d5bd`, 104 min: `SIGNOFF PASS` (28 passed, lock not applicable in the clone; 29 with lock in the checkout of `806c9fd`), own checks and hand-off pass (`runs/clean_runs.rst`) | first release: the whole design to GDS, hand-off views with late timing models |
 | 1.1 | `091a342`; the commits after it change documents, run records and the small picture's drawing only | `make signoff` of `091a342`, 96 min: `SIGNOFF PASS` (29 passed, lock included), own checks with the spare check, hand-off and self-tests pass (`runs/release_1_1.rst`) | 608 spare cells in 38 groups for metal-only changes; early timing models beside the late ones; the forwarded clock aligned from measured delays (launch skew 37.6 to 13.0 ps); shift hold margin 10 to 6 ps; slew passes and side-path delays in the ECO; the mask_clk register kept off scan chain ends |
 | 1.2 | `7cb6017`; the commits after it change documents and run records only | `make signoff` of `7cb6017`, 141 min: the release 1.1 base rebuilt from `091a342` (DEF equal to its run's), the metal-only ECO stage, `SIGNOFF PASS` (29 passed, lock and frozen included), own checks, hand-off and self-tests pass (`runs/release_1_2.rst`) | `TAG_DROPS` counts groups with dropped tags, in the RTL and, on release 1.1's base layers, with six spare cells connected in metal (`eco/group_drops.eco`) |
-| 2.0 | not released: runs of `12f47e4` and `d139360` (resumed with `954f0f6`) | none passed: run B `SIGNOFF FAIL` at both levels on one pin's slew (`runs/release_2_0.rst`) | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps; hand-off views for each grade |
+| 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
 
 Each release is built from its own commit. To reproduce one:
 
@@ -97,6 +90,14 @@ its RTL and the metal-only ECO stage, with its views in `build/metal_eco/handoff
 is judged too.
 
 ### Closed
+- Release 2.0 at both grades: one clean run of `20147db` (run C) with `SIGNOFF PASS` for levels `cec` and
+  `cec_1200`, own checks and hand-off of both grades; `runs/signoff.csv` renewed for both levels.
+- The mask bus launch skew at SS, which the own clock report failed on run B (86.4 ps): the report took
+  `u_bond.bus_idle`, a core register on `mask_valid`'s idle input whose path the ECO stage had delayed, for the
+  bit's bus register. A port's register is now the start of its worst `bond_clk` path; such a side path counts at
+  the port and is listed (`runs/release_2_0.rst`). Run C: 13.6 ps at the register outputs, 14.1 ps at the ports.
+- The SRAM window (15 to 45 ps early at SS at sign-off): the clock tree stage times each trim and takes back one
+  that moves its pin away from the aim; run C has all 18 pins 21.3 to 42.3 ps early (run B: six outside).
 - Specification, interface and six review rounds (`doc/`): the fourth on the spare cells, the fifth on the
   metal-only change of release 1.2, the sixth on the plan of the 1,200 MHz grade (G1 to G7, each with its fix
   and the run that covers it).
@@ -139,23 +140,26 @@ is judged too.
   to fail on a damaged copy (`make own-checks-selftest`).
 
 ### Open and known weaknesses
-- Release 2.0 is not signed off: sign-off's slew check fails one scan input at SS at both levels (fix in `79651fa`,
-  tried on a copy of the build only), and the own clock report fails the mask bus launch skew at SS (cause not
-  traced). The clean run of one commit and `runs/signoff.csv` for both levels are to be done.
-- SRAM clock offsets: -9.5 to 38.5 ps early at SS on run B, ten pins outside the plan's 15 to 45 ps window, and hold
-  into `u_schedule.u_sch1` 4.6 ps at FF; the stage's aim lost more than the plan's 16 to 25% by sign-off.
-- Core skew 53.1 ps at SS on run B (release 1.2: 41.9 ps) although the spare flip-flops now come off the tree for
-  its synthesis; not analysed.
-- The west stream's header flag is the grade's tightest path: the hold stages put their buffers for the input
-  register on the port net ahead of the split, so the flag's decode carries them too, and the ECO stage's SLVT
-  pass then moves that path's cells to SLVT (+15.7 ps at sign-off on run B after 7 cells moved; +0.9 ps before). The hold buffers are not moved to the register's own
-  branch; that would free the path.
+- Hold at FF is met by 0.2 ps in both modes (a scan path from `lane[0].u_rowbuf.beat_word[0]` into
+  `u_bond.bus_idle`): the ECO stage's hold pass ended at +5.0 ps at FF on its own timing and the routed wires took
+  the rest. It passes sign-off; the margin is thin.
+- Core skew 64.2 ps at SS (limit 80; release 1.2: 41.9 ps): the spare flip-flops, off the tree for its synthesis
+  and hung on their nearest leaves after it, are now the tree's latest sinks (`spare_north_01` at 316.3 ps);
+  the functional registers spread over 54.2 ps. Hanging them at the tree's register mean is not done.
+- SRAM offsets: inside the window on run C, the nearest pin 6.3 ps from its edge; between the clock tree stage and
+  sign-off the pins lose 3 to 17 ps, pin by pin, which the stage does not predict (lane 2's `u_rcp0` and `u_rcp2`
+  lose most in both runs).
+- The west stream's header flag is the grade's tightest path (+16.0 ps at sign-off on run C, with no cell moved by
+  the ECO stage's SLVT pass; run B needed seven): the hold stages put their buffers for the input register on the
+  port net ahead of the split, so the flag's decode carries them too. Moving them to the register's own branch
+  would free the path; not done.
 - Survivor 4 of the mutation check (the term `beat && (last_beat || in_last)` of the loader's ready decode): the
   locked system bench tolerates the one-cycle header wait that it causes. `make loader-ready` fails on it; the
   bench under `tb/` is locked for release 2.0 and was not changed.
-- The metal-only ECO stage for a later change starts from this release's database; its changed form (unnamed
-  nets kept) ran on release 1.1's base and release 1.2's patch only (`runs/eco_nets.rst`), not on release 2.0's
-  database. A V1 via's landing counts as an M1 change in sign-off's `[frozen]` check, so a metal-only change
+- The metal-only ECO stage for a later change starts from this release's database. On it the stage ran with a patch
+  of no change only (`tests/cases/no_change.eco`, `runs/release_2_0.rst`): every one of 39,404 nets kept its
+  wires word for word, 0 router markers. No patch with connections has run on it; release 1.2's patch is in this
+  release's RTL. A V1 via's landing counts as an M1 change in sign-off's `[frozen]` check, so a metal-only change
   cannot hold M1 there; `make mask-compare` holds M1 and the layers under it, landings apart (release 1.2).
 - `TAG_DROPS` semantics the firmware must allow for (`doc/interface.rst`): tags emptied from the FIFO by an `rd`
   reset are counted nowhere, so a group whose four tags were all in the FIFO is lost without a count; and
