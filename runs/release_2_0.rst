@@ -411,7 +411,11 @@ Figures at both grades against release 1.2
 
 The worst hold is 0.158 ps at FF in both modes, from ``lane[0].u_rowbuf.beat_word[0]$_DFF_P_/QN`` to the scan
 input of ``u_bond.bus_idle``: the ECO stage's hold pass left that corner at +5.0 ps on its own estimate, and the
-routed result kept 0.2 ps of it. It passes; the margin is thin.
+routed result kept 0.2 ps of it. It passes; the margin is thin. In a probe session on run C's database with the FF
+parasitics of sign-off's ``cec`` run (``report_checks -path_delay min`` through the scan input, 0.832 ns SDC): the
+launch register's clock comes through lane 0's gated shift clock at 161.2 ps and the capture clock at 212.6 ps,
+so the hop needs its one hold buffer (``hold6376``, a ``BUFx2`` RVT with a second load, 22.1 ps) and 10.2 ps of
+wire; the arrival is 219.1 ps against 219.0 ps required (8.0 ps uncertainty, 5.4 ps reconvergence credit).
 
 Clock tree figures of run C (own clock report, ``build/reports/LEVEL/clock_report.rst``; the tree is the same at
 both grades; copies in ``runs/clock_report_2_0_cec.rst`` and ``runs/clock_report_2_0_cec_1200.rst``):

@@ -142,7 +142,8 @@ is judged too.
 ### Open and known weaknesses
 - Hold at FF is met by 0.2 ps in both modes (a scan path from `lane[0].u_rowbuf.beat_word[0]` into
   `u_bond.bus_idle`): the ECO stage's hold pass ended at +5.0 ps at FF on its own timing and the routed wires took
-  the rest. It passes sign-off; the margin is thin.
+  the rest; the launch clock (lane 0's gated shift clock) is 51 ps ahead of the capture clock on that hop. It
+  passes sign-off; the margin is thin.
 - Core skew 64.2 ps at SS (limit 80; release 1.2: 41.9 ps): the spare flip-flops, off the tree for its synthesis
   and hung on their nearest leaves after it, are now the tree's latest sinks (`spare_north_01` at 316.3 ps);
   the functional registers spread over 54.2 ps. Hanging them at the tree's register mean is not done.
