@@ -4,6 +4,7 @@
     "rtl/cec_sram_256x64.sv",
     "rtl/cec_sram_256x32.sv",
     "rtl/cec_icg.sv",
+    "rtl/cec_macro_icg.sv",
     "rtl/cec_sync.sv",
     "rtl/cec_rst_sync.sv",
     "rtl/cec_clkmux.sv",

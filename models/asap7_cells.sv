@@ -23,6 +23,26 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
+module ICGx8DC_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Pass the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
 module AO22x2_ASAP7_75t_L (
   input  logic A1,
   input  logic A2,

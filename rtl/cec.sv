@@ -179,6 +179,7 @@ module cec #(
   cec_schedule u_schedule (
     .clk(core_clock),
     .rst(core_rst),
+    .test_mode(test_mode),
     .wr_valid(wr_valid),
     .wr_target(wr_target),
     .wr_addr(wr_addr),
@@ -234,6 +235,7 @@ module cec #(
     ) u_lane (
       .clk(core_clock),
       .rst(core_rst),
+      .test_mode(test_mode),
       .wr_valid(wr_valid),
       .wr_target(wr_target),
       .wr_bank(wr_bank),

@@ -14,6 +14,8 @@ module cec_lane #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  // Closes the macro clock gates in scan test
+  input  logic                 test_mode,
 
   input  logic                 wr_valid,
   input  logic [1:0]           wr_target,
@@ -173,6 +175,7 @@ module cec_lane #(
 
   cec_sram_256x64 u_rcp0 (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(recipe_ce[0]),
     .we(recipe_we[0]),
     .addr(recipe_addr),
@@ -182,6 +185,7 @@ module cec_lane #(
 
   cec_sram_256x64 u_rcp1 (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(recipe_ce[1]),
     .we(recipe_we[1]),
     .addr(recipe_addr),
@@ -191,6 +195,7 @@ module cec_lane #(
 
   cec_sram_256x64 u_rcp2 (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(recipe_ce[2]),
     .we(recipe_we[2]),
     .addr(recipe_addr),
@@ -240,6 +245,7 @@ module cec_lane #(
 
   cec_sram_256x64 u_dict (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(dictionary_ce),
     .we(dictionary_we),
     .addr(dictionary_addr),

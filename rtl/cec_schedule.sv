@@ -3,6 +3,8 @@
 module cec_schedule (
   input  logic        clk,
   input  logic        rst,
+  // Closes the macro clock gates in scan test
+  input  logic        test_mode,
   input  logic        wr_valid,
   input  logic [1:0]  wr_target,
   input  logic [7:0]  wr_addr,
@@ -48,6 +50,7 @@ module cec_schedule (
   // Store bits 31:0
   cec_sram_256x32 u_sch0 (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(bank_ce),
     .we(bank_we),
     .addr(bank_addr),
@@ -58,6 +61,7 @@ module cec_schedule (
   // Store bits 63:32
   cec_sram_256x32 u_sch1 (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(bank_ce),
     .we(bank_we),
     .addr(bank_addr),
