@@ -307,6 +307,7 @@ module cec #(
   cec_tag_fifo u_tag_fifo (
     .core_clk(core_clock),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .write(fifo_write),
     .write_data(fifo_data),
     .write_ready(fifo_ready),

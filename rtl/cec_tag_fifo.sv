@@ -3,6 +3,8 @@
 module cec_tag_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
+  // Opens the word clock gates in scan shift
+  input  logic        scan_en,
   input  logic        write,
   input  logic [63:0] write_data,
   output logic        write_ready,
@@ -129,9 +131,20 @@ module cec_tag_fifo (
   assign write_take = write && write_ready;
 
   // Store the word
-  always_ff @(posedge core_clk) begin
-    if (write_take) begin
-      words[write_count[3:0]] <= write_data;
+  // Each word loads once in sixteen writes, a few times per group at most, so
+  // each has its own clock gate, open in the cycle that writes it.
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+
+    cec_icg u_icg (
+      .clk(core_clk),
+      .enable(write_take && write_count[3:0] == 4'(word)),
+      .test_enable(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      words[word] <= write_data;
     end
   end
 
