@@ -23,3 +23,9 @@ name = ["scan_out*", "ms_tready", "cfg_awready", "cfg_wready", "cfg_bresp*", "cf
         "tag_data*", "tag_valid"]
 modes = ["shift"]
 output_ns = [0.0, 1.664]
+
+# Power on the workload at TT, the power check's total with the macros' fixed
+# estimate: release 2.1's target, 25% under release 2.0's 144.6 mW (run C).
+[[goal]]
+figure = "power_mw"
+max = 108
