@@ -100,7 +100,8 @@ Units
      - cfg, core
      - AXI4-Lite slave and registers (cfg), error bits, counters and command receivers (core)
 
-Wrappers: ``cec_sram_256x64`` and ``cec_sram_256x32`` (macro instance ``u_macro``), ``cec_icg`` (ICG cell),
+Wrappers: ``cec_sram_256x64`` and ``cec_sram_256x32`` (macro instance ``u_macro`` behind its clock gate
+``u_gate``, since release 2.1), ``cec_macro_icg`` (the macro clock gate, an ICGx8DC cell), ``cec_icg`` (ICG cell),
 ``cec_sync`` (two-stage or longer synchronizer), ``cec_rst_sync`` (reset synchronizer), ``cec_clkmux`` (scan
 clock mux), ``cec_clkdiv4`` (divide-by-4 register and its clock buffer). Kit cells appear only inside wrappers.
 
@@ -478,7 +479,8 @@ The kit's timing view is typical only; sign-off derates it by 10% (read clock to
 55 ps). Every macro figure that rests on it is an estimate. The kit's simulation model ORs a write into the old
 word, so the project simulates each macro with its own model in ``models/`` (plain overwrite, output valid
 in the cycle after a read and unknown otherwise), and the RTL uses a macro's output only in the cycle after
-a read.
+a read. Since release 2.1 a macro is clocked only in its access cycles (Power recovery), and the
+macro-gate bench keeps that proof.
 
 Floorplan
 ---------
@@ -940,6 +942,93 @@ Power
 M1 rails and M2 followpins as the kit draws them, M5 and M6 straps across the core, M7 straps as the block's
 supply pins, and a macro grid on M5 over each macro joining its M4 supply pins. Power at TT is estimated as
 51 mW for the macros plus 25 to 40 mW of logic; the 3% limit is 21 mV at 0.70 V, fed at the M7 pins.
+
+Power recovery (release 2.1)
+----------------------------
+
+The sensor's power budget is set at the 1.2 GHz grade. Release 2.0 draws 120.8 mW at 1.0 GHz and 144.6 mW at
+1.2 GHz on the workload at TT (run C, the sign-off power check). ``runs/power_2_0.rst`` breaks that down by
+class and unit: the fixed macro estimate of the limits 51.0 / 61.2 mW, the macro views' clock pins 48.4 / 58.2
+mW (every macro clocked in every core cycle, 1.345 pJ per edge whatever ``ce_in`` is), the clock network 7.4 /
+8.9 mW, registers 7.3 / 8.8 mW, combinational logic 4.0 / 4.8 mW, leakage 2.45 mW. Release 2.1 recovers power on
+new base layers with the same function, outline, macros, levels, modes and limits. Target: 90 mW or less at
+1.0 GHz and 108 mW or less at 1.2 GHz, judged by goals on ``power_mw`` in ``signoff/cec.toml`` and
+``signoff/cec_1200.toml``.
+
+.. list-table:: Recovery by class, expected from run C's activity (mW at 1.0 / 1.2 GHz)
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Class
+     - Change
+     - Before
+     - Expected after
+   * - macro clock pins
+     - a clock gate per macro, open in the cycles with ``ce`` high
+     - 48.4 / 58.2
+     - 6.9 / 8.3
+   * - tag FIFO words
+     - a clock gate per word (16), open in the cycle that writes it
+     - 1.24 / 1.49 (registers) and their share of the tree
+     - about 0 and a smaller tree
+   * - macro gates, FIFO gates
+     - 18 ICGx8DC and 16 ICGx1 cells
+     - 0
+     - under 0.1
+   * - total
+     -
+     - 120.8 / 144.6
+     - about 77 / 92
+
+The expected macro figure is each macro's duty of ``ce_in`` in run C's workload times its clock-pin power:
+0.40 for each dictionary bank (its 10 reads per row and the loader's dictionary writes, which go to all four
+lanes' copies), 0.06 to 0.08 for the recipe banks and 0.075 for the schedule banks.
+
+Macro clock gates. ``cec_sram_256x64`` and ``cec_sram_256x32`` take the macro clock through ``cec_macro_icg``
+(an ICGx8DC cell, test enable tied off) with enable ``ce && !test_mode``. A 25 fF macro clock pin needs a strong
+gate: an ICGx1 would give about 150 ps of delay and 310 ps of slew there at SS against the macro's
+characterized 227 ps. The enable is the bank's ``ce`` itself, which is decoded from registers and, for the
+recipe banks' link reads, from bank 1's output (the pointer loop); no earlier register is needed if the trial
+shows these paths meet the gate's deadline. While ``test_mode`` is 1 every macro gate is closed: in scan the
+registers behind ``ce`` and ``we`` carry pattern bits, and an open gate would write shifted data at shifted
+addresses (release 2.0 overwrote the store in shift). The store therefore keeps its contents through scan test
+(``interface.rst``).
+
+Enable timing. The gate's clock pin and the macro's clock pin are both early by the SRAM offset; the gate sits
+at the macro's pin, so the gate's clock pin leads the macro pin by the gate's delay (about 35 to 40 ps at SS).
+The enable's cost against ``ce_in`` is that delay plus the difference between the gate's enable setup and the
+macro's ``ce_in`` setup (55 ps, derated view), about 30 to 40 ps in all. Budgets at 832 ps from run C's final
+database: the pointer loop into ``u_rcp*``'s ``ce_in`` +187.3 ps, so about +150 ps at the gates; the worst
+path into the macros, +58.1 ps, is an address path from ``lane_start``, whose ``ce`` term is one OR shorter.
+The gate enables are a path class of their own in ``flow/path_classes.tcl``; enable hold is reported at FF in
+both modes (in ``shift`` the enables are held at 0 by ``test_mode``).
+
+Clock tree. The gate is the macro's hang point: the clock tree stage takes the gate's clock pin off the core
+tree before synthesis, places the gate at the macro's clock pin (its output is one short wire to one pin) and
+hangs it where the hang buffer of release 2.0 was, with the trims before it. The SRAM window (15 to 45 ps ahead
+of the register mean at SS, at the macro pins) holds with the gate's delay inside it.
+
+Register clock gates. The only register group that the breakdown shows loading far less often than every cycle
+at a gain worth a gate is the tag FIFO: 1,024 word registers written four times per 48-cycle group, 1.24 mW of
+their own at 1.0 GHz besides the tree that drives them. Each word gets a ``cec_icg`` with enable ``write_take``
+and its write address, test enable ``scan_en`` as the row buffers' gates. The words have no reset, so no
+``load || rst`` term is needed (a gated group with a synchronous reset would keep its value through a reset whose
+load enable is 0). Not gated: the lanes' decode pipeline registers (256 bits per stage, 0.41 mW per stage at
+1.0 GHz, valid in 10 of 48 cycles; about 1.6 mW and a share of the tree in all) and the row recipe registers
+(0.53 mW, loaded once per row): their enables would be the pipeline's valid bits, so an enable stuck open leaves
+the function unchanged and only a power bench could tell; they are the next candidates if a target is missed.
+Registers with a synchronous reset (sequencer and CSR counters, ``fill_word``) are not gated.
+
+Function and proof. An assertion in each SRAM wrapper checks that every access cycle of functional mode gives
+the macro a clock edge. The macro model puts an unknown value on its output after a clock edge without
+``ce``; with the gate closed in such cycles the macro sees no edge and holds its output, so that model no longer
+shows by itself that the design never uses a bank's output after a cycle without access. A unit bench
+(``tests/macro_gate``) runs the locked bench with a checker bound into each SRAM wrapper: it counts each macro's
+clock edges against its access cycles (any difference fails, so an enable stuck open or too wide is found,
+which the locked bench cannot tell by function), and after each core edge without an access it overwrites the
+macro model's output with a random word until the next macro edge, so a design that used a stale output fails
+the locked bench's own comparison. A scan test on the netlist loads the store, shifts random bits through every
+chain with ``test_mode`` at 1 and reads the store back unchanged.
 
 Size
 ----
