@@ -134,7 +134,8 @@ module cec_tag_fifo (
   // Each word loads once in sixteen writes, a few times per group at most, so
   // each has its own clock gate, open in the cycle that writes it.
   for (genvar word = 0; word < 16; word++) begin : g_word
-    logic word_clk;
+    logic        word_clk;
+    logic [63:0] stored;
 
     cec_icg u_icg (
       .clk(core_clk),
@@ -144,8 +145,10 @@ module cec_tag_fifo (
     );
 
     always_ff @(posedge word_clk) begin
-      words[word] <= write_data;
+      stored <= write_data;
     end
+
+    assign words[word] = stored;
   end
 
   // Advance the write pointer

@@ -59,8 +59,8 @@ reason = "Gray-coded pointers and the two-sided reset handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tag_fifo.words"]
-reason = "FIFO words, read only under the synchronized write pointer"
+from = ["u_tag_fifo.g_word*.stored"]
+reason = "FIFO words, each behind its write clock gate, read only under the synchronized write pointer"
 
 # AXI4-Lite: every register field lies in bits 4:0, so the other data bits and their byte strobes are not read
 [[allow]]
