@@ -143,7 +143,9 @@ All data ports are synchronous to the clock named in the table and sampled on it
      - in
      - 1
      -
-     - 1 selects ``scan_clk`` for every domain and holds the synchronized resets inactive; 0 in functional use
+     - 1 selects ``scan_clk`` for every domain, holds the synchronized resets inactive and stops the SRAM
+       clocks, so the store (dictionary, recipes, schedule) keeps its contents through scan test; 0 in
+       functional use
 
 Mask stream
 -----------
