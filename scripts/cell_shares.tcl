@@ -17,8 +17,11 @@ set damage [setting CELLS_DAMAGE 0]
 # Limits in percent
 set hold_limit 10.0
 set slvt_limit 25.0
+# Starting utilization: 56% at the RTL freeze, which fixed the core outline
+# (194.994 x 162.540 um). Since then the outline is judged; each release's
+# netlist gives its own starting utilization on it, reported against 56%.
 set start_target 56.0
-set start_tolerance 0.5
+set frozen_core {194.994 162.540}
 
 # Sum the areas of one block by kind, in um2
 proc block_areas {block} {
@@ -53,6 +56,14 @@ proc damage_block {block} {
     }
 }
 
+# Shrink a block's core outline by a tenth in width
+proc damage_outline {block} {
+    set core [$block getCoreArea]
+    set rect [odb::Rect]
+    $rect init [$core xMin] [$core yMin] [expr {[$core xMax] - [$core dx] / 10}] [$core yMax]
+    $block setCoreArea $rect
+}
+
 # Read the database
 foreach file [list $odb_file $floorplan_file] {
     if {![file exists $file]} {
@@ -85,6 +96,9 @@ set flavours [dict create L 0 R 0 SL 0 other 0]
 set hold_count 0
 set hold_area 0.0
 set hold_masters {}
+set gate_counts [dict create macro 0 register 0]
+set gate_areas [dict create macro 0.0 register 0.0]
+set gate_masters {}
 set dbu [[ord::get_db] getDbuPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -96,6 +110,21 @@ foreach inst [$block getInsts] {
         set flavour other
     }
     dict incr flavours $flavour
+    # Clock gates: a macro gate drives an SRAM's clock pin, every other gate drives registers
+    if {[string match ICG* $name]} {
+        set kind register
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    set kind macro
+                }
+            }
+        }
+        dict incr gate_counts $kind
+        dict incr gate_masters "$kind $name"
+        dict set gate_areas $kind [expr {[dict get $gate_areas $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
     if {[string match $hold_pattern [$inst getName]]} {
         incr hold_count
         dict incr hold_masters $name
@@ -111,8 +140,11 @@ odb::read_db $start_db $floorplan_file
 set start_block [[$start_db getChip] getBlock]
 if {$damage} {
     damage_block $start_block
+    damage_outline $start_block
 }
 set start_areas [block_areas $start_block]
+set start_core [$start_block getCoreArea]
+set start_core_um [list [expr {[$start_core dx] / double($dbu)}] [expr {[$start_core dy] / double($dbu)}]]
 puts "cell_shares: read $floorplan_file"
 
 # Judge the limits
@@ -142,10 +174,14 @@ if {$slvt_share > $slvt_limit} {
     set slvt_result FAIL
 }
 set start_result ok
-if {abs($start - $start_target) > $start_tolerance} {
-    lappend failures [format "starting utilization %.2f%% is not %.0f%% within %.1f points" \
-        $start $start_target $start_tolerance]
-    set start_result FAIL
+foreach measured $start_core_um frozen $frozen_core {
+    if {abs($measured - $frozen) > 0.001} {
+        set start_result FAIL
+    }
+}
+if {$start_result eq "FAIL"} {
+    lappend failures [format "starting utilization measured on a %.3f x %.3f um core, not the frozen %.3f x %.3f um" \
+        {*}$start_core_um {*}$frozen_core]
 }
 if {[dict get $flavours other]} {
     lappend failures "[dict get $flavours other] cells of no known threshold flavour"
@@ -161,13 +197,23 @@ lappend rows [list "SLVT, share of cell instances" [format %.2f%% $slvt_share] \
     [format "%d of %d (LVT %d, RVT %d)" [dict get $flavours SL] $cell_count [dict get $flavours L] \
         [dict get $flavours R]]]
 lappend rows [list "Starting utilization" [format %.2f%% $start] \
-    [format "%.0f%% +- %.1f" $start_target $start_tolerance] $start_result \
+    [format "%.0f%% at freeze, outline %.3f x %.3f um" $start_target {*}$frozen_core] $start_result \
     [format "%s: (%.1f cells + %.1f taps + %.1f macros) / %.1f um2" [file tail $floorplan_file] \
         [dict get $start_areas cells] [dict get $start_areas taps] [dict get $start_areas macros] \
         [dict get $start_areas core]]]
 lappend rows [list "Utilization" [format %.2f%% [dict get $areas utilization]] "-" "-" \
     [format "%s: (%.1f cells + %.1f taps + %.1f macros) / %.1f um2" [file tail $odb_file] \
         [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] [dict get $areas core]]]
+set gate_text [join [lmap {key count} $gate_masters {string cat "$count $key"}] ", "]
+lappend rows [list "Clock gates (macro, register)" \
+    [format "%d, %d" [dict get $gate_counts macro] [dict get $gate_counts register]] "-" "-" \
+    [format "%.1f and %.1f um2 (%.2f%% of cell area): %s" [dict get $gate_areas macro] \
+        [dict get $gate_areas register] \
+        [expr {100.0 * ([dict get $gate_areas macro] + [dict get $gate_areas register]) / [dict get $areas cells]}] \
+        $gate_text]]
+if {[dict get $gate_counts macro] != 18} {
+    lappend failures "[dict get $gate_counts macro] macro clock gates found, 18 expected (one per SRAM)"
+}
 foreach row $rows {
     puts [format "cell_shares: %-34s %8s  %-10s %-4s %s" {*}$row]
 }
