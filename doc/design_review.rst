@@ -437,3 +437,51 @@ against the grade's budgets. Each row names the fix and the run that covers it; 
      - Floorplan of the grade's netlist on the freeze outline: 56.08% (``runs/release_2_0.rst``, runs B and C; the
        first release run sized the core from the netlist and failed the die-area goal, fixed in
        ``flow/floorplan.tcl``); ``runs/grade_1200_trial.rst``: 55.99% for release 1.2's netlist
+
+Review of the power recovery
+----------------------------
+
+Four findings on the power recovery plan of release 2.1 (``doc/plan.rst``, Power recovery), found by reading the
+requirements and the plan against release 2.0's RTL, clock tree stage and run record. Each row names the fix and
+the test or run that covers it; the release run is in ``runs/release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The project's gate wrapper is an ICGx1: into a 25 fF macro clock pin it gives about 150 ps of delay and
+       310 ps of slew at SS (the macro is characterized to 227 ps), the flow keeps ICG cells out of resizing,
+       and each enable would lose about 150 ps against ``ce_in``.
+     - serious
+     - A macro gate of its own, ``cec_macro_icg`` (ICGx8DC), placed at the macro's clock pin as its hang point,
+       with sizing steps of its own in the clock tree stage; the enable's cost is the gate's delay plus the
+       setup difference, measured.
+     - The gate enable class of ``flow/path_classes.tcl`` (trial and release run), the offset table of the
+       clock report with each macro's gate
+   * - P2
+     - A register group with a synchronous reset, gated by its load enable alone, keeps its value through a
+       reset (``fill_word`` counts on ``fill_we``, which reset holds at 0).
+     - serious
+     - Only the tag FIFO's words are gated; they have no reset. Registers with a synchronous reset are not
+       gated.
+     - The RTL (``rtl/cec_tag_fifo.sv``); the locked bench's reset runs and the four-state check
+   * - P3
+     - Nothing judges the power target: the power check passes on annotation, a positive total and the period.
+     - serious
+     - Goals on ``power_mw`` in ``signoff/cec.toml`` (90 mW) and ``signoff/cec_1200.toml`` (108 mW), outside the
+       locked limits.
+     - ``make signoff`` at both levels (``runs/release_2_1.rst``)
+   * - P4
+     - With the test enable tied off, the gate's enable is the functional ``ce``, an OR of scan flip-flops: in
+       shift a bank takes ``scan_clk`` edges and ``we`` writes shifted data at shifted addresses (release 2.0's
+       store is overwritten in shift too).
+     - serious
+     - The enable is ``ce && !test_mode``, so every macro gate is closed in test; ``doc/interface.rst`` states
+       that the store keeps its contents through scan test.
+     - The store-keep scan test on the final netlist, seen to fail with the gates held open in test
