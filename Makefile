@@ -335,7 +335,8 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # The clock report times the database at each grade; the other checks do not
 # depend on the period and run once.
 CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
-OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops loader-ready
+OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops loader-ready \
+	macro-gate
 
 .PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) mask-compare
 
@@ -376,6 +377,12 @@ group-drops:
 loader-ready:
 	tests/loader_ready/run_loader_ready.sh
 
+# The locked bench at both core periods with a checker bound into the SRAM
+# wrappers: macro clock edges equal access cycles, and each held macro output
+# is overwritten after a cycle without access
+macro-gate:
+	MACRO_GATE_THREADS=$(CHECK_THREADS) tests/macro_gate/run_macro_gate.sh
+
 # After a metal-only ECO, compare the masks of its GDS with the start's: only
 # V1 to M7 may differ
 MASK_BASE ?= $(BUILD)/6_final.gds
@@ -390,7 +397,7 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 clock_bus cells spares scan xprop sync groups loader mask; do \
+	for check in clock clock_1200 clock_bus cells spares scan xprop sync groups loader gate mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds MASK_FINAL=$(BUILD)/6_final.gds \
 			PYTHON_EXE=$(PYTHON_EXE) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
@@ -422,7 +429,7 @@ early: $(BUILD)/4_place.odb
 	done
 
 # Test command of the repository
-ci: verify place place-check early xprop-check group-drops loader-ready
+ci: verify place place-check early xprop-check group-drops loader-ready macro-gate
 
 # Sign off the routed design at both grades: the sign-off command for each
 # level, the own checks on its parasitics, and the hand-off views of each

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|xprop|sync|groups|loader|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|xprop|sync|groups|loader|gate|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -71,6 +71,24 @@ case $check in
         LOADER_READY_RTL=$work/loader_rtl/rtl LOADER_READY_WORK=$work/loader_ready \
             tests/loader_ready/run_loader_ready.sh >> "$log" 2>&1
         ;;
+    gate)
+        # Two damaged copies: a gate enable stuck open (edge counts), and a lane that takes the
+        # recipe banks' output one cycle late (a held output, overwritten by the checker). The
+        # late copy must pass the locked bench while the held outputs stay as they are, so that
+        # only the overwritten outputs catch it.
+        MACRO_GATE_THREADS=$threads MACRO_GATE_WORK=$work/macro_gate_open \
+            tests/macro_gate/run_macro_gate.sh --damage enable_stuck_open > "$work/gate_open.log" 2>&1
+        open_status=$?
+        MACRO_GATE_THREADS=$threads MACRO_GATE_WORK=$work/macro_gate_held \
+            tests/macro_gate/run_macro_gate.sh --damage stale_recipe_output --no-deposit > "$work/gate_held.log" 2>&1
+        [[ $(tail -1 "$work/gate_held.log") == "MACRO GATE PROBE PASS"* ]] \
+            || result FAIL "the late recipe register fails even with held outputs (see $work/gate_held.log)"
+        MACRO_GATE_THREADS=$threads MACRO_GATE_WORK=$work/macro_gate_stale \
+            tests/macro_gate/run_macro_gate.sh --damage stale_recipe_output > "$log" 2>&1
+        stale_status=$?
+        (( open_status != 0 )) || result FAIL "the copy with the gate enable stuck open passed"
+        (exit "$stale_status")
+        ;;
     mask)
         MASK_DAMAGE=1 $PYTHON_EXE scripts/mask_compare.py "${MASK_BASE:?}" "${MASK_FINAL:?}" "$work/mask_compare.rst" \
             > "$log" 2>&1
@@ -80,7 +98,7 @@ case $check in
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MASK) (PASS|FAIL)' "$log" | tail -1)
+verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|MASK) (PASS|FAIL)' "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -163,6 +181,20 @@ case $check in
     loader)
         grep -q '^LOADER READY FAIL .*ms_tready 0, release 1.2 model 1' "$work/loader_ready/run.log" \
             || result FAIL "the unit bench does not fail the header wait after the last payload beat"
+        ;;
+    gate)
+        # The stuck enable must fail on the edge counts of a 256x64 macro in every run, and the late
+        # recipe register must fail the locked bench's own comparison in every run
+        runs=$(grep -c '^macro_gate: test=.*: FAIL ' "$work/gate_open.log")
+        counts=$(grep -c '^macro_gate: test=.*: FAIL edge count: .*u_\(rcp[0-2]\|dict\) has [0-9]* macro clock edges' \
+            "$work/gate_open.log")
+        (( runs > 0 && counts == runs )) || result FAIL "the stuck enable does not fail on the edge counts (see $work/gate_open.log)"
+        grep -q '^MACRO GATE FAIL .* edge count: ' "$work/gate_open.log" \
+            || result FAIL "no MACRO GATE FAIL for the edge counts (see $work/gate_open.log)"
+        runs=$(grep -c '^macro_gate: test=.*: FAIL ' "$log")
+        counts=$(grep -c '^macro_gate: test=.*: FAIL BENCH FAIL ' "$log")
+        (( runs > 0 && counts == runs )) || result FAIL "the late recipe register does not fail the bench's comparison"
+        [[ $verdict == *" BENCH FAIL "* ]] || result FAIL "the verdict does not name the bench's failure"
         ;;
     mask)
         for layer in 19/0 10/0; do
