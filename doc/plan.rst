@@ -1020,15 +1020,35 @@ the function unchanged and only a power bench could tell; they are the next cand
 Registers with a synchronous reset (sequencer and CSR counters, ``fill_word``) are not gated.
 
 Function and proof. An assertion in each SRAM wrapper checks that every access cycle of functional mode gives
-the macro a clock edge. The macro model puts an unknown value on its output after a clock edge without
-``ce``; with the gate closed in such cycles the macro sees no edge and holds its output, so that model no longer
-shows by itself that the design never uses a bank's output after a cycle without access. A unit bench
-(``tests/macro_gate``) runs the locked bench with a checker bound into each SRAM wrapper: it counts each macro's
-clock edges against its access cycles (any difference fails, so an enable stuck open or too wide is found,
-which the locked bench cannot tell by function), and after each core edge without an access it overwrites the
-macro model's output with a random word until the next macro edge, so a design that used a stale output fails
-the locked bench's own comparison. A scan test on the netlist loads the store, shifts random bits through every
-chain with ``test_mode`` at 1 and reads the store back unchanged.
+the macro a clock edge. Since release 2.1 each macro's clock passes through a clock gate that is open only in the bank's access cycles
+(enable ``ce && !test_mode``), so after a cycle without access the macro sees no edge and holds its output, and the
+model's unknown output after an idle edge no longer appears in simulation. The macro clock gate bench
+(``make macro-gate``, ``tests/macro_gate/``, in the own checks and in CI) keeps the proof that no bank output is
+used after a cycle without access. It runs the locked bench, unchanged, with a checker bound into
+``cec_sram_256x64`` and ``cec_sram_256x32``. At each rising edge of the wrapper's ungated clock without an access
+(``ce`` low or ``test_mode`` high), the checker overwrites the macro model's held ``rd_out`` with a fresh random
+word, a nonblocking deposit at the same edge at which the model used to write its unknown value; the next macro
+edge writes ``rd_out`` again. Verilator simulates two states, so the random word stands in for the unknown
+value: a design that uses a held output takes a random word into the lane or the sequencer and fails the bench's
+comparison with its model. The checker also counts, for each macro, the access cycles (``ce`` high at a rising
+edge of the ungated clock while ``test_mode`` is 0) and the rising edges of the macro's gated clock, and each run
+passes only when the locked bench prints ``BENCH PASS`` and the two counts are equal and not zero for all 18
+macros. Equal counts show that the gate gives exactly one macro edge per access and none otherwise: a missed
+access (a lost read or write, which the wrapper's assertion also stops on) gives fewer edges, and an enable stuck
+open or wider than the access gives more, which costs power and changes no output (with the enable stuck open
+the locked bench prints ``BENCH PASS`` in all 20 runs, and the mutation check's rules set aside a mutant that changes
+only a RAM's pins while it is idle). The bench runs the ten runs of ``design.json`` at 0.832 ns and at
+1.0 ns. On commit ``e1a2ffd`` all 20 runs pass; in the workload run at 0.832 ns (78,115 core clock edges, loading
+included) each dictionary bank takes 31,960 macro edges (40.9%), the recipe banks 3,886 to 5,642 (5.0 to 7.2%)
+and the schedule banks 5,863 (7.5%). The own checks' self-test (case ``gate``) shows the bench failing on the edge
+counts with a 256x64 gate enable stuck open (``tests/macro_gate/enable_stuck_open.patch``), and failing the
+bench's comparison with a lane that loads its row recipe from the recipe banks one cycle after ``found``
+(``tests/macro_gate/stale_recipe_output.patch``), which passes the same runs when the held outputs are left as
+they are.
+
+A scan test on the netlist (the store-keep test) loads the store, shifts random bits through every chain with
+``test_mode`` at 1, returns to functional mode and finds the store unchanged; it fails with the gates held open
+in test.
 
 Size
 ----
