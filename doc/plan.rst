@@ -973,7 +973,7 @@ new base layers with the same function, outline, macros, levels, modes and limit
      - about 0 and a smaller tree
    * - lanes' decode pipeline
      - a clock gate per stage and lane (20), enabled by the stage's ``word_valid`` bit
-     - 2.0 / 2.4 (five stages of 256 to 280 bits) and their share of the tree
+     - 2.1 / 2.5 (five stages of 256 to 280 bits) and their share of the tree
      - about 0.4 / 0.5 and a smaller tree
    * - the new gates
      - 18 ICGx8DC and 36 ICGx1 cells
