@@ -335,10 +335,10 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # The clock report times the database at each grade; the other checks do not
 # depend on the period and run once.
 CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
-OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush xprop-check sync-lag group-drops loader-ready \
-	macro-gate
+OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush store-keep xprop-check sync-lag group-drops \
+	loader-ready macro-gate
 
-.PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) mask-compare
+.PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) store-keep-exit mask-compare
 
 own-checks:
 	@failed=""; \
@@ -363,6 +363,16 @@ spare-check:
 
 scan-flush:
 	SCAN_ODB=$(CHECK_ODB) SCAN_THREADS=$(CHECK_THREADS) tests/scan/run_scan.sh
+
+# Scan test leaves the mask store as it was: every macro word loaded, random
+# shift and capture with test_mode 1, every word compared, no macro clock edge
+store-keep:
+	STORE_KEEP_ODB=$(CHECK_ODB) STORE_KEEP_THREADS=$(CHECK_THREADS) tests/scan/run_store_keep.sh
+
+# The same, then out of test through the resets with the functional clocks
+# running, before the comparison; not an own check (it fails, see README)
+store-keep-exit:
+	STORE_KEEP_ODB=$(CHECK_ODB) STORE_KEEP_THREADS=$(CHECK_THREADS) tests/scan/run_store_keep.sh --exit-reset
 
 xprop-check:
 	tests/xprop/run_xprop.sh
@@ -397,9 +407,10 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 clock_bus cells spares scan xprop sync groups loader gate mask; do \
+	for check in clock clock_1200 clock_bus cells spares scan store xprop sync groups loader gate mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
-			SCAN_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds MASK_FINAL=$(BUILD)/6_final.gds \
+			SCAN_ODB=$(CHECK_ODB) STORE_KEEP_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds \
+			MASK_FINAL=$(BUILD)/6_final.gds \
 			PYTHON_EXE=$(PYTHON_EXE) scripts/own_selftest.sh $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS SELFTEST FAIL$$failed"; exit 1; fi; \

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|xprop|sync|groups|loader|gate|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -44,6 +44,11 @@ case $check in
         ;;
     scan)
         SCAN_WORK=$work/scan tests/scan/run_scan.sh --damage > "$log" 2>&1
+        ;;
+    store)
+        # Every macro clock gate's enable on its macro's ce_in net, without test_mode
+        STORE_KEEP_WORK=$work/store_keep STORE_KEEP_THREADS=$threads tests/scan/run_store_keep.sh --damage \
+            > "$log" 2>&1
         ;;
     xprop)
         XPROP_WORK=$work/xprop tests/xprop/run_xprop.sh --damage > "$log" 2>&1
@@ -98,7 +103,8 @@ case $check in
         ;;
 esac
 status=$?
-verdict=$(grep -E '^(CLOCK|CELLS|SPARES|SCAN|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|MASK) (PASS|FAIL)' "$log" | tail -1)
+verdicts='^(CLOCK|CELLS|SPARES|SCAN|STORE KEEP|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|MASK) (PASS|FAIL)'
+verdict=$(grep -E "$verdicts" "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
 [[ $verdict == *" FAIL "* ]] || result FAIL "no failure verdict (see $log)"
@@ -166,6 +172,19 @@ case $check in
         [[ -n $spare ]] || result FAIL "no spare flop was put into a chain"
         grep -q "^scan_netlist: spare flop $spare on chain $host, expected on none" "$log" \
             || result FAIL "$spare on chain $host is not reported"
+        ;;
+    store)
+        # Every macro's gate damaged, and the failure from changed words and counted edges
+        counts='s/^store_keep_netlist: \([0-9]*\) macros, \([0-9]*\) with a clock gate, \([0-9]*\) gates damaged$/'
+        counts+='\1 \2 \3/p'
+        damaged=$(sed -n "$counts" "$log")
+        read -r macros gated count <<< "$damaged"
+        [[ -n ${count:-} && $count -gt 0 && $count == "$macros" && $count == "$gated" ]] \
+            || result FAIL "not every macro's clock gate was damaged (${damaged:-no count})"
+        grep -q '^store_keep: [1-9][0-9]* of [0-9]* words differ after scan test' "$log" \
+            || result FAIL "no word of the store changed"
+        grep -q '^store_keep: [1-9][0-9]* macro clock edges with test_mode 1$' "$log" \
+            || result FAIL "no macro clock edge was counted in test mode"
         ;;
     xprop)
         grep -q '^xprop: irq unknown' "$log" || result FAIL "the undriven cfg_irq is not reported"

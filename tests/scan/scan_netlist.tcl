@@ -1,12 +1,5 @@
 # Scan netlist and chain trace
-
-# Read a setting from the environment
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source tests/scan/scan_trace.tcl
 
 set odb_file [setting SCAN_ODB build/cec/6_final.odb]
 set work [setting SCAN_WORK build/own-checks/scan]
@@ -22,72 +15,6 @@ if {[info exists ::env(SCAN_CHAIN_LIST)]} {
 set patch_file ""
 if {[info exists ::env(SCAN_PATCH)]} {
     set patch_file $::env(SCAN_PATCH)
-}
-
-# Find the driver of a net: {pin ITERM} or {port BTERM}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [list pin $iterm]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [list port $bterm]
-        }
-    }
-    return ""
-}
-
-# Trace one chain from its output port back to its input port
-# Returns {flops inverting problem}; scan flops and one-input cells are followed.
-proc trace_chain {block index} {
-    set out_port [$block findBTerm "scan_out\[$index\]"]
-    set net [$out_port getNet]
-    set flops {}
-    set inverting 0
-    set seen {}
-    while {1} {
-        if {$net eq "NULL"} {
-            return [list $flops $inverting "open net after [llength $flops] flops"]
-        }
-        if {[dict exists $seen [$net getName]]} {
-            return [list $flops $inverting "loop at net [$net getName]"]
-        }
-        dict set seen [$net getName] 1
-        lassign [net_driver $net] kind driver
-        if {$kind eq ""} {
-            return [list $flops $inverting "undriven net [$net getName]"]
-        }
-        if {$kind eq "port"} {
-            if {[$driver getName] eq "scan_in\[$index\]"} {
-                return [list [lreverse $flops] $inverting ""]
-            }
-            return [list $flops $inverting "reaches port [$driver getName]"]
-        }
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        set scan_input [$inst findITerm SI]
-        if {$scan_input ne "NULL"} {
-            lappend flops [$inst getName]
-            set inverting [expr {$inverting ^ ([$driver getMTerm] eq [$master findMTerm QN])}]
-            set net [$scan_input getNet]
-            continue
-        }
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return [list $flops $inverting "reaches [$master getName] [$inst getName]"]
-        }
-        if {[regexp {^(INV|CKINV)} [$master getName]]} {
-            set inverting [expr {!$inverting}]
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
 }
 
 # Find the pins of a flip-flop that sit on a tie-low net
@@ -438,14 +365,6 @@ puts $handle "localparam bit EXPECTED_INVERTING \[CHAINS\] = '{[join $inversions
 close $handle
 
 # Write the netlist without the physical cells
-set physical {}
-foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $work/netlist.v
+write_logic_netlist $db $work/netlist.v
 puts "scan_netlist: wrote $work/netlist.v and $work/chains.svh"
 exit 0
