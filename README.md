@@ -135,9 +135,11 @@ is judged too.
   timing within 1 ps, alone and read as a pair, and seen to fail on damaged copies (`make handoff-selftest`), and
   copies of the grade's offset table and the hold-buffer share report.
 - The own checks (`make own-checks`): clock report at each grade with insertion, skew, offset table and mask bus
-  launch skew; hold-buffer and SLVT shares; spare cells; scan flush through all 16 chains; four-state reset
-  check; tag FIFO resets with late synchronizers; the `TAG_DROPS` unit bench; the loader's unit bench. Each is seen
-  to fail on a damaged copy (`make own-checks-selftest`).
+  launch skew; hold-buffer and SLVT shares; spare cells; scan flush through all 16 chains; the mask store kept
+  through scan test (`make store-keep`, added in release 2.1); four-state reset check; tag FIFO resets with late
+  synchronizers; the `TAG_DROPS` unit bench; the loader's unit bench. Each is seen to fail on a damaged copy
+  (`make own-checks-selftest`); the store keep test's damaged copy has run on the scan-stage database only
+  (`runs/store_keep_2_1.rst`).
 
 ### Open and known weaknesses
 - Hold at FF is met by 0.2 ps in both modes (a scan path from `lane[0].u_rowbuf.beat_word[0]` into
@@ -168,6 +170,15 @@ is judged too.
 - The shift-mode hold stage's margin is 6 ps, set from the estimate error measured on release 1.0; paths from
   input ports come out below the stage's estimate, because their budgets count from a reference register that
   the SDC picks before routing; the routed ECO repairs them.
+- The mask store through scan test (release 2.1, `runs/store_keep_2_1.rst`): on the scan-stage database of
+  commit `190ce7a`, `make store-keep` loaded all 4,608 words of the 18 macros, shifted 4,048 cycles and captured
+  24 with `test_mode` at 1, and read every word back unchanged, with no macro clock edge (`STORE KEEP PASS`); the
+  copy with each gate's enable on its macro's `ce_in` fails (3,850 words changed), and so does release 2.0's
+  final database (3,962). Not yet run on release 2.1's final database. Leaving test is not covered: with the
+  functional clocks running and every reset held low after `test_mode` falls (`make store-keep-exit`), the
+  registers' last pattern wrote 7 words in 4 macros within 2 ns, before the synchronized core reset had cleared
+  them (`STORE KEEP FAIL`). So a reload after scan test is still needed unless an exit that writes nothing is
+  specified and tested; none is.
 - The spare flip-flops' clock power is not measured apart from the design's.
 - Two mutants of the tag FIFO's reset handshake survive: 0 (`read_release` without `!write_ack_synced`) and 110
   (`read_ack` without its pointer term). No behaviour that `doc/interface.rst` specifies tells either from the
@@ -197,7 +208,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, and the ORFS ASAP7 platform files und
 | `make place`, `make gds`, `make final` | the full flow in `build/cec/` (synthesis to GDS) at the 1,200 MHz grade's core period (832 ps); CI runs it through placement |
 | `make handoff` | the views for the chip top in `build/cec/handoff/cec/` (1,000 MHz grade) and `build/cec/handoff/cec_1200/` (1,200 MHz grade), each read back, and the nominal late and early timing models of each grade compared with nominal flat timing, alone and as a pair, within 1 ps per arc |
 | `make signoff` | the flow where out of date, the whole sign-off run for `cec` and for `cec_1200` on the same database, the own checks on its parasitics, the hand-off views of both grades and their self-test |
-| `make own-checks` | clock report at each grade (`build/reports/LEVEL/clock_report.rst`), hold-buffer and SLVT shares, spare cells, scan flush, four-state check, tag FIFO resets with late synchronizers, `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench |
+| `make own-checks` | clock report at each grade (`build/reports/LEVEL/clock_report.rst`), hold-buffer and SLVT shares, spare cells, scan flush, the mask store through scan test (`make store-keep`), four-state check, tag FIFO resets with late synchronizers, `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench |
 | `make macro-gate` | the locked bench's ten runs at 0.832 and 1.0 ns with a checker bound into both SRAM wrappers: each macro's clock edges equal its access cycles (and are not zero), and a random word overwrites each held macro output after a cycle without access, so that the bench's comparison fails a design that uses a stale bank output (`tests/macro_gate/`) |
 | `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail |
 | `make spare-eco ECO_PATCH=eco/NAME.eco` | the metal-only ECO stage for a later change: the patch on this release's routed database, in `build/metal_eco/` (`make mask-compare` then compares its masks with the start's) |
