@@ -83,6 +83,16 @@ scan-stage database (``build/cec/4_1_scan.odb``, sha256 ``e01802489f20...``) of 
      - 08:06:46 to 08:09:31
      - ``STORE KEEP FAIL 3962 of 4608 words differ after scan test``
 
+The test was also run on a database after a clock tree stage: ``flow/cts.tcl`` of this commit (release 2.0's
+clock tree stage, unchanged for the gates) applied to the same scan-stage database in a scratch folder, 08:10 to
+08:16 UTC, as a probe only; that stage left each gate directly on its macro's clock pin (the tree builder skipped
+the 18 one-sink gate nets). ``make store-keep`` on it: ``STORE KEEP PASS`` (0 of 4,608 words differ, 0 macro
+edges, 8,915 write requests); ``scripts/own_selftest.sh store``: ``STORE KEEP FAIL 3900 of 4608 words differ
+after scan test``, 57,970 macro edges, ``SELFTEST store PASS``. The scan flush (``tests/scan/run_scan.sh``,
+whose chain trace this commit moved into ``tests/scan/scan_trace.tcl``) gave ``SCAN PASS`` on it with the
+stage's chain list, and on release 2.0's run C database as before; its self-test (``scripts/own_selftest.sh
+scan``) on run C's database failed chain 1 as run C's did (``SELFTEST scan PASS``).
+
 In every run all 16 chains came out at their traced lengths (703 or 704 flops on chains 0 to 12, 267, 80 and 103
 on chains 13 to 15), and each ``scan_out`` toggled at least 2,082 times in 4,072 cycles. On the gated database each
 of the 18 macros has its gate (``...u_gate.u_cell``, ``ICGx8DC_ASAP7_75t_L``) directly on its clock pin, and every
@@ -109,8 +119,9 @@ guarantee: in both the write stages hold whatever the last shift or capture put 
 Open points
 -----------
 
-- Not yet run on release 2.1's final database (``build/cec/6_final.odb``); there the clock tree stage may put
-  cells between a gate and its macro, which the gate search follows (buffers and inverters only).
+- Not yet run on release 2.1's final database (``build/cec/6_final.odb``) nor on a database of its clock tree
+  stage. Where that stage puts cells between a gate and its macro, the gate search follows buffers and
+  inverters only; no database run so far had a cell there.
 - The bench simulates two states with zero delays: it shows that no clock edge reaches a macro and that the
   store is unchanged, not the gate's timing. ``test_mode`` changes only while every clock is low; a change with a
   clock high is not simulated.
