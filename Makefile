@@ -338,7 +338,7 @@ CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
 OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush store-keep xprop-check sync-lag group-drops \
 	loader-ready macro-gate
 
-.PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) store-keep-exit mask-compare
+.PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) store-keep-exit store-keep-exit-zero mask-compare
 
 own-checks:
 	@failed=""; \
@@ -373,6 +373,11 @@ store-keep:
 # running, before the comparison; not an own check (it fails, see README)
 store-keep-exit:
 	STORE_KEEP_ODB=$(CHECK_ODB) STORE_KEEP_THREADS=$(CHECK_THREADS) tests/scan/run_store_keep.sh --exit-reset
+
+# The same with zeros shifted into every chain before the exit; not an own
+# check (it fails, see README: zeros in the chains are not the reset state)
+store-keep-exit-zero:
+	STORE_KEEP_ODB=$(CHECK_ODB) STORE_KEEP_THREADS=$(CHECK_THREADS) tests/scan/run_store_keep.sh --exit-zero
 
 xprop-check:
 	tests/xprop/run_xprop.sh

@@ -207,8 +207,9 @@ Scan shift uses ``scan_clk`` for every domain, ``test_mode`` and ``scan_en`` at 
 ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. ``test_mode`` holds the synchronized resets
 inactive. Outside test, tie ``test_mode`` and ``scan_en`` to 0.
 
-Since release 2.1 every SRAM's clock stops while ``test_mode`` is 1, so the store keeps what the loader wrote
-through scan test and a chip test flow need not load it again afterwards; nothing changes at the ports.
+Since release 2.1 every SRAM macro's clock is held off while ``test_mode`` is 1, so shift and capture leave the
+mask store as it was; the ports, the chains and the test procedure do not change (``doc/interface.rst``, Scan
+test, says what leaving test requires).
 
 Spare cells
 -----------

@@ -144,8 +144,8 @@ All data ports are synchronous to the clock named in the table and sampled on it
      - 1
      -
      - 1 selects ``scan_clk`` for every domain, holds the synchronized resets inactive and stops the SRAM
-       clocks, so the store (dictionary, recipes, schedule) keeps its contents through scan test; 0 in
-       functional use
+       clocks, so the store (dictionary, recipes, schedule) keeps its contents while it is 1 (see Scan test);
+       0 in functional use
 
 Mask stream
 -----------
@@ -532,6 +532,17 @@ Where requests meet
      - cannot occur: swaps follow strobes, which are at least 48 core cycles apart, and a group's tags take the
        four edges after its swap. The logic would count the drop for its own group (once, if none of the group's
        earlier tags was dropped) and start the next group unmarked, so that group's first drop would count again.
+
+Scan test
+---------
+
+While ``test_mode`` is 1 the clock of every SRAM macro is held off, in shift and in capture cycles alike, so the
+mask store (dictionary, recipes and schedule) is neither read nor written, whatever the scan chains carry: the
+store keeps its contents through scan test. The registers do not. When ``test_mode`` returns to 0 they hold the
+last pattern until the resets clear them, so apply all three resets for their minimum lengths (see Resets) and
+set up ``CTRL`` and ``IRQ_EN`` again before functional use. In the first ``core_clk`` cycles after ``test_mode``
+falls, before the synchronized core reset has cleared the registers, the last pattern can start a write into any
+bank, so the store must be reloaded after scan test. A core reset alone keeps the store (see Resets).
 
 Resets
 ------

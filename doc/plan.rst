@@ -271,7 +271,8 @@ Clocks and modes
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and
 only ``scan_clk`` runs. Every functional register is a scan flop; the chains (16) each stay in one clock domain
-and never end on a synchronizer's first stage. ``scan_en`` drives the test enable of every clock gate.
+and never end on a synchronizer's first stage. ``scan_en`` drives the test enable of every register clock gate;
+the macro clock gates have theirs tied off and stay closed while ``test_mode`` is 1 (Power recovery).
 
 Clock trees
 -----------
@@ -996,7 +997,9 @@ recipe banks' link reads, from bank 1's output (the pointer loop); no earlier re
 shows these paths meet the gate's deadline. While ``test_mode`` is 1 every macro gate is closed: in scan the
 registers behind ``ce`` and ``we`` carry pattern bits, and an open gate would write shifted data at shifted
 addresses (release 2.0 overwrote the store in shift). The store therefore keeps its contents through scan test
-(``interface.rst``).
+(``interface.rst``, Scan test). Leaving test, the registers hold the last pattern until the synchronized core
+reset takes hold on the third core edge, and in the store-keep test's exit through the resets that pattern wrote
+7 words (``runs/store_keep_2_1.rst``), so the specification asks for a reload after scan test.
 
 Enable timing. The gate's clock pin and the macro's clock pin are both early by the SRAM offset; the gate sits
 at the macro's pin, so the gate's clock pin leads the macro pin by the gate's delay (about 35 to 40 ps at SS).

@@ -116,6 +116,17 @@ reads), and ``rst_core_n`` held low through three capture cycles before ``test_m
 synchronizer's stages hold the reset when it falls (3 macro edges, all reads; the same with both). Neither is a
 guarantee: in both the write stages hold whatever the last shift or capture put there.
 
+The bench now has that first exit as ``+exit_zero`` (``make store-keep-exit-zero``, also outside the own checks):
+after the random test, as many zeros as the longest chain plus 16 are shifted into every chain, and the exit
+through the resets follows. On the scan-stage database of commit ``3f8f401`` (the decode pipeline's gates in)
+it fails: ``STORE KEEP FAIL 11 of 4608 words differ after scan test and the exit through zeros and the resets``,
+18 macro clock edges on 12 macros, the last 1.0 ns after the functional clocks started; words 28 and 100 of the
+recipe banks of lanes 0 to 2 took the same staged data. Zeros in the chains are therefore not the reset state
+of the write stages on that netlist (a register whose chain bit is stored inverted comes up set); not traced
+further. A guaranteed exit needs the reset values loaded by the last shift, or a gate enable that the
+synchronized core reset closes with the reset held through capture cycles before ``test_mode`` falls; neither
+is done.
+
 Open points
 -----------
 

@@ -3,7 +3,7 @@
 # --damage puts each macro clock gate's enable on the macro's ce_in net, without
 # test_mode, in the copy that the bench simulates; the test must then fail.
 # --exit-reset leaves test through the resets with the functional clocks running
-# before the store is compared.
+# before the store is compared; --exit-zero first shifts zeros into every chain.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -22,8 +22,12 @@ for arg in "$@"; do
             bench_args+=(+exit_reset)
             STORE_KEEP_WORK=$STORE_KEEP_WORK-exit
             ;;
+        --exit-zero)
+            bench_args+=(+exit_zero)
+            STORE_KEEP_WORK=$STORE_KEEP_WORK-exit-zero
+            ;;
         *)
-            echo "STORE KEEP FAIL unknown option $arg (--damage, --exit-reset)"
+            echo "STORE KEEP FAIL unknown option $arg (--damage, --exit-reset, --exit-zero)"
             exit 1
             ;;
     esac

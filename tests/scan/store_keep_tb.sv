@@ -6,6 +6,8 @@
 // bits put on the macro pins meanwhile.
 // With +exit_reset it leaves test through the resets before the comparison:
 // every reset held low with the functional clocks running, then released.
+// With +exit_zero it first shifts zeros through every chain, then leaves
+// through the resets in the same way.
 `timescale 1ns/1ps
 
 module store_keep_tb;
@@ -94,6 +96,7 @@ module store_keep_tb;
   int          exit_edges [MACROS];
   bit          functional_clocks = 0;
   bit          functional_clocks_ran = 0;
+  bit          zero_flush = 0;
   realtime     exit_start = 0;
   realtime     last_exit_edge = 0;
   int          shift_cycles = 0;
@@ -306,12 +309,24 @@ module store_keep_tb;
       shift_cycle(1, -1);
     end
 
+    // The documented exit: zeros into every register of every chain
+    zero_flush = $test$plusargs("exit_zero");
+    if (zero_flush) begin
+      for (int cycle = 0; cycle < LAST_SHIFT; cycle++) begin
+        @(negedge scan_clk);
+        scan_en = 1;
+        scan_in = '0;
+        shift_cycles++;
+      end
+      $display("store_keep: %0d cycles of zeros shifted into every chain before the exit", LAST_SHIFT);
+    end
+
     // Back to functional mode while scan_clk is low
     @(negedge scan_clk);
     test_mode = 0;
     scan_en = 0;
     repeat (4) @(negedge scan_clk);
-    functional_clocks_ran = $test$plusargs("exit_reset");
+    functional_clocks_ran = $test$plusargs("exit_reset") || zero_flush;
     if (functional_clocks_ran) begin
       leave_through_resets();
     end
@@ -369,7 +384,8 @@ module store_keep_tb;
 
     if (differ != 0) begin
       line = $sformatf("%0d of %0d words differ after scan test", differ, compared);
-      if (functional_clocks_ran) line = {line, " and the exit through the resets"};
+      if (zero_flush) line = {line, " and the exit through zeros and the resets"};
+      else if (functional_clocks_ran) line = {line, " and the exit through the resets"};
       fail(line);
     end
     if (test_edge_sum != 0) begin
