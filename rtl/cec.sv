@@ -236,7 +236,6 @@ module cec #(
       .clk(core_clock),
       .rst(core_rst),
       .test_mode(test_mode),
-      .scan_en(scan_en),
       .wr_valid(wr_valid),
       .wr_target(wr_target),
       .wr_bank(wr_bank),

@@ -16,8 +16,6 @@ module cec_lane #(
   input  logic                 rst,
   // Closes the macro clock gates in scan test
   input  logic                 test_mode,
-  // Opens the pipeline clock gates in scan shift
-  input  logic                 scan_en,
 
   input  logic                 wr_valid,
   input  logic [1:0]           wr_target,
@@ -95,9 +93,6 @@ module cec_lane #(
   logic [63:0]          rotated;
   logic [63:0]          scramble;
   logic [63:0]          scrambled;
-  logic                 word_clk;
-  logic                 scramble_clk;
-  logic                 transport_clk;
 
   // Stage the store write bus
   always_ff @(posedge clk) begin
@@ -268,20 +263,8 @@ module cec_lane #(
   end
 
   // Register the word and its rotation
-  // The decode pipeline carries a word in 10 of 48 cycles, so each of its
-  // stages is clocked only when word_valid shows a word entering it.
   always_ff @(posedge clk) begin
     read_slot <= read_word[2:0];
-  end
-
-  cec_icg u_word_icg (
-    .clk(clk),
-    .enable(word_valid[0]),
-    .test_enable(scan_en),
-    .gclk(word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
     rotate_amount <= row_rotate[read_slot * 6 +: 6];
     dictionary_word <= dictionary_rdata;
   end
@@ -289,9 +272,6 @@ module cec_lane #(
   // Rotate in two stages
   cec_rotate u_rotate (
     .clk(clk),
-    .first_enable(word_valid[1]),
-    .result_enable(word_valid[2]),
-    .test_enable(scan_en),
     .data(dictionary_word),
     .amount(rotate_amount),
     .result(rotated)
@@ -307,14 +287,7 @@ module cec_lane #(
   );
 
   // Scramble, or send zeros after a link error
-  cec_icg u_scramble_icg (
-    .clk(clk),
-    .enable(word_valid[3]),
-    .test_enable(scan_en),
-    .gclk(scramble_clk)
-  );
-
-  always_ff @(posedge scramble_clk) begin
+  always_ff @(posedge clk) begin
     if (lane_link_error) begin
       scrambled <= '0;
     end else begin
@@ -323,14 +296,7 @@ module cec_lane #(
   end
 
   // Transport to the row buffer
-  cec_icg u_transport_icg (
-    .clk(clk),
-    .enable(word_valid[4]),
-    .test_enable(scan_en),
-    .gclk(transport_clk)
-  );
-
-  always_ff @(posedge transport_clk) begin
+  always_ff @(posedge clk) begin
     fill_data <= scrambled;
   end
 

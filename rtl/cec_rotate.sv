@@ -2,10 +2,6 @@
 
 module cec_rotate (
   input  logic        clk,
-  // Each stage is clocked only in the cycles that load a word
-  input  logic        first_enable,
-  input  logic        result_enable,
-  input  logic        test_enable,
   input  logic [63:0] data,
   input  logic [5:0]  amount,
   output logic [63:0] result
@@ -19,8 +15,6 @@ module cec_rotate (
   logic [63:0] by_eight;
   logic [63:0] by_sixteen;
   logic [63:0] by_thirty_two;
-  logic        first_clk;
-  logic        result_clk;
 
   // Rotate by the low amount bits
   assign by_one = amount[0] ? {data[62:0], data[63]} : data;
@@ -28,14 +22,7 @@ module cec_rotate (
   assign by_four = amount[2] ? {by_two[59:0], by_two[63:60]} : by_two;
 
   // Register stage 1
-  cec_icg u_first_icg (
-    .clk(clk),
-    .enable(first_enable),
-    .test_enable(test_enable),
-    .gclk(first_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge clk) begin
     first <= by_four;
     amount_high <= amount[5:3];
   end
@@ -46,14 +33,7 @@ module cec_rotate (
   assign by_thirty_two = amount_high[2] ? {by_sixteen[31:0], by_sixteen[63:32]} : by_sixteen;
 
   // Register stage 2
-  cec_icg u_result_icg (
-    .clk(clk),
-    .enable(result_enable),
-    .test_enable(test_enable),
-    .gclk(result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     result <= by_thirty_two;
   end
 
