@@ -972,18 +972,14 @@ new base layers with the same function, outline, macros, levels, modes and limit
      - a clock gate per word (16), open in the cycle that writes it
      - 1.24 / 1.49 (registers) and their share of the tree
      - about 0 and a smaller tree
-   * - lanes' decode pipeline
-     - a clock gate per stage and lane (20), enabled by the stage's ``word_valid`` bit
-     - 2.1 / 2.5 (five stages of 256 to 280 bits) and their share of the tree
-     - about 0.4 / 0.5 and a smaller tree
    * - the new gates
-     - 18 ICGx8DC and 36 ICGx1 cells
+     - 18 macro gates (ICGx4DC to ICGx8DC, sized in the clock tree stage) and 16 ICGx1 cells
      - 0
      - under 0.1
    * - total
      -
      - 120.8 / 144.6
-     - about 74 / 89
+     - about 77 / 92
 
 The expected macro figure is each macro's duty of ``ce_in`` in run C's workload times its clock-pin power:
 0.40 for each dictionary bank (its 10 reads per row and the loader's dictionary writes, which go to all four
@@ -1015,19 +1011,21 @@ tree before synthesis, places the gate at the macro's clock pin (its output is o
 hangs it where the hang buffer of release 2.0 was, with the trims before it. The SRAM window (15 to 45 ps ahead
 of the register mean at SS, at the macro pins) holds with the gate's delay inside it.
 
-Register clock gates. Two register groups load far less often than every cycle at a gain worth a gate. The tag
-FIFO's 1,024 word registers are written four times per 48-cycle group and take 1.24 mW of their own at 1.0 GHz
-besides the tree that drives them: each word gets a ``cec_icg`` with enable ``write_take`` and its write
-address. The lanes' decode pipeline carries a word in 10 of 48 cycles; its five stages (dictionary word with the
-rotation amount, rotate stages 1 and 2, scramble, transport), 256 to 280 bits per lane each, take 0.41 mW per
-stage at 1.0 GHz: each stage of each lane gets a ``cec_icg`` whose enable is the pipeline's ``word_valid`` bit for
-the word entering it, a register output, so the enables meet the gates' deadline with the whole cycle. The test
-enable is ``scan_en``, as for the row buffers' gates. None of these registers has a reset, so no ``load || rst``
-term is needed (a gated group with a synchronous reset would keep its value through a reset whose load enable is
-0). Not gated: the row recipe registers (``row_index``, ``row_rotate``, 0.53 mW, loaded once per row) and the
-scrambler state, whose loads are decided by ``found``, which comes from recipe bank 1's output through the link
-test in the pointer loop; a gate's enable setup there (about 80 ps at SS against the register's 30 ps) would cost
-the loop's margin. Registers with a synchronous reset (sequencer and CSR counters, ``fill_word``) are not gated.
+Register clock gates. The tag FIFO's 1,024 word registers are written four times per 48-cycle group and take
+1.24 mW of their own at 1.0 GHz besides the tree that drives them: each word gets a ``cec_icg`` with enable
+``write_take`` and its write address, test enable ``scan_en`` as for the row buffers' gates. The words have no
+reset, so no ``load || rst`` term is needed (a gated group with a synchronous reset would keep its value through
+a reset whose load enable is 0). The lanes' decode pipeline carries a word in 10 of 48 cycles; its five stages
+(dictionary word with the rotation amount, rotate stages 1 and 2, scramble, transport), 256 to 280 bits per lane
+each, take 0.41 mW per stage at 1.0 GHz. Commit ``3f8f401`` gave each stage of each lane a ``cec_icg`` enabled by
+the pipeline's ``word_valid`` bit (20 gates); the clock tree stage on its netlist (trial of release 2.1,
+``runs/release_2_1.rst``) spread the functional registers over 317.2 to 390.3 ps at SS (mean 338.1 ps), against
+302.1 to 354.8 ps (mean 330.8 ps) on the same flow without these gates, which leaves too little of the 80 ps skew
+limit for routing; the gates were taken out again, and their 2 to 2.5 mW stay unrecovered. Not gated either: the
+row recipe registers (``row_index``, ``row_rotate``, 0.53 mW, loaded once per row) and the scrambler state, whose
+loads are decided by ``found``, which comes from recipe bank 1's output through the link test in the pointer
+loop; a gate's enable setup there (about 80 ps at SS against the register's 30 ps) would cost the loop's margin.
+Registers with a synchronous reset (sequencer and CSR counters, ``fill_word``) are not gated.
 
 Function and proof. An assertion in each SRAM wrapper checks that every access cycle of functional mode gives
 the macro a clock edge. Since release 2.1 each macro's clock passes through a clock gate that is open only in the bank's access cycles
