@@ -116,12 +116,22 @@ define stage_report
 	done
 endef
 
-# Worst setup path of each path class at SS: $(1) stage, $(2) parasitics,
-# $(3) 1 once the clock tree is built (flow/path_classes.tcl)
+# Worst setup path of each path class at SS, then hold of the macro clock
+# gates' enables at FF in each mode, one session each: $(1) stage, $(2)
+# parasitics, $(3) 1 once the clock tree is built (flow/path_classes.tcl)
 define class_report
 	@$(FLOW_ENV) FLOW_CORNERS=SS REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_LABEL=$(1) CLOCK_TREE_BUILT=$(3) \
-		$(OPENROAD) flow/path_classes.tcl > $(BUILD)/logs/$(1)_classes.log 2>&1 || exit 1; \
-	grep '^classes:' $(BUILD)/logs/$(1)_classes.log
+		$(OPENROAD) flow/path_classes.tcl > $(BUILD)/logs/$(1)_classes.log 2>&1 \
+		|| { echo "classes: FAIL, see $(BUILD)/logs/$(1)_classes.log"; exit 1; }; \
+	grep '^classes:' $(BUILD)/logs/$(1)_classes.log; \
+	for mode in func shift; do \
+		sdc=$$([ $$mode = func ] && echo $(FLOW_SDC) || echo $(SHIFT_SDC)); \
+		$(FLOW_ENV) FLOW_SDC=$$sdc FLOW_CORNERS=FF REPORT_CHECK=hold REPORT_MODE=$$mode REPORT_STAGE=$(1) \
+			REPORT_PARASITICS=$(2) REPORT_LABEL=$(1) CLOCK_TREE_BUILT=$(3) \
+			$(OPENROAD) flow/path_classes.tcl > $(BUILD)/logs/$(1)_classes_hold_$$mode.log 2>&1 \
+			|| { echo "classes: FAIL, see $(BUILD)/logs/$(1)_classes_hold_$$mode.log"; exit 1; }; \
+		grep '^classes:' $(BUILD)/logs/$(1)_classes_hold_$$mode.log; \
+	done
 endef
 
 $(BUILD)/keys/scan.key: $(BUILD)/4_place.odb $(FLOW_SDC) $(OPENROAD_SCRIPTS) flow/scan_stitch.tcl \
@@ -270,8 +280,9 @@ handoff-selftest: handoff
 			HANDOFF_SELFTEST=1 flow/handoff.sh 2>&1 | tee $(BUILD)/logs/7_handoff_selftest_$$level.log || exit 1; \
 	done
 
-# Worst setup path of each class on the final database at each grade, with the
-# parasitics that the sign-off run of level cec extracted
+# Worst setup path of each class on the final database at each grade, and hold
+# of the macro clock gates' enables at FF in each mode, with the parasitics
+# that the sign-off run of level cec extracted
 .PHONY: classes-final
 classes-final: $(BUILD)/6_final.odb
 	@for level in $(LEVELS); do \
@@ -281,6 +292,14 @@ classes-final: $(BUILD)/6_final.odb
 			|| { echo "classes-final: FAIL $$level, see $(BUILD)/logs/6_final_classes_$$level.log"; exit 1; }; \
 		echo "classes-final: level $$level"; \
 		grep '^classes:' $(BUILD)/logs/6_final_classes_$$level.log; \
+		for mode in func shift; do \
+			$(FLOW_ENV) FLOW_SDC=constraints/$${level}_$$mode.sdc FLOW_CORNERS=FF REPORT_CHECK=hold REPORT_MODE=$$mode \
+				REPORT_STAGE=6_final REPORT_PARASITICS=extracted REPORT_SPEF_DIR=build/signoff/cec/parasitics \
+				REPORT_LABEL=6_final_$$level CLOCK_TREE_BUILT=1 $(OPENROAD) flow/path_classes.tcl \
+				> $(BUILD)/logs/6_final_classes_hold_$${level}_$$mode.log 2>&1 \
+				|| { echo "classes-final: FAIL $$level hold $$mode, see $(BUILD)/logs/6_final_classes_hold_$${level}_$$mode.log"; exit 1; }; \
+			grep '^classes:' $(BUILD)/logs/6_final_classes_hold_$${level}_$$mode.log; \
+		done; \
 	done
 
 # Time the final database in each mode and corner, with extracted parasitics

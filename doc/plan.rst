@@ -394,6 +394,16 @@ mask_clk". The clock tree, hold and global route stages are then timed again in 
 ``flow/stage_report.tcl``, one corner a session, which writes ``reports/STAGE_setup_CORNER.rpt`` and
 ``_hold_`` with every path. Shift mode has no generated clock, so its stage keeps both corners.
 
+The path class report (``flow/path_classes.tcl``) runs after placement, the clock tree, hold and global route,
+and on the final database (``make classes-final``). Its ``func`` session at SS gives the worst setup path of
+each class of the data flow; one class is the enables of the 18 macro clock gates (``gate_enables``: the ``ENA``
+pins of the kit clock gates whose gated clock reaches a macro's clock pin, found from the netlist and checked to
+be one for each macro). Two more sessions at FF give that class's hold, one in ``func`` mode and one in ``shift``
+mode. In shift mode ``test_mode`` is 1 and each enable (``ce && !test_mode``) is the constant 0, so the class
+has no timed hold path there; the session says so in its log and table, and fails if an enable without a path
+is not constant. Any class without a path, and a ``func`` session without a hold path into the enables, fails
+the report.
+
 Hold is repaired after the tree in three sessions. The first loads both corners, the next two the fast corner
 and then the slow corner alone, and those repair the paths of ``bond_clk`` and ``mask_clk``. Shift mode gets
 its own hold repair. Every timing session reads the clock gates' Liberty files without the clock arc's
