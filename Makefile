@@ -200,7 +200,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/route.key
 # Repair the last hold misses on the routed database, with extracted wires,
 # in both modes at both corners, and route the changed nets
 $(BUILD)/keys/eco.key: $(BUILD)/5_2_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl \
-		flow/eco_bus.tcl FORCE
+		flow/eco_bus.tcl flow/route_retry.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco.key
@@ -329,7 +329,7 @@ ECO_START := $(BUILD)/6_final.odb
 ECO_PATCH ?=
 .PHONY: spare-eco
 
-$(ECO_BUILD)/keys/spare_eco.key: $(ECO_START) $(ECO_PATCH) flow/kit.tcl flow/spare_eco.tcl FORCE
+$(ECO_BUILD)/keys/spare_eco.key: $(ECO_START) $(ECO_PATCH) flow/kit.tcl flow/spare_eco.tcl flow/route_retry.tcl FORCE
 	@if [ -z "$(ECO_PATCH)" ]; then echo "spare-eco: FAIL name the patch, make spare-eco ECO_PATCH=eco/NAME.eco"; exit 1; fi
 	$(call update_key,openroad -version)
 

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/measures.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 
 set build_dir $::env(BUILD_DIR)
 set threads $::env(THREADS)
@@ -617,47 +618,13 @@ filler_placement -prefix ECOFILL_ $fill_cells
 global_connect
 check_placement -verbose
 
-# Route the changed nets in a session of their own
-# The router can stop with DRT-1231 on a pin of an untouched cell beside a
-# new one. The wires of that pin's net are then destroyed and the route runs
-# again, at most four times.
+# Route the changed nets in a session of their own, again after DRT-1231
+# (flow/route_retry.tcl)
 set drc_report $build_dir/reports/5_3_eco_drc.rpt
 file delete -force $build_dir/5_3_eco.odb
 write_db $eco_dir/5_placed.odb
-set attempt 1
-while 1 {
-    set log $eco_dir/route_$attempt.log
-    set ::env(ECO_PASS) route
-    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
-    unset ::env(ECO_PASS)
-    if {!$failed && [file exists $build_dir/5_3_eco.odb]} {
-        break
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= 4} {
-        error "eco: detailed route failed, see $log: $message"
-    }
-    foreach {match pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance $inst_name for the pin that stopped the router"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: route attempt $attempt stopped at $pin (DRT-1231); net [$net getName] is routed again"
-    }
-    write_db $eco_dir/5_placed.odb
-    incr attempt
-}
+route_with_retry eco: $eco_script $threads ECO_PASS $eco_dir/route_%d.log \
+    $build_dir/5_3_eco.odb $eco_dir/5_placed.odb
 set markers 0
 if {[file exists $drc_report]} {
     set handle [open $drc_report]

@@ -1,6 +1,7 @@
 # Metal-only ECO on the spare cells
 
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 
 set build_dir $::env(BUILD_DIR)
 set threads $::env(THREADS)
@@ -565,40 +566,19 @@ foreach name [dict keys $changed] {
 puts "spare_eco: guides made for $guided local nets"
 write_db $work_dir/1_patched.odb
 
-# Route in a session of its own
+# Route in a session of its own (flow/route_retry.tcl)
 # The router can stop with DRT-1231 on a pin beside a changed net. A pin of a
 # changed net is routed again, at most four times; a pin of a net that the
 # patch does not name stops the stage, since that net keeps its wire.
-set route_start [clock seconds]
-set attempt 1
-while 1 {
-    set log $build_dir/logs/6_eco_route_$attempt.log
-    set ::env(SPARE_ECO_PASS) route
-    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
-    unset ::env(SPARE_ECO_PASS)
-    if {!$failed && [file exists $work_dir/2_routed.odb]} {
-        break
+proc named_nets_only {net pin attempt log} {
+    global changed
+    if {![dict exists $changed [$net getName]]} {
+        error "spare_eco: route attempt $attempt stopped at $pin (DRT-1231) on net [$net getName], which the patch does not name and which keeps its wire; see $log"
     }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins] || $attempt >= 4} {
-        error "spare_eco: detailed route failed, see $log: $message"
-    }
-    foreach {match pin} $pins {
-        set net [[find_pin [string map {\\ {}} $pin]] getNet]
-        if {![dict exists $changed [$net getName]]} {
-            error "spare_eco: route attempt $attempt stopped at $pin (DRT-1231) on net [$net getName], which the patch does not name and which keeps its wire; see $log"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "spare_eco: route attempt $attempt stopped at $pin (DRT-1231); net [$net getName] is routed again"
-    }
-    write_db $work_dir/1_patched.odb
-    incr attempt
 }
+set route_start [clock seconds]
+route_with_retry spare_eco: $eco_script $threads SPARE_ECO_PASS $build_dir/logs/6_eco_route_%d.log \
+    $work_dir/2_routed.odb $work_dir/1_patched.odb named_nets_only
 puts "spare_eco: detailed route took [expr {[clock seconds] - $route_start}] s"
 
 # Check the routed database against the start, in a session of its own

@@ -192,8 +192,8 @@ is judged too.
 - A flow session with both corners loaded leaves the paths of `bond_clk` and `mask_clk` out, because OpenSTA then
   gives a generated clock one source latency over both corners (`doc/plan.rst`, Clock trees); those paths are
   timed in the one-corner sessions and stage reports.
-- Repeated code: the spare flip-flops' nearest-leaf search in `flow/cts.tcl` repeats the far-sink move's, and
-  `flow/spare_eco.tcl` repeats `flow/eco.tcl`'s DRT-1231 retry loop.
+- Repeated code: the spare flip-flops' nearest-leaf search in `flow/cts.tcl` repeats the far-sink move's. (The
+  DRT-1231 retry loop of the two ECO stages is one procedure, `flow/route_retry.tcl`.)
 
 ## Use
 
