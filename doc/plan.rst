@@ -422,6 +422,23 @@ front of the far half of the loads of each net within 5% of the kit's 320 ps inp
 estimates fall short of the extracted wires on long nets. Hold is then repaired in both modes at SS and FF, and
 only the new cells are legalized and only the changed nets routed again.
 
+The hold passes time the routed nets from their extracted wires and the nets that the stage changed from placement
+estimates, and repair to a 5 ps margin. On run C of release 2.0 (``runs/release_2_0.rst``) the last pass's timing
+(its database ``eco/4_shift_FF.odb``, timed again as the passes time it, with level ``cec``'s SDCs) was compared
+endpoint by endpoint with the hold slack at FF of the final database and sign-off's FF parasitics, one session
+for each mode. Over all 20,894 endpoints (func) and 20,893 (shift) sign-off was on average 0.02 and 0.04 ps
+higher; the worst loss was 15.4 ps (a scan input behind a net that the slew pass split) and the 99th percentile
+of the loss 0.43 and 0.26 ps. Split by path, within 40 ps of hold: 14,317 func endpoints whose path crosses no
+net that the stage changed lost at most 2.5 ps (99th percentile 0.13 ps; shift 14,118, 0.34 and 0.05 ps), and
+489 whose path crosses one lost up to 13.9 ps (99th percentile 4.3 ps; shift 703, 13.9 and 1.9 ps). The
+13.9 ps is the release's +0.2 ps hop into ``u_bond.bus_idle``: its hold buffer's net was estimated at 15.4 fF
+and 17.0 ps of wire and routed at 11.7 fF and 10.2 ps, and the faster edge also raised the flip-flop's hold
+time from 1.1 to 3.8 ps. The margin keeps 2 ps on the first kind; no margin that keeps the hold buffers few
+covers the second. The stage therefore times its routed result again in every mode at SS and FF (the routed
+database's own extraction gave sign-off's FF hold slack at every endpoint of run C, to the 0.001 ps printed)
+and, where hold is under 2 ps, runs the repair pass of that mode and corner again on the routed database and
+places and routes its changes, at most three rounds in all; a hold under 2 ps after the third stops the stage.
+
 Crossings
 ---------
 

@@ -11,8 +11,26 @@ set_thread_count $threads
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 
-# Hold margin in ps, so that TT passes between SS and FF and the new wires fit
+# Hold margin of the repair passes in ps, so that TT passes between SS and FF
+# and the new wires fit. The passes time the routed nets from their extracted
+# wires and the nets that the stage changed from placement estimates. On run C
+# of release 2.0 the last pass's timing (its database, eco/4_shift_FF.odb,
+# timed as the passes time it) against sign-off's FF timing of the final
+# database, endpoint by endpoint at FF: over the 14,317 functional endpoints
+# within 40 ps whose path has no changed net, sign-off was at most 2.5 ps
+# lower (99th percentile 0.13 ps; shift mode 0.34 ps), so a 5 ps margin keeps
+# 2 ps on them. Over the 489 whose path has a changed net, sign-off was up to
+# 13.9 ps lower (99th percentile 4.3 ps; shift mode 703, 13.9 and 1.9 ps): the
+# scan hop into u_bond.bus_idle, whose hold buffer's net was estimated at
+# 17.0 ps of wire and routed at 10.2 ps. No margin that keeps the hold buffers
+# few covers that tail, so the stage times its routed result again and
+# repeats the repair where hold is under the floor (below).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+# Hold floor in ps of the routed result in every mode at SS and FF, and the
+# rounds of repair, placement and routing that the stage may take to reach it
+set hold_floor 2.0
+set max_rounds 3
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
 # Slew margin in percent of the limit
@@ -233,7 +251,8 @@ proc read_list {file_name} {
 # from a mean over both corners. Setup is kept only at the loaded corner; the
 # fast-corner buffers go on paths with hundreds of ps of setup to spare, and
 # the reports after routing time every mode and corner again.
-# ECO_PASS = extract, bus, align, slew, slvt, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF
+# ECO_PASS = extract, bus, align, slew, slvt, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF;
+# ECO_PASS = route and place (placement and routing of a round's changes) are sessions without timing
 # Route in a session of its own, from the placed database
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
     read_db $eco_dir/5_placed.odb
@@ -254,6 +273,211 @@ if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "extract"} {
     write_spef $::env(ECO_SPEF)
     exit
 }
+# ---------------------------------------------------------------------------
+# Place the new cells and route the changed nets, in a session of their own
+# ---------------------------------------------------------------------------
+# ECO_IN is the last repair pass's database; the lists in the ECO folder name
+# the cells and nets that the passes of this round changed. ECO_ROUND numbers
+# the round (flow/eco.tcl's driver, below), so that the fill of a later round
+# has names of its own.
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "place"} {
+    set route_start [clock seconds]
+    read_db $build_dir/$::env(ECO_IN)
+    set block [ord::get_db_block]
+    set new_cells {}
+    foreach name [read_list $eco_dir/new_cells.txt] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend new_cells $inst
+        }
+    }
+    set changed_nets {}
+    foreach name [read_list $eco_dir/changed_nets.txt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend changed_nets $net
+        }
+    }
+    puts "eco: [llength $new_cells] new cells, [llength $changed_nets] changed nets"
+
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+
+    # Make room for the new cells: take out the fill near each, in its row and
+    # the rows next to it, widening the window until at least three times the
+    # cell's width is free; the rest of the fill stays as routed
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set fill [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            dict lappend fill [expr {[$box yMin] / $row_height}] \
+                [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set taken [dict create]
+    foreach inst $new_cells {
+        set box [$inst getBBox]
+        set need [expr {3 * ([$box xMax] - [$box xMin])}]
+        set reach 3000
+        set rows 1
+        while 1 {
+            set x0 [expr {[$box xMin] - $reach}]
+            set x1 [expr {[$box xMax] + $reach}]
+            set y0 [expr {[$box yMin] - $rows * $row_height}]
+            set y1 [expr {[$box yMax] + $rows * $row_height}]
+            set found {}
+            set width 0
+            for {set row [expr {$y0 / $row_height - 1}]} {$row * $row_height < $y1} {incr row} {
+                if {![dict exists $fill $row]} {
+                    continue
+                }
+                foreach entry [dict get $fill $row] {
+                    lassign $entry cell fx0 fy0 fx1 fy1
+                    if {$fx1 > $x0 && $fx0 < $x1 && $fy1 > $y0 && $fy0 < $y1} {
+                        lappend found $cell
+                        incr width [expr {$fx1 - $fx0}]
+                    }
+                }
+            }
+            if {$width >= $need || $reach > 100000} {
+                break
+            }
+            set reach [expr {2 * $reach}]
+            set rows [expr {2 * $rows}]
+        }
+        foreach cell $found {
+            dict set taken $cell 1
+        }
+    }
+    foreach cell [dict keys $taken] {
+        odb::dbInst_destroy $cell
+    }
+    puts "eco: removed [dict size $taken] fill cells around the new cells"
+
+    # Global routing follows every change from here on
+    global_route -start_incremental
+
+    # Legalize only the new cells: the others are locked for the placer
+    set new_names [dict create]
+    foreach inst $new_cells {
+        dict set new_names [$inst getName] 1
+    }
+    set unlocked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unlocked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The changed nets lose their old wires, and the global router sees each
+    # pin of a new cell connected again, so that it routes those nets anew
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
+
+    # The incremental global route leaves a net without guides when all its pins
+    # lie in one cell of its grid (97 hold buffers beside their loads), and the
+    # detailed router then leaves such a net open. Give each of them the guides
+    # that a full global route gives a local net: its pins' cells on M1 to M3.
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set eco_nets [dict create]
+    foreach net $changed_nets {
+        dict set eco_nets [$net getName] $net
+    }
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set eco_nets [$net getName] $net
+            }
+        }
+    }
+    set guided 0
+    dict for {name net} $eco_nets {
+        if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+        set rect [odb::Rect]
+        $rect init [expr {$x0 / $step * $step}] [expr {$y0 / $step * $step}] \
+            [expr {($x1 + $step - 1) / $step * $step}] [expr {($y1 + $step - 1) / $step * $step}]
+        foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
+            if {$layer eq "M1"} {
+                $guide setIsConnectedToTerm 1
+            }
+        }
+        incr guided
+    }
+    puts "eco: guides made for $guided local nets"
+
+    # Fill the gaps again, with route.tcl's cells, ahead of the router
+    set fill_cells {}
+    foreach flavour $vt_flavours {
+        foreach width {10 6 4 2 1} {
+            lappend fill_cells DECAPx${width}_ASAP7_75t_$flavour
+        }
+        lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+    }
+    set fill_prefix [expr {$::env(ECO_ROUND) == 1 ? "ECOFILL_" : "ECOFILL_$::env(ECO_ROUND)_"}]
+    filler_placement -prefix $fill_prefix $fill_cells
+    global_connect
+    check_placement -verbose
+
+    # Route the changed nets in a session of their own, again after DRT-1231
+    # (flow/route_retry.tcl)
+    set drc_report $build_dir/reports/5_3_eco_drc.rpt
+    file delete -force $build_dir/5_3_eco.odb
+    write_db $eco_dir/5_placed.odb
+    route_with_retry eco: $eco_script $threads ECO_PASS $eco_dir/route_$::env(ECO_ROUND)_%d.log \
+        $build_dir/5_3_eco.odb $eco_dir/5_placed.odb
+    set markers 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set markers [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+    puts "eco: wrote $build_dir/5_3_eco.odb"
+    puts "eco: placement and routing took [expr {[clock seconds] - $route_start}] s"
+    puts "eco: round $::env(ECO_ROUND): [llength $new_cells] cells placed, [llength $changed_nets] nets changed,\
+        $markers router markers"
+    exit
+}
+
 if {[info exists ::env(ECO_PASS)]} {
     set pass $::env(ECO_PASS)
     set mode $::env(ECO_MODE)
@@ -363,7 +587,8 @@ if {[info exists ::env(ECO_PASS)]} {
 }
 
 # ---------------------------------------------------------------------------
-# The driver: repair passes, then placement and routing of the changes
+# The driver: repair passes, then placement and routing of the changes, in
+# rounds until hold meets the floor
 # ---------------------------------------------------------------------------
 set start [clock seconds]
 file delete -force {*}[glob -nocomplain $eco_dir/*]
@@ -439,208 +664,99 @@ foreach entry $pass_list {
 }
 puts "eco: repair passes took [expr {[clock seconds] - $start}] s"
 
-# ---------------------------------------------------------------------------
-# Place the new cells and route the changed nets
-# ---------------------------------------------------------------------------
+# Place the new cells and route the changed nets in a session of their own
+proc place_and_route {in round} {
+    global threads eco_dir eco_script build_dir
+    set ::env(ECO_PASS) place
+    set ::env(ECO_IN) $in
+    set ::env(ECO_ROUND) $round
+    set log $eco_dir/place_route_$round.log
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $threads $eco_script >& $log} message]
+    unset ::env(ECO_PASS)
+    set handle [open $log]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(eco:|\[ERROR|Error)} $line]} {
+            puts $line
+        }
+    }
+    close $handle
+    if {$failed || ![file exists $build_dir/5_3_eco.odb]} {
+        error "eco: placement and routing of round $round failed, see $log: $message"
+    }
+}
+
+# The modes and corners of a report whose hold is under the floor
+proc hold_under {rows floor} {
+    set under {}
+    foreach row $rows {
+        lassign $row mode corner - setup - hold
+        if {![string is double -strict $hold]} {
+            error "eco: no hold figure for $mode $corner in the report: $row"
+        }
+        if {$hold < $floor} {
+            lappend under [list $mode $corner $hold]
+        }
+    }
+    return $under
+}
+
+# Time the routed result and repeat the hold passes where it is under the floor
+# The routed database is extracted and timed again in every mode and corner.
+# On run C of release 2.0 that timing of 5_3_eco.odb gave, in both modes at
+# FF, the hold slack of sign-off's parasitics on the final database at every
+# endpoint, equal to the 0.001 ps printed, so the floor is judged on it as it
+# stands. Where hold is under the floor, the repair pass of
+# that mode and corner runs again on the routed and extracted database, with
+# the same margin, and its changes are placed and routed; after the last round
+# a hold under the floor stops the stage.
+set round 1
 set route_start [clock seconds]
-read_db $build_dir/[lindex $pass_list end 3]
-set block [ord::get_db_block]
-set new_cells {}
-foreach name [read_list $eco_dir/new_cells.txt] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        lappend new_cells $inst
+place_and_route [lindex $pass_list end 3] $round
+puts "eco: round $round placement and routing took [expr {[clock seconds] - $route_start}] s"
+set after [report_all 5_3_eco.odb]
+set new_count [llength [read_list $eco_dir/new_cells.txt]]
+while {[llength [set under [hold_under $after $hold_floor]]]} {
+    if {$round >= $max_rounds} {
+        error "eco: hold under $hold_floor ps after $round rounds: [join $under {, }]"
     }
-}
-set changed_nets {}
-foreach name [read_list $eco_dir/changed_nets.txt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        lappend changed_nets $net
+    # Keep this round's result and lists; the next round's lists start empty
+    file rename -force $build_dir/5_3_eco.odb $eco_dir/5_3_eco_round_$round.odb
+    foreach list_name {new_cells changed_nets} {
+        file rename -force $eco_dir/$list_name.txt $eco_dir/${list_name}_round_$round.txt
     }
-}
-puts "eco: [llength $new_cells] new cells, [llength $changed_nets] changed nets"
-
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# Make room for the new cells: take out the fill near each, in its row and
-# the rows next to it, widening the window until at least three times the
-# cell's width is free; the rest of the fill stays as routed
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        dict lappend fill [expr {[$box yMin] / $row_height}] \
-            [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set taken [dict create]
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set need [expr {3 * ([$box xMax] - [$box xMin])}]
-    set reach 3000
-    set rows 1
-    while 1 {
-        set x0 [expr {[$box xMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y0 [expr {[$box yMin] - $rows * $row_height}]
-        set y1 [expr {[$box yMax] + $rows * $row_height}]
-        set found {}
-        set width 0
-        for {set row [expr {$y0 / $row_height - 1}]} {$row * $row_height < $y1} {incr row} {
-            if {![dict exists $fill $row]} {
-                continue
-            }
-            foreach entry [dict get $fill $row] {
-                lassign $entry cell fx0 fy0 fx1 fy1
-                if {$fx1 > $x0 && $fx0 < $x1 && $fy1 > $y0 && $fy0 < $y1} {
-                    lappend found $cell
-                    incr width [expr {$fx1 - $fx0}]
-                }
-            }
-        }
-        if {$width >= $need || $reach > 100000} {
-            break
-        }
-        set reach [expr {2 * $reach}]
-        set rows [expr {2 * $rows}]
-    }
-    foreach cell $found {
-        dict set taken $cell 1
-    }
-}
-foreach cell [dict keys $taken] {
-    odb::dbInst_destroy $cell
-}
-puts "eco: removed [dict size $taken] fill cells around the new cells"
-
-# Global routing follows every change from here on
-global_route -start_incremental
-
-# Legalize only the new cells: the others are locked for the placer
-set new_names [dict create]
-foreach inst $new_cells {
-    dict set new_names [$inst getName] 1
-}
-set unlocked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unlocked $inst
-    }
-}
-detailed_placement
-foreach inst $unlocked {
-    $inst setPlacementStatus PLACED
-}
-
-# The changed nets lose their old wires, and the global router sees each
-# pin of a new cell connected again, so that it routes those nets anew
-foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    file delete -force $eco_dir/5_3_eco.spef
+    incr round
+    puts "eco: round $round: hold under $hold_floor ps at [join $under {, }] (mode, corner, ps); repair passes again there"
+    set in eco/5_3_eco_round_[expr {$round - 1}].odb
+    foreach entry $pass_list {
+        lassign $entry mode corner
+        if {[lsearch -exact [lmap entry $under {lrange $entry 0 1}] [list $mode $corner]] < 0} {
             continue
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $iterm disconnect
-        $iterm connect $net
+        set out eco/r${round}_${mode}_$corner.odb
+        run_pass repair $mode $corner $in $out
+        set in $out
     }
+    set route_start [clock seconds]
+    place_and_route $in $round
+    puts "eco: round $round placement and routing took [expr {[clock seconds] - $route_start}] s"
+    incr new_count [llength [read_list $eco_dir/new_cells.txt]]
+    set after [report_all 5_3_eco.odb]
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt
-
-# The incremental global route leaves a net without guides when all its pins
-# lie in one cell of its grid (97 hold buffers beside their loads), and the
-# detailed router then leaves such a net open. Give each of them the guides
-# that a full global route gives a local net: its pins' cells on M1 to M3.
-set tech [ord::get_db_tech]
-set grid [$block getGCellGrid]
-set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-set eco_nets [dict create]
-foreach net $changed_nets {
-    dict set eco_nets [$net getName] $net
-}
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set eco_nets [$net getName] $net
-        }
-    }
-}
-set guided 0
-dict for {name net} $eco_nets {
-    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        lappend boxes [[$iterm getInst] getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend boxes [$bterm getBBox]
-    }
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set rect [odb::Rect]
-    $rect init [expr {$x0 / $step * $step}] [expr {$y0 / $step * $step}] \
-        [expr {($x1 + $step - 1) / $step * $step}] [expr {($y1 + $step - 1) / $step * $step}]
-    foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
-        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
-        if {$layer eq "M1"} {
-            $guide setIsConnectedToTerm 1
-        }
-    }
-    incr guided
-}
-puts "eco: guides made for $guided local nets"
-
-# Fill the gaps again, with route.tcl's cells, ahead of the router
-set fill_cells {}
-foreach flavour $vt_flavours {
-    foreach width {10 6 4 2 1} {
-        lappend fill_cells DECAPx${width}_ASAP7_75t_$flavour
-    }
-    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement -prefix ECOFILL_ $fill_cells
-global_connect
-check_placement -verbose
-
-# Route the changed nets in a session of their own, again after DRT-1231
-# (flow/route_retry.tcl)
-set drc_report $build_dir/reports/5_3_eco_drc.rpt
-file delete -force $build_dir/5_3_eco.odb
-write_db $eco_dir/5_placed.odb
-route_with_retry eco: $eco_script $threads ECO_PASS $eco_dir/route_%d.log \
-    $build_dir/5_3_eco.odb $eco_dir/5_placed.odb
+puts "eco: wrote $build_dir/5_3_eco.odb after $round rounds, hold $hold_floor ps or more in every mode and corner"
 set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
+if {[file exists $build_dir/reports/5_3_eco_drc.rpt]} {
+    set handle [open $build_dir/reports/5_3_eco_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $handle]]
     close $handle
 }
-puts "eco: wrote $build_dir/5_3_eco.odb"
-puts "eco: placement and routing took [expr {[clock seconds] - $route_start}] s"
 
-# Slack of every mode and corner after routing, with the new wires extracted
-set after [report_all 5_3_eco.odb]
+# Slack of every mode and corner before the stage and after its last round
 puts [format "%-6s %-6s %10s %10s %10s %10s" mode corner "setup bef" "setup aft" "hold bef" "hold aft"]
 foreach row_before $before row_after $after {
     lassign $row_before mode corner - setup_before - hold_before
     lassign $row_after - - - setup_after - hold_after
     puts [format "%-6s %-6s %10s %10s %10s %10s" $mode $corner $setup_before $setup_after $hold_before $hold_after]
 }
-puts "eco: [llength $new_cells] cells added, $markers router markers, [expr {[clock seconds] - $start}] s in all"
+puts "eco: $new_count cells added, $markers router markers, [expr {[clock seconds] - $start}] s in all"
 file delete {*}[glob -nocomplain $eco_dir/*.spef]
