@@ -151,21 +151,21 @@ $(BUILD)/4_2_cts.odb: $(BUILD)/keys/cts.key
 
 # Repair hold at both corners, then the generated clocks' paths at the fast
 # corner and at the slow one, each loaded alone
-$(BUILD)/keys/hold.key: $(BUILD)/4_2_cts.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+$(BUILD)/keys/hold.key: $(BUILD)/4_2_cts.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl flow/stream_branch.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_2_hold.odb: $(BUILD)/keys/hold.key
 	$(FLOW_ENV) HOLD_INPUT=4_2_cts.odb HOLD_OUTPUT=4_2_hold.odb \
 		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold.log
 
-$(BUILD)/keys/hold_FF.key: $(BUILD)/4_2_hold.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+$(BUILD)/keys/hold_FF.key: $(BUILD)/4_2_hold.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl flow/stream_branch.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_2_hold_FF.odb: $(BUILD)/keys/hold_FF.key
 	$(FLOW_ENV) FLOW_CORNERS=FF HOLD_INPUT=4_2_hold.odb HOLD_OUTPUT=4_2_hold_FF.odb \
 		$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_FF.log
 
-$(BUILD)/keys/hold_SS.key: $(BUILD)/4_2_hold_FF.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl FORCE
+$(BUILD)/keys/hold_SS.key: $(BUILD)/4_2_hold_FF.odb $(FLOW_SDC) $(BACKEND_SCRIPTS) flow/cts_hold.tcl flow/stream_branch.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
@@ -177,7 +177,8 @@ $(BUILD)/4_2_hold_SS.odb: $(BUILD)/keys/hold_SS.key
 # Shift mode has paths between trees that only it times
 SHIFT_SDC := constraints/cec_1200_shift.sdc
 
-$(BUILD)/keys/shift.key: $(BUILD)/4_2_hold_SS.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl FORCE
+$(BUILD)/keys/shift.key: $(BUILD)/4_2_hold_SS.odb $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/shift_hold.tcl \
+		flow/stream_branch.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/4_3_shift.odb: $(BUILD)/keys/shift.key

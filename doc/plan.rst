@@ -960,7 +960,23 @@ path that ends within 15 ps of setup at SS to its SLVT twin, before its hold pas
 ``slvt``); the twin has the same footprint, so no wire changes, and hold buffers and clock cells keep their
 flavour.
 
-If a class still fails after routing and the ECO stage, the next attempt names its path and fixes its cause;
+Hold buffers of the input register (release 2.1). On run C the register's hold delay stood on the port net
+ahead of the port buffer, where the flag's decode splits off: four ``BUFx2`` (127 ps at SS) on
+``ms_tdata[22]``, three from the first hold session and one from the shift-mode stage. The hold stages now give
+each input register whose port buffer also drives logic (the 14 header bits ``ms_tdata[0..3]``, ``[16..24]``
+and ``ms_tlast``) a buffer of its own on the port net, and put the register's hold delay at its pin, one
+``BUFx2`` a round until its hold slack at the loaded corners reaches the repair's margin, ahead of each hold
+repair (``flow/stream_branch.tcl``). A branch alone was not enough: the repair buffers a driver for all of its
+loads that miss hold, the flag's own path misses hold at FF without the shared buffers (up to 7.5 ps on run C's
+final database with sign-off's FF parasitics, the changed nets estimated from placement), and on a rerun of the
+hold stages from run C's clock tree database with the branch alone the flag's class came to -0.2 ps at the hold
+stage with three shared buffers left on ``ms_tdata[0]``. With the hold delay at the pin, the same rerun
+(``flow/cts_hold.tcl`` in its three sessions and ``flow/shift_hold.tcl``, 4 threads) put 68 buffers at the 14
+registers' pins and none on a port net ahead of a register's branch, and the west stream class came to +26.8 ps
+at the hold stage and +20.4 ps after the shift-mode stage, against -5.7 and -7.7 ps on run C's databases of
+those stages (placement estimates, SS, 0.832 ns, the class report of ``20147db``). What remains on the flag's
+path are its own hold buffers. The routed stages were not rerun with this change.
+ and the ECO stage, the next attempt names its path and fixes its cause;
 after three attempts the best period and what limits it are listed as pending rows of ``cec_1200``, and level
 ``cec`` is signed off on the new database.
 

@@ -9,8 +9,14 @@ source $::env(FLOW_DIR)/measures.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/$::env(HOLD_INPUT)
 set block [ord::get_db_block]
+
+# Give each west stream input register a branch of its own from the port, and
+# its hold delay at its pin (flow/stream_branch.tcl)
+source $::env(FLOW_DIR)/stream_branch.tcl
+branch_stream_registers
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+delay_branch_registers 5
 foreach corner $flow_corners {
     puts "hold: before repair, $corner setup WNS [corner_slack $corner max] ps, hold WNS [corner_slack $corner min] ps"
 }

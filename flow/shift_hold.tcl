@@ -1,6 +1,7 @@
 # Hold repair in scan shift
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/measures.tcl
+source $::env(FLOW_DIR)/stream_branch.tcl
 
 # Time the shift mode alone
 # In shift every tree takes scan_clk through its own mux, so paths between
@@ -107,6 +108,9 @@ foreach corner {SS FF} {
 # the run of b49d5bd, 1% of the register paths within 15 ps at FF came out more
 # than 5.6 ps below this estimate once routed and extracted, and the routed ECO
 # repairs what remains to its own 5 ps.
+# The west stream input registers take their shift-mode hold delay at their
+# pins first (flow/stream_branch.tcl)
+delay_branch_registers 6
 repair_timing -hold -hold_margin 6 -setup_margin 0
 detailed_placement
 check_placement -verbose

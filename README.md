@@ -104,7 +104,8 @@ is judged too.
 - The 1,200 MHz grade (`doc/plan.rst`, The 1,200 MHz grade): constraints at 832 ps under the locked bounds
   (`constraints/cec_1200_*.sdc`, `design_1200.json`, `signoff/cec_1200.toml`), the gap measured by path class
   before any change (`runs/grade_1200_trial.rst`, `flow/path_classes.tcl`, which the flow now runs after
-  placement, the clock tree, hold and global route), one RTL change with its reason (the loader's input register),
+  placement, the clock tree, hold and global route; release 2.1 adds the enables of the 18 macro clock gates as a
+  class, with their hold at FF in both modes), one RTL change with its reason (the loader's input register),
   the floorplan on the freeze outline, the SRAM schedule set for 832 ps, and an ECO pass that moves the cells of
   paths within 15 ps of setup to SLVT.
 - `ms_tready` of the new loader checked cycle by cycle against release 1.2's port by a unit bench
@@ -145,7 +146,11 @@ is judged too.
 - Hold at FF is met by 0.2 ps in both modes (a scan path from `lane[0].u_rowbuf.beat_word[0]` into
   `u_bond.bus_idle`): the ECO stage's hold pass ended at +5.0 ps at FF on its own timing and the routed wires took
   the rest; the launch clock (lane 0's gated shift clock) is 51 ps ahead of the capture clock on that hop. It
-  passes sign-off; the margin is thin.
+  passes sign-off; the margin is thin. The ECO stage now times its routed result again in every mode at SS and
+  FF and repeats the repair where hold is under 2 ps (`doc/plan.rst`, Clock trees). On a copy of run C's build
+  (the ECO stage alone from run C's `5_2_route.odb`, 4 threads; not a release run, sign-off not run on it) it
+  took two rounds: hold +3.9 ps func FF and +5.0 ps shift FF on its own extracted timing, SS unchanged, 689 cells
+  added (run C 668), hold buffers 2.39% of cell area (2,172); TT is not timed by the stage.
 - Core skew 64.2 ps at SS (limit 80; release 1.2: 41.9 ps): the spare flip-flops, off the tree for its synthesis
   and hung on their nearest leaves after it, are now the tree's latest sinks (`spare_north_01` at 316.3 ps);
   the functional registers spread over 54.2 ps. Hanging them at the tree's register mean is not done.
@@ -154,8 +159,10 @@ is judged too.
   lose most in both runs).
 - The west stream's header flag is the grade's tightest path (+16.0 ps at sign-off on run C, with no cell moved by
   the ECO stage's SLVT pass; run B needed seven): the hold stages put their buffers for the input register on the
-  port net ahead of the split, so the flag's decode carries them too. Moving them to the register's own branch
-  would free the path; not done.
+  port net ahead of the split, so the flag's decode carries them too. The hold stages now give those registers a
+  branch of their own and their hold delay at their pin (`flow/stream_branch.tcl`); on a rerun of the hold stages
+  from run C's clock tree database the class came to +20.4 ps after the shift-mode stage against -7.7 ps on run
+  C (placement estimates, SS, 0.832 ns). Not rerun through routing and sign-off.
 - Survivor 4 of the mutation check (the term `beat && (last_beat || in_last)` of the loader's ready decode): the
   locked system bench tolerates the one-cycle header wait that it causes. `make loader-ready` fails on it; the
   bench under `tb/` is locked for release 2.0 and was not changed.
