@@ -102,19 +102,64 @@ foreach inst [lsort -unique $clock_cells] {
 }
 puts "cts: $swapped clock path cells moved to SLVT"
 
-# Take the SRAM and divider clock pins off the tree
-# The SRAMs are hung on the register tree earlier than its registers, and the
-# divider near the root, once the tree is built.
-set core_root_net [[[dict get $muxes core_clk] findITerm Y] getNet]
-set detached {}
+# Find the SRAM clock gates
+# Each macro's clock pin is driven by its own clock gate (cec_macro_icg), and
+# the gate's output net drives that pin alone. A gate is an ICG instance
+# whose GCLK net reaches a block instance's clock pin; the plan has 18 SRAMs,
+# so any other count stops the stage.
+set sram_count 18
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq $core_root_net} {
-                lappend detached $iterm
-            }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set macro_pins {}
+    set other_loads 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        } else {
+            incr other_loads
         }
     }
+    if {![llength $macro_pins]} {
+        continue
+    }
+    if {[llength $macro_pins] != 1 || $other_loads} {
+        error "cts: clock gate [$inst getName] drives [llength $macro_pins] macro pins and $other_loads other loads,\
+            expected one macro clock pin alone"
+    }
+    dict set sram_gates $inst [lindex $macro_pins 0]
+}
+set block_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr block_count
+    }
+}
+if {[dict size $sram_gates] != $sram_count || $block_count != $sram_count} {
+    error "cts: [dict size $sram_gates] SRAM clock gates and $block_count macros found, expected $sram_count of each"
+}
+puts "cts: [dict size $sram_gates] SRAM clock gates found"
+
+# Take the SRAM gates' and the divider's clock pins off the tree
+# Each SRAM gate is hung on the register tree earlier than its registers, and
+# the divider near the root, once the tree is built.
+set core_root_net [[[dict get $muxes core_clk] findITerm Y] getNet]
+set detached {}
+dict for {gate macro_pin} $sram_gates {
+    set clock_input [$gate findITerm CLK]
+    if {[$clock_input getNet] ne $core_root_net} {
+        error "cts: SRAM clock gate [$gate getName] is clocked by [[$clock_input getNet] getName], not the core root"
+    }
+    lappend detached $clock_input
 }
 lappend detached [$divider findITerm CLK]
 foreach iterm $detached {
@@ -122,11 +167,107 @@ foreach iterm $detached {
 }
 puts "cts: [llength $detached] clock pins taken off the core tree"
 
+# Put each SRAM gate beside its macro's clock pin
+# The gate's output is then one short wire to one 25 fF pin, and the wire
+# from the tree's tap to the gate carries the distance instead. The gate
+# takes the legal row site nearest the pin that no fixed cell covers, and is
+# kept there (FIRM) while the tree stage and the later stages legalize the
+# cells around it.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc fixed_boxes_near {x y reach} {
+    global block
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+                || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+            continue
+        }
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+proc nearest_free_site {inst x y} {
+    global block dbu
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set reach [expr {round(20.0 * $dbu)}]
+    set boxes [fixed_boxes_near $x $y $reach]
+    set best ""
+    set best_cost 1e18
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {abs($row_y + $height / 2 - $y) > $reach || [$row_box xMax] - [$row_box xMin] < $width} {
+            continue
+        }
+        set pitch [$row getSpacing]
+        set low [$row_box xMin]
+        set high [expr {[$row_box xMax] - $width}]
+        set start [expr {$low + round(double($x - $width / 2 - $low) / $pitch) * $pitch}]
+        set start [expr {min(max($start, $low), $low + (($high - $low) / $pitch) * $pitch)}]
+        # Step out from the nearest site on both sides until a free one is found
+        for {set step 0} {$step < 400} {incr step} {
+            set found 0
+            set open 0
+            foreach site_x [list [expr {$start - $step * $pitch}] [expr {$start + $step * $pitch}]] {
+                if {$site_x < $low || $site_x > $high} {
+                    continue
+                }
+                set cost [expr {abs($site_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+                if {$cost >= $best_cost} {
+                    continue
+                }
+                set open 1
+                set free 1
+                foreach box $boxes {
+                    lassign $box bx1 by1 bx2 by2
+                    if {$site_x < $bx2 && $site_x + $width > $bx1 && $row_y < $by2 && $row_y + $height > $by1} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $site_x $row_y [$row getOrient]]
+                    set best_cost $cost
+                    set found 1
+                }
+            }
+            if {$found || !$open} {
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no free row site within 20 um of [$inst getName]'s macro pin"
+    }
+    return [list {*}$best [expr {double($best_cost) / $dbu}]]
+}
+set farthest_gate 0.0
+dict for {gate macro_pin} $sram_gates {
+    lassign [pin_centre $macro_pin] pin_x pin_y
+    lassign [nearest_free_site $gate $pin_x $pin_y] site_x site_y orient distance
+    $gate setOrient $orient
+    $gate setLocation $site_x $site_y
+    $gate setPlacementStatus FIRM
+    set farthest_gate [expr {max($farthest_gate, $distance)}]
+}
+puts [format "cts: %d SRAM gates placed at their macros' clock pins, farthest %.2f um from its pin" \
+    [dict size $sram_gates] $farthest_gate]
+detailed_placement
+
 # Take the spare flip-flops off the core tree
 # Their clock pins would add leaf clusters far from the logic and slow the
 # register tree by some ps, which moves the hand-set steps below (release 1.1,
-# runs/skew_cause.rst). Each is hung on its nearest register leaf once the
-# tree is built.
+# runs/skew_cause.rst). Each is hung on a register leaf near the register
+# mean once the tree is built.
 set spare_clocks {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
@@ -177,26 +318,33 @@ proc distance_um {inst_a inst_b} {
     lassign [$inst_b getLocation] xb yb
     return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($dbu)}]
 }
+
+# List the leaves whose buffer lies within reach of an instance, nearest first
+# Each leaf is {net driver}; each entry found is {net driver distance}, in um.
+proc leaves_within {inst leaves reach} {
+    set found {}
+    foreach entry $leaves {
+        lassign $entry net driver
+        set distance [distance_um $driver $inst]
+        if {$distance <= $reach} {
+            lappend found [list $net $driver $distance]
+        }
+    }
+    return [lsort -real -index 2 $found]
+}
+
 set moved_sinks 0
 dict for {tree drivers} $leaf_drivers {
     foreach entry $drivers {
         lassign $entry net driver
         foreach iterm [$net getITerms] {
             set sink [$iterm getInst]
-            if {![$iterm isInputSignal] || [distance_um $driver $sink] <= $leaf_limit} {
+            set distance [distance_um $driver $sink]
+            if {![$iterm isInputSignal] || $distance <= $leaf_limit} {
                 continue
             }
-            set best_net ""
-            set best_distance [distance_um $driver $sink]
-            foreach other $drivers {
-                lassign $other other_net other_driver
-                set distance [distance_um $other_driver $sink]
-                if {$distance < $best_distance} {
-                    set best_net $other_net
-                    set best_distance $distance
-                }
-            }
-            if {$best_net ne ""} {
+            lassign [lindex [leaves_within $sink $drivers $distance] 0] best_net best_driver best_distance
+            if {$best_distance < $distance} {
                 puts [format "cts: %s moved from %s to %s, %.1f um from its new leaf" \
                     [$sink getName] [$net getName] [$best_net getName] $best_distance]
                 odb::dbITerm_disconnect $iterm
@@ -208,9 +356,19 @@ dict for {tree drivers} $leaf_drivers {
 }
 puts "cts: $moved_sinks sinks moved to a nearer leaf"
 
-# Hang the spare flip-flops on their nearest register leaf
-# The tree builder clustered the registers without them; each spare clock
-# pin joins the leaf buffer nearest to it, ahead of the hand-set steps.
+# Hang the spare flip-flops on register leaves near the register mean
+# Hung on their nearest register leaf, the spares were the core tree's latest
+# sinks on release 2.0's run C (the farthest 58.7 um from its leaf buffer;
+# core skew 64.2 ps at SS against 54.2 ps over the functional registers).
+# Each spare now joins, among the register leaves whose buffer lies within
+# the far-sink limit of it (30 um, which keeps its clock pin within the slew
+# limit), the one whose registers' mean late arrival at SS lies nearest the
+# functional registers' mean; a spare with no leaf within the limit (six in
+# the north band and the lane band on this stage's runs, 36 to 54 um from
+# their nearest leaf) joins the earliest leaf within 10 um of its nearest
+# one, since its long wire adds to the leaf's latency. The tree is timed here
+# on placement parasitics, before legalization, with the SRAM gates and the
+# spares still off it.
 set register_leaves {}
 dict for {tree drivers} $leaf_drivers {
     if {[string match core_clock_regs* $tree]} {
@@ -220,24 +378,81 @@ dict for {tree drivers} $leaf_drivers {
 if {![llength $register_leaves]} {
     error "cts: no register leaf of the core tree found for the spare flip-flops"
 }
-set farthest_spare 0.0
-foreach iterm $spare_clocks {
-    set inst [$iterm getInst]
-    set best_net ""
-    set best_distance 1e9
-    foreach entry $register_leaves {
-        lassign $entry net driver
-        set distance [distance_um $driver $inst]
-        if {$distance < $best_distance} {
-            set best_net $net
-            set best_distance $distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals {}
+dict for {pin arrival} [clock_arrivals core_clk SS] {
+    dict set register_arrivals [string map {\\ {}} $pin] $arrival
+}
+lassign [spread [dict get [sink_groups [clock_arrivals core_clk SS]] registers]] count low register_mean high
+set leaf_latency {}
+foreach entry $register_leaves {
+    set net [lindex $entry 0]
+    set total 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getInst]
+        set name [string map {\\ {}} [$pin getName]]/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [dict exists $register_arrivals $name]} {
+            set total [expr {$total + [dict get $register_arrivals $name]}]
+            incr sinks
         }
     }
-    odb::dbITerm_connect $iterm $best_net
-    set farthest_spare [expr {max($farthest_spare, $best_distance)}]
+    if {$sinks} {
+        dict set leaf_latency $net [expr {$total / $sinks}]
+    }
 }
-puts [format "cts: %d spare flip-flops hung on register leaves, farthest %.1f um from its leaf buffer" \
-    [llength $spare_clocks] $farthest_spare]
+puts [format "cts: register mean %.1f ps at SS over %d registers (%.1f to %.1f ps), %d register leaves timed" \
+    $register_mean $count $low $high [dict size $leaf_latency]]
+set farthest_spare 0.0
+set worst_lag 0.0
+set nearest_only 0
+foreach iterm $spare_clocks {
+    set inst [$iterm getInst]
+    set best ""
+    foreach candidate [leaves_within $inst $register_leaves $leaf_limit] {
+        lassign $candidate net driver distance
+        if {![dict exists $leaf_latency $net]} {
+            continue
+        }
+        set lag [expr {abs([dict get $leaf_latency $net] - $register_mean)}]
+        if {$best eq "" || $lag < [lindex $best 1]} {
+            set best [list $net $lag $distance]
+        }
+    }
+    if {$best eq ""} {
+        # No leaf within the limit: its long wire makes the spare late, so it
+        # joins the earliest timed leaf within 10 um of the nearest one
+        set nearest [lindex [lindex [leaves_within $inst $register_leaves 1e9] 0] 2]
+        foreach candidate [leaves_within $inst $register_leaves [expr {$nearest + 10.0}]] {
+            lassign $candidate net driver distance
+            if {![dict exists $leaf_latency $net]} {
+                continue
+            }
+            set latency [dict get $leaf_latency $net]
+            if {$best eq "" || $latency < [lindex $best 3]} {
+                set best [list $net [expr {abs($latency - $register_mean)}] $distance $latency]
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no timed register leaf within [expr {$nearest + 10.0}] um of spare [$inst getName]"
+        }
+        puts [format "cts: spare %s has no timed register leaf within %.0f um, hung on the earliest one within\
+            %.1f um, %.1f um away, leaf mean %.1f ps" [$inst getName] $leaf_limit [expr {$nearest + 10.0}] \
+            [lindex $best 2] [lindex $best 3]]
+        incr nearest_only
+    }
+    lassign $best net lag distance
+    odb::dbITerm_connect $iterm $net
+    set farthest_spare [expr {max($farthest_spare, $distance)}]
+    set worst_lag [expr {max($worst_lag, $lag)}]
+}
+puts [format "cts: %d spare flip-flops hung on register leaves (%d beyond the limit), farthest %.1f um from\
+    its leaf buffer, leaf mean at most %.1f ps from the register mean" \
+    [llength $spare_clocks] $nearest_only $farthest_spare $worst_lag]
+# Estimate again with the spares hung, so that the resizer's later edits
+# start from parasitics of the netlist as it stands
+estimate_parasitics -placement
 
 # Reorder each scan chain leaf by leaf
 # The chains were cut by place before the tree existed, so neighbours in a
@@ -432,28 +647,18 @@ proc tap_distance {tap x y} {
     return $nearest
 }
 
-# Drive a clock pin from its own buffer, hung on a tap of the core tree
-# The buffer keeps the pin's load and wire off the tap. The tap is the one
-# whose arrival, plus the buffer and 0.3 ps/um of wire, is nearest to the
-# target. The buffer takes about 60 ps at SS into a macro's clock pin (58 to
-# 65 ps on the third pass's routed database).
-set hang_buffer BUFx4_ASAP7_75t_L
-set hang_delay 60.0
-proc hang {iterm name target taps} {
-    global block db hang_buffer hang_delay
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block [$db findMaster $hang_buffer] ${name}_clock_buffer]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    odb::dbITerm_connect [$buffer findITerm Y] $net
-    if {[$iterm getNet] ne "NULL"} {
-        odb::dbITerm_disconnect $iterm
-    }
-    odb::dbITerm_connect $iterm $net
+# Hang an SRAM gate's clock input on a tap of the core tree
+# The gate is the macro's hang point: it stands at the macro's clock pin and
+# drives that pin alone, so the tap's wire runs to the gate. The tap is the
+# one within 40 um whose late arrival, plus the gate and 0.3 ps/um of wire,
+# is nearest to the target. The gate takes about gate_delay ps at SS from its
+# clock input to the macro pin (measured on this stage's runs: see the SRAM
+# schedule below).
+set gate_delay 40.0
+proc hang_gate {gate target taps} {
+    global gate_delay
+    set clock_input [$gate findITerm CLK]
+    lassign [pin_centre $clock_input] x y
     set best ""
     set best_error 1e9
     dict for {tap_net tap} $taps {
@@ -461,14 +666,19 @@ proc hang {iterm name target taps} {
         if {$distance > 40.0} {
             continue
         }
-        set error [expr {abs([dict get $tap arrival] + $hang_delay + 0.3 * $distance - $target)}]
+        set error [expr {abs([dict get $tap arrival] + $gate_delay + 0.3 * $distance - $target)}]
         if {$error < $best_error} {
             set best $tap_net
             set best_error $error
         }
     }
-    odb::dbITerm_connect [$buffer findITerm A] $best
-    return $buffer
+    if {$best eq ""} {
+        error "cts: no tap of the core tree within 40 um of [$gate getName]"
+    }
+    if {[$clock_input getNet] ne "NULL"} {
+        odb::dbITerm_disconnect $clock_input
+    }
+    odb::dbITerm_connect $clock_input $best
 }
 
 # Move a clock input to its tap's parent net, within reach (um)
@@ -524,69 +734,162 @@ odb::dbITerm_connect [$divider findITerm CLK] $divider_net
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the SRAMs about 30 ps ahead of the register mean
+# Hang the SRAM gates ahead of the register mean
 # At the 1,200 MHz grade the offset is set by setup: with ideal clocks the
 # paths into the macros keep +181.6 ps and those out of them +153.7 ps at
 # 832 ps (runs/grade_1200_trial.rst), and a macro clock that leads the
 # register mean by t takes t from the first and gives it to the second. The
-# window at sign-off is 15 to 45 ps early (aim 30); hold into the macros is
-# paid by hold buffers on their inputs (doc/plan.rst, The 1,200 MHz grade).
-# A tap step is 25 to 35 ps, too coarse for the window, so each pin is first
-# made early, its buffer moving up the tree while it is late, and then
-# delayed by small buffers ahead of its hang buffer, about 15 ps each. The
-# register mean is measured again each round, since the hung buffers load the
-# tree. The aim is 40 ps here (late edge, placement parasitics): in the clean
-# run of d139360 the pins lost 3.7 to 16.7 ps (mean 8.3) of their offset
-# between this stage and the sign-off measure at SS, the midpoint of the early
-# and late edges with extracted wires, so 32 to 48 ps here (the aim and the
-# trims' 8 ps either way) lands within the window. The tree's nets span 60 to 80 um over the lanes, so a hang buffer may
-# move up to a tap 90 um away.
-set sram_offset 40.0
-set target_mean [core_mean]
-set taps [core_tree_taps]
-set sram_buffers {}
-foreach iterm [lrange $detached 0 end-1] {
-    set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
-    dict set sram_buffers [hang $iterm $name [expr {$target_mean - $sram_offset - 20.0}] $taps] \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# window at sign-off is 15 to 45 ps early at SS, measured at the macro pins
+# (the gate's delay inside it) by the clock report: the midpoint of the early
+# and late arrivals, with extracted wires, against the register mean of the
+# same. A tap step is 25 to 35 ps, too coarse for the window, so each pin is
+# first made early, its gate's clock input moving up the tree while it is
+# late, and then delayed by small buffers ahead of the gate, about 15 ps each.
+# The register mean is measured again each round, since the hung gates load
+# the tree. The tree's nets span 60 to 80 um over the lanes, so a gate's clock
+# input may move up to a tap 90 um away.
+#
+# Prediction of the sign-off offset. Release 2.0's pins lost 3.0 to 17.3 ps
+# of their offset between this stage, which measured the late edge on the
+# flow's placement parasitics, and sign-off. Timed pin by pin on run C's
+# databases (one corner, SS, the func SDC at 832 ps), the loss has two parts:
+# - the measure: the late edge leads the midpoint by 5.2 to 6.2 ps more, on
+#   every pin, at this stage's own database;
+# - the clock wires' parasitics: the flow estimates clock wires with M5's
+#   resistance and capacitance, while the extracted clock wires (M5 to M7,
+#   double spacing) are faster: the mean register path's wire delay fell from
+#   54.2 ps (placement estimate at this stage) and 57.2 ps (global route)
+#   to 40.0 ps (sign-off's extraction), and the register mean from 302.4 to
+#   273.5 ps. A pin hung high on the tree skips much of the register paths'
+#   wire and loses that part of the fall: lane 2's rcp0 and rcp2, hung on
+#   the second level of the register tree, lost 10.3 and 10.7 ps (midpoint to
+#   midpoint), pins hung on leaf-level nets -2.7 to +2.2 ps.
+# The tap-to-buffer wires lost delay too (27.4 to 17.8 ps for lane 0's rcp0),
+# a gain for their pins; the routed clock wires took no detour that slowed a
+# pin; the register mean moved with the tree (placement estimate on the final
+# database: every pin within 1 ps of this stage's figure), so the change lies
+# in the parasitics. With run C's final database timed on placement
+# parasitics whose clock wires take 0.7 of M5's resistance and capacitance,
+# the 18 offsets came within -4.1 to +5.8 ps of the extracted ones (rms
+# 2.8 ps); with M5's own figures within -2.2 to +11.6 ps (rms 5.6 ps), and
+# with 0.6 of the capacitance alone within -4.5 to +4.6 ps (rms 3.3 ps). So
+# this schedule times the clock wires with 0.7 of M5's figures, measures the
+# midpoint of the early and late edges at SS, and aims at the window's
+# centre; it reports each pin's predicted loss, the offset on the flow's
+# parasitics less the offset on these.
+set sram_aim 30.0
+
+# Give the midpoint of a pin's early and late arrivals at SS, in ps
+proc pin_midpoint {pin} {
+    return [expr {([pin_arrival $pin core_clk SS max] + [pin_arrival $pin core_clk SS min]) / 2}]
 }
+
+# Give the register mean of the core tree, midpoints at SS
+proc core_mean_midpoint {} {
+    set late [dict get [sink_groups [clock_arrivals core_clk SS max]] registers]
+    set early [dict get [sink_groups [clock_arrivals core_clk SS min]] registers]
+    return [expr {([lindex [spread $late] 2] + [lindex [spread $early] 2]) / 2}]
+}
+
+# Time the clock wires for the SRAM schedule: scale of M5's figures
+set clock_rc_scale 0.7
+proc use_clock_rc {scale} {
+    global platform_dir
+    set handle [open $platform_dir/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+        error "cts: no M5 resistance and capacitance in $platform_dir/setRC.tcl"
+    }
+    set_wire_rc -clock -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    estimate_parasitics -placement
+}
+
+# Give each pin's predicted loss: its offset on the flow's parasitics less
+# its offset on the scaled clock wires, in ps
+proc predicted_losses {pins} {
+    global clock_rc_scale
+    set_wire_estimates
+    estimate_parasitics -placement
+    set mean [core_mean_midpoint]
+    set flow_offsets {}
+    dict for {gate pin} $pins {
+        dict set flow_offsets $pin [expr {$mean - [pin_midpoint $pin]}]
+    }
+    use_clock_rc $clock_rc_scale
+    set mean [core_mean_midpoint]
+    set losses {}
+    dict for {gate pin} $pins {
+        dict set losses $pin [expr {[dict get $flow_offsets $pin] - ($mean - [pin_midpoint $pin])}]
+    }
+    return $losses
+}
+
+use_clock_rc $clock_rc_scale
+
+set target_mean [core_mean]
+set sram_mean [core_mean_midpoint]
+set taps [core_tree_taps]
+set sram_pins {}
+dict for {gate macro_pin} $sram_gates {
+    dict set sram_pins $gate [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+}
+dict for {gate pin} $sram_pins {
+    hang_gate $gate [expr {$target_mean - $sram_aim - 20.0}] $taps
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Give how late a pin is against its aim, in ps (negative: early)
 proc sram_error {pin} {
-    global target_mean sram_offset
-    return [expr {[pin_arrival $pin core_clk SS] - ($target_mean - $sram_offset)}]
+    global sram_mean sram_aim
+    return [expr {[pin_midpoint $pin] - ($sram_mean - $sram_aim)}]
 }
 foreach round {1 2 3 4} {
-    detailed_placement
-    estimate_parasitics -placement
-    set target_mean [core_mean]
+    set sram_mean [core_mean_midpoint]
     set moved 0
-    dict for {buffer pin} $sram_buffers {
+    dict for {gate pin} $sram_pins {
         if {[sram_error $pin] > 5.0} {
-            incr moved [move_up [$buffer findITerm A] $taps 90.0 1]
+            incr moved [move_up [$gate findITerm CLK] $taps 90.0 1]
         }
     }
     if {!$moved} {
         break
     }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
-# Speed up the hang buffers of pins still late
-# Where no earlier tap lies within reach (the lower macros of the outer lanes
-# hang on a net whose pins lie 40 um and more away), the buffer goes to SLVT
-# and then to larger sizes, one step a round. This runs again after the trims.
+# Speed up the gates of pins still late
+# Where no earlier tap lies within reach, the gate takes the next faster step
+# of its ladder, one step a round. The kit's ICG masters at SS from a 30 ps
+# edge into the macro's 25 fF pin (Liberty tables, rising output; slew at SS
+# and TT): ICGx4DC LVT 49.0 ps (76.1 and 49.3 ps slew), ICGx5p33DC LVT 41.3
+# (58.1, 37.8), ICGx6p67DC LVT 37.3 (47.6, 31.1), ICGx8DC LVT 34.7 (40.6, 26.6),
+# ICGx8DC SLVT 28.2 (35.4, 24.0). Each keeps the pin's slew far inside the
+# macro's characterized 227 ps at SS and inside the 60 ps that sign-off
+# allows a clock pin at TT; the slower ones with more of their own drive
+# (ICGx4, ICGx3, ICGx2) would not keep it at TT. Every gate starts as the
+# RTL's ICGx8DC LVT, the ladder's fourth step; the steps below it serve to
+# bring a pin to its aim after the trims (below). The gates' enables keep
+# more than 100 ps of setup at SS on this stage's runs, so a slower gate,
+# which moves the enable's timing point earlier, costs nothing that is short.
+# This runs again after the trims.
+set gate_ladder {ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+    ICGx8DC_ASAP7_75t_SL}
 proc speed_up_late {} {
-    global db sram_buffers target_mean
-    set ladder {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    global db sram_pins sram_mean gate_ladder
     foreach round {1 2 3} {
         set swapped 0
-        dict for {buffer pin} $sram_buffers {
+        dict for {gate pin} $sram_pins {
             set error [sram_error $pin]
-            set step [lsearch -exact $ladder [[$buffer getMaster] getName]]
-            if {$error <= 5.0 || $step + 1 >= [llength $ladder]} {
+            set step [lsearch -exact $gate_ladder [[$gate getMaster] getName]]
+            if {$error <= 5.0 || $step < 0 || $step + 1 >= [llength $gate_ladder]} {
                 continue
             }
-            set master_name [lindex $ladder [expr {$step + 1}]]
-            puts [format "cts: %s %.1f ps late, its hang buffer to %s" $pin $error $master_name]
-            $buffer swapMaster [$db findMaster $master_name]
+            set master_name [lindex $gate_ladder [expr {$step + 1}]]
+            puts [format "cts: %s %.1f ps late, its gate to %s" $pin $error $master_name]
+            $gate swapMaster [$db findMaster $master_name]
             incr swapped
         }
         if {!$swapped} {
@@ -594,13 +897,13 @@ proc speed_up_late {} {
         }
         detailed_placement
         estimate_parasitics -placement
-        set target_mean [core_mean]
+        set sram_mean [core_mean_midpoint]
     }
 }
 speed_up_late
 
 # Delay the early SRAMs by small buffers
-# A trim drives the hang buffer's input, not the macro's 25 fF clock pin,
+# A trim drives the gate's clock input, not the macro's 25 fF clock pin,
 # where one BUFx2 took about 84 ps on the third pass. An SLVT BUFx2 there
 # moves the pin by about 15 ps at SS, half the window. The pins drift as
 # trims, placement and the register mean move, though: in the CTS stage of
@@ -633,38 +936,39 @@ set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
 set trim_settled {}
 set trim_lists {}
 foreach stage {1 2 3 4 5 6} {
-    set target_mean [core_mean]
+    set sram_mean [core_mean_midpoint]
     set trims {}
-    dict for {buffer pin} $sram_buffers {
-        if {[dict exists $trim_settled $buffer]} {
+    dict for {gate pin} $sram_pins {
+        if {[dict exists $trim_settled $gate]} {
             continue
         }
         set before [sram_error $pin]
         if {$before >= -8.0} {
             continue
         }
-        set trim [insert_delay_buffer [$buffer findITerm A] $sram_trim_master [$buffer getName]_trim_$stage \
-            [$buffer getLocation]]
-        dict set trims $buffer [list $trim $before]
-        dict lappend trim_lists $buffer $trim
+        set name [string map {. _ \\ {} [ {} ] {}} [string range [$gate getName] 0 end-[string length .u_cell]]]
+        set trim [insert_delay_buffer [$gate findITerm CLK] $sram_trim_master ${name}_clock_trim_$stage \
+            [$gate getLocation]]
+        dict set trims $gate [list $trim $before]
+        dict lappend trim_lists $gate $trim
     }
     if {![dict size $trims]} {
         break
     }
     detailed_placement
     estimate_parasitics -placement
-    set target_mean [core_mean]
+    set sram_mean [core_mean_midpoint]
     set removed 0
-    dict for {buffer entry} $trims {
+    dict for {gate entry} $trims {
         lassign $entry trim before
-        set pin [dict get $sram_buffers $buffer]
+        set pin [dict get $sram_pins $gate]
         set after [sram_error $pin]
         if {abs($after) > abs($before)} {
             puts [format "cts: trim %d of %s taken out: %.1f ps from the aim with it, %.1f without" \
                 $stage $pin $after $before]
             remove_delay_buffer $trim
-            dict set trim_lists $buffer [lrange [dict get $trim_lists $buffer] 0 end-1]
-            dict set trim_settled $buffer 1
+            dict set trim_lists $gate [lrange [dict get $trim_lists $gate] 0 end-1]
+            dict set trim_settled $gate 1
             incr removed
         }
     }
@@ -674,17 +978,17 @@ foreach stage {1 2 3 4 5 6} {
     }
 }
 foreach round {1 2 3} {
-    set target_mean [core_mean]
+    set sram_mean [core_mean_midpoint]
     set removed 0
-    dict for {buffer trim_list} $trim_lists {
-        set pin [dict get $sram_buffers $buffer]
+    dict for {gate trim_list} $trim_lists {
+        set pin [dict get $sram_pins $gate]
         set error [sram_error $pin]
         if {$error <= 8.0 || ![llength $trim_list]} {
             continue
         }
         puts [format "cts: last trim of %s taken out, %.1f ps late with it" $pin $error]
         remove_delay_buffer [lindex $trim_list end]
-        dict set trim_lists $buffer [lrange $trim_list 0 end-1]
+        dict set trim_lists $gate [lrange $trim_list 0 end-1]
         incr removed
     }
     if {!$removed} {
@@ -694,11 +998,110 @@ foreach round {1 2 3} {
     estimate_parasitics -placement
 }
 speed_up_late
-set target_mean [core_mean]
-dict for {buffer pin} $sram_buffers {
-    set measured [pin_arrival $pin core_clk SS]
-    puts [format "cts: %s at %.1f ps, %.1f ahead of the register mean" $pin $measured [expr {$target_mean - $measured}]]
+
+# Bring each pin to its aim with the gate's size
+# A trim moves its pin by 18 to 25 ps here (BUFx2 SLVT into the gate's clock
+# input), so after the trims a pin may lie 15 ps from its aim, where the
+# window at sign-off leaves 15 ps either way. The ladder's steps are 2.6 to
+# 7.7 ps. Each round moves the gate of every pin more than 3 ps from its aim
+# one step towards it, times the steps after placement, and takes back a step
+# that leaves its pin further from the aim, which ends that pin's steps.
+proc size_gates_to_aim {} {
+    global db sram_pins sram_mean gate_ladder
+    set size_settled {}
+    foreach round {1 2 3 4 5} {
+        set sram_mean [core_mean_midpoint]
+        set steps {}
+        dict for {gate pin} $sram_pins {
+            if {[dict exists $size_settled $gate]} {
+                continue
+            }
+            set before [sram_error $pin]
+            set step [lsearch -exact $gate_ladder [[$gate getMaster] getName]]
+            set next [expr {$before > 0 ? $step + 1 : $step - 1}]
+            if {abs($before) <= 3.0 || $step < 0 || $next < 0 || $next >= [llength $gate_ladder]} {
+                continue
+            }
+            dict set steps $gate [list [[$gate getMaster] getName] $before]
+            $gate swapMaster [$db findMaster [lindex $gate_ladder $next]]
+        }
+        if {![dict size $steps]} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        set sram_mean [core_mean_midpoint]
+        set undone 0
+        dict for {gate entry} $steps {
+            lassign $entry old_master before
+            set pin [dict get $sram_pins $gate]
+            set after [sram_error $pin]
+            if {abs($after) > abs($before)} {
+                puts [format "cts: size step %d of %s taken back: %.1f ps from the aim with %s, %.1f with %s" \
+                    $round $pin $after [[$gate getMaster] getName] $before $old_master]
+                $gate swapMaster [$db findMaster $old_master]
+                dict set size_settled $gate 1
+                incr undone
+            }
+        }
+        if {$undone} {
+            detailed_placement
+            estimate_parasitics -placement
+        }
+    }
 }
+size_gates_to_aim
+
+# Report each SRAM pin: predicted offset against the aim, the offset on the
+# flow's parasitics, gate master and delay, pin slew at SS, trims
+proc report_srams {when} {
+    global sram_pins sram_mean sram_aim trim_lists
+    set losses [predicted_losses $sram_pins]
+    set sram_mean [core_mean_midpoint]
+    dict for {gate pin} $sram_pins {
+        set measured [pin_midpoint $pin]
+        set offset [expr {$sram_mean - $measured}]
+        set gate_pin [$gate getName]/CLK
+        set delay [expr {[pin_midpoint $pin] - [pin_midpoint $gate_pin]}]
+        set slew [expr {[get_property [get_pins $pin] slew_max] * 1.0}]
+        set trims [expr {[dict exists $trim_lists $gate] ? [llength [dict get $trim_lists $gate]] : 0}]
+        puts [format "cts: %s %s at %.1f ps, %.1f ahead of the register mean (aim %.1f; %.1f on the flow's\
+            parasitics, predicted loss %.1f), gate %s %.1f ps, slew %.1f ps, %d trims" $when $pin $measured \
+            $offset $sram_aim [expr {$offset + [dict get $losses $pin]}] [dict get $losses $pin] \
+            [[$gate getMaster] getName] $delay $slew $trims]
+    }
+}
+report_srams SRAM
+
+# Give the worst slack into each SRAM gate's enable at one corner, in ps
+# The gate's enable (ce && !test_mode) is timed at the gate's clock input,
+# which leads the macro pin by the gate's delay.
+proc gate_enable_slacks {corner} {
+    global sram_pins
+    set slacks {}
+    dict for {gate pin} $sram_pins {
+        set enable [get_pins [$gate getName]/ENA]
+        set figures {}
+        foreach side {max min} {
+            set paths [find_timing_paths -to $enable -path_delay $side -scenes $corner]
+            lappend figures [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+        }
+        dict set slacks $pin $figures
+    }
+    return $slacks
+}
+
+# Go back to the flow's parasitics and report the gates' enables at SS
+proc report_gate_enables {when} {
+    set_wire_estimates
+    estimate_parasitics -placement
+    dict for {pin figures} [gate_enable_slacks SS] {
+        lassign $figures setup hold
+        puts [format "cts: %s %s gate enable at SS: setup %s ps, hold %s ps" $when $pin \
+            [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+    }
+}
+report_gate_enables SRAM
 
 # Balance the clock gates' branches
 # The tree builder balances gated branches against each other coarsely: the
@@ -739,6 +1142,9 @@ proc plain_arrivals {clock} {
 set taps [core_tree_taps]
 set gates {}
 foreach inst [$block getInsts] {
+    if {[dict exists $sram_gates $inst]} {
+        continue
+    }
     if {[string match ICG* [[$inst getMaster] getName]]
             && [dict exists $taps [[$inst findITerm CLK] getNet]]} {
         set sinks [gate_sinks $inst]
@@ -872,6 +1278,18 @@ while {1} {
     estimate_parasitics -placement
 }
 
+# Size the SRAM gates to the aim once more
+# The gate balancing, the divider and the mask_clk and cfg steps above load
+# the taps and move the register mean: on this stage's run before this pass,
+# lane 2's rcp1, hung on a leaf-level net of the gated part of the tree, went
+# from 26.4 to 22.2 ps ahead of the mean between the SRAM schedule and the end
+# of the stage. The sizing pass runs again on the scaled clock wires.
+use_clock_rc $clock_rc_scale
+size_gates_to_aim
+report_srams "final, SRAM"
+set_wire_estimates
+estimate_parasitics -placement
+
 # Report the trees before repair
 set handle [open $report_dir/4_2_cts_clocks.rpt w]
 puts $handle "Clock arrivals after the tree, before repair (ps, placement parasitics)"
@@ -959,5 +1377,30 @@ foreach inst [$block getInsts] {
 puts [format "cts: hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
     $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 puts [format "cts: SLVT cells %d of %d, %.2f%%" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+
+# Report the SRAM pins and the spare flip-flops once more, after repair
+report_srams "after repair, SRAM"
+report_gate_enables "after repair, SRAM"
+set functional {}
+set spares {}
+set spare_slew 0.0
+set scheduled [list [string map {\\ {}} [$divider getName]/CLK] [string map {\\ {}} [$mask_clock_register getName]/CLK]]
+dict for {pin arrival} [clock_arrivals core_clk SS] {
+    set plain [string map {\\ {}} $pin]
+    if {$plain in $scheduled} {
+        continue
+    }
+    if {[string match spare_* $plain]} {
+        lappend spares $arrival
+        set spare_slew [expr {max($spare_slew, [get_property [get_pins $pin] slew_max])}]
+    } elseif {![[[ord::get_db] findMaster [get_property [get_cells -of_objects [get_pins $pin]] ref_name]] isBlock]} {
+        lappend functional $arrival
+    }
+}
+lassign [spread $functional] count low mean high
+lassign [spread $spares] spare_count spare_low spare_mean spare_high
+puts [format "cts: core registers at SS (late, placement parasitics), scheduled ones aside: %d others %.1f to %.1f ps (mean %.1f),\
+    %d spares %.1f to %.1f ps (mean %.1f), worst spare clock slew %.1f ps" $count $low $high $mean \
+    $spare_count $spare_low $spare_high $spare_mean $spare_slew]
 
 save_stage $build_dir/4_2_cts.odb

@@ -5,8 +5,11 @@
 # early ones. With both corners loaded, the early edge of a divided clock at
 # the slow corner comes through the fast corner's divider, and the late edge
 # at the fast corner through the slow one; these two figures are the clean ones.
-proc clock_arrivals {clock corner} {
-    set side [expr {$corner eq "FF" ? "min" : "max"}]
+# A side (max or min) may be named instead, for a clock that no divider makes.
+proc clock_arrivals {clock corner {side ""}} {
+    if {$side eq ""} {
+        set side [expr {$corner eq "FF" ? "min" : "max"}]
+    }
     sta::find_timing
     set found {}
     foreach pin [sta::all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -23,9 +26,11 @@ proc clock_arrivals {clock corner} {
     return $found
 }
 
-# Read the arrival at one pin, in ps
-proc pin_arrival {pin_name clock corner} {
-    set side [expr {$corner eq "FF" ? "min" : "max"}]
+# Read the arrival at one pin, in ps; the side as for clock_arrivals
+proc pin_arrival {pin_name clock corner {side ""}} {
+    if {$side eq ""} {
+        set side [expr {$corner eq "FF" ? "min" : "max"}]
+    }
     sta::find_timing
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
     set arrival ""
