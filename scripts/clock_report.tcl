@@ -262,6 +262,27 @@ proc summarise {latencies} {
         [expr {$high - $low}] [lindex $sorted 0] [lindex $sorted end-1]]
 }
 
+# Give the clock gate that drives a macro clock pin with its enable held at 0
+# In shift mode test_mode closes every SRAM's gate, so that scan shift leaves
+# the store as it was, and no clock reaches the macro. Empty for any other pin.
+proc shut_gate {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set cell [$driver instance]
+        if {![string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set enable [get_pins -quiet [get_full_name $cell]/ENA]
+        if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "0"} {
+            return [get_full_name $cell]
+        }
+    }
+    return ""
+}
+
 # Measure each tree: registers, clock generators and macros
 proc measure_trees {} {
     global macro_masters
@@ -320,6 +341,13 @@ proc measure_trees {} {
             set inst [$pin instance]
             set name [get_full_name $pin]
             set by_clock [sink_latency $pin]
+            if {![dict size $by_clock] && [get_property $inst ref_name] in $macro_masters} {
+                set gate [shut_gate $pin]
+                if {$gate ne ""} {
+                    dict lappend groups shut [list $name $gate]
+                    continue
+                }
+            }
             if {[dict size $by_clock] != 1} {
                 dict lappend groups none [list $name [dict keys $by_clock]]
                 continue
@@ -336,8 +364,8 @@ proc measure_trees {} {
             }
         }
         foreach clock [dict keys $groups] {
-            if {$clock eq "none"} {
-                dict set trees $tree none [dict get $groups none]
+            if {$clock in {none shut}} {
+                dict set trees $tree $clock [dict get $groups $clock]
                 continue
             }
             set group [dict get $groups $clock]
@@ -417,6 +445,39 @@ proc measure_macro_paths {} {
         foreach {key delay direction} {setup_in max to setup_out max from hold_in min to hold_out min from} {
             set pins [expr {$direction eq "to" ? $data_pins : $clock_pins}]
             dict set entry $key [worst_path -$direction $pins -path_delay $delay]
+        }
+
+        # Find the macro's clock gate: the driver of its clock pin's net
+        # The gate's enable is timed at the gate's clock input; its worst setup
+        # and hold are those of the paths into its inputs other than the clock.
+        set gate ""
+        set gate_master ""
+        foreach pin $clock_pins {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set cell [$driver instance]
+                if {[string match ICG* [get_property $cell ref_name]]} {
+                    set gate [get_full_name $cell]
+                    set gate_master [get_property $cell ref_name]
+                }
+            }
+        }
+        dict set entry gate $gate
+        dict set entry gate_master $gate_master
+        dict set entry enable_setup {}
+        dict set entry enable_hold {}
+        if {$gate ne ""} {
+            set enable_pins {}
+            foreach pin [get_pins -of_objects [get_cells $gate] -filter "direction==input"] {
+                if {![sta::is_clock $pin]} {
+                    lappend enable_pins $pin
+                }
+            }
+            dict set entry enable_setup [worst_path -to $enable_pins -path_delay max]
+            dict set entry enable_hold [worst_path -to $enable_pins -path_delay min]
         }
         dict set result $name $entry
     }
@@ -619,6 +680,13 @@ proc merge_scenes {} {
                             no single clock ([lindex $unclocked 0])"
                         continue
                     }
+                    if {$clock eq "shut"} {
+                        if {$mode ne "shift"} {
+                            lappend failures "$mode $corner: [llength $group] macro clock gates of the $tree tree\
+                                are held shut ([lindex $group 0])"
+                        }
+                        continue
+                    }
                     lassign [dict get $group summary] count low mean high skew earliest latest
                     set verdicts {}
                     if {[dict exists $insertion_limits $clock]} {
@@ -652,6 +720,12 @@ proc merge_scenes {} {
                     if {$clock eq "none"} {
                         continue
                     }
+                    if {$clock eq "shut"} {
+                        foreach entry $group {
+                            dict set offsets [lindex $entry 0] $corner [list "gate shut" - "" ""]
+                        }
+                        continue
+                    }
                     dict for {name entry} [dict get $group macros] {
                         lassign $entry latency offset
                         dict set offsets $name $corner [list macro $clock $latency $offset]
@@ -680,21 +754,30 @@ proc merge_scenes {} {
                 if {$kind eq "macro" && $offset ne ""} {
                     dict lappend macro_sums $corner [list $latency $offset]
                 }
+                if {$kind eq "gate shut"} {
+                    continue
+                }
                 set magnitude [expr {$offset eq "" ? "" : abs($offset)}]
                 judge $magnitude $offset_limit "$mode $corner $name offset"
             }
             set served {}
             set macro_name [regsub {/[^/]+$} $name ""]
+            set gate_cells {- -}
             foreach corner $corners {
                 set paths [dict get $scenes $mode $corner macros]
                 if {![dict exists $paths $macro_name]} {
-                    foreach key {setup_in setup_out hold_in hold_out} {
+                    foreach key {setup_in setup_out hold_in hold_out enable_setup enable_hold} {
                         lappend row -
                     }
                     continue
                 }
                 set entry [dict get $paths $macro_name]
-                foreach key {setup_in setup_out hold_in hold_out} {
+                if {[dict get $entry gate] eq ""} {
+                    lappend failures "$mode $corner: $macro_name has no clock gate on its clock pin"
+                } else {
+                    set gate_cells [list [dict get $entry gate] [dict get $entry gate_master]]
+                }
+                foreach key {setup_in setup_out hold_in hold_out enable_setup enable_hold} {
                     set slack [lindex [dict get $entry $key] 0]
                     lappend row [ps $slack]
                     if {$slack ne "" && (![dict exists $macro_worst $corner $key] \
@@ -708,16 +791,19 @@ proc merge_scenes {} {
                     set served "from $into; to $out"
                 }
             }
-            if {$served eq ""} {
+            if {$kind eq "gate shut"} {
+                set served "no clock: its gate held shut by test_mode"
+            } elseif {$served eq ""} {
                 set served "$kind of $clock"
             }
+            set row [linsert $row 2 {*}$gate_cells]
             lappend row $served
             lappend rows $row
         }
 
         # Add the macros' mean offset and their worst slack
         if {[dict size $macro_sums]} {
-            set row [list $mode "every macro (mean, worst)"]
+            set row [list $mode "every macro (mean, worst)" - -]
             foreach corner $corners {
                 set pairs [expr {[dict exists $macro_sums $corner] ? [dict get $macro_sums $corner] : {}}]
                 if {![llength $pairs]} {
@@ -733,7 +819,7 @@ proc merge_scenes {} {
                 lappend row [ps [expr {$latency_sum / [llength $pairs]}]] [ps [expr {$offset_sum / [llength $pairs]}]]
             }
             foreach corner $corners {
-                foreach key {setup_in setup_out hold_in hold_out} {
+                foreach key {setup_in setup_out hold_in hold_out enable_setup enable_hold} {
                     lappend row [ps [expr {[dict exists $macro_worst $corner $key] \
                         ? [dict get $macro_worst $corner $key] : ""}]]
                 }
@@ -742,12 +828,13 @@ proc merge_scenes {} {
             lappend rows $row
         }
     }
-    set header {Mode "Clock pin"}
+    set header {Mode "Clock pin" "Clock gate" "Gate master"}
     foreach corner $corners {
         lappend header "Latency $corner" "Offset $corner"
     }
     foreach corner $corners {
-        lappend header "Setup in $corner" "Setup out $corner" "Hold in $corner" "Hold out $corner"
+        lappend header "Setup in $corner" "Setup out $corner" "Hold in $corner" "Hold out $corner" \
+            "Enable setup $corner" "Enable hold $corner"
     }
     lappend header "Path served (worst hold in; worst setup out)"
     set offset_table [format_table $header $rows]
@@ -815,8 +902,12 @@ proc merge_scenes {} {
     puts $handle "$tree_table\n"
     puts $handle "Scheduled offsets\n-----------------\n"
     puts $handle "Each macro clock pin and each register that launches a generated clock, against its\
-        tree's register mean; each at most $offset_limit ps either way. Slack is the worst of the\
-        paths into and out of the macro.\n"
+        tree's register mean; each at most $offset_limit ps either way. Each macro is listed with the clock\
+        gate that drives its clock pin (a macro without one fails the report) and the gate's master. Slack\
+        is the worst of the paths into and out of the macro, and of the paths into the gate's enable, which\
+        is timed at the gate's clock input. In shift mode test_mode holds every SRAM's gate shut: those macros\
+        have no clock, their rows no latency and offset, and their gates' enables no path; a gate held shut in\
+        any other mode fails the report.\n"
     puts $handle "$offset_table\n"
     puts $handle "Mask bus launch skew\n--------------------\n"
     puts $handle "Spread over mask_data, mask_grp, mask_valid and the forwarded mask_clk of the clock arrival at their registers,\
