@@ -651,9 +651,10 @@ proc tap_distance {tap x y} {
 # The gate is the macro's hang point: it stands at the macro's clock pin and
 # drives that pin alone, so the tap's wire runs to the gate. The tap is the
 # one within 40 um whose late arrival, plus the gate and 0.3 ps/um of wire,
-# is nearest to the target. The gate takes about gate_delay ps at SS from its
-# clock input to the macro pin (measured on this stage's runs: see the SRAM
-# schedule below).
+# is nearest to the target. The RTL's gate (ICGx8DC LVT) took 39.4 to 39.5 ps
+# at SS from its clock input to the macro pin on this stage's run of the
+# gated design (4 threads; midpoints on the scaled clock wires of the SRAM
+# schedule below), where release 2.0's BUFx4 hang buffer took about 60 ps.
 set gate_delay 40.0
 proc hang_gate {gate target taps} {
     global gate_delay
@@ -744,7 +745,8 @@ estimate_parasitics -placement
 # and late arrivals, with extracted wires, against the register mean of the
 # same. A tap step is 25 to 35 ps, too coarse for the window, so each pin is
 # first made early, its gate's clock input moving up the tree while it is
-# late, and then delayed by small buffers ahead of the gate, about 15 ps each.
+# late, and then delayed by small buffers ahead of the gate, 18 to 25 ps each
+# here, and last sized to the aim (below).
 # The register mean is measured again each round, since the hung gates load
 # the tree. The tree's nets span 60 to 80 um over the lanes, so a gate's clock
 # input may move up to a tap 90 um away.
@@ -767,12 +769,12 @@ estimate_parasitics -placement
 # The tap-to-buffer wires lost delay too (27.4 to 17.8 ps for lane 0's rcp0),
 # a gain for their pins; the routed clock wires took no detour that slowed a
 # pin; the register mean moved with the tree (placement estimate on the final
-# database: every pin within 1 ps of this stage's figure), so the change lies
+# database: every pin within 1.3 ps of this stage's figure), so the change lies
 # in the parasitics. With run C's final database timed on placement
 # parasitics whose clock wires take 0.7 of M5's resistance and capacitance,
-# the 18 offsets came within -4.1 to +5.8 ps of the extracted ones (rms
+# the 18 offsets came within -4.0 to +5.8 ps of the extracted ones (rms
 # 2.8 ps); with M5's own figures within -2.2 to +11.6 ps (rms 5.6 ps), and
-# with 0.6 of the capacitance alone within -4.5 to +4.6 ps (rms 3.3 ps). So
+# with 0.6 of the capacitance alone within -4.5 to +4.6 ps (rms 3.2 ps). So
 # this schedule times the clock wires with 0.7 of M5's figures, measures the
 # midpoint of the early and late edges at SS, and aims at the window's
 # centre; it reports each pin's predicted loss, the offset on the flow's
@@ -905,7 +907,9 @@ speed_up_late
 # Delay the early SRAMs by small buffers
 # A trim drives the gate's clock input, not the macro's 25 fF clock pin,
 # where one BUFx2 took about 84 ps on the third pass. An SLVT BUFx2 there
-# moves the pin by about 15 ps at SS, half the window. The pins drift as
+# moved the pin by about 15 ps at SS ahead of release 2.0's hang buffer and
+# moves it by 18 to 25 ps ahead of the gate (midpoints on the scaled clock
+# wires), so the gate's sizing below finishes the schedule. The pins drift as
 # trims, placement and the register mean move, though: in the CTS stage of
 # the clean run of d139360 (8 threads) lane 1's rcp0 and rcp2 and u_sch1
 # took a second trim and ended 10.8, 10.7 and -0.3 ps ahead of the register
