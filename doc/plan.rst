@@ -280,10 +280,23 @@ Clock trees
 Each tree starts at its scan clock mux, which stays beside its port with a root buffer next to it. The
 tree builder (OpenROAD's clock tree synthesis) builds the core, cfg, rd and bond trees from SLVT buffers on
 M5 to M7, with the trunks on a double-spacing rule; the muxes and the divider's clock stage are SLVT as well,
-and the clock gates stay LVT. Registers that the builder's clustering leaves more than 30 um from their leaf
+and the register groups' clock gates stay LVT (the SRAM gates take their own ladder, below). Registers that the
+builder's clustering leaves more than 30 um from their leaf
 buffer are moved to the nearest leaf of the same tree, so that no clock pin sees a long wire. Since release
-2.0 the 76 spare flip-flops are taken off the core tree before the builder runs and hung on their nearest
-register leaf after it, so that they do not add clusters to the tree (``runs/skew_cause.rst``).
+2.0 the 76 spare flip-flops are taken off the core tree before the builder runs, so that they do not add
+clusters to the tree (``runs/skew_cause.rst``). Release 2.0 hung each on its nearest register leaf after it,
+which made them the tree's latest sinks (core skew 64.2 ps at SS on run C, 54.2 ps over the functional
+registers); since release 2.1 each joins, among the register leaves within the same 30 um, the one whose
+registers' mean arrival lies nearest the register mean, and a spare with no leaf within 30 um the earliest
+leaf within 10 um of its nearest one. One procedure (``leaves_within`` in ``flow/cts.tcl``) lists the leaves
+within reach for both moves.
+
+Since release 2.1 each SRAM's clock passes its own clock gate (``cec_macro_icg``, the kit's ICGx8DC LVT in
+the RTL), whose output drives the macro's clock pin alone. The clock tree stage finds the 18 gates by query
+(an ICG whose output net reaches a macro's clock pin; any other count stops the stage), takes their clock
+inputs off the core tree before the builder runs, and puts each gate on the free row site nearest its
+macro's clock pin, kept there (``FIRM``), so that the gate's output is one short wire to one pin. The gate
+is the macro's hang point on the core tree; it replaces release 2.0's separate hang buffer.
 
 Five schedules are set by hand after the tree is built:
 
@@ -300,8 +313,10 @@ Five schedules are set by hand after the tree is built:
        hold at the macro inputs at FF, where the macros' 55 ps hold time (10% derate included) exceeds a
        register's clock-to-output; the offset costs the same amount of setup on the paths into the macros
        (address, data and enables). The macro outputs are registered before the rotate and scramble stages, so
-       those stages gain nothing from it. Each pin is driven by its own buffer hung on an ungated net of the
-       core tree, made faster while late and trimmed with small buffers ahead of it while early
+       those stages gain nothing from it. Each pin is driven by its own clock gate, whose clock input is hung
+       on an ungated net of the core tree; the gate is made faster while its pin is late, trimmed with small
+       buffers ahead of it while early, and then sized one step at a time towards the aim (since release 2.1;
+       release 2.0 hung a buffer instead of the gate)
    * - divider register ``u_bond.u_clkdiv.bond_register``
      - 150 ps or less early (late arrival at SS)
      - it starts ``bond_clk``, which passes the divider, the bond mux and a three-level tree, so its early edge
@@ -375,6 +390,24 @@ On the release 1.1 run, with the spares in the placement and the same schedule, 
 71.3 ps early at SS: ``u_schedule.u_sch1`` at 28.8 ps and ``lane[0]``'s ``u_rcp0`` and ``u_rcp2`` at 40.9 ps
 are under the window, and hold into ``u_sch1`` at FF fell to 5.7 ps. Sign-off passes, but the schedule does not
 hold its window on every placement; this is open (``runs/release_1_1.rst``).
+
+Release 2.0's pins lost 3.0 to 17.3 ps of their offset between the clock tree stage and sign-off on run C,
+pin by pin. Timed pin by pin on run C's databases (``runs/sram_offset_loss.rst``), the loss has two parts. The
+stage measured the late edge, which leads by 5.2 to 6.2 ps more than the midpoint that sign-off measures, on
+every pin. The rest lies in the clock wires' parasitics: the flow estimates clock wires with M5's resistance
+and capacitance, and the extracted clock wires are faster (the mean register path's wire delay 54.2 ps at the
+stage, 40.0 ps at sign-off), so a pin hung high on the tree, whose own path has less wire than the register
+paths, loses up to 10.8 ps more than a pin hung on a leaf-level net. The tap-to-buffer wires were faster when
+extracted too, a gain for their pins; no routed clock wire took a detour that slowed a pin; and the final
+database on placement parasitics has every pin within 1.3 ps of the stage's figure, so the register mean did not
+move apart from the parasitics. Since release 2.1 the stage measures the midpoint of the early and late edges
+at SS, on placement parasitics whose clock wires take 0.7 of M5's resistance and capacitance, and aims at the
+window's centre, 30 ps; on run C's final database those parasitics put the 18 offsets within -4.0 to +5.8 ps
+of the extracted ones (rms 2.8 ps), against -2.2 to +11.6 ps (rms 5.6 ps) with M5's own figures. A trim moves
+a pin by 18 to 25 ps there, so after the trims each gate is sized one ladder step at a time (ICGx4DC,
+ICGx5p33DC, ICGx6p67DC, ICGx8DC in LVT, ICGx8DC in SLVT, 2.6 to 7.7 ps apart at SS into the 25 fF pin) while
+its pin lies more than 3 ps from the aim. The scale was set on run C alone; whether it holds on the gated
+design is shown only by a sign-off run of it.
 
 The cfg tree's mean was 17.0 ps after the core mean at SS and 9.4 ps before it at FF on the third pass, and
 31.0 ps after and 1.2 ps before on the clean run of ``b017f18``, whose chain stopped at nine buffers. The LVT

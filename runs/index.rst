@@ -224,3 +224,21 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,610
+   * - ``sram_offset_loss.rst``, probe sessions on run C's databases (SRAM offsets pin by pin)
+     - not a run
+     - ``20147db``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``sram_offset_loss.rst``, the gated RTL's clock tree and hold stages (work folder)
+     - hold stages
+     - ``ace0882`` (RTL of ``190ce7a``)
+     - +4.4 (0.832 ns, placement)
+     - 0
+     - +5.0 (func FF, placement)
+     - not run
+     - not run
+     - not run

@@ -27,6 +27,10 @@ self-test. `runs/signoff.csv` holds that run's figures for both levels. The figu
 row says otherwise; the release 1.2 column of `runs/release_2_0.rst` gives the comparison. `signoff/pending` is
 empty.
 
+Release 2.1 (power recovery) is in progress: every SRAM's clock passes its own clock gate (RTL of commit
+`190ce7a`), and the clock tree stage hangs each gate on the core tree in place of release 2.0's hang buffer. It
+is built through the hold stages only, not routed or signed off; the figures below stay run C's.
+
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
 estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a row says otherwise.
 
@@ -151,12 +155,22 @@ is judged too.
   (the ECO stage alone from run C's `5_2_route.odb`, 4 threads; not a release run, sign-off not run on it) it
   took two rounds: hold +3.9 ps func FF and +5.0 ps shift FF on its own extracted timing, SS unchanged, 689 cells
   added (run C 668), hold buffers 2.39% of cell area (2,172); TT is not timed by the stage.
-- Core skew 64.2 ps at SS (limit 80; release 1.2: 41.9 ps): the spare flip-flops, off the tree for its synthesis
-  and hung on their nearest leaves after it, are now the tree's latest sinks (`spare_north_01` at 316.3 ps);
-  the functional registers spread over 54.2 ps. Hanging them at the tree's register mean is not done.
+- Core skew 64.2 ps at SS on run C (limit 80; release 1.2: 41.9 ps): the spare flip-flops, hung on their nearest
+  leaves after the tree, were its latest sinks (`spare_north_01` at 316.3 ps); the functional registers spread
+  over 54.2 ps. Since release 2.1 the clock tree stage hangs each spare on a register leaf within 30 um whose
+  latency lies nearest the register mean (`doc/plan.rst`, Clock trees). On the gated RTL of commit `190ce7a`,
+  built by the flow of this change to the hold stages only (4 threads, placement parasitics), the own clock
+  report gives core skew 44.2 ps at SS with a functional register as the latest pin, against 66.3 ps on run C's
+  hold-stage database on the same measure (latest pin `spare_north_01`). Not yet measured at sign-off.
 - SRAM offsets: inside the window on run C, the nearest pin 6.3 ps from its edge; between the clock tree stage and
-  sign-off the pins lose 3 to 17 ps, pin by pin, which the stage does not predict (lane 2's `u_rcp0` and `u_rcp2`
-  lose most in both runs).
+  sign-off the pins lost 3 to 17 ps, pin by pin. The cause, found on run C's databases
+  (`runs/sram_offset_loss.rst`): the stage judged late edges (5.2 to 6.2 ps more than the midpoint that sign-off
+  measures), and the flow's clock wire estimate (M5's figures) is slower than the extracted wires, which costs a
+  pin hung high on the tree up to 10.8 ps more than one hung on a leaf-level net. Since release 2.1 the stage
+  measures midpoints on clock wires at 0.7 of M5's figures (run C's offsets predicted within -4.0 to +5.8 ps)
+  and aims at 30 ps; with the SRAM clock gates as hang points, sized to the aim, the stage predicts 28.6 to
+  33.1 ps for the 18 pins on the gated RTL. Whether they land within the window, and 6 ps inside its edges, at
+  sign-off is not yet shown: no routed run of the gated design has been signed off.
 - The west stream's header flag is the grade's tightest path (+16.0 ps at sign-off on run C, with no cell moved by
   the ECO stage's SLVT pass; run B needed seven): the hold stages put their buffers for the input register on the
   port net ahead of the split, so the flag's decode carries them too. The hold stages now give those registers a
@@ -199,8 +213,9 @@ is judged too.
 - A flow session with both corners loaded leaves the paths of `bond_clk` and `mask_clk` out, because OpenSTA then
   gives a generated clock one source latency over both corners (`doc/plan.rst`, Clock trees); those paths are
   timed in the one-corner sessions and stage reports.
-- Repeated code: the spare flip-flops' nearest-leaf search in `flow/cts.tcl` repeats the far-sink move's. (The
-  DRT-1231 retry loop of the two ECO stages is one procedure, `flow/route_retry.tcl`.)
+- Repeated code: none left of the two listed in release 2.0 (the far-sink move and the spare hang in
+  `flow/cts.tcl` share one leaf search, and the DRT-1231 retry loop of the two ECO stages is one procedure,
+  `flow/route_retry.tcl`).
 
 ## Use
 
