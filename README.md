@@ -213,9 +213,9 @@ is judged too.
 - A flow session with both corners loaded leaves the paths of `bond_clk` and `mask_clk` out, because OpenSTA then
   gives a generated clock one source latency over both corners (`doc/plan.rst`, Clock trees); those paths are
   timed in the one-corner sessions and stage reports.
-- Repeated code: none left of the two listed in release 2.0 (the far-sink move and the spare hang in
-  `flow/cts.tcl` share one leaf search, and the DRT-1231 retry loop of the two ECO stages is one procedure,
-  `flow/route_retry.tcl`).
+- Repeated code: in `flow/cts.tcl` the SRAM gates' sizing pass repeats the shape of the trim pass's timing and
+  take-back loop (release 2.1). The far-sink move and the spare hang share one leaf search, and the DRT-1231
+  retry loop of the two ECO stages is one procedure, `flow/route_retry.tcl`.
 
 ## Use
 
