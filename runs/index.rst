@@ -233,12 +233,12 @@ placement runs use ideal clocks and estimated parasitics.
      - not run
      - not run
      - not run
-   * - ``sram_offset_loss.rst``, the gated RTL's clock tree and hold stages (work folder)
-     - hold stages
+   * - ``sram_offset_loss.rst``, the gated RTL's clock tree, hold and global route stages (work folder)
+     - global route; detailed route stopped
      - ``ace0882`` (RTL of ``190ce7a``)
-     - +4.4 (0.832 ns, placement)
+     - +3.9 (0.832 ns, global route)
      - 0
-     - +5.0 (func FF, placement)
+     - +1.3 (func FF, global route)
      - not run
      - not run
      - not run

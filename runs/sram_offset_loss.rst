@@ -684,3 +684,9 @@ the register outputs, 184.8 and 133.6 ps at the ports at SS, 83.6 ps at the port
 isolation and the forwarded clock's alignment are done by the ECO stage after routing. Run C's hold-stage
 database fails the same items on the same measure (63.6, 185.3 and 129.1 ps at SS).
 
+After it, ``make -o build/cec/4_2_hold_SS.odb route THREADS=4`` ran the shift-mode hold stage and global route
+(stage report on global-route estimates: setup WNS +3.9 ps at SS, hold WNS +1.3 ps at FF, functional mode) and
+was stopped in the detailed router's first iteration (90% done after 15 min at 4 threads), since it could not
+finish, be extracted and timed in the time this work had. So no routed or extracted figure of the gated design
+exists yet.
+
