@@ -937,6 +937,45 @@ proc remove_delay_buffer {buffer} {
 }
 set sram_trim_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set trim_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Time a round of SRAM steps after placement and take back each step that
+# leaves its pin further from the aim than before
+# Each step is gate -> {before undo what}: the pin's error before the step, a
+# command that takes the step back, and the words that name it in the log.
+# Gives the gates whose step was taken back. The trims and the gates' sizing
+# (below) use it.
+proc take_back_worse {steps} {
+    global sram_pins sram_mean
+    detailed_placement
+    estimate_parasitics -placement
+    set sram_mean [core_mean_midpoint]
+    set undone {}
+    dict for {gate entry} $steps {
+        lassign $entry before undo what
+        set pin [dict get $sram_pins $gate]
+        set after [sram_error $pin]
+        if {abs($after) > abs($before)} {
+            puts [format "cts: %s of %s taken back: %.1f ps from the aim with it, %.1f without" \
+                $what $pin $after $before]
+            {*}$undo
+            lappend undone $gate
+        }
+    }
+    if {[llength $undone]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $undone
+}
+
+# Take out the last trim ahead of a gate
+proc untrim {gate} {
+    global trim_lists
+    set trim_list [dict get $trim_lists $gate]
+    remove_delay_buffer [lindex $trim_list end]
+    dict set trim_lists $gate [lrange $trim_list 0 end-1]
+}
+
 set trim_settled {}
 set trim_lists {}
 foreach stage {1 2 3 4 5 6} {
@@ -953,32 +992,14 @@ foreach stage {1 2 3 4 5 6} {
         set name [string map {. _ \\ {} [ {} ] {}} [string range [$gate getName] 0 end-[string length .u_cell]]]
         set trim [insert_delay_buffer [$gate findITerm CLK] $sram_trim_master ${name}_clock_trim_$stage \
             [$gate getLocation]]
-        dict set trims $gate [list $trim $before]
+        dict set trims $gate [list $before [list untrim $gate] "trim $stage"]
         dict lappend trim_lists $gate $trim
     }
     if {![dict size $trims]} {
         break
     }
-    detailed_placement
-    estimate_parasitics -placement
-    set sram_mean [core_mean_midpoint]
-    set removed 0
-    dict for {gate entry} $trims {
-        lassign $entry trim before
-        set pin [dict get $sram_pins $gate]
-        set after [sram_error $pin]
-        if {abs($after) > abs($before)} {
-            puts [format "cts: trim %d of %s taken out: %.1f ps from the aim with it, %.1f without" \
-                $stage $pin $after $before]
-            remove_delay_buffer $trim
-            dict set trim_lists $gate [lrange [dict get $trim_lists $gate] 0 end-1]
-            dict set trim_settled $gate 1
-            incr removed
-        }
-    }
-    if {$removed} {
-        detailed_placement
-        estimate_parasitics -placement
+    foreach gate [take_back_worse $trims] {
+        dict set trim_settled $gate 1
     }
 }
 foreach round {1 2 3} {
@@ -1026,31 +1047,15 @@ proc size_gates_to_aim {} {
             if {abs($before) <= 3.0 || $step < 0 || $next < 0 || $next >= [llength $gate_ladder]} {
                 continue
             }
-            dict set steps $gate [list [[$gate getMaster] getName] $before]
+            set undo [list $gate swapMaster [$db findMaster [[$gate getMaster] getName]]]
+            dict set steps $gate [list $before $undo "size step $round"]
             $gate swapMaster [$db findMaster [lindex $gate_ladder $next]]
         }
         if {![dict size $steps]} {
             break
         }
-        detailed_placement
-        estimate_parasitics -placement
-        set sram_mean [core_mean_midpoint]
-        set undone 0
-        dict for {gate entry} $steps {
-            lassign $entry old_master before
-            set pin [dict get $sram_pins $gate]
-            set after [sram_error $pin]
-            if {abs($after) > abs($before)} {
-                puts [format "cts: size step %d of %s taken back: %.1f ps from the aim with %s, %.1f with %s" \
-                    $round $pin $after [[$gate getMaster] getName] $before $old_master]
-                $gate swapMaster [$db findMaster $old_master]
-                dict set size_settled $gate 1
-                incr undone
-            }
-        }
-        if {$undone} {
-            detailed_placement
-            estimate_parasitics -placement
+        foreach gate [take_back_worse $steps] {
+            dict set size_settled $gate 1
         }
     }
 }

@@ -690,3 +690,7 @@ was stopped in the detailed router's first iteration (90% done after 15 min at 4
 finish, be extracted and timed in the time this work had. So no routed or extracted figure of the gated design
 exists yet.
 
+The stage was run once more after its trims and its gates' sizing came to share one take-back procedure
+(``make cts THREADS=4`` again on the same input, 09:34 to 09:49 UTC): every figure of its log matches the run
+above; only the words of the take-back lines differ.
+

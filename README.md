@@ -213,9 +213,10 @@ is judged too.
 - A flow session with both corners loaded leaves the paths of `bond_clk` and `mask_clk` out, because OpenSTA then
   gives a generated clock one source latency over both corners (`doc/plan.rst`, Clock trees); those paths are
   timed in the one-corner sessions and stage reports.
-- Repeated code: in `flow/cts.tcl` the SRAM gates' sizing pass repeats the shape of the trim pass's timing and
-  take-back loop (release 2.1). The far-sink move and the spare hang share one leaf search, and the DRT-1231
-  retry loop of the two ECO stages is one procedure, `flow/route_retry.tcl`.
+- Repeated code: since release 2.1 the far-sink move and the spare hang in `flow/cts.tcl` share one leaf search
+  (`leaves_within`), the SRAM trims and the gates' sizing share one take-back procedure (`take_back_worse`),
+  whose seven-line loop heads are still alike in shape, and the DRT-1231 retry loop of the two ECO stages is one
+  procedure, `flow/route_retry.tcl`.
 
 ## Use
 
