@@ -152,9 +152,10 @@ is judged too.
   the rest; the launch clock (lane 0's gated shift clock) is 51 ps ahead of the capture clock on that hop. It
   passes sign-off; the margin is thin. The ECO stage now times its routed result again in every mode at SS and
   FF and repeats the repair where hold is under 2 ps (`doc/plan.rst`, Clock trees). On a copy of run C's build
-  (the ECO stage alone from run C's `5_2_route.odb`, 4 threads; not a release run, sign-off not run on it) it
-  took two rounds: hold +3.9 ps func FF and +5.0 ps shift FF on its own extracted timing, SS unchanged, 689 cells
-  added (run C 668), hold buffers 2.39% of cell area (2,172); TT is not timed by the stage.
+  (the ECO stage alone from run C's `5_2_route.odb`, 4 threads; not a release run) it took two rounds, 689 cells
+  added (run C 668), hold buffers 2.39% of cell area (2,172). `signoff run signoff/cec_1200.toml --only
+  parasitics,slack` on that database: hold func +14.8 / +10.5 / +3.9 ps and shift +8.5 / +6.6 / +5.0 ps at SS /
+  TT / FF, setup +16.0 ps (`SIGNOFF PARTIAL`, both checks passed). TT is not timed by the stage itself.
 - Core skew 64.2 ps at SS on run C (limit 80; release 1.2: 41.9 ps): the spare flip-flops, hung on their nearest
   leaves after the tree, were its latest sinks (`spare_north_01` at 316.3 ps); the functional registers spread
   over 54.2 ps. Since release 2.1 the clock tree stage hangs each spare on a register leaf within 30 um whose
