@@ -92,6 +92,11 @@ proc gate_macro_clocks {gate} {
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
+        # A clock tree's dummy load (clkload*) is a buffer or inverter whose
+        # output has no net
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
         if {[get_full_name $net] in $seen} {
             continue
         }
