@@ -235,7 +235,7 @@ placement runs use ideal clocks and estimated parasitics.
      - not run
    * - ``sram_offset_loss.rst``, the gated RTL's clock tree, hold and global route stages (work folder)
      - global route; detailed route stopped
-     - ``ace0882`` (RTL of ``190ce7a``)
+     - ``e8343be`` (RTL of ``190ce7a``)
      - +3.9 (0.832 ns, global route)
      - 0
      - +1.3 (func FF, global route)

@@ -458,7 +458,7 @@ The gated design at the clock tree stage
 
 Since release 2.1 each SRAM's clock passes its own clock gate (RTL of commit ``190ce7a``), and the clock tree
 stage hangs the gate, placed at its macro's clock pin, where release 2.0 hung a buffer. The stage of commit
-``ace0882`` ran on the scan-stitched database of ``190ce7a``'s RTL (``make cts THREADS=4`` in a work folder with
+``e8343be`` ran on the scan-stitched database of ``190ce7a``'s RTL (``make cts THREADS=4`` in a work folder with
 that build's earlier stages, 14 min 51 s for the stage's own session), then ``make hold THREADS=4`` (5 min 30 s).
 Figures in ps at SS from the stage's log after repair: "predicted" is the midpoint offset on clock wires at 0.7
 of M5's figures, which the stage aims at 30 ps; "flow parasitics" the same on the flow's estimate; the

@@ -44,7 +44,7 @@ leaves test through the resets before the comparison: every reset held low for 4
 Runs
 ----
 
-Commit ``29346c8`` in a clone, 2026-12-27, one run after the other, 4 threads. The gated database is the
+Commit ``9b5890c`` in a clone, 2026-12-27, one run after the other, 4 threads. The gated database is the
 scan-stage database (``build/cec/4_1_scan.odb``, sha256 ``e01802489f20...``) of a flow build of commit
 ``190ce7a``'s RTL; release 2.0's database is run C's ``build/cec/6_final.odb`` (commit ``20147db``).
 
