@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--fixed", action="append", default=[],
                         help="MASTER=MW fixed estimate per macro instance")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--summary-json", help="also write the class totals (mW) to this file")
     args = parser.parse_args()
 
     fixed = {}
@@ -263,6 +264,16 @@ def main():
         print("  ".join([group.ljust(widths[0]), str(count).rjust(widths[1]), f"{value:.3f}".rjust(widths[2])]))
     print(rule(widths))
     print()
+    if args.summary_json:
+        import json
+        summary = {"total": total + fixed_total, "fixed estimate": fixed_total}
+        for (group, part), row in table.items():
+            summary[f"{group}: {part}"] = row[3]
+            summary[group] = summary.get(group, 0.0) + row[3]
+        for flavour, value in leakage.items():
+            summary[f"leakage: {flavour}"] = value
+        with open(args.summary_json, "w") as handle:
+            json.dump(summary, handle, indent=1, sort_keys=True)
     unlabelled = sum(1 for n in power if classes[n]["kind"] not in ("physical", "macro") and n not in units)
     print(f"Cells without a unit: {unlabelled}.")
 
