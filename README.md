@@ -27,9 +27,11 @@ self-test. `runs/signoff.csv` holds that run's figures for both levels. The figu
 row says otherwise; the release 1.2 column of `runs/release_2_0.rst` gives the comparison. `signoff/pending` is
 empty.
 
-Release 2.1 (power recovery) is in progress: every SRAM's clock passes its own clock gate (RTL of commit
-`190ce7a`), and the clock tree stage hangs each gate on the core tree in place of release 2.0's hang buffer. It
-is built through the hold stages only, not routed or signed off; the figures below stay run C's.
+Release 2.1 (power recovery on new base layers) is being built: every SRAM's clock passes its own clock gate,
+closed while `test_mode` is 1, and the tag FIFO's words have a clock gate each (`doc/plan.rst`, Power recovery;
+`runs/power_2_0.rst` gives release 2.0's power by class and unit). Its release run is one `make signoff` of
+commit `79f93d5` from a new clone (`runs/release_2_1.rst`); until that run's verdicts are recorded, the figures
+below stay release 2.0's run C.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
 estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a row says otherwise.
@@ -202,8 +204,10 @@ is judged too.
   them (`STORE KEEP FAIL`). So a reload after scan test is still needed unless an exit that writes nothing is
   specified and tested; none is.
 - The spare flip-flops' clock power is not measured apart from the design's.
-- Two mutants of the tag FIFO's reset handshake survive: 0 (`read_release` without `!write_ack_synced`) and 110
-  (`read_ack` without its pointer term). No behaviour that `doc/interface.rst` specifies tells either from the
+- Mutants of the tag FIFO's reset handshake survive: in release 2.0's draw 0 (`read_release` without
+  `!write_ack_synced`) and 110 (`read_ack` without its pointer term); in release 2.1's draw (the RTL changed, so the
+  draw did) 0 again, and 110 is a sequencer mutant that is caught; survivors at both grades are 0 and 4 (28 of 30,
+  20 of 20). No behaviour that `doc/interface.rst` specifies tells either from the
   design (the argument is in `runs/release_1_1.rst` and the earlier README); `make sync-lag` runs `test=resets`
   with every set of the six FIFO synchronizers one cycle late (63 runs), and copies with either mutant's change
   pass at one and two cycles and fail only at three.
