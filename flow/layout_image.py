@@ -128,6 +128,7 @@ if mode == "small":
     rows = []
     blockages = []
     spares = []
+    gates = []
     in_blockages = False
     with open(def_file) as handle:
         for line in handle:
@@ -141,6 +142,11 @@ if mode == "small":
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 rows.append((x / units, y / units, (x + count * step) / units))
+            elif words[0] == "-" and len(words) > 2 and words[2].startswith("ICG"):
+                match = re.search(point, line)
+                if match is None:
+                    sys.exit(f"image: small: cannot read clock gate line: {line.strip()}")
+                gates.append((words[1], words[2], float(match.group(1)) / units, float(match.group(2)) / units))
             elif words[0] == "-" and len(words) > 2 and words[1].startswith("spare_"):
                 match = re.search(point, line)
                 if match is None:
@@ -202,6 +208,25 @@ if mode == "small":
     if missing:
         sys.exit(f"image: small: used spares not in the DEF: {' '.join(sorted(missing))}")
     print(f"image: small: {len(spares)} spare cells drawn, {len(used_names)} of them used")
+
+    # Draw the clock gates, each at its master's size; the gates in front of
+    # the SRAM clock pins (instances *.u_gate.u_cell) get a ring 3 um out
+    gate_layer = layout.layer(235, 11)
+    macro_gates = 0
+    for name, master, x, y in gates:
+        cell = layout.cell(master)
+        if cell is None:
+            sys.exit(f"image: small: no view of the clock gate master {master}")
+        size = cell.dbbox()
+        box = db.DBox(x, y, x + size.width(), y + size.height())
+        top.shapes(gate_layer).insert(box)
+        if ".u_gate.u_cell" in name.replace("\\", ""):
+            macro_gates += 1
+            centre = box.center()
+            outer = db.DPolygon.ellipse(db.DBox(centre.x - 3.6, centre.y - 3.6, centre.x + 3.6, centre.y + 3.6), 48)
+            inner = db.DPolygon.ellipse(db.DBox(centre.x - 3.0, centre.y - 3.0, centre.x + 3.0, centre.y + 3.0), 48)
+            top.shapes(gate_layer).insert(db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu)))
+    print(f"image: small: {len(gates)} clock gates drawn, {macro_gates} of them SRAM clock gates, ringed")
 
     # Ring each group with used spares
     # A cell is under 1 um wide, a pixel or two at the picture's scale, so a
@@ -326,6 +351,8 @@ if mode == "small":
         [((235, 22), "north band"), ((235, 21), "lane band"), ((235, 20), "south region"), ((60, 0), "power grid, dimmed")],
         [((235, 7), "spare cells")],
     ]
+    if gates:
+        legend[2].append(((235, 11), "clock gates; SRAM gates ringed"))
     if used_groups:
         legend[2].append(((235, 8), "used spares, ringed"))
     if wanted:
@@ -384,6 +411,7 @@ else:
         (235, 10): (0x303030, 0x8c8c8c, 0),
         (235, 9): (0xd000d0, 0xff30ff, 0),
         (235, 8): (0x008030, 0x00c040, 0),
+        (235, 11): (0xe07000, 0xffa020, 0),
         (235, 1): (0x000000, 0x000000, 1),
         (235, 40): (0x000000, 0x000000, 0),
     }
