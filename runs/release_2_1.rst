@@ -94,3 +94,64 @@ One ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` of commit `
 ``88f4a80`` at 09:57:44 was stopped by hand at 10:08 in synthesis-to-placement, when the same flow in the trial
 folder stopped in the clock tree stage's class report (``get_property NULL``: the search from a clock gate to its
 macro met a clock tree dummy load without an output net); ``79f93d5`` fixed the search.
+
+Verdicts of the sign-off runs, from the run's log (a time stamp on each line):
+
+.. code-block:: text
+
+   12:48:12 SIGNOFF PASS cec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   12:59:26 SIGNOFF PASS cec_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+At each level ``goals`` passed 5 of 5 items, the power goal among them (``power_mw`` 76.14 against 90 at level
+``cec``, 90.997 against 108 at level ``cec_1200``); ``mutants`` kept survivors 0 (tag FIFO, ``read_release``) and 4
+(the loader's ready decode) at both levels, 28 of 30 and 20 of 20; coverage 100% of lines and branches.
+
+Stage wall times, from the time stamps of the run's log (``flow: KEY changed`` lines); each stage includes its
+stage and class reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Wall time
+     - Note
+   * - synthesis, floorplan, power grid
+     - 1 min 56 s
+     - 10:09:04 to 10:11:00; starting utilization 55.48%
+   * - placement (with the spare groups)
+     - 4 min 56 s
+     -
+   * - scan stitching
+     - 55 s
+     -
+   * - clock trees
+     - 13 min 31 s
+     - release 2.0: 8 min 59 s; the gates' sizing steps and the spares' leaf timing
+   * - hold, both corners, then FF, then SS
+     - 6 min 44 s
+     - with the west stream branches
+   * - shift-mode hold
+     - 2 min 0 s
+     -
+   * - global route
+     - 5 min 18 s
+     - setup WNS +4.9 ps at SS (global-route estimates; run C +1.9 ps)
+   * - detailed route
+     - 27 min 55 s
+     - 0 violations
+   * - ECO stage
+     - 82 min 1 s
+     - 909 cells added, 0 router markers, one round (hold 2 ps or more in every mode and corner after it);
+       its detailed route stopped twice on DRT-1231 (scan inputs of ``lane[3].u_rowbuf.shift_half[552]`` and
+       ``lane[2].u_rowbuf.shift_half[149]``) and passed on the third attempt; placement and routing took
+       3,968 s (run C's stage: 38 min 5 s)
+   * - final database, GDS, pictures
+     - 2 min 14 s
+     - 12:34:20 to 12:36:34
+   * - sign-off, level ``cec``
+     - 11 min 38 s
+     -
+   * - sign-off, level ``cec_1200``
+     - 11 min 7 s
+     -

@@ -9,32 +9,40 @@ Yosys. One database serves two grades: the 1,000 MHz grade (level `cec`, core cl
 grade (level `cec_1200`, core clock 0.832 ns, about 32,500 subframes per second), each signed off with its own
 constraints and handed off with its own SDCs and timing models.
 
-![layout of release 2.0's run C: SRAM macros in grey, placed cells in blue, spare cells in red, lane band, north bond band and south region](runs/layout_2_0_run_c.png)
+![layout of release 2.1's release run: SRAM macros in grey, placed cells in blue, spare cells in red, clock gates in orange with the 18 SRAM clock gates ringed, lane band, north bond band and south region](runs/layout_2_1.png)
 
 The specification is in `doc/plan.rst` (implementation, clocks and clock trees, resets, floorplan) and
 `doc/interface.rst` (ports, records, registers and every case where requests meet); `doc/design_review.rst` lists
 the review findings and what covers each; `doc/integration.rst` is for the chip top, with the hand-off views.
-The routed layout of release 2.0's run C is `runs/routed_layout_2_0_run_c.png`; release 1.2's pictures are
-`runs/layout.png` and `runs/routed_layout.png`.
+The routed layout of release 2.1's release run is `runs/routed_layout_2_1.png`; release 2.0's run C pictures are
+`runs/layout_2_0_run_c.png` and `runs/routed_layout_2_0_run_c.png`, release 1.2's `runs/layout.png` and
+`runs/routed_layout.png`.
 
 ## Status
 
-Release 2.0 (the 1,200 MHz grade on new base layers) is signed off at both grades by run C of
-`runs/release_2_0.rst`: one `make signoff` of commit `20147db` from a new clone, 03:16 to 06:09:17 UTC on
-2026-12-27 (173 min), gave `SIGNOFF PASS` for `signoff/cec.toml` and for `signoff/cec_1200.toml` (28 checks passed at each
-level, `lock` included), `OWN CHECKS PASS` at both grades, and the hand-off views of both grades with their
-self-test. `runs/signoff.csv` holds that run's figures for both levels. The figures below are from run C unless a
-row says otherwise; the release 1.2 column of `runs/release_2_0.rst` gives the comparison. `signoff/pending` is
-empty.
+Release 2.1 (power recovery on new base layers) is built and signed off by the sign-off command at both grades,
+but not closed: its own clock report fails the mask bus launch skew at the ports. The release run
+(`runs/release_2_1.rst`) is one `make signoff` of commit `79f93d5` from a new clone, 10:09:04 UTC on 2026-12-27
+onward: `SIGNOFF PASS` for `signoff/cec.toml` (12:48:12) and for `signoff/cec_1200.toml` (12:59:26), 28 checks
+passed at each level with the new power goals among them: 76.1 mW at 1.0 GHz (goal 90) and 91.0 mW at 1.2 GHz
+(goal 108), against release 2.0's 120.8 and 144.6 mW. The own checks ended `OWN CHECKS FAIL clock-report-cec
+clock-report-cec_1200 scan-flush store-keep`:
 
-Release 2.1 (power recovery on new base layers) is being built: every SRAM's clock passes its own clock gate,
-closed while `test_mode` is 1, and the tag FIFO's words have a clock gate each (`doc/plan.rst`, Power recovery;
-`runs/power_2_0.rst` gives release 2.0's power by class and unit). Its release run is one `make signoff` of
-commit `79f93d5` from a new clone (`runs/release_2_1.rst`); until that run's verdicts are recorded, the figures
-below stay release 2.0's run C.
+- the clock report at both levels: `func SS mask bus launch skew at the ports (max) 71.0 ps > 60 ps`, the late
+  edge of `mask_valid` through its idle input (`u_bond.bus_idle`, six side delay buffers of the ECO stage), 57 ps
+  after its bus launch; at the register outputs the spread is 15.1 ps. Open (below).
+- the scan flush and the store-keep test stopped in their Verilator builds: the clock tree stage had sized some
+  SRAM gates to masters that had no simulation model. Commit `730a4b6` adds the models; both checks then pass on
+  the release run's database (`SCAN PASS`, `STORE KEEP PASS`, run from the working tree of `730a4b6` with
+  `CHECK_ODB` on that database).
+
+`runs/signoff.csv` holds the release run's figures for both levels. The figures below are from the release run
+of 2.1 unless a row says otherwise; release 2.0's are in `runs/release_2_0.rst` and the comparison in
+`runs/release_2_1.rst`. `signoff/pending` is empty.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
-estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a row says otherwise.
+estimates. Figures are from release 2.1's release run unless a row says otherwise; release 2.0's run C in
+brackets.
 
 | Target | Requirement | 1,000 MHz grade (`cec`) | 1,200 MHz grade (`cec_1200`) | Run |
 |---|---|---|---|---|
@@ -42,20 +50,22 @@ estimates. Figures are from the release run (`runs/release_2_0.rst`) unless a ro
 | throughput | one group per 48 core cycles | 48 cycles | 48 cycles | bench `+test=workload`, `FIGURE group_cycles` |
 | latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | 10 cycles | same, `FIGURE strobe_latency_cycles` |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% lines and branches; 28/30 and 20/20 | 100% lines and branches; 28/30 and 20/20 | `make signoff` (coverage, mutants) |
-| setup, 5% OCV | met at SS in both modes | func +184.0 ps at SS (TT +281.0, FF +319.4); shift +1894.9 ps at SS | func +16.0 ps at SS (TT +113.0, FF +151.4); shift +1558.9 ps at SS | `make signoff` (slack) |
-| hold | met at SS and FF (and TT) in both modes | worst +0.2 ps (func FF and shift FF, a scan path into `u_bond.bus_idle`); func SS +14.8, TT +7.2; shift SS +8.5, TT +6.6 | the same database and hold constraints: the same figures | same |
-| insertion delay | core_clk 350 ps, bond_clk 420 ps | 316.3 ps core, 366.8 ps bond at SS (latest register) | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_0_*.rst`) |
-| skew per domain | 80 ps | core 64.2 (54.2 over the functional registers; the spare flip-flops are the latest sinks), bond 7.5, cfg 2.6, rd 4.2 ps at SS | same database | same |
-| scheduled offsets | 150 ps each, listed with their paths | SRAMs 21.3 to 42.3 ps early at SS, all 18 inside the plan's 15 to 45 ps window; divider 113.4 ps early, mask_clk register 107.0 ps late | same offsets; worst slack into the macros +58.1 ps setup at SS, +7.3 ps hold at FF; out of them +149.9 ps setup | same, offset table |
-| mask bus launch skew | 60 ps | 13.6 ps at the register outputs, 14.1 ps at the ports (late edge at SS); 24.1 and 20.9 ps at FF | same database | same, mask bus table |
-| hold buffers | 10% of standard-cell area | 2.37% (2,151 cells, 156.8 um2; release 1.2: 2.49%, 2,252) | same database | `make cell-shares` (`runs/cell_shares_2_0.rst`) |
-| SLVT | 25% of instances | 5.34% (2,117 of 39,671; release 1.2: 5.36%) | same database | same |
-| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 56.08% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2); 59.01% after routing | same database | same; `signoff` goals |
-| power (workload, TT) | reported | 120.8 mW (macros 101.9) | 144.6 mW (macros 121.8, at 3.6 and 1.8 mW a macro) | `make signoff` (power) |
-| static IR drop | 3% per rail | 0.84% on the worst rail (estimate) | 1.01% on the worst rail (estimate) | `make signoff` (ir) |
+| power (workload, TT) | release 2.1: 90 mW at 1.0 GHz, 108 mW at 1.2 GHz (goals in `signoff/cec*.toml`) | 76.1 mW (macros 60.3 with the fixed estimate of 51.0; [120.8]) | 91.0 mW (macros 72.0 with 61.2; [144.6]) | `make signoff` (power, goals); `runs/power_2_1.rst` |
+| setup, 5% OCV | met at SS in both modes | func +202.3 ps at SS (TT +282.2, FF +311.1) [+184.0]; shift +1878.7 ps | func +34.3 ps at SS (TT +114.2, FF +143.1) [+16.0]; shift +1542.7 ps | `make signoff` (slack) |
+| hold | met at SS and FF (and TT) in both modes; release 2.1: 2 ps or more | worst +3.7 ps (func and shift FF) [+0.2]; func SS +10.1, TT +5.6; shift SS +5.3, TT +8.4 | the same database and hold constraints: the same figures | same |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps | 305.8 ps core, 379.5 ps bond at SS (latest register) [316.3, 366.8] | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_1_*.rst`) |
+| skew per domain | 80 ps | core 48.6 [64.2; functional registers 54.2], bond 7.3, cfg 4.7, rd 7.6 ps at SS | same database | same |
+| scheduled offsets | 150 ps each, listed with their paths | SRAM pins 27.9 to 39.8 ps early at SS, all 18 inside the plan's 15 to 45 ps window, the nearest 5.2 ps from its edge [21.3 to 42.3]; each with its clock gate (ICGx4DC to ICGx8DC); divider 115.6 ps early, mask_clk register 113.1 ps late | same offsets; into the macros +58.3 ps setup at SS, hold +7.2 ps at FF; gate enables +53.4 ps setup at SS, hold +66.4 ps at FF | same, offset table |
+| mask bus launch skew | 60 ps | FAIL: 71.0 ps at the ports at SS (late), from `mask_valid`'s idle input; 15.1 ps at the register outputs; FF 50.9 / 22.5 ps [14.1 / 13.6] | same database | same, mask bus table |
+| hold buffers | 10% of standard-cell area | 3.76% (3,373 cells, 245.9 um2) [2.37%] | same database | `make cell-shares` (`runs/cell_shares_2_1.rst`) |
+| SLVT | 25% of instances | 5.48% (2,132 of 38,936) [5.34%] | same database | same |
+| clock gates | release 2.1: counted | 18 SRAM clock gates (4 ICGx6p67DC, 5 ICGx5p33DC, 4 ICGx8DC, 3 ICGx8DC SLVT, 2 ICGx4DC; 12.6 um2) and 60 register gates (ICGx1, 15.7 um2); 0.43% of cell area | same database | same |
+| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 55.48% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2) [56.08%]; 58.79% after routing | same database | same; `signoff` goals |
+| static IR drop | 3% per rail | 0.71% on the worst rail (estimate) [0.84%] | 0.85% (estimate) [1.01%] | `make signoff` (ir) |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | same database | same |
 | routing | M1 to M7 | M2 to M7 signals, M5 to M7 clocks, 0 router markers | same database | same (routing) |
-| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes; largest distance to a group 25.6, 25.9, 26.7 um (south, north, lane band; plan 31, 27, 28) | same database | `make spare-check` (`runs/spare_report_2_0.rst`) |
+| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes | same database | `make spare-check` (`runs/spare_report_2_1.rst`) |
+| mask store through scan test | release 2.1: kept while `test_mode` is 1 | 4,608 words unchanged, no macro clock edge in 4,048 shift and 24 capture cycles (`make store-keep` on the release database, after `730a4b6`) | same database | `runs/store_keep_2_1.rst` |
 
 ### RTL freeze
 The RTL was frozen at commit `f544cba`; every later change to it needs a reason from a report, a review or a
