@@ -155,3 +155,330 @@ stage and class reports:
    * - sign-off, level ``cec_1200``
      - 11 min 7 s
      -
+
+Own checks and the rest of the run
+----------------------------------
+
+From the run's log:
+
+.. code-block:: text
+
+   13:05:55 CLOCK FAIL func SS mask bus launch skew at the ports (max) 71.0 ps > 60 ps
+   13:12:11 CELLS PASS
+   13:12:38 SPARES PASS 608 spares in 38 groups as planned, 0 used as the patch names
+   13:12:50 SCAN FAIL Verilator build stopped (see build/own-checks/scan/build.log)
+   13:13:01 STORE KEEP FAIL Verilator build stopped (see build/own-checks/store_keep/build.log)
+   13:13:08 XPROP PASS
+   13:13:41 SYNC LAG PASS 63 runs
+   13:14:00 GROUP DROPS PASS
+   13:14:37 LOADER READY PASS
+   13:15:06 MACRO GATE PASS
+   13:15:06 OWN CHECKS FAIL clock-report-cec clock-report-cec_1200 scan-flush store-keep
+
+The clock report of level ``cec_1200`` failed on the same line. The scan flush and the store-keep test stopped
+in Verilator's build of the netlist (``%Error-MODMISSING``: ``ICGx6p67DC_ASAP7_75t_L``, ``ICGx8DC_ASAP7_75t_SL``,
+``ICGx4DC_ASAP7_75t_L``, ``ICGx5p33DC_ASAP7_75t_L``): the clock tree stage had sized 14 of the 18 SRAM gates to
+masters without a simulation model in ``models/asap7_cells.sv``; no earlier database of the gated design had a
+resized gate in these tests. Commit ``730a4b6`` adds the four models. From the working tree of ``730a4b6`` with
+``CHECK_ODB`` on the release run's ``6_final.odb`` and its chain list: ``make scan-flush`` gave ``SCAN PASS`` (all 16
+chains, 704, 267, 80 and 103 flops, as shifted in) and ``make store-keep`` ``STORE KEEP PASS`` (4,608 words of 18
+macros compared, 0 differ; 0 macro clock edges with ``test_mode`` 1; 55,523 access and 9,562 write requests on the
+macro pins meanwhile). These two are reruns after the release commit, not part of the release run.
+
+The mask bus failure is the design's (open; README). ``mask_valid``'s late edge at SS comes from its idle input:
+
+.. code-block:: text
+
+   u_bond.bus_idle$_SDFFE_PP1P_/CLK   2319.37 (core_clk, 2 ns edge)
+   u_bond.bus_idle$_SDFFE_PP1P_/QN    2386.96
+   mask_valid_side_delay_0 .. _5/Y    2416.05 .. 2541.35  (six BUFx2, put in by the ECO stage's bus pass)
+   _50618_/Y (AND2x2)                 2561.25
+   mask_valid (out)                   2587.53
+
+(a probe session of ``report_checks`` on the final database with level ``cec``'s SDC and sign-off's SS
+parasitics; the path meets its budget by 1,277.9 ps). The clock report counts that side launch at the port: 587.5
+ps against the bus launch at 530.4 ps.
+
+Worst setup path of each class
+------------------------------
+
+``flow/path_classes.tcl`` at SS in functional mode with the 0.832 ns constraints, from placement to global route
+as the flow ran it, and on the final database with the parasitics that the sign-off run of level ``cec``
+extracted, at both grades (``make classes-final THREADS=4`` in the run's clone after its sign-off, 13:01 to
+13:05 UTC, beside the own checks). Slacks in ps; the sign-off command times the same database at +34.3 ps
+(``cec_1200``) and +202.3 ps (``cec``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 9 30
+
+   * - Class
+     - Placement
+     - Clock tree
+     - Hold
+     - Global route
+     - Final, 0.832 ns
+     - Final, 1.0 ns
+     - Worst final path at 0.832 ns (cells / wires in ps)
+   * - west_stream
+     - +147.6
+     - +108.7
+     - +22.4
+     - +27.9
+     - +33.1
+     - +201.1
+     - ``ms_tdata[0]`` -> ``u_loader.in_payload_header$_DFF_P_/D`` (247.4 / 3.9)
+   * - west_strobes
+     - +98.0
+     - +66.1
+     - +38.2
+     - +34.1
+     - +54.5
+     - +222.5
+     - ``tg_grp`` -> ``u_sequencer.grp_sample$_SDFF_PP0_/D`` (129.8 / 15.3)
+   * - stream_ready
+     - +40.5
+     - +12.0
+     - +13.3
+     - +4.9
+     - +49.8
+     - +217.8
+     - ``u_loader.beat$_SDFF_PP0_/QN`` -> ``ms_tready`` (277.6 / 7.2)
+   * - loader
+     - +229.3
+     - +208.6
+     - +203.7
+     - +186.3
+     - +210.0
+     - +378.0
+     - ``next_group[5]$_SDFFE_PP0P_/QN`` -> ``u_loader.window$_SDFF_PP1_/D`` (526.8 / 15.9)
+   * - into_macros
+     - +181.4
+     - +78.7
+     - +72.3
+     - +63.3
+     - +58.3
+     - +226.3
+     - ``lane[0].u_lane.lane_restart$_SDFF_PP0_/QN`` -> ``lane[1].u_lane.u_rcp1.u_macro/addr_in[2]`` (553.4 / 38.9)
+   * - out_of_macros
+     - +156.0
+     - +162.9
+     - +161.4
+     - +169.2
+     - +174.0
+     - +342.0
+     - ``lane[0].u_lane.u_rcp1.u_macro/rd_out[56]`` -> ``lane[0].u_lane.row_rotate[8]$_DFFE_PP_/D`` (545.6 / 80.0)
+   * - pointer_loop
+     - +85.8
+     - +71.7
+     - +69.2
+     - +81.9
+     - +102.7
+     - +270.7
+     - ``lane[0].u_lane.u_rcp1.u_macro/rd_out[56]`` -> ``lane[0].u_lane.u_rcp2.u_macro/ce_in`` (552.0 / 66.8)
+   * - rotate_scramble
+     - +194.4
+     - +80.9
+     - +78.8
+     - +88.0
+     - +139.6
+     - +307.6
+     - ``scan_in[3]`` -> ``lane[3].u_lane.scrambled[21]$_SDFF_PP0_/SI`` (104.2 / 27.0)
+   * - transport_north
+     - +283.0
+     - +55.9
+     - +55.0
+     - +41.4
+     - +67.3
+     - +235.3
+     - ``scan_in[7]`` -> ``lane[3].u_rowbuf.g_fill[1].stored[12]$_DFF_P_/SI`` (127.4 / 68.3)
+   * - swap_shift_load
+     - +195.4
+     - +46.6
+     - +42.1
+     - +34.6
+     - +69.9
+     - +237.9
+     - ``scan_in[12]`` -> ``lane[2].u_rowbuf.shift_half[94]$_DFF_P_/SI`` (133.2 / 69.3)
+   * - axi_inputs
+     - +93.2
+     - +59.8
+     - +57.9
+     - +52.4
+     - +61.1
+     - +397.1
+     - ``cfg_araddr[11]`` -> ``cfg_rdata[29]$_SDFFCE_PN0P_/D`` (489.4 / 11.2)
+   * - axi_outputs
+     - +387.6
+     - +375.9
+     - +375.6
+     - +370.6
+     - +374.0
+     - +710.0
+     - ``u_csr.aw_full$_SDFF_PP0_/QN`` -> ``cfg_awready`` (255.2 / 1.6)
+   * - core_to_cfg
+     - +488.0
+     - +396.6
+     - +393.6
+     - +362.3
+     - +409.9
+     - +577.9
+     - ``u_rst_core.stages[1]$_DFF_P_/QN`` -> ``u_csr.count_clear_toggle$_SDFFE_PP0P_/D`` (253.7 / 58.6)
+   * - cfg_to_core
+     - +253.7
+     - +212.9
+     - +213.9
+     - +199.9
+     - +211.2
+     - +379.2
+     - ``enable$_SDFFE_PP0P_/QN`` -> ``lane_base[3]$_DFFE_PP_/D`` (501.9 / 24.7)
+   * - bond_mask
+     - +268.9
+     - +101.1
+     - +99.7
+     - +86.6
+     - +138.6
+     - +306.6
+     - ``u_rst_core.stages[1]$_DFF_P_/QN`` -> ``u_bond.u_clkdiv.bond_register$_DFF_P_/D`` (404.8 / 67.2)
+   * - gate_enables
+     - +115.0
+     - +49.1
+     - +48.4
+     - +59.6
+     - +53.4
+     - +221.4
+     - ``lane[0].u_lane.u_rcp1.u_macro/rd_out[56]`` -> ``lane[0].u_lane.u_rcp2.u_gate.u_cell/ENA`` (563.6 / 60.2)
+   * - all
+     - +40.5
+     - +8.7
+     - +8.7
+     - +4.9
+     - +33.1
+     - +201.1
+     - ``ms_tdata[0]`` -> ``u_loader.in_payload_header$_DFF_P_/D`` (247.4 / 3.9)
+
+
+The gate enables' hold at FF (``func`` sessions of the class report): 18 enables, +64.9 to +176.8 ps after
+placement and +66.4 to +172.1 ps on the final database at both grades; in ``shift`` mode the report states that
+the enables are constant (``test_mode`` 1) and have no timed hold path.
+
+Figures at both grades against release 2.0
+------------------------------------------
+
+Release 2.1's release run against release 2.0's run C (``runs/release_2_0.rst``); sign-off's figures unless
+noted, the clock report's for insertion, skew, offsets and launch skew (``runs/clock_report_2_1_*.rst``), the
+cell-share report's for shares and utilization (``runs/cell_shares_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - 2.0, ``cec``
+     - 2.1, ``cec``
+     - 2.0, ``cec_1200``
+     - 2.1, ``cec_1200``
+   * - power at TT (workload), mW
+     - 120.8
+     - 76.1
+     - 144.6
+     - 91.0
+   * - of which macros with the fixed estimate, mW
+     - 101.9
+     - 60.3
+     - 121.9
+     - 72.0
+   * - static IR drop, worst rail
+     - 0.84%
+     - 0.71%
+     - 1.01%
+     - 0.85%
+   * - setup, func SS / TT / FF, ps
+     - +184.0 / +281.0 / +319.4
+     - +202.3 / +282.2 / +311.1
+     - +16.0 / +113.0 / +151.4
+     - +34.3 / +114.2 / +143.1
+   * - setup, shift SS, ps
+     - +1,894.9
+     - +1,878.7
+     - +1,558.9
+     - +1,542.7
+   * - hold, worst (func and shift FF), ps
+     - +0.2
+     - +3.7
+     - +0.2
+     - +3.7
+   * - hold, func SS / TT, shift SS / TT, ps
+     - +14.8 / +7.2, +8.5 / +6.6
+     - +10.1 / +5.6, +5.3 / +8.4
+     - the same
+     - the same
+   * - insertion at SS, core / bond, ps
+     - 316.3 / 366.8
+     - 305.8 / 379.5
+     - same
+     - same
+   * - skew at SS, core / bond / cfg / rd, ps
+     - 64.2 / 7.5 / 2.6 / 4.2
+     - 48.6 / 7.3 / 4.7 / 7.6
+     - same
+     - same
+   * - SRAM pins ahead of the register mean at SS, ps
+     - 21.3 to 42.3
+     - 27.9 to 39.8
+     - same
+     - same
+   * - into the macros, setup at SS / hold at FF, ps
+     - +226.1 / +7.3
+     - +226.3 / +7.2
+     - +58.1 / +7.3
+     - +58.3 / +7.2
+   * - gate enables, setup at SS / hold at FF, ps
+     - none
+     - +221.4 / +66.4
+     - none
+     - +53.4 / +66.4
+   * - mask bus launch skew at SS (late), outputs / ports, ps
+     - 13.6 / 14.1
+     - 15.1 / 71.0 (fails)
+     - same
+     - same
+   * - hold buffers, share of cell area
+     - 2.37% (2,151)
+     - 3.76% (3,373)
+     - same
+     - same
+   * - SLVT, share of instances
+     - 5.34%
+     - 5.48%
+     - same
+     - same
+   * - starting / final utilization
+     - 56.08% / 59.01%
+     - 55.48% / 58.79%
+     - same
+     - same
+   * - clock gates, macro / register
+     - 0 / 44
+     - 18 / 60
+     - same
+     - same
+
+Release 2.0's findings
+----------------------
+
+- Hold: +3.7 ps at FF in both modes (release 2.0: +0.158 ps). The ECO stage timed its routed result in every
+  mode at SS and FF and found hold at 2 ps or more after its first round (func FF +3.7, shift FF +3.7, func SS
+  +10.1, shift SS +5.3 ps on its own extraction), so it took no second round. TT, which the stage does not time,
+  is +5.6 / +8.4 ps at sign-off.
+- Core skew: 48.6 ps at SS (64.2 ps), under the functional registers' spread of release 2.0 (54.2 ps); the
+  spares' clock pins lie inside the registers' range.
+- West stream: the class is +33.1 ps at 0.832 ns on the final database (release 2.0: +6.6 ps), its worst path
+  ``ms_tdata[0]`` to ``u_loader.in_payload_header``; sign-off's worst path at 0.832 ns is +34.3 ps.
+- SRAM offsets: the pins lie 27.9 to 39.8 ps early at SS at sign-off; the clock tree stage of this run
+  predicted 25.5 to 36.3 ps after its repair (its log's ``after repair`` lines). Pin by pin, sign-off found them
+  1.3 ps later to 8.5 ps earlier than predicted (``lane[1].u_lane.u_dict`` 8.5 ps, ``lane[2]``'s ``u_rcp0`` and
+  ``u_rcp2`` 6.2 and 6.1 ps; the rest within 4.4 ps), where release 2.0's run lost 3 to 17 ps. The nearest pin,
+  ``lane[1].u_lane.u_dict``, is 5.2 ps inside the window's 45 ps edge (aim: not within 6 ps).
+- Repeated code: one leaf search and one retry procedure; the trims' and the gates' sizing loops are alike in
+  shape (listed in the README).

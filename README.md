@@ -87,6 +87,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 1.1 | `091a342`; the commits after it change documents, run records and the small picture's drawing only | `make signoff` of `091a342`, 96 min: `SIGNOFF PASS` (29 passed, lock included), own checks with the spare check, hand-off and self-tests pass (`runs/release_1_1.rst`) | 608 spare cells in 38 groups for metal-only changes; early timing models beside the late ones; the forwarded clock aligned from measured delays (launch skew 37.6 to 13.0 ps); shift hold margin 10 to 6 ps; slew passes and side-path delays in the ECO; the mask_clk register kept off scan chain ends |
 | 1.2 | `7cb6017`; the commits after it change documents and run records only | `make signoff` of `7cb6017`, 141 min: the release 1.1 base rebuilt from `091a342` (DEF equal to its run's), the metal-only ECO stage, `SIGNOFF PASS` (29 passed, lock and frozen included), own checks, hand-off and self-tests pass (`runs/release_1_2.rst`) | `TAG_DROPS` counts groups with dropped tags, in the RTL and, on release 1.1's base layers, with six spare cells connected in metal (`eco/group_drops.eco`) |
 | 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
+| 2.1 (not closed) | `79f93d5` | `make signoff` of `79f93d5` (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included); own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` (cell models only) | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
 
 Each release is built from its own commit. To reproduce one:
 
@@ -98,14 +99,30 @@ make signoff THREADS=8 SIGNOFF_JOBS=8
 
 The run rebuilds every stage from the committed files, runs the sign-off command, the own checks on sign-off's
 parasitics and the hand-off, and ends with a non-zero status if any of them fails. Releases 1.0, 1.1 and 2.0 build
-their database with the flow in `build/cec/`. Release 1.2's commit first builds release 1.1's database from
+their database with the flow in `build/cec/`, and so does release 2.1's commit. Release 1.2's commit first builds release 1.1's database from
 commit `091a342` with that commit's own flow (`make base`, which needs the clone's history), then the synthesis of
 its RTL and the metal-only ECO stage, with its views in `build/metal_eco/handoff/`. The views of releases 1.0 and
-1.1 are in `build/cec/handoff/`, those of release 2.0 in `build/cec/handoff/cec/` and
+1.1 are in `build/cec/handoff/`, those of releases 2.0 and 2.1 in `build/cec/handoff/cec/` and
 `build/cec/handoff/cec_1200/`. With the locked limits beside the clone where `signoff lock` looks for them, `lock`
 is judged too.
 
 ### Closed
+- Release 2.1's power targets, judged by `make signoff`: 76.1 mW at 1.0 GHz (goal 90) and 91.0 mW at 1.2 GHz
+  (goal 108), from 120.8 and 144.6 mW; the macro views' clock pins from 48.4 to 6.9 mW and the tag FIFO's
+  registers from 1.34 to 0.12 mW at 1.0 GHz (`runs/power_2_1.rst`); `SIGNOFF PASS` at both levels.
+- The SRAM clock gates (`cec_macro_icg`), closed while `test_mode` is 1, with a wrapper assertion that every access
+  has its edge; the macro gate bench (`make macro-gate`: edges equal accesses for each macro, a random word on a
+  held output after a cycle without access; fails on an enable stuck open and on a stale read); the store-keep
+  test (`make store-keep`: every word kept through scan shift and capture; fails with the gates held open and on
+  release 2.0's database); review findings P1 to P4 with their fixes (`doc/design_review.rst`).
+- Release 2.0's findings fixed in the new base layers: hold at FF +3.7 ps in both modes (+0.2 ps in 2.0), by the
+  ECO stage's timing of its routed result and its repeat rounds; core skew 48.6 ps at SS (64.2 ps), with the
+  spares hung near the register mean; the west stream class +33.1 ps at 0.832 ns on the final database (+6.6 ps),
+  with its registers' hold buffers on branches of their own; the cause of the SRAM offsets' loss between the
+  clock tree stage and sign-off (`runs/sram_offset_loss.rst`) and its correction in the stage; the repeated
+  nearest-leaf search and DRT-1231 loop made one procedure each.
+- The metal-only ECO stage on release 2.1's database with a patch of no change: every net that the patch does not
+  name kept word for word (`UNNAMED NETS PASS`, 0 router markers; `runs/release_2_1.rst`).
 - Release 2.0 at both grades: one clean run of `20147db` (run C) with `SIGNOFF PASS` for levels `cec` and
   `cec_1200`, own checks and hand-off of both grades; `runs/signoff.csv` renewed for both levels.
 - The mask bus launch skew at SS, which the own clock report failed on run B (86.4 ps): the report took
@@ -159,37 +176,35 @@ is judged too.
   (`runs/store_keep_2_1.rst`).
 
 ### Open and known weaknesses
-- Hold at FF is met by 0.2 ps in both modes (a scan path from `lane[0].u_rowbuf.beat_word[0]` into
-  `u_bond.bus_idle`): the ECO stage's hold pass ended at +5.0 ps at FF on its own timing and the routed wires took
-  the rest; the launch clock (lane 0's gated shift clock) is 51 ps ahead of the capture clock on that hop. It
-  passes sign-off; the margin is thin. The ECO stage now times its routed result again in every mode at SS and
-  FF and repeats the repair where hold is under 2 ps (`doc/plan.rst`, Clock trees). On a copy of run C's build
-  (the ECO stage alone from run C's `5_2_route.odb`, 4 threads; not a release run) it took two rounds, 689 cells
-  added (run C 668), hold buffers 2.39% of cell area (2,172). `signoff run signoff/cec_1200.toml --only
-  parasitics,slack` on that database: hold func +14.8 / +10.5 / +3.9 ps and shift +8.5 / +6.6 / +5.0 ps at SS /
-  TT / FF, setup +16.0 ps (`SIGNOFF PARTIAL`, both checks passed). TT is not timed by the stage itself.
-- Core skew 64.2 ps at SS on run C (limit 80; release 1.2: 41.9 ps): the spare flip-flops, hung on their nearest
-  leaves after the tree, were its latest sinks (`spare_north_01` at 316.3 ps); the functional registers spread
-  over 54.2 ps. Since release 2.1 the clock tree stage hangs each spare on a register leaf within 30 um whose
-  latency lies nearest the register mean (`doc/plan.rst`, Clock trees). On the gated RTL of commit `190ce7a`,
-  built by the flow of this change to the hold stages only (4 threads, placement parasitics), the own clock
-  report gives core skew 44.2 ps at SS with a functional register as the latest pin, against 66.3 ps on run C's
-  hold-stage database on the same measure (latest pin `spare_north_01`). Not yet measured at sign-off.
-- SRAM offsets: inside the window on run C, the nearest pin 6.3 ps from its edge; between the clock tree stage and
-  sign-off the pins lost 3 to 17 ps, pin by pin. The cause, found on run C's databases
-  (`runs/sram_offset_loss.rst`): the stage judged late edges (5.2 to 6.2 ps more than the midpoint that sign-off
-  measures), and the flow's clock wire estimate (M5's figures) is slower than the extracted wires, which costs a
-  pin hung high on the tree up to 10.8 ps more than one hung on a leaf-level net. Since release 2.1 the stage
-  measures midpoints on clock wires at 0.7 of M5's figures (run C's offsets predicted within -4.0 to +5.8 ps)
-  and aims at 30 ps; with the SRAM clock gates as hang points, sized to the aim, the stage predicts 28.6 to
-  33.1 ps for the 18 pins on the gated RTL. Whether they land within the window, and 6 ps inside its edges, at
-  sign-off is not yet shown: no routed run of the gated design has been signed off.
-- The west stream's header flag is the grade's tightest path (+16.0 ps at sign-off on run C, with no cell moved by
-  the ECO stage's SLVT pass; run B needed seven): the hold stages put their buffers for the input register on the
-  port net ahead of the split, so the flag's decode carries them too. The hold stages now give those registers a
-  branch of their own and their hold delay at their pin (`flow/stream_branch.tcl`); on a rerun of the hold stages
-  from run C's clock tree database the class came to +20.4 ps after the shift-mode stage against -7.7 ps on run
-  C (placement estimates, SS, 0.832 ns). Not rerun through routing and sign-off.
+- Mask bus launch skew at the ports (release 2.1's release run): 71.0 ps at SS on the late edge, against 60 ps,
+  at both levels; `mask_valid`'s idle input (`u_bond.bus_idle`, a `core_clk` register that changes only on a
+  launch edge) passes six side delay buffers that the ECO stage's bus pass puts in (`mask_valid_side_delay_0`
+  to `_5`, 149 ps at SS), and reaches the port 57 ps after the bus launch; the register outputs spread 15.1 ps,
+  and FF is 50.9 ps at the ports. Run C had 14.1 ps with the same pass; run B had 86.4 ps. The pass sizes that
+  delay before the ECO stage's route and repair rounds; sizing it on the routed result, or judging it at the
+  port, is not done. The port's budget holds: a probe session with level `cec`'s SDC and sign-off's SS
+  parasitics gives that path +1,277.9 ps of setup against `mask_clk`.
+- The ECO stage took 82 min in the release run (run C: 38 min): its detailed route stopped twice on DRT-1231 at
+  scan inputs of row buffer registers next to new cells and passed on the third of its four attempts.
+- SRAM offsets: all 18 pins inside the 15 to 45 ps window at sign-off (27.9 to 39.8 ps early at SS), but the
+  nearest, `lane[1].u_lane.u_dict`, is 5.2 ps from the window's edge, against the aim of 6 ps; the clock tree
+  stage predicts the offsets from clock wires at 0.7 of M5's figures, a factor set on run C alone
+  (`runs/sram_offset_loss.rst`).
+- Hold buffers are 3.76% of cell area (3,373; release 2.0: 2.37%): the west stream registers' pin buffers and the
+  ECO stage's round; not analysed further.
+- The mask store is kept while `test_mode` is 1, not through leaving test: with the functional clocks running
+  and every reset held low after `test_mode` falls (`make store-keep-exit`), the registers' last scan pattern
+  wrote 7 words within 2 ns; with zeros shifted in first (`make store-keep-exit-zero`) 11 words on the scan
+  database of `3f8f401`. `doc/interface.rst` therefore asks for a reload after scan test
+  (`runs/store_keep_2_1.rst`). Both tests fail and stay outside the own checks.
+- Not gated: the lanes' decode pipeline (2.1 / 2.5 mW at 1.0 / 1.2 GHz in release 2.0's breakdown; its gates
+  spread the core tree over 73 ps at the clock tree stage in the trial), the row recipe registers and the
+  scrambler (their loads are decided in the pointer loop); `doc/plan.rst`, Power recovery.
+- The clock report's failure for a macro gate held shut outside shift mode has not been seen to fail on a bad
+  input. The macro gate bench and the store-keep test simulate two states (random words stand in for unknown
+  values), on RTL and on the netlist without delays respectively.
+- Power before routing: the flow has no workload activity before the gate-level run of the final netlist; the
+  trial's estimate came from the macro gate bench's edge counts.
 - Survivor 4 of the mutation check (the term `beat && (last_beat || in_last)` of the loader's ready decode): the
   locked system bench tolerates the one-cycle header wait that it causes. `make loader-ready` fails on it; the
   bench under `tb/` is locked for release 2.0 and was not changed.
@@ -204,16 +219,8 @@ is judged too.
 - The shift-mode hold stage's margin is 6 ps, set from the estimate error measured on release 1.0; paths from
   input ports come out below the stage's estimate, because their budgets count from a reference register that
   the SDC picks before routing; the routed ECO repairs them.
-- The mask store through scan test (release 2.1, `runs/store_keep_2_1.rst`): on the scan-stage database of
-  commit `190ce7a`, `make store-keep` loaded all 4,608 words of the 18 macros, shifted 4,048 cycles and captured
-  24 with `test_mode` at 1, and read every word back unchanged, with no macro clock edge (`STORE KEEP PASS`); the
-  copy with each gate's enable on its macro's `ce_in` fails (3,850 words changed), and so does release 2.0's
-  final database (3,962). Not yet run on release 2.1's final database. Leaving test is not covered: with the
-  functional clocks running and every reset held low after `test_mode` falls (`make store-keep-exit`), the
-  registers' last pattern wrote 7 words in 4 macros within 2 ns, before the synchronized core reset had cleared
-  them (`STORE KEEP FAIL`). So a reload after scan test is still needed unless an exit that writes nothing is
-  specified and tested; none is.
-- The spare flip-flops' clock power is not measured apart from the design's.
+- The 76 spare flip-flops take 0.095 mW at 1.0 GHz, measured apart since release 2.0's breakdown
+  (`runs/power_2_0.rst`, `runs/power_2_1.rst`); they load nothing and their clock is not gated.
 - Mutants of the tag FIFO's reset handshake survive: in release 2.0's draw 0 (`read_release` without
   `!write_ack_synced`) and 110 (`read_ack` without its pointer term); in release 2.1's draw (the RTL changed, so the
   draw did) 0 again, and 110 is a sequencer mutant that is caught; survivors at both grades are 0 and 4 (28 of 30,
