@@ -121,8 +121,6 @@ is judged too.
   with its registers' hold buffers on branches of their own; the cause of the SRAM offsets' loss between the
   clock tree stage and sign-off (`runs/sram_offset_loss.rst`) and its correction in the stage; the repeated
   nearest-leaf search and DRT-1231 loop made one procedure each.
-- The metal-only ECO stage on release 2.1's database with a patch of no change: every net that the patch does not
-  name kept word for word (`UNNAMED NETS PASS`, 0 router markers; `runs/release_2_1.rst`).
 - Release 2.0 at both grades: one clean run of `20147db` (run C) with `SIGNOFF PASS` for levels `cec` and
   `cec_1200`, own checks and hand-off of both grades; `runs/signoff.csv` renewed for both levels.
 - The mask bus launch skew at SS, which the own clock report failed on run B (86.4 ps): the report took
