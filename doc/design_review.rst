@@ -462,21 +462,23 @@ the test or run that covers it; the release run is in ``runs/release_2_1.rst``.
      - A macro gate of its own, ``cec_macro_icg`` (ICGx8DC), placed at the macro's clock pin as its hang point,
        with sizing steps of its own in the clock tree stage; the enable's cost is the gate's delay plus the
        setup difference, measured.
-     - The gate enable class of ``flow/path_classes.tcl`` (trial and release run), the offset table of the
-       clock report with each macro's gate
+     - The gate enable class of ``flow/path_classes.tcl`` and the offset table of the clock report with each
+       macro's gate (``runs/release_2_1.rst``: gates ICGx4DC to ICGx8DC, 18 pins 27.9 to 39.8 ps early at SS;
+       enables +53.4 ps setup at 0.832 ns, +66.4 ps hold at FF)
    * - P2
      - A register group with a synchronous reset, gated by its load enable alone, keeps its value through a
        reset (``fill_word`` counts on ``fill_we``, which reset holds at 0).
      - serious
      - Only the tag FIFO's words are gated; they have no reset. Registers with a synchronous reset are not
        gated.
-     - The RTL (``rtl/cec_tag_fifo.sv``); the locked bench's reset runs and the four-state check
+     - The RTL (``rtl/cec_tag_fifo.sv``); the locked bench's reset runs and the four-state check (release run:
+       bench 16 of 16 at both levels, ``XPROP PASS``)
    * - P3
      - Nothing judges the power target: the power check passes on annotation, a positive total and the period.
      - serious
      - Goals on ``power_mw`` in ``signoff/cec.toml`` (90 mW) and ``signoff/cec_1200.toml`` (108 mW), outside the
        locked limits.
-     - ``make signoff`` at both levels (``runs/release_2_1.rst``)
+     - ``make signoff`` at both levels (``runs/release_2_1.rst``: ``goals`` pass with 76.1 and 91.0 mW)
    * - P4
      - With the test enable tied off, the gate's enable is the functional ``ce``, an OR of scan flip-flops: in
        shift a bank takes ``scan_clk`` edges and ``we`` writes shifted data at shifted addresses (release 2.0's
@@ -485,3 +487,4 @@ the test or run that covers it; the release run is in ``runs/release_2_1.rst``.
      - The enable is ``ce && !test_mode``, so every macro gate is closed in test; ``doc/interface.rst`` states
        that the store keeps its contents through scan test.
      - The store-keep scan test on the final netlist, seen to fail with the gates held open in test
+       (``runs/store_keep_2_1.rst``; leaving test still writes the store, so a reload is specified)
