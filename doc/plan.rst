@@ -1057,6 +1057,9 @@ new base layers with the same function, outline, macros, levels, modes and limit
      - 120.8 / 144.6
      - about 77 / 92
 
+Measured on release 2.1's release run (``runs/power_2_1.rst``): 76.1 / 91.0 mW in all; macro clock pins 6.9 /
+8.3 mW; the tag FIFO's registers 0.12 / 0.13 mW; the clock tree's buffers 5.9 / 7.1 mW.
+
 The expected macro figure is each macro's duty of ``ce_in`` in run C's workload times its clock-pin power:
 0.40 for each dictionary bank (its 10 reads per row and the loader's dictionary writes, which go to all four
 lanes' copies), 0.06 to 0.08 for the recipe banks and 0.075 for the schedule banks.
