@@ -1008,8 +1008,10 @@ stage with three shared buffers left on ``ms_tdata[0]``. With the hold delay at 
 registers' pins and none on a port net ahead of a register's branch, and the west stream class came to +26.8 ps
 at the hold stage and +20.4 ps after the shift-mode stage, against -5.7 and -7.7 ps on run C's databases of
 those stages (placement estimates, SS, 0.832 ns, the class report of ``20147db``). What remains on the flag's
-path are its own hold buffers. The routed stages were not rerun with this change.
- and the ECO stage, the next attempt names its path and fixes its cause;
+path are its own hold buffers. The routed stages were not rerun with this change before the release run of
+release 2.1 (``runs/release_2_1.rst``: the class at +33.1 ps on its final database at 0.832 ns).
+
+If a class still fails after routing and the ECO stage, the next attempt names its path and fixes its cause;
 after three attempts the best period and what limits it are listed as pending rows of ``cec_1200``, and level
 ``cec`` is signed off on the new database.
 
