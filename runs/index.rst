@@ -242,3 +242,30 @@ placement runs use ideal clocks and estimated parasitics.
      - not run
      - not run
      - not run
+   * - ``release_2_1.rst``, trial: clock tree stage with the decode pipeline gates (work folder)
+     - clock tree
+     - ``3f8f401`` with the stage of ``e8343be``
+     - +4.3 (0.832 ns, placement)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``release_2_1.rst``, trial: the same stage without them (work folder)
+     - clock tree
+     - ``0b413fd`` with the stage of ``e8343be``
+     - +8.7 (0.832 ns, placement)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ``release_2_1.rst``, the release run (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels; own checks fail (mask bus launch skew at the ports)
+     - ``79f93d5``
+     - +34.3 (0.832 ns)
+     - 0
+     - +3.7 (func and shift FF)
+     - 0
+     - 0
+     - 6,537
