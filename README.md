@@ -75,6 +75,10 @@ cannot serve (`doc/interface.rst`, Tags). Release 2.0 changes it once more, in t
 the west stream's inputs go into an input register for the 832 ps core period, with `ms_tready` decoded from the
 parser's next state; acceptance at the port is unchanged but in one case that `doc/interface.rst` states
 (`runs/grade_1200_trial.rst` gave the reason: +0.1 ps at placement through eight cells of the header check).
+Release 2.1 changes it for power (`runs/power_2_0.rst` gave the reasons): every SRAM wrapper takes its macro's
+clock through a clock gate, `cec_macro_icg`, enabled by `ce && !test_mode` (commit `190ce7a`), and each tag FIFO
+word has a clock gate of its own (`bbedb45`, `622e63e`); the function at the ports is unchanged, and the store
+keeps its contents while `test_mode` is 1.
 The outline at freeze, from 56% utilization at 1.2:1 with the freeze netlist: core 194.994 x 162.540 um
 (31,694.3 um2), die 199.314 x 166.860 um (33,257.5 um2) with a 2.16 um margin. The locked limits of both levels
 hold the die area to that outline, and the floorplan keeps it.
