@@ -482,3 +482,19 @@ Release 2.0's findings
   ``lane[1].u_lane.u_dict``, is 5.2 ps inside the window's 45 ps edge (aim: not within 6 ps).
 - Repeated code: one leaf search and one retry procedure; the trims' and the gates' sizing loops are alike in
   shape (listed in the README).
+
+Metal-only stage on the release database
+----------------------------------------
+
+``flow/spare_eco.tcl`` with the patch of no change (``tests/cases/no_change.eco``) on the release run's
+``6_final.odb``, run from the working tree after the run (``FLOW_DIR=flow BUILD_DIR=... THREADS=4
+ECO_START=<release build>/cec/6_final.odb ECO_PATCH=tests/cases/no_change.eco openroad ... flow/spare_eco.tcl``):
+
+.. code-block:: text
+
+   spare_eco: no cell added, removed, moved or resized; no output left without a load
+   spare_eco: UNNAMED NETS PASS 38660 nets that the patch does not name have the start database's wires, word for word
+   spare_eco: 0 router markers, 1492 s in all
+
+The same command on release 2.0's run C database with this history's ``flow/route_retry.tcl`` gave ``UNNAMED NETS
+PASS`` for 39,404 nets in 965 s.

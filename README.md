@@ -111,6 +111,9 @@ its RTL and the metal-only ECO stage, with its views in `build/metal_eco/handoff
 is judged too.
 
 ### Closed
+- The metal-only ECO stage on release 2.1's database with a patch of no change (`tests/cases/no_change.eco`, run
+  from the working tree after the release run, 4 threads, 1,492 s): `UNNAMED NETS PASS`, 38,660 nets kept word for
+  word, 0 router markers; the retry procedure shared with the ECO stage was not needed.
 - Release 2.1's power targets, judged by `make signoff`: 76.1 mW at 1.0 GHz (goal 90) and 91.0 mW at 1.2 GHz
   (goal 108), from 120.8 and 144.6 mW; the macro views' clock pins from 48.4 to 6.9 mW and the tag FIFO's
   registers from 1.34 to 0.12 mW at 1.0 GHz (`runs/power_2_1.rst`); `SIGNOFF PASS` at both levels.
@@ -211,10 +214,9 @@ is judged too.
   locked system bench tolerates the one-cycle header wait that it causes. `make loader-ready` fails on it; the
   bench under `tb/` is locked for release 2.0 and was not changed.
 - The metal-only ECO stage for a later change starts from this release's database. On it the stage ran with a patch
-  of no change only (`tests/cases/no_change.eco`, `runs/release_2_0.rst`): every one of 39,404 nets kept its
-  wires word for word, 0 router markers. No patch with connections has run on it; release 1.2's patch is in this
-  release's RTL. A V1 via's landing counts as an M1 change in sign-off's `[frozen]` check, so a metal-only change
-  cannot hold M1 there; `make mask-compare` holds M1 and the layers under it, landings apart (release 1.2).
+  of no change only (above). No patch with connections has run on release 2.0's or 2.1's database. A V1 via's
+  landing counts as an M1 change in sign-off's `[frozen]` check, so a metal-only change cannot hold M1 there;
+  `make mask-compare` holds M1 and the layers under it, landings apart (release 1.2).
 - `TAG_DROPS` semantics the firmware must allow for (`doc/interface.rst`): tags emptied from the FIFO by an `rd`
   reset are counted nowhere, so a group whose four tags were all in the FIFO is lost without a count; and
   `TAG_DROPS` can exceed `GROUPS_SENT` by one when `COUNT_CLEAR` lands between a group's swap and its count.
