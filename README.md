@@ -259,6 +259,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, and the ORFS ASAP7 platform files und
 | `make signoff` | the flow where out of date, the whole sign-off run for `cec` and for `cec_1200` on the same database, the own checks on its parasitics, the hand-off views of both grades and their self-test |
 | `make own-checks` | clock report at each grade (`build/reports/LEVEL/clock_report.rst`), hold-buffer and SLVT shares, spare cells, scan flush, the mask store through scan test (`make store-keep`), four-state check, tag FIFO resets with late synchronizers, `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench |
 | `make macro-gate` | the locked bench's ten runs at 0.832 and 1.0 ns with a checker bound into both SRAM wrappers: each macro's clock edges equal its access cycles (and are not zero), and a random word overwrites each held macro output after a cycle without access, so that the bench's comparison fails a design that uses a stale bank output (`tests/macro_gate/`) |
+| `make store-keep-exit`, `make store-keep-exit-zero` | the store-keep test with an exit from scan test through the resets, the second after zeros shifted into every chain; both fail (README, Open) and are not own checks |
 | `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail |
 | `make spare-eco ECO_PATCH=eco/NAME.eco` | the metal-only ECO stage for a later change: the patch on this release's routed database, in `build/metal_eco/` (`make mask-compare` then compares its masks with the start's) |
 
