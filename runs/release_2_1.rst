@@ -185,6 +185,12 @@ chains, 704, 267, 80 and 103 flops, as shifted in) and ``make store-keep`` ``STO
 macros compared, 0 differ; 0 macro clock edges with ``test_mode`` 1; 55,523 access and 9,562 write requests on the
 macro pins meanwhile). These two are reruns after the release commit, not part of the release run.
 
+The own checks' self-test (``make own-checks-selftest`` from the working tree of ``730a4b6``, ``CHECK_ODB`` and
+``BUILD`` on the release run's build, 4 threads, 13:19 to 13:35 UTC): ``SELFTEST PASS`` for each of its thirteen
+cases (``clock``, ``clock_1200``, ``clock_bus``, ``cells``, ``spares``, ``scan``, ``store``, ``xprop``, ``sync``,
+``groups``, ``loader``, ``gate``, ``mask``), each failing on its damaged copy as it should, and ``OWN CHECKS
+SELFTEST PASS``. It is not part of the release run.
+
 The mask bus failure is the design's (open; README). ``mask_valid``'s late edge at SS comes from its idle input:
 
 .. code-block:: text
