@@ -175,6 +175,22 @@ From the run's log:
    13:15:06 MACRO GATE PASS
    13:15:06 OWN CHECKS FAIL clock-report-cec clock-report-cec_1200 scan-flush store-keep
 
+The hand-off of both grades followed (views, model comparisons and their self-test):
+
+.. code-block:: text
+
+   13:29:42 handoff: views in build/cec/handoff/cec
+   13:44:20 handoff: views in build/cec/handoff/cec_1200
+   13:44:35 handoff: SELFTEST PASS
+   13:44:45 handoff: SELFTEST PASS
+   13:44:45 make: *** [Makefile:474: signoff] Error 1
+   run: end 2026-12-27T13:44:45Z status 2 after 12941 s
+
+Each grade compared its 12 timing models and 6 late and early pairs with flat timing: 36 lines ``every arc within
+1.0 ps of flat timing (0 failures)`` before the self-test, whose damaged copies then failed as they should. The
+run's status is 2 because the own checks failed; the own checks took 15 min 40 s, the hand-off of both grades with
+its self-test 29 min 37 s.
+
 The clock report of level ``cec_1200`` failed on the same line. The scan flush and the store-keep test stopped
 in Verilator's build of the netlist (``%Error-MODMISSING``: ``ICGx6p67DC_ASAP7_75t_L``, ``ICGx8DC_ASAP7_75t_SL``,
 ``ICGx4DC_ASAP7_75t_L``, ``ICGx5p33DC_ASAP7_75t_L``): the clock tree stage had sized 14 of the 18 SRAM gates to

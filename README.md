@@ -36,6 +36,8 @@ clock-report-cec_1200 scan-flush store-keep`:
   the release run's database (`SCAN PASS`, `STORE KEEP PASS`, run from the working tree of `730a4b6` with
   `CHECK_ODB` on that database).
 
+The hand-off views of both grades were written and read back, their 36 model comparisons were within 1 ps of flat
+timing, and their self-test passed; the run ended at 13:44:45 UTC with status 2 (the own checks), after 12,941 s.
 `runs/signoff.csv` holds the release run's figures for both levels. The figures below are from the release run
 of 2.1 unless a row says otherwise; release 2.0's are in `runs/release_2_0.rst` and the comparison in
 `runs/release_2_1.rst`. `signoff/pending` is empty.
