@@ -93,7 +93,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 1.1 | `091a342`; the commits after it change documents, run records and the small picture's drawing only | `make signoff` of `091a342`, 96 min: `SIGNOFF PASS` (29 passed, lock included), own checks with the spare check, hand-off and self-tests pass (`runs/release_1_1.rst`) | 608 spare cells in 38 groups for metal-only changes; early timing models beside the late ones; the forwarded clock aligned from measured delays (launch skew 37.6 to 13.0 ps); shift hold margin 10 to 6 ps; slew passes and side-path delays in the ECO; the mask_clk register kept off scan chain ends |
 | 1.2 | `7cb6017`; the commits after it change documents and run records only | `make signoff` of `7cb6017`, 141 min: the release 1.1 base rebuilt from `091a342` (DEF equal to its run's), the metal-only ECO stage, `SIGNOFF PASS` (29 passed, lock and frozen included), own checks, hand-off and self-tests pass (`runs/release_1_2.rst`) | `TAG_DROPS` counts groups with dropped tags, in the RTL and, on release 1.1's base layers, with six spare cells connected in metal (`eco/group_drops.eco`) |
 | 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
-| 2.1 (not closed) | `79f93d5` | `make signoff` of `79f93d5` (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included); own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` (cell models only) | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
+| 2.1 (not closed) | `79f93d5`; after it, `730a4b6` adds cell models for the own checks' netlist simulations and a later commit draws the clock gates in the small picture; the rest changes documents and run records | `make signoff` of `79f93d5`, 216 min (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included), hand-off of both grades and self-test pass; own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
 
 Each release is built from its own commit. To reproduce one:
 
