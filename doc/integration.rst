@@ -207,9 +207,10 @@ Scan shift uses ``scan_clk`` for every domain, ``test_mode`` and ``scan_en`` at 
 ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain. ``test_mode`` holds the synchronized resets
 inactive. Outside test, tie ``test_mode`` and ``scan_en`` to 0.
 
-Since release 2.1 every SRAM macro's clock is held off while ``test_mode`` is 1, so shift and capture leave the
-mask store as it was; the ports, the chains and the test procedure do not change (``doc/interface.rst``, Scan
-test, says what leaving test requires).
+Every SRAM macro's clock is held off while ``test_mode`` is 1, so shift and capture leave the mask store as it
+was (``doc/interface.rst``, Scan test, says what leaving test requires). The mask bus is not quiet in test: its
+registers are scan flops on ``scan_clk`` with no gate to the ports, so the pixel die must ignore the bus while
+``test_mode`` is 1.
 
 Spare cells
 -----------

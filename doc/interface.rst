@@ -2,7 +2,7 @@ Anchorage-CEC interface
 =======================
 
 This document specifies what is seen at the ports and in the registers of ``cec``, the coded exposure
-controller of one 512-column slice. A bench that drives the ports and checks the outputs against these rules
+controller of one column slice. A bench that drives the ports and checks the outputs against these rules
 needs nothing else. Sizes are given for ``COLS`` columns per slice (``WORDS = COLS/64`` words per row); the
 delivered design has ``COLS = 640``, so a row has ten words.
 
@@ -204,7 +204,9 @@ first beat of a record is its header.
 A record is malformed when its kind is unknown, its count is 0, ``start + count`` exceeds 256, or ``ms_tlast``
 comes on another beat than the last one that the header implies (too early or missing). On a malformed record
 the loader stops writing, sets ``ERR.record``, adds one to ``REC_ERRORS`` and discards beats up to and including
-the next beat with ``ms_tlast`` (none if the malformed beat carried it). Words written before the fault stay
+the next beat with ``ms_tlast`` (none if the malformed beat carried it). The beat that makes the record malformed
+(the one with an early ``ms_tlast``, or the last one without it) is not written. Words written before the fault
+stay written; recipe words are written as they arrive, so the words of a cut recipe before the fault stay
 written.
 
 After each core reset the loader discards beats up to and including the next beat with ``ms_tlast``, because
@@ -318,7 +320,9 @@ Strobes and sending
 
 ``tg_grp`` is a one-cycle strobe per group, at least 48 core cycles after the previous one; ``tg_sof`` is 1 in
 the same cycle as the ``tg_grp`` of group 0 and 0 otherwise. After enable the controller decodes group 0 of
-entry 0 and then waits for a strobe with ``tg_sof``; until then every ``tg_grp`` is ignored. From then on each
+entry 0 and then waits for a strobe with ``tg_sof``; until then every ``tg_grp`` without ``tg_sof`` is ignored.
+A ``tg_grp`` with ``tg_sof`` sampled from the core edge after the one that accepts the ``CTRL`` write, before
+group 0 is decoded, is an underrun of group 0, and the next ``tg_grp`` sends group 1. From then on each
 ``tg_grp`` sends the group decoded ahead of it. The first beat is captured on the ``mask_clk`` edge 7 to 10 core
 cycles after the ``core_clk`` edge that first samples ``tg_grp`` at 1 (the spread is the phase of the divider).
 
@@ -340,6 +344,8 @@ cycles after the ``core_clk`` edge that first samples ``tg_grp`` at 1 (the sprea
        ``tg_sof``
    * - ``tg_grp`` before the pending group is decoded
      - that group is not sent; ``ERR.underrun`` and ``UNDERRUNS`` count it; the next strobe sends the group after it
+   * - ``tg_grp`` without ``tg_sof`` while the controller waits for ``tg_sof`` (after enable or after a sync error)
+     - ignored, no error
    * - ``tg_sof`` without ``tg_grp``
      - ignored
 
@@ -389,9 +395,11 @@ Registers
 ---------
 
 AXI4-Lite on ``cfg_clk``, 12-bit byte addresses, 32-bit data. Every access gets ``OKAY`` except one to an
-address missing from the map, which gets ``SLVERR`` (a read then returns 0). ``cfg_wstrb`` selects the bytes
+address missing from the map, which gets ``SLVERR`` (a read then returns 0). An address that is not a multiple
+of 4 is missing from the map. ``cfg_wstrb`` selects the bytes
 that a write changes in RW registers and the bits that it clears in W1C ones; writes to RO registers are
-ignored. The slave takes one write and one read at a time; a write and a read accepted in the same cycle are
+ignored. Bits outside the listed fields of ``CTRL`` and ``IRQ_EN`` read as 0, and writes to them are ignored.
+The slave takes one write and one read at a time; a write and a read accepted in the same cycle are
 both served, and the read returns the register's value from before the write.
 
 .. list-table::
@@ -413,8 +421,10 @@ both served, and the read returns the register's value from before the write.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``running`` (enabled and aligned to ``tg_sof``), bit 1 ``waiting`` (enabled, waiting for ``tg_sof``),
-       bits 25:16 the group to be sent next, bits 31:28 the tag FIFO fill level in entries, saturated at 15
+     - bit 0 ``running`` (enabled and aligned to ``tg_sof``), bit 1 ``waiting`` (enabled, waiting for ``tg_sof``;
+       1 from the enable on, through the decode of group 0), bits 25:16 the group to be sent next, bits 31:28 the
+       tag FIFO fill level in entries, saturated at 15. While ``enable`` is 0, ``running`` and ``waiting`` are 0
+       and the group field is free.
    * - 0x00C
      - ``ERR``
      - W1C
@@ -426,7 +436,9 @@ both served, and the read returns the register's value from before the write.
    * - 0x014
      - ``SUBFRAME``
      - RO
-     - bits 7:0 the current subframe number, bits 15:8 the current schedule entry
+     - bits 7:0 the current subframe number, bits 15:8 the current schedule entry; 0 from the enable until the
+       first ``tg_sof``. After a sync error it keeps the subframe number and entry of the last group sent until a
+       ``tg_sof`` sends group 0.
    * - 0x020
      - ``REC_ERRORS``
      - RO
@@ -454,7 +466,7 @@ both served, and the read returns the register's value from before the write.
    * - 0x038
      - ``COUNT_CLEAR``
      - WO
-     - writing 1 to bit 0 clears the six counters above; reads return 0
+     - a write with bit 0 at 1 and ``cfg_wstrb[0]`` at 1 clears the six counters above; reads return 0
    * - 0x040
      - ``TIME_LO``
      - RO
@@ -483,7 +495,9 @@ Where requests meet
    * - loader write and lane read on one macro
      - never in one cycle: payload beats are accepted only while the load window is open, the window closes two
        core cycles after ``tg_grp`` is sampled, and a lane or schedule read starts no earlier than three cycles after
-       the window closes. The window opens again after the last lane read of the group.
+       the window closes. The last payload beat before a decode is accepted on the core edge after the one that
+       samples ``tg_grp``, none on the edge after that. The window opens again after the last lane read of the
+       group.
    * - rewrite of a dictionary entry or recipe in use
      - the write lands between two decodes. Groups decoded before it use the old word, groups decoded after it
        the new one. Rows already decoded or on the bus are unchanged.
@@ -496,7 +510,8 @@ Where requests meet
        controller waits for ``tg_sof``. Beats of a record in progress wait (``ms_tready`` at 0) and are then stored.
    * - enable cleared in mid-subframe
      - strobes are ignored from the next core cycle; a group already on the bus finishes its beats and its tags;
-       a decode in progress finishes and is discarded; the window opens. Setting enable again starts at entry 0.
+       a decode in progress finishes and is discarded; the window opens after the discarded decode's last lane
+       read, or at once if no lane read has started. Setting enable again starts at entry 0.
    * - AXI4-Lite read and write to one register in one cycle
      - the read returns the old value, the write then takes effect
    * - counter read while it counts
@@ -544,6 +559,10 @@ set up ``CTRL`` and ``IRQ_EN`` again before functional use. In the first ``core_
 falls, before the synchronized core reset has cleared the registers, the last pattern can start a write into any
 bank, so the store must be reloaded after scan test. A core reset alone keeps the store (see Resets).
 
+While ``test_mode`` is 1 the ``mask_clk``, ``mask_valid``, ``mask_data`` and ``mask_grp`` registers are scan flops
+on ``scan_clk`` with no gate to the ports, so the ports follow the shifted bits: ``mask_clk`` can toggle,
+``mask_valid`` can be 1 and ``mask_grp`` can pass 767. The pixel die must ignore the mask bus during scan test.
+
 Resets
 ------
 
@@ -566,7 +585,9 @@ domain is in reset its ports accept no transfer: ``ms_tready``, ``cfg_awready``,
        once the reset ends), the loader discards up to the next ``ms_tlast``, error bits and counters clear, the
        time counter restarts at 0. The bus finishes the ``mask_clk`` high phase in progress, launches one beat
        with ``mask_valid`` at 0 (two when the reset is seen in a launch cycle while a group is on the bus) and
-       stops with ``mask_clk`` low. ``mask_valid`` stays 0 from that launch until
+       stops with ``mask_clk`` low. A group is on the bus from its loading for sending until its last beat
+       launches, also before its first beat is out. The ``mask_data`` and ``mask_grp`` of these invalid beats are
+       free. ``mask_valid`` stays 0 from that launch until
        the first launch after the reset. The tag FIFO is emptied; a tag already on
        ``tag_data`` stays until its handshake completes. Tags of a group in progress that are not yet written
        are lost without a count.
