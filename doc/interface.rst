@@ -603,8 +603,10 @@ domain is in reset its ports accept no transfer: ``ms_tready``, ``cfg_awready``,
 The lengths cover the synchronizers, the divider's stop and the handshake that empties the tag FIFO from both
 sides. Resets may overlap in any order.
 
-After either reset the tag FIFO takes tags again only when its reset handshake has finished, a few ``rd_clk``
-cycles after the later reset ends. A tag written before then is dropped, as at a full FIFO. The cycle
+After either reset the tag FIFO takes tags again only when its reset handshake has finished, at most 10
+``rd_clk`` cycles plus 9 ``core_clk`` cycles after the later reset's pin rises (34 ns at 1.0 GHz, 32.5 ns at
+1.2 GHz); two cycles of each clock in that figure allow for synchronizers that resolve a cycle late. A tag
+written before then is dropped, as at a full FIFO. The cycle
 in which the handshake finishes, and the cycle in which the first tag after it reaches ``tag_valid``, are not
 specified and can vary with the phase of the two clocks. No tag written before a reset is delivered after the
 FIFO has been emptied, also when one of the FIFO's synchronizers resolves a cycle later than the others.
