@@ -356,7 +356,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # depend on the period and run once.
 CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
 OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush store-keep xprop-check sync-lag group-drops \
-	loader-ready macro-gate
+	loader-ready macro-gate reset-writes
 
 .PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) store-keep-exit store-keep-exit-zero mask-compare
 
@@ -418,6 +418,12 @@ loader-ready:
 macro-gate:
 	MACRO_GATE_THREADS=$(CHECK_THREADS) tests/macro_gate/run_macro_gate.sh
 
+# The whole top with the macro models through records cut by a core reset at
+# every offset: every beat accepted before the reset's last cycle is stored, and
+# a fill whose writes the port had passed is stored whole
+reset-writes:
+	RESET_WRITES_JOBS=$(CHECK_THREADS) tests/reset_writes/run_reset_writes.sh
+
 # After a metal-only ECO, compare the masks of its GDS with the start's: only
 # V1 to M7 may differ
 MASK_BASE ?= $(BUILD)/6_final.gds
@@ -432,7 +438,7 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 clock_bus cells spares scan store xprop sync groups loader gate mask; do \
+	for check in clock clock_1200 clock_bus cells spares scan store xprop sync groups loader gate writes mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) STORE_KEEP_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds \
 			MASK_FINAL=$(BUILD)/6_final.gds \
@@ -465,7 +471,7 @@ early: $(BUILD)/4_place.odb
 	done
 
 # Test command of the repository
-ci: verify place place-check early xprop-check group-drops loader-ready macro-gate
+ci: verify place place-check early xprop-check group-drops loader-ready macro-gate reset-writes
 
 # Sign off the routed design at both grades: the sign-off command for each
 # level, the own checks on its parasitics, and the hand-off views of each

@@ -212,12 +212,17 @@ written.
 After each core reset the loader discards beats up to and including the next beat with ``ms_tlast``, because
 the reset may have cut a record. The DMA must therefore send a null record after every core reset and before
 its next real record. The null record is discarded if the reset fell between records and ends the discarding
-otherwise; in both cases no real record is lost.
+otherwise; in both cases no real record is lost. A core reset keeps a record whole when ``ms_tready`` was 1 on
+an edge after the record's last beat (for a fill, its payload beat) and before the reset took effect. The DMA
+sends every other record that it had begun again, after the null record: among them a record whose last beat
+was accepted in the last cycle before the reset took effect, and a fill after whose payload beat ``ms_tready``
+did not return to 1, because the reset stopped its writes.
 
 ``ms_tready`` is 0 while the core domain is in reset. Otherwise the loader accepts header beats and discarded
 beats at once, and payload beats only while the store is free of lane reads (the load window, see below). A
 dictionary fill holds ``ms_tready`` at 0 while it writes its ``count`` entries, one per core cycle of the
-window.
+window. The beat after the fill can be accepted from the ``count``-th edge after the edge of its payload beat,
+if the window stays open during the writes.
 
 Since release 2.0 the loader registers each accepted beat and parses it in the next cycle, and ``ms_tready``
 is decided without the header's range check (``start + count`` over 256). One case shows at the port: after a

@@ -95,15 +95,13 @@ module cec_lane #(
   logic [63:0]          scrambled;
 
   // Stage the store write bus
+  // The write enables have no reset of their own: they follow wr_valid, which the core reset
+  // clears, so a write that the loader issued before the reset still reaches its bank in the
+  // reset's first cycle, and the enables are 0 from the edge after. No lane reads then.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_dictionary_we <= 1'b0;
-      stage_recipe_we <= '0;
-    end else begin
-      stage_dictionary_we <= wr_valid && wr_target == TARGET_DICTIONARY;
-      for (int bank = 0; bank < 3; bank++) begin
-        stage_recipe_we[bank] <= wr_valid && wr_target == TARGET_RECIPE && wr_lanes[LANE] && wr_bank == 2'(bank);
-      end
+    stage_dictionary_we <= wr_valid && wr_target == TARGET_DICTIONARY;
+    for (int bank = 0; bank < 3; bank++) begin
+      stage_recipe_we[bank] <= wr_valid && wr_target == TARGET_RECIPE && wr_lanes[LANE] && wr_bank == 2'(bank);
     end
   end
 

@@ -2,7 +2,10 @@
 
 module cec_schedule (
   input  logic        clk,
+  // Not read: the write stage follows the loader's reset-cleared wr_valid (below)
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        rst,
+  /* verilator lint_on UNUSEDSIGNAL */
   // Closes the macro clock gates in scan test
   input  logic        test_mode,
   input  logic        wr_valid,
@@ -25,14 +28,13 @@ module cec_schedule (
   logic [7:0]  bank_addr;
 
   // Stage the loader's writes
+  // The stage has no reset of its own: it follows wr_valid, which the core reset clears, so a
+  // write that the loader issued before the reset still reaches the banks in the reset's first
+  // cycle, and the stage is 0 from the edge after. The sequencer does not read then.
   assign schedule_write = wr_valid && wr_target == TARGET_SCHEDULE;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= schedule_write;
-    end
+    stage_valid <= schedule_write;
   end
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -94,6 +94,11 @@ case $check in
         (( open_status != 0 )) || result FAIL "the copy with the gate enable stuck open passed"
         (exit "$stale_status")
         ;;
+    writes)
+        # A copy of rtl/ whose core reset clears the staged store writes again
+        RESET_WRITES_WORK=$work/reset_writes RESET_WRITES_JOBS=$threads \
+            tests/reset_writes/run_reset_writes.sh --damage staged_writes_reset > "$log" 2>&1
+        ;;
     mask)
         MASK_DAMAGE=1 $PYTHON_EXE scripts/mask_compare.py "${MASK_BASE:?}" "${MASK_FINAL:?}" "$work/mask_compare.rst" \
             > "$log" 2>&1
@@ -103,7 +108,7 @@ case $check in
         ;;
 esac
 status=$?
-verdicts='^(CLOCK|CELLS|SPARES|SCAN|STORE KEEP|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|MASK) (PASS|FAIL)'
+verdicts='^(CLOCK|CELLS|SPARES|SCAN|STORE KEEP|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|RESET WRITES|MASK) (PASS|FAIL)'
 verdict=$(grep -E "$verdicts" "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
@@ -214,6 +219,17 @@ case $check in
         counts=$(grep -c '^macro_gate: test=.*: FAIL BENCH FAIL ' "$log")
         (( runs > 0 && counts == runs )) || result FAIL "the late recipe register does not fail the bench's comparison"
         [[ $verdict == *" BENCH FAIL "* ]] || result FAIL "the verdict does not name the bench's failure"
+        ;;
+    writes)
+        # The word of the beat accepted on X-2 lost in case A, and the fill's last entry lost in case B's
+        # nominal case, whose null header was the beat of X-1
+        run_log=$work/reset_writes/run.period_ns=0.832.log
+        lost='dictionary entry 107 of lane 0 keeps its old word, expected'
+        grep -q "^reset_writes: FAIL case A offset 7 (nominal): $lost beat 8's word, accepted on X-2\$" "$run_log" \
+            || result FAIL "case A does not fail the word of the beat accepted on X-2 (see $run_log)"
+        grep -q "^reset_writes: FAIL case B offset 6 (nominal): $lost the fill word" "$run_log" \
+            || result FAIL "case B does not fail the fill's last entry (see $run_log)"
+        [[ $verdict == *" keeps its old word, "* ]] || result FAIL "the verdict does not name a word lost in the reset"
         ;;
     mask)
         for layer in 19/0 10/0; do
