@@ -28,12 +28,14 @@ module cec_clkdiv4 (
   // Age the reset
   // A running divider stops within seven cycles of a reset. From ten cycles on
   // its phase is also forced, which changes nothing then but gives a known
-  // phase from an unknown start state (four-state simulation).
+  // phase from an unknown start state (four-state simulation). All ten samples
+  // of the age must be in reset, so the ones of a reset that ended less than ten
+  // cycles ago do not count: a reset soon after a release is aged from its start.
   always_ff @(posedge clk) begin
     reset_age <= {reset_age[8:0], rst};
   end
 
-  assign reset_held = rst && reset_age[9];
+  assign reset_held = rst && (&reset_age);
 
   // Note a launch during reset
   always_ff @(posedge clk) begin
