@@ -85,6 +85,7 @@ module cec_sequencer #(
   logic        entry_read;
   logic        prefetch_read;
   logic        entry_late;
+  logic        first_late;
   logic        entry_from_read;
 
   // Decode
@@ -198,13 +199,15 @@ module cec_sequencer #(
 
   // Enter the prefetched entry at tg_sof
   // A tg_sof can come before the read of entry 0 at enable has returned. The entry is
-  // then taken from the read data when it arrives.
+  // then taken from the read data when it arrives; until then the entry register keeps
+  // entry 0 from the enable, not the prefetch of an earlier enable.
   assign entry_from_read = read_capture && (entry_late || take_first);
+  assign first_late = take_first && (read_pending || sch_read);
 
   always_ff @(posedge clk) begin
     if (rst || enable_rise) begin
       entry_late <= 1'b0;
-    end else if (take_first && (read_pending || sch_read)) begin
+    end else if (first_late) begin
       entry_late <= 1'b1;
     end else if (read_capture) begin
       entry_late <= 1'b0;
@@ -216,7 +219,7 @@ module cec_sequencer #(
       entry <= 8'd0;
     end else if (entry_from_read) begin
       entry <= sch_addr;
-    end else if (take_first) begin
+    end else if (take_first && !first_late) begin
       entry <= prefetch_entry;
     end
   end
