@@ -37,7 +37,8 @@ module cec_sram_256x64 (
 
   // Check that every access cycle of functional mode reaches the macro as a clock edge
   // Sampled at the falling edges: an access set up in one low phase must give a high
-  // macro clock in the next high phase.
-  access_has_edge: assert property (@(negedge clk) (ce && !test_mode) |=> macro_clk);
+  // macro clock in the next high phase. A high phase that ends with test_mode at 1 is
+  // scan_clk's, through the clock multiplexer, with the gate closed: no access.
+  access_has_edge: assert property (@(negedge clk) (ce && !test_mode) |=> (macro_clk || test_mode));
 
 endmodule
