@@ -356,7 +356,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # depend on the period and run once.
 CLOCK_REPORTS := $(foreach level,$(LEVELS),clock-report-$(level))
 OWN_CHECKS := $(CLOCK_REPORTS) cell-shares spare-check scan-flush store-keep xprop-check sync-lag group-drops \
-	loader-ready macro-gate reset-writes
+	loader-ready macro-gate reset-writes mask-clk-reset subframe-entry scan-entry
 
 .PHONY: own-checks own-checks-selftest clock-report $(OWN_CHECKS) store-keep-exit store-keep-exit-zero mask-compare
 
@@ -424,6 +424,20 @@ macro-gate:
 reset-writes:
 	RESET_WRITES_JOBS=$(CHECK_THREADS) tests/reset_writes/run_reset_writes.sh
 
+# Directed cases on the whole top with its SRAM wrappers, assertions on, at both core
+# periods (tests/top_directed/): a second core reset 1 to 40 core cycles after a release
+# leaves every mask_clk high phase two core cycles long; tg_sof while entry 0 is read after
+# the enable leaves SUBFRAME at entry 0; scan test entered with the functional clocks stopped
+# in a recipe read fires no SRAM wrapper assertion
+mask-clk-reset:
+	TOP_DIRECTED_JOBS=$(CHECK_THREADS) tests/top_directed/run_top_directed.sh mask_clk_reset
+
+subframe-entry:
+	TOP_DIRECTED_JOBS=$(CHECK_THREADS) tests/top_directed/run_top_directed.sh subframe_entry
+
+scan-entry:
+	TOP_DIRECTED_JOBS=$(CHECK_THREADS) tests/top_directed/run_top_directed.sh scan_entry
+
 # After a metal-only ECO, compare the masks of its GDS with the start's: only
 # V1 to M7 may differ
 MASK_BASE ?= $(BUILD)/6_final.gds
@@ -438,7 +452,8 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 clock_bus cells spares scan store xprop sync groups loader gate writes mask; do \
+	for check in clock clock_1200 clock_bus cells spares scan store xprop sync groups loader gate writes maskclk \
+			subframe scanentry mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) STORE_KEEP_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds \
 			MASK_FINAL=$(BUILD)/6_final.gds \
@@ -471,7 +486,8 @@ early: $(BUILD)/4_place.odb
 	done
 
 # Test command of the repository
-ci: verify place place-check early xprop-check group-drops loader-ready macro-gate reset-writes
+ci: verify place place-check early xprop-check group-drops loader-ready macro-gate reset-writes mask-clk-reset \
+	subframe-entry scan-entry
 
 # Sign off the routed design at both grades: the sign-off command for each
 # level, the own checks on its parasitics, and the hand-off views of each

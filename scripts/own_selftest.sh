@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -99,6 +99,47 @@ case $check in
         RESET_WRITES_WORK=$work/reset_writes RESET_WRITES_JOBS=$threads \
             tests/reset_writes/run_reset_writes.sh --damage staged_writes_reset > "$log" 2>&1
         ;;
+    maskclk)
+        # Patch a copy of the design with the reset age that keeps its ones after a release
+        rm -rf "$work/maskclk_rtl"
+        mkdir -p "$work/maskclk_rtl"
+        cp -r rtl "$work/maskclk_rtl/"
+        patch -d "$work/maskclk_rtl" -p1 < tests/top_directed/reset_age_kept.patch > "$log" 2>&1 \
+            || result FAIL "the damage patch does not apply"
+        TOP_DIRECTED_RTL=$work/maskclk_rtl/rtl TOP_DIRECTED_WORK=$work/mask_clk_reset TOP_DIRECTED_JOBS=$threads \
+            tests/top_directed/run_top_directed.sh mask_clk_reset >> "$log" 2>&1
+        ;;
+    subframe)
+        # Patch a copy of the design with the entry register that takes the prefetch at a late tg_sof
+        rm -rf "$work/subframe_rtl"
+        mkdir -p "$work/subframe_rtl"
+        cp -r rtl "$work/subframe_rtl/"
+        patch -d "$work/subframe_rtl" -p1 < tests/top_directed/entry_from_prefetch.patch > "$log" 2>&1 \
+            || result FAIL "the damage patch does not apply"
+        TOP_DIRECTED_RTL=$work/subframe_rtl/rtl TOP_DIRECTED_WORK=$work/subframe_entry TOP_DIRECTED_JOBS=$threads \
+            tests/top_directed/run_top_directed.sh subframe_entry >> "$log" 2>&1
+        ;;
+    scanentry)
+        # Two damaged copies: the wrappers' assertion as it was before its mend (it fires at scan
+        # entry), and gates of both wrappers that give reads no macro clock edge (the mended
+        # assertion must still fire, in functional mode)
+        rm -rf "$work/scanentry_rtl" "$work/scanentry_read_rtl"
+        mkdir -p "$work/scanentry_rtl" "$work/scanentry_read_rtl"
+        cp -r rtl "$work/scanentry_read_rtl/"
+        patch -d "$work/scanentry_read_rtl" -p1 < tests/top_directed/read_edge_dropped.patch \
+            > "$work/scanentry_read.log" 2>&1 || result FAIL "the read edge damage patch does not apply"
+        TOP_DIRECTED_RTL=$work/scanentry_read_rtl/rtl TOP_DIRECTED_WORK=$work/scan_entry_read TOP_DIRECTED_JOBS=$threads \
+            tests/top_directed/run_top_directed.sh scan_entry >> "$work/scanentry_read.log" 2>&1
+        read_status=$?
+        cp -r rtl "$work/scanentry_rtl/"
+        patch -d "$work/scanentry_rtl" -p1 < tests/top_directed/edge_after_test_mode.patch > "$log" 2>&1 \
+            || result FAIL "the damage patch does not apply"
+        TOP_DIRECTED_RTL=$work/scanentry_rtl/rtl TOP_DIRECTED_WORK=$work/scan_entry TOP_DIRECTED_JOBS=$threads \
+            tests/top_directed/run_top_directed.sh scan_entry >> "$log" 2>&1
+        scan_status=$?
+        (( read_status != 0 )) || result FAIL "the copy whose reads have no macro clock edge passed"
+        (exit "$scan_status")
+        ;;
     mask)
         MASK_DAMAGE=1 $PYTHON_EXE scripts/mask_compare.py "${MASK_BASE:?}" "${MASK_FINAL:?}" "$work/mask_compare.rst" \
             > "$log" 2>&1
@@ -108,7 +149,8 @@ case $check in
         ;;
 esac
 status=$?
-verdicts='^(CLOCK|CELLS|SPARES|SCAN|STORE KEEP|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|RESET WRITES|MASK) (PASS|FAIL)'
+verdicts='^(CLOCK|CELLS|SPARES|SCAN|STORE KEEP|XPROP|SYNC LAG|GROUP DROPS|LOADER READY|MACRO GATE|RESET WRITES|'
+verdicts+='MASK CLK RESET|SUBFRAME ENTRY|SCAN ENTRY|MASK) (PASS|FAIL)'
 verdict=$(grep -E "$verdicts" "$log" | tail -1)
 echo "selftest: exit status $status, $verdict"
 (( status != 0 )) || result FAIL "the damaged copy passed"
@@ -230,6 +272,32 @@ case $check in
         grep -q "^reset_writes: FAIL case B offset 6 (nominal): $lost the fill word" "$run_log" \
             || result FAIL "case B does not fail the fill's last entry (see $run_log)"
         [[ $verdict == *" keeps its old word, "* ]] || result FAIL "the verdict does not name a word lost in the reset"
+        ;;
+    maskclk)
+        # A high phase of one core cycle, at a gap within the ten cycles that the old age kept
+        grep -q '^MASK CLK RESET FAIL .*at gaps [0-9 ]*; first at gap [1-9]: mask_clk high for 1.000 core cycles' "$log" \
+            || result FAIL "the sweep does not fail on a mask_clk high phase of one core cycle"
+        ;;
+    subframe)
+        # The entry prefetched before the enable, also when entry 0 was rewritten to name another
+        grep -q '^SUBFRAME ENTRY FAIL .*SUBFRAME 8700 on E+' "$log" \
+            || result FAIL "SUBFRAME does not read entry 135 after the enable"
+        grep -q '^- subframe_entry: entry 0 rewritten to name 77, .*: .* 8700 on E+' "$log" \
+            || result FAIL "SUBFRAME does not read entry 135 after entry 0 was rewritten"
+        ;;
+    scanentry)
+        # Before its mend the assertion fires in lane 3's three recipe banks and nowhere else; the
+        # mended one fires on reads without a macro clock edge, in both wrappers
+        fired=$(grep -c '^- assertion .* failed at ' "$log")
+        banks=$(grep -c '^- assertion .*\.lane\[3\]\.u_lane\.u_rcp[0-2]\.access_has_edge failed at ' "$log")
+        (( fired > 0 && banks == fired )) \
+            || result FAIL "the old assertion does not fire in lane 3's recipe banks alone (see $log)"
+        for bank in 'u_rcp[0-2]' u_dict 'u_sch[01]'; do
+            grep -q "^- assertion .*\\.$bank\\.access_has_edge failed at " "$work/scanentry_read.log" \
+                || result FAIL "the mended assertion does not fire in $bank on reads without an edge"
+        done
+        grep -q '^SCAN ENTRY FAIL .*access_has_edge' "$work/scanentry_read.log" \
+            || result FAIL "no SCAN ENTRY FAIL for the reads without an edge (see $work/scanentry_read.log)"
         ;;
     mask)
         for layer in 19/0 10/0; do

@@ -255,12 +255,13 @@ Yosys, Verilator, Icarus Verilog, KLayout, and the ORFS ASAP7 platform files und
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under `signoff` at both grades, the flow through placement, the floorplan check, `signoff --early` on the placed database at both grades, the four-state reset check, the `TAG_DROPS` unit bench, the loader's unit bench and the macro clock gate bench (`make macro-gate`) |
+| `make ci` | the test command: bench, coverage and mutants under `signoff` at both grades, the flow through placement, the floorplan check, `signoff --early` on the placed database at both grades, the four-state reset check, the `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench (`make macro-gate`) and the directed cases on the whole top (`make mask-clk-reset`, `make subframe-entry`, `make scan-entry`) |
 | `make place`, `make gds`, `make final` | the full flow in `build/cec/` (synthesis to GDS) at the 1,200 MHz grade's core period (832 ps); CI runs it through placement |
 | `make handoff` | the views for the chip top in `build/cec/handoff/cec/` (1,000 MHz grade) and `build/cec/handoff/cec_1200/` (1,200 MHz grade), each read back, and the nominal late and early timing models of each grade compared with nominal flat timing, alone and as a pair, within 1 ps per arc |
 | `make signoff` | the flow where out of date, the whole sign-off run for `cec` and for `cec_1200` on the same database, the own checks on its parasitics, the hand-off views of both grades and their self-test |
-| `make own-checks` | clock report at each grade (`build/reports/LEVEL/clock_report.rst`), hold-buffer and SLVT shares, spare cells, scan flush, the mask store through scan test (`make store-keep`), four-state check, tag FIFO resets with late synchronizers, `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench |
+| `make own-checks` | clock report at each grade (`build/reports/LEVEL/clock_report.rst`), hold-buffer and SLVT shares, spare cells, scan flush, the mask store through scan test (`make store-keep`), four-state check, tag FIFO resets with late synchronizers, `TAG_DROPS` unit bench, the loader's unit bench, the macro clock gate bench, the directed cases on the whole top |
 | `make macro-gate` | the locked bench's ten runs at 0.832 and 1.0 ns with a checker bound into both SRAM wrappers: each macro's clock edges equal its access cycles (and are not zero), and a random word overwrites each held macro output after a cycle without access, so that the bench's comparison fails a design that uses a stale bank output (`tests/macro_gate/`) |
+| `make mask-clk-reset`, `make subframe-entry`, `make scan-entry` | directed cases on the whole top with its SRAM wrappers, assertions on, at 0.832 and 1.0 ns (`tests/top_directed/`): a second core reset 1 to 40 core cycles after a release (every `mask_clk` high phase two core cycles, every low phase two or more); `tg_sof` while entry 0 is read after the enable (`SUBFRAME` reads 0x0000, not an entry prefetched before); scan test entered with the functional clocks stopped in a recipe read (no wrapper assertion, no macro clock edge) |
 | `make store-keep-exit`, `make store-keep-exit-zero` | the store-keep test with an exit from scan test through the resets, the second after zeros shifted into every chain; both fail (README, Open) and are not own checks |
 | `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail |
 | `make spare-eco ECO_PATCH=eco/NAME.eco` | the metal-only ECO stage for a later change: the patch on this release's routed database, in `build/metal_eco/` (`make mask-compare` then compares its masks with the start's) |
