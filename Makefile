@@ -201,7 +201,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/keys/route.key
 # Repair the last hold misses on the routed database, with extracted wires,
 # in both modes at both corners, and route the changed nets
 $(BUILD)/keys/eco.key: $(BUILD)/5_2_route.odb $(FLOW_SDC) $(SHIFT_SDC) $(BACKEND_SCRIPTS) flow/eco.tcl \
-		flow/eco_bus.tcl flow/route_retry.tcl FORCE
+		flow/eco_bus.tcl flow/eco_trim.tcl flow/route_retry.tcl FORCE
 	$(call update_key,openroad -version)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/keys/eco.key

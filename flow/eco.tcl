@@ -251,7 +251,7 @@ proc read_list {file_name} {
 # from a mean over both corners. Setup is kept only at the loaded corner; the
 # fast-corner buffers go on paths with hundreds of ps of setup to spare, and
 # the reports after routing time every mode and corner again.
-# ECO_PASS = extract, bus, align, slew, slvt, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF;
+# ECO_PASS = extract, bus, align, trim, slew, slvt, repair or report; ECO_MODE, ECO_CORNER, ECO_IN, ECO_OUT, ECO_SPEF;
 # ECO_PASS = route and place (placement and routing of a round's changes) are sessions without timing
 # Route in a session of its own, from the placed database
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "route"} {
@@ -530,7 +530,7 @@ if {[info exists ::env(ECO_PASS)]} {
     foreach inst [$block getInsts] {
         dict set old_insts [$inst getName] [$inst getMaster]
     }
-    if {$pass in {bus align}} {
+    if {$pass in {bus align trim}} {
         source $::env(FLOW_DIR)/eco_bus.tcl
     } elseif {$pass eq "slew"} {
         split_slow_nets $slew_margin $tag
@@ -742,6 +742,17 @@ while {[llength [set under [hold_under $after $hold_floor]]]} {
     puts "eco: round $round placement and routing took [expr {[clock seconds] - $route_start}] s"
     incr new_count [llength [read_list $eco_dir/new_cells.txt]]
     set after [report_all 5_3_eco.odb]
+}
+
+# Trim the mask bus side delays on the routed wires and time the result again
+# The trim changes threshold flavours only, on paths that end at mask_valid,
+# so hold is judged again on the same floor but not repaired.
+run_pass trim func SS 5_3_eco.odb eco/5_3_trim.odb
+file rename -force $eco_dir/5_3_trim.odb $build_dir/5_3_eco.odb
+file delete -force $eco_dir/5_3_eco.spef
+set after [report_all 5_3_eco.odb]
+if {[llength [set under [hold_under $after $hold_floor]]]} {
+    error "eco: hold under $hold_floor ps after the side delay trim: [join $under {, }]"
 }
 puts "eco: wrote $build_dir/5_3_eco.odb after $round rounds, hold $hold_floor ps or more in every mode and corner"
 set markers 0

@@ -193,15 +193,51 @@ if {$pass eq "bus"} {
 # path reached the port 48.5 ps before the bond-launched one in the early
 # analysis, and the launch spread at the register outputs came to 61.8 ps
 # (limit 60). Delay buffers on the side input, timed afresh after each one,
-# bring it to at least 10 ps after the stage path, which covers the step from
-# placement estimates to routed wires on the new nets.
-proc early_arrival_through {pin port} {
-    set path [lindex [find_timing_paths -through $pin -to [get_ports $port] -path_delay min] 0]
+# centre it on the stage path: the mean of its early and late offsets from
+# the stage path's arrivals goes as near zero as a buffer allows. The side
+# path starts on the core tree and carries the chain, so its early and late
+# arrivals lie further apart than the stage path's; on release 2.1's run a
+# chain that kept the early arrival 10 ps after the stage path left the late
+# one 57 ps after it at SS. The trim pass on the routed result sets the
+# chain's flavours.
+proc arrival_through {pin port delay} {
+    set path [lindex [find_timing_paths -through $pin -to [get_ports $port] -path_delay $delay] 0]
     if {$path eq ""} {
         return ""
     }
     return [get_property [lindex [get_property $path points] end] arrival]
 }
+
+# Mean offset of a side input's arrivals at the port from the stage input's, in ps
+proc side_offset {side_name stage_name port} {
+    set offsets {}
+    foreach delay {min max} {
+        set side [arrival_through [get_pins $side_name] $port $delay]
+        set stage [arrival_through [get_pins $stage_name] $port $delay]
+        if {$side eq "" || $stage eq ""} {
+            return ""
+        }
+        lappend offsets [expr {$side - $stage}]
+    }
+    return [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
+}
+
+# Take the last delay buffer off a side input
+proc remove_side_delay {side_pin} {
+    set delayed [$side_pin getNet]
+    set buffer [net_driver $delayed]
+    set net [[$buffer findITerm A] getNet]
+    odb::dbITerm_disconnect $side_pin
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+    odb::dbITerm_connect $side_pin $net
+}
+
+if {$pass eq "trim"} {
+    source $::env(FLOW_DIR)/eco_trim.tcl
+    return
+}
+
 set side_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set side_delays 0
 foreach port $bus_ports {
@@ -225,14 +261,11 @@ foreach port $bus_ports {
             continue
         }
         set stage_name [$gate getName]/[[$stage_pin getMTerm] getName]
-        set stage_arrival [early_arrival_through [get_pins $stage_name] $port]
         foreach side_pin $side_pins {
             set side_name [$gate getName]/[[$side_pin getMTerm] getName]
-            for {set added 0} {$added < 8} {incr added} {
-                set side_arrival [early_arrival_through [get_pins $side_name] $port]
-                if {$side_arrival eq "" || $stage_arrival eq "" || $side_arrival >= $stage_arrival + 10.0} {
-                    break
-                }
+            set offset [side_offset $side_name $stage_name $port]
+            set added 0
+            while {$offset ne "" && $offset < 0.0 && $added < 8} {
                 set name [string map {[ _ ] {}} $port]_side_delay_$side_delays
                 set buffer [odb::dbInst_create $block $side_buffer_master $name]
                 $buffer setLocation {*}[$gate getLocation]
@@ -244,10 +277,21 @@ foreach port $bus_ports {
                 odb::dbITerm_connect [$buffer findITerm Y] $delayed
                 odb::dbITerm_connect $side_pin $delayed
                 incr side_delays
+                incr added
+                set before $offset
+                set offset [side_offset $side_name $stage_name $port]
+                # Take back a buffer that overshoots by more than the lag it removed
+                if {$offset ne "" && $offset > -$before} {
+                    remove_side_delay $side_pin
+                    incr side_delays -1
+                    incr added -1
+                    set offset $before
+                    break
+                }
             }
-            if {$side_arrival ne "" && $stage_arrival ne ""} {
-                puts [format "%s %s: side input %s %.1f ps, stage input %.1f ps at the port, early, %d delay buffers" \
-                    $bus_tag $port $side_name $side_arrival $stage_arrival $added]
+            if {$offset ne ""} {
+                puts [format "%s %s: side input %s %+.1f ps from the stage input %s at the port (mean of early and late), %d delay buffers" \
+                    $bus_tag $port $side_name $offset $stage_name $added]
             }
         }
     }
