@@ -278,14 +278,14 @@ foreach port $bus_ports {
                 odb::dbITerm_connect $side_pin $delayed
                 incr side_delays
                 incr added
-                set before $offset
+                set previous_offset $offset
                 set offset [side_offset $side_name $stage_name $port]
                 # Take back a buffer that overshoots by more than the lag it removed
-                if {$offset ne "" && $offset > -$before} {
+                if {$offset ne "" && $offset > -$previous_offset} {
                     remove_side_delay $side_pin
                     incr side_delays -1
                     incr added -1
-                    set offset $before
+                    set offset $previous_offset
                     break
                 }
             }
