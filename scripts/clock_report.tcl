@@ -25,6 +25,15 @@ set skew_limit 80
 set offset_limit 150
 set launch_skew_limit 60
 
+# Trees with a schedule of their own, by mode, and the plan's window for each
+# offset in ps, by corner (doc/plan.rst, Clock trees)
+set tree_rows {func {cfg} shift {cfg bond rd}}
+set tree_windows {
+    func,cfg {SS {-20 20} FF {-20 20}}
+    shift,bond {SS {10 40} FF {-20 20}}
+    shift,rd {SS {10 40} FF {-20 20}}
+}
+
 # Write one number in ps
 proc ps {value} {
     if {$value eq ""} {
@@ -37,8 +46,11 @@ proc ps {value} {
 proc measure_scene {mode corner} {
     global odb_file spef_dir data_dir damage platform_dir vt_flavours macro_libs level
 
+    # Read the Liberty files that sign-off times with
+    # Without the clock gates' arc condition, the registers behind a gate keep
+    # their clock in shift mode with scan_en held at 1.
     define_corners $corner
-    foreach lib [concat [kit_cell_libs $corner $vt_flavours] $macro_libs] {
+    foreach lib [kit_timing_libs $corner $data_dir/liberty] {
         read_liberty $lib
     }
     if {![file exists $odb_file]} {
@@ -72,8 +84,15 @@ proc measure_scene {mode corner} {
     report_worst_slack -min -digits 1
 
     # Damage a copy in memory: four delay cells before the latest register,
-    # or before the register of mask_data[0]
-    if {$damage eq "mask"} {
+    # or before the register of mask_data[0]; or eight before the latest
+    # macro's clock gate
+    if {$damage eq "gate"} {
+        damage_macro_gate
+        if {$spef_dir eq ""} {
+            estimate_parasitics -placement
+        }
+        report_worst_slack -max -digits 1
+    } elseif {$damage eq "mask"} {
         damage_mask_register
         if {$spef_dir eq ""} {
             estimate_parasitics -placement
@@ -103,6 +122,7 @@ proc measure_scene {mode corner} {
         report_worst_slack -max -digits 1
     }
     dict set data macros [measure_macro_paths]
+    dict set data served [measure_offset_paths $mode]
     if {$mode eq "func"} {
         dict set data mask [measure_mask_bus]
     }
@@ -130,14 +150,14 @@ proc structural_generators {} {
     return $found
 }
 
-# Insert four delay cells ahead of a register's clock pin
-proc delay_clock_pin {target} {
+# Insert delay cells ahead of a register's or clock gate's clock pin
+proc delay_clock_pin {target {count 4}} {
     set block [ord::get_db_block]
     set clock_pin [$target findITerm CLK]
     set net [$clock_pin getNet]
     set location [$target getLocation]
     set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-    for {set index 0} {$index < 4} {incr index} {
+    for {set index 0} {$index < $count} {incr index} {
         set cell [odb::dbInst_create $block $master damage_delay_$index]
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
@@ -148,6 +168,46 @@ proc delay_clock_pin {target} {
     }
     $clock_pin disconnect
     odb::dbITerm_connect $clock_pin $net
+}
+
+# Delay the clock gate of the macro clock pin with the latest arrival
+# The macro pin becomes the core tree's latest sink while every register
+# keeps its latency, so only the insertion over every sink can catch it.
+proc damage_macro_gate {} {
+    global macro_masters
+    set latest ""
+    set latest_time ""
+    foreach inst [all_registers -cells] {
+        if {[get_property $inst ref_name] ni $macro_masters} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {![sta::is_clock $pin]} {
+                continue
+            }
+            dict for {clock pair} [sink_latency $pin] {
+                if {$latest_time eq "" || [lindex $pair 1] > $latest_time} {
+                    set latest $pin
+                    set latest_time [lindex $pair 1]
+                }
+            }
+        }
+    }
+    if {$latest eq ""} {
+        error "damage: no macro clock pin with a clock"
+    }
+    set gate ""
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $latest] -filter "direction==output"] {
+        if {[string match ICG* [get_property [$driver instance] ref_name]]} {
+            set gate [$driver instance]
+        }
+    }
+    if {$gate eq ""} {
+        error "damage: [get_full_name $latest] has no clock gate"
+    }
+    delay_clock_pin [sta::sta_to_db_inst $gate] 8
+    puts "clock_report: damaged the clock gate [get_full_name $gate] of [get_full_name $latest] behind eight\
+        HB4xp67 cells"
 }
 
 # Delay the clock of the bus register that launches mask_data[0]
@@ -186,10 +246,11 @@ proc damage_clock_pin {} {
     puts "clock_report: damaged [get_full_name $latest] behind four HB4xp67 cells"
 }
 
-# Collect every clock sink behind each clock multiplexer
+# Collect every clock sink behind each clock multiplexer, and the clock gates' clock pins
 # Buffers, inverters and clock gates pass the clock on; registers and macros end it.
 proc find_tree_sinks {root registers} {
     set sinks {}
+    set gates {}
     set seen [dict create $root 1]
     set queue [get_pins -of_objects $root -filter "direction==output"]
     while {[llength $queue]} {
@@ -203,13 +264,18 @@ proc find_tree_sinks {root registers} {
             set inst [$pin instance]
             if {[dict exists $registers $inst]} {
                 lappend sinks $pin
-            } elseif {![dict exists $seen $inst]} {
+                continue
+            }
+            if {[string match ICG* [get_property $inst ref_name]] && [sta::is_clock $pin]} {
+                lappend gates $pin
+            }
+            if {![dict exists $seen $inst]} {
                 dict set seen $inst 1
                 lappend queue {*}[get_pins -of_objects $inst -filter "direction==output"]
             }
         }
     }
-    return $sinks
+    return [list $sinks $gates]
 }
 
 # Latency of a clock sink's active edge, by clock: {clock {early late}} in ps
@@ -331,14 +397,25 @@ proc measure_trees {} {
     }
     set trees {}
     set covered {}
+    set ::tree_cells {}
+    set ::generator_cells {}
     foreach root $roots {
         set root_name [get_full_name $root]
         regexp {(?:^|\.)u_([a-z]+)_clkmux\.u_mux$} $root_name -> tree
-        set sinks [find_tree_sinks $root $registers]
+        lassign [find_tree_sinks $root $registers] sinks gate_pins
         set groups {}
+
+        # Time the clock gates' clock pins for insertion only
+        foreach pin $gate_pins {
+            set by_clock [sink_latency $pin]
+            dict for {clock pair} $by_clock {
+                dict set groups $clock gates [get_full_name $pin] [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+            }
+        }
         foreach pin $sinks {
             dict set covered $pin 1
             set inst [$pin instance]
+            dict lappend ::tree_cells $tree $inst
             set name [get_full_name $pin]
             set by_clock [sink_latency $pin]
             if {![dict size $by_clock] && [get_property $inst ref_name] in $macro_masters} {
@@ -359,6 +436,7 @@ proc measure_trees {} {
                 dict set groups $clock macros $name $nominal
             } elseif {[dict exists $generators $inst]} {
                 dict set groups $clock generators $name [list $nominal [dict get $generators $inst]]
+                dict set ::generator_cells $name $inst
             } else {
                 dict set groups $clock registers $name $nominal
             }
@@ -385,10 +463,26 @@ proc measure_trees {} {
                     dict set generated $name [list $value [expr {$mean eq "" ? "" : $value - $mean}] $generated_clock]
                 }
             }
-            dict set trees $tree $clock [dict create summary $summary macros $macros generators $generated]
-            puts [format "clock_report: tree %-5s %-9s %5d registers  latency %s..%s ps  skew %s ps  %d macros" \
+
+            # Find the latest sink of every kind: register, generator, macro or clock gate
+            set insertion [list [lindex $summary 3] [lindex $summary 6] register]
+            foreach {kind entries} [list generator $generated macro $macros gate \
+                    [expr {[dict exists $group gates] ? [dict get $group gates] : {}}]] {
+                dict for {name entry} $entries {
+                    set value [lindex $entry 0]
+                    if {[lindex $insertion 0] eq "" || $value > [lindex $insertion 0]} {
+                        set insertion [list $value $name $kind]
+                    }
+                }
+            }
+            set gate_count [expr {[dict exists $group gates] ? [dict size [dict get $group gates]] : 0}]
+            dict set trees $tree $clock [dict create summary $summary macros $macros generators $generated \
+                insertion $insertion gates $gate_count]
+            puts [format "clock_report: tree %-5s %-9s %5d registers  latency %s..%s ps  skew %s ps  %d macros\
+                %d gates  insertion %s ps at %s" \
                 $tree $clock [lindex $summary 0] [ps [lindex $summary 1]] [ps [lindex $summary 3]] \
-                [ps [lindex $summary 4]] [dict size $macros]]
+                [ps [lindex $summary 4]] [dict size $macros] $gate_count [ps [lindex $insertion 0]] \
+                [lindex $insertion 1]]
         }
     }
 
@@ -482,6 +576,96 @@ proc measure_macro_paths {} {
         dict set result $name $entry
     }
     puts "clock_report: paths into and out of [dict size $result] macros"
+    return $result
+}
+
+# Keep the worse of two results of worst_path
+proc worse_path {first second} {
+    if {[lindex $first 0] eq ""} {
+        return $second
+    }
+    if {[lindex $second 0] ne "" && [lindex $second 0] < [lindex $first 0]} {
+        return $second
+    }
+    return $first
+}
+
+# Worst setup and hold slack of the paths that each scheduled offset serves
+# A generator register serves its own paths; in func mode the divider also
+# serves every path between bond_clk and another clock, and the forwarded
+# clock's register every path timed against mask_clk. A tree serves the
+# paths between its sinks and the core tree's; in shift mode, the paths
+# between its sinks and every other tree's, and those with the scan ports.
+proc measure_offset_paths {mode} {
+    global tree_rows
+    set result {}
+    set checks {setup_in max to setup_out max from hold_in min to hold_out min from}
+
+    # Measure the generator registers
+    dict for {name inst} $::generator_cells {
+        set clock ""
+        if {$mode eq "func"} {
+            foreach candidate {bond_clk mask_clk} {
+                set source [get_property [get_clocks $candidate] sources]
+                foreach start [get_fanin -to $source -startpoints_only -flat] {
+                    if {[get_full_name [$start instance]] eq [get_full_name $inst]} {
+                        set clock $candidate
+                    }
+                }
+            }
+        }
+        set entry {}
+        foreach {key delay direction} $checks {
+            set found [worst_path -$direction $inst -path_delay $delay]
+            if {$clock eq "bond_clk"} {
+                set others [lsearch -all -inline -not -exact [lmap item [all_clocks] {get_name $item}] bond_clk]
+                if {$direction eq "to"} {
+                    set crossing [worst_path -from [get_clocks $others] -to [get_clocks bond_clk] -path_delay $delay]
+                } else {
+                    set crossing [worst_path -from [get_clocks bond_clk] -to [get_clocks $others] -path_delay $delay]
+                }
+                set found [worse_path $found $crossing]
+            } elseif {$clock eq "mask_clk" && $direction eq "to"} {
+                set found [worse_path $found [worst_path -to [get_clocks mask_clk] -path_delay $delay]]
+            }
+            dict set entry $key $found
+        }
+        dict set entry clock $clock
+        dict set result $name $entry
+    }
+
+    # Measure the trees with a schedule in this mode
+    set scan_in [get_ports {scan_in[*]}]
+    set scan_out [get_ports {scan_out[*]}]
+    foreach tree [dict get $tree_rows $mode] {
+        if {![dict exists $::tree_cells $tree] || ![dict exists $::tree_cells core]} {
+            error "no $tree tree or no core tree to time its paths against"
+        }
+        set own [dict get $::tree_cells $tree]
+        if {$mode eq "func"} {
+            set from_others [dict get $::tree_cells core]
+            set to_others $from_others
+        } else {
+            set others {}
+            dict for {other cells} $::tree_cells {
+                if {$other ne $tree} {
+                    lappend others {*}$cells
+                }
+            }
+            set from_others [concat $others $scan_in]
+            set to_others [concat $others $scan_out]
+        }
+        set entry {}
+        foreach {key delay direction} $checks {
+            if {$direction eq "to"} {
+                dict set entry $key [worst_path -from $from_others -to $own -path_delay $delay]
+            } else {
+                dict set entry $key [worst_path -from $own -to $to_others -path_delay $delay]
+            }
+        }
+        dict set result "$tree tree" $entry
+    }
+    puts "clock_report: paths served by [dict size $result] generator registers and trees"
     return $result
 }
 
@@ -633,6 +817,7 @@ proc format_table {header rows} {
 # Merge the scenes, write the report and judge the limits
 proc merge_scenes {} {
     global modes corners data_dir report_file insertion_limits skew_limit offset_limit launch_skew_limit level
+    global tree_rows tree_windows
     set failures {}
     set scenes {}
     foreach mode $modes {
@@ -688,10 +873,12 @@ proc merge_scenes {} {
                         continue
                     }
                     lassign [dict get $group summary] count low mean high skew earliest latest
+                    lassign [dict get $group insertion] insertion latest_sink latest_kind
                     set verdicts {}
                     if {[dict exists $insertion_limits $clock]} {
                         set limit [dict get $insertion_limits $clock]
-                        lappend verdicts [judge $high $limit "$mode $corner $clock insertion"]
+                        lappend verdicts [judge $insertion $limit "$mode $corner $clock insertion at\
+                            $latest_kind $latest_sink"]
                         set insertion_text "<= $limit"
                     } else {
                         set insertion_text "-"
@@ -699,20 +886,23 @@ proc merge_scenes {} {
                     lappend verdicts [judge $skew $skew_limit "$mode $corner $clock ($tree tree) skew"]
                     set result [expr {"FAIL" in $verdicts ? "FAIL" : "ok"}]
                     lappend rows [list $mode $corner $clock $tree $count [ps $low] [ps $mean] [ps $high] \
-                        $insertion_text [ps $skew] $result $earliest $latest]
+                        [ps $skew] [dict get $group gates] [ps $insertion] $insertion_text \
+                        "$latest_sink ($latest_kind)" $result $earliest $latest]
                 }
             }
         }
     }
-    set tree_table [format_table {Mode Corner Clock Tree Registers Min Mean Max "Max limit" Skew Result \
-        "Earliest pin" "Latest pin"} $rows]
+    set tree_table [format_table {Mode Corner Clock Tree Registers Min Mean Max Skew Gates Insertion \
+        "Insertion limit" "Latest sink" Result "Earliest pin" "Latest pin"} $rows]
 
-    # Scheduled offsets: macros and clock generators against their tree's register mean
+    # Scheduled offsets: macros, clock generators and trees against the core tree's register mean
     set rows {}
+    set path_rows {}
     foreach mode $modes {
         set offsets {}
         foreach corner $corners {
-            dict for {tree groups} [dict get $scenes $mode $corner trees] {
+            set trees [dict get $scenes $mode $corner trees]
+            dict for {tree groups} $trees {
                 if {$tree eq ""} {
                     continue
                 }
@@ -736,6 +926,31 @@ proc merge_scenes {} {
                     }
                 }
             }
+
+            # Add each scheduled tree: its register mean against the core tree's
+            foreach tree [dict get $tree_rows $mode] {
+                set mean ""
+                set core_mean ""
+                foreach {which variable} [list $tree mean core core_mean] {
+                    if {[dict exists $trees $which]} {
+                        dict for {clock group} [dict get $trees $which] {
+                            if {$clock ni {none shut}} {
+                                set $variable [lindex [dict get $group summary] 2]
+                                set tree_clock($which) $clock
+                            }
+                        }
+                    }
+                }
+                if {$mean ne "" && $core_mean ne ""} {
+                    dict set offsets "$tree tree" $corner [list tree $tree_clock($tree) $mean \
+                        [expr {$mean - $core_mean}]]
+                }
+            }
+        }
+        foreach tree [dict get $tree_rows $mode] {
+            if {![dict exists $offsets "$tree tree"]} {
+                dict set offsets "$tree tree" {}
+            }
         }
         set macro_sums {}
         set macro_worst {}
@@ -758,16 +973,51 @@ proc merge_scenes {} {
                     continue
                 }
                 set magnitude [expr {$offset eq "" ? "" : abs($offset)}]
-                judge $magnitude $offset_limit "$mode $corner $name offset"
+                set side [expr {$offset eq "" ? "" : ($offset < 0 ? " early" : " late")}]
+                judge $magnitude $offset_limit "$mode $corner $name offset$side"
+
+                # Judge a tree against the plan's window as well
+                set tree [regsub { tree$} $name ""]
+                if {$kind eq "tree" && [dict exists $tree_windows $mode,$tree $corner]} {
+                    lassign [dict get $tree_windows $mode,$tree $corner] low high
+                    if {$offset < $low || $offset > $high} {
+                        lappend failures [format "%s %s %s offset %.1f ps outside the plan's %s to %s ps" \
+                            $mode $corner $name $offset $low $high]
+                    }
+                }
             }
             set served {}
             set macro_name [regsub {/[^/]+$} $name ""]
             set gate_cells {- -}
             foreach corner $corners {
                 set paths [dict get $scenes $mode $corner macros]
+                set others [dict get $scenes $mode $corner served]
+                if {[dict exists $others $name]} {
+
+                    # List the worst path of each check of a generator or tree
+                    set entry [dict get $others $name]
+                    set found 0
+                    foreach key {setup_in setup_out hold_in hold_out} {
+                        lassign [dict get $entry $key] slack far
+                        lappend row [ps $slack]
+                        if {$slack ne ""} {
+                            incr found
+                        }
+                        lappend path_rows [list $mode $name $corner [string map {_ " "} $key] [ps $slack] \
+                            {*}[expr {$slack eq "" ? {"no path" -} : $far}]]
+                    }
+                    lappend row - -
+                    if {!$found} {
+                        lappend failures "$mode $corner: $name serves no timed path"
+                    }
+                    continue
+                }
                 if {![dict exists $paths $macro_name]} {
                     foreach key {setup_in setup_out hold_in hold_out enable_setup enable_hold} {
                         lappend row -
+                    }
+                    if {$kind ne "gate shut"} {
+                        lappend failures "$mode $corner: $name has no path measure"
                     }
                     continue
                 }
@@ -793,8 +1043,15 @@ proc merge_scenes {} {
             }
             if {$kind eq "gate shut"} {
                 set served "no clock: its gate held shut by test_mode"
+            } elseif {$kind eq "tree"} {
+                set served [expr {$mode eq "func" ? "paths between the tree and the core tree" \
+                    : "scan paths between the tree and the other trees, and with the scan ports"}]
+            } elseif {$kind eq "bond_clk source"} {
+                set served "its own paths and every path between bond_clk and another clock"
+            } elseif {$kind eq "mask_clk source"} {
+                set served "its own paths and the mask bus outputs timed against mask_clk"
             } elseif {$served eq ""} {
-                set served "$kind of $clock"
+                set served "$kind of $clock: its own paths"
             }
             set row [linsert $row 2 {*}$gate_cells]
             lappend row $served
@@ -828,7 +1085,7 @@ proc merge_scenes {} {
             lappend rows $row
         }
     }
-    set header {Mode "Clock pin" "Clock gate" "Gate master"}
+    set header {Mode "Clock pin or tree" "Clock gate" "Gate master"}
     foreach corner $corners {
         lappend header "Latency $corner" "Offset $corner"
     }
@@ -836,8 +1093,9 @@ proc merge_scenes {} {
         lappend header "Setup in $corner" "Setup out $corner" "Hold in $corner" "Hold out $corner" \
             "Enable setup $corner" "Enable hold $corner"
     }
-    lappend header "Path served (worst hold in; worst setup out)"
+    lappend header "Paths served (of a macro: worst hold in; worst setup out)"
     set offset_table [format_table $header $rows]
+    set path_table [format_table {Mode "Clock pin or tree" Corner Check Slack "Start pin" "End pin"} $path_rows]
 
     # Mask bus launch skew
     set rows {}
@@ -897,18 +1155,50 @@ proc merge_scenes {} {
         edge at a clock pin, counted from the clock's edge at its source port, so a generated clock's\
         includes its divider.\n"
     puts $handle "Insertion delay and skew\n------------------------\n"
-    puts $handle "Each row counts the registers of one tree, without its macros and clock generators. Skew is the spread of\
-        their latencies, at most $skew_limit ps.\n"
+    puts $handle "Each row counts the registers of one tree, without its macros and clock generators; Min, Mean, Max\
+        and Skew are over those registers, and skew, the spread of their latencies, is at most $skew_limit ps.\
+        Insertion is the latest latency of every sink of the clock in the tree: registers, the registers\
+        that start bond_clk and mask_clk, the macros' clock pins and the clock gates' clock pins (Gates counts\
+        these). It is at most [dict get $insertion_limits core_clk] ps for core_clk and\
+        [dict get $insertion_limits bond_clk] ps for bond_clk, whose latency runs through the divider; the\
+        latest sink is named with its kind. scan_clk has no insertion limit.\n"
     puts $handle "$tree_table\n"
     puts $handle "Scheduled offsets\n-----------------\n"
-    puts $handle "Each macro clock pin and each register that launches a generated clock, against its\
-        tree's register mean; each at most $offset_limit ps either way. Each macro is listed with the clock\
+    puts $handle "Each macro clock pin and each register that starts a clock, against its tree's register\
+        mean, and each tree with a schedule of its own against the core tree's register mean; each at most\
+        $offset_limit ps either way. Each macro is listed with the clock\
         gate that drives its clock pin (a macro without one fails the report) and the gate's master. Slack\
         is the worst of the paths into and out of the macro, and of the paths into the gate's enable, which\
         is timed at the gate's clock input. In shift mode test_mode holds every SRAM's gate shut: those macros\
         have no clock, their rows no latency and offset, and their gates' enables no path; a gate held shut in\
         any other mode fails the report.\n"
     puts $handle "$offset_table\n"
+    puts $handle "The rows of the two registers that start a clock and of the trees with a schedule of their own\
+        (doc/plan.rst, Clock trees) give the worst slack of the paths that each offset serves, in the columns\
+        Setup in, Setup out, Hold in and Hold out; in is a path that ends at the row's sinks, out one that\
+        starts there. The divider register u_bond.u_clkdiv.bond_register serves its own paths and, in func\
+        mode, every path between bond_clk and another clock, since its offset moves every bond_clk edge;\
+        the mask bus outputs timed against mask_clk count among them. The register of the forwarded mask_clk\
+        serves its own paths and, in func mode, the paths timed against mask_clk, which are those of the mask\
+        bus outputs (in). In shift mode no clock is generated, and each of the two serves its own paths only.\
+        A tree's offset is its register mean against the core tree's. It serves, in func mode, the paths\
+        between its sinks and the core tree's sinks; in shift mode, where every tree runs on scan_clk, the\
+        paths between its sinks and those of every other tree, and those from scan_in and to scan_out. The\
+        cfg tree is listed in both modes, the bond and rd trees in shift mode, where their offsets are built;\
+        in func mode bond_clk's offset is the divider register's. Each tree's offset is at most\
+        $offset_limit ps either way and inside the window that the plan states for it:\n"
+    foreach {key windows} $tree_windows {
+        lassign [split $key ,] mode tree
+        set parts {}
+        dict for {corner window} $windows {
+            lappend parts "[lindex $window 0] to [lindex $window 1] ps at $corner"
+        }
+        puts $handle "- $mode, $tree tree: [join $parts {, }]"
+    }
+    puts $handle "- shift, cfg tree: no window; the plan sets no shift schedule for it\n"
+    puts $handle "A row that serves no timed path at a corner fails. The slacks are listed, not judged, here:\
+        setup and hold are judged by sign-off. The worst path of each check, with its start and end pin:\n"
+    puts $handle "$path_table\n"
     puts $handle "Mask bus launch skew\n--------------------\n"
     puts $handle "Spread over mask_data, mask_grp, mask_valid and the forwarded mask_clk of the clock arrival at their registers,\
         of the arrival at the register outputs (clock plus clock-to-output) and at the ports, each\
@@ -924,8 +1214,10 @@ proc merge_scenes {} {
     }
     puts $handle "Result\n------\n"
     if {[llength $failures]} {
+        puts $handle "Each failure, one line each, in the form of signoff/pending:\n"
+        puts $handle "::\n"
         foreach failure $failures {
-            puts $handle "- $failure"
+            puts $handle [format "    %-29s %s" clock_report [regsub -all {\s+} $failure " "]]
         }
     } else {
         puts $handle "Every limit is met."

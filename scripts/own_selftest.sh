@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|clock_gate|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -32,6 +32,12 @@ case $check in
         # Four delay cells ahead of the clock pin of mask_data[0]'s register
         CLOCK_LEVEL=cec_1200 CLOCK_DAMAGE=mask CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_bus \
             CLOCK_REPORT=$work/clock_report_bus.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    clock_gate)
+        # Eight delay cells ahead of the clock gate of the latest macro clock pin
+        CLOCK_LEVEL=cec CLOCK_DAMAGE=gate CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_gate \
+            CLOCK_REPORT=$work/clock_report_gate.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
         ;;
     cells)
@@ -174,8 +180,17 @@ case $check in
     clock_bus)
         # The report must fail the launch skew at the register outputs
         grep -q '^clock_report: damaged the mask bus register' "$log" || result FAIL "no bus register was damaged"
-        grep -q '^- func SS mask bus launch skew at the register outputs' "$work/clock_report_bus.rst" \
+        grep -Eq '^ +clock_report +func SS mask bus launch skew at the register outputs' "$work/clock_report_bus.rst" \
             || result FAIL "the launch skew at the register outputs does not fail"
+        ;;
+    clock_gate)
+        # The delayed macro pin must be the core tree's latest sink and fail its insertion
+        pin=$(sed -n 's/^clock_report: damaged the clock gate .* of \(.*\) behind eight.*/\1/p' "$log")
+        [[ -n $pin ]] || result FAIL "no macro clock gate was damaged"
+        grep -F " $pin (macro) " "$work/clock_report_gate.rst" | grep -q ' FAIL ' \
+            || result FAIL "$pin is not the latest sink of a failing row"
+        grep -Fq "func SS core_clk insertion at macro $pin " "$work/clock_report_gate.rst" \
+            || result FAIL "the core_clk insertion does not fail at $pin"
         ;;
     cells)
         for reason in "hold buffers" "SLVT" "starting utilization"; do
