@@ -21,7 +21,8 @@ The routed layout of release 2.1's release run is `runs/routed_layout_2_1.png`; 
 ## Status
 
 Release 2.1 (power recovery on new base layers) is built and signed off by the sign-off command at both grades,
-but not closed: its own clock report fails the mask bus launch skew at the ports. The release run
+but not closed: its own clock report fails the mask bus launch skew at the ports, and `core_clk`'s insertion
+delay at the register of the forwarded `mask_clk` (below). The release run
 (`runs/release_2_1.rst`) is one `make signoff` of commit `79f93d5` from a new clone, 10:09:04 UTC on 2026-12-27
 onward: `SIGNOFF PASS` for `signoff/cec.toml` (12:48:12) and for `signoff/cec_1200.toml` (12:59:26), 28 checks
 passed at each level with the new power goals among them: 76.1 mW at 1.0 GHz (goal 90) and 91.0 mW at 1.2 GHz
@@ -31,6 +32,11 @@ clock-report-cec_1200 scan-flush store-keep`:
 - the clock report at both levels: `func SS mask bus launch skew at the ports (max) 71.0 ps > 60 ps`, the late
   edge of `mask_valid` through its idle input (`u_bond.bus_idle`, six side delay buffers of the ECO stage), 57 ps
   after its bus launch; at the register outputs the spread is 15.1 ps. Open (below).
+- `core_clk` insertion delay at every sink: the register of the forwarded `mask_clk`, a `core_clk` sink, is at
+  391.7 ps at SS in func mode, over the 350 ps limit. The release run's clock report counted registers only
+  (latest 305.8 ps); the figure is that register's latency in the same report's offset table. Since commit
+  `dfeddd6` the clock report judges insertion at every sink and fails this one; it has not been rerun on the
+  release database. Open, in `signoff/pending`.
 - the scan flush and the store-keep test stopped in their Verilator builds: the clock tree stage had sized some
   SRAM gates to masters that had no simulation model. Commit `730a4b6` adds the models; both checks then pass on
   the release run's database (`SCAN PASS`, `STORE KEEP PASS`, run from the working tree of `730a4b6` with
@@ -40,7 +46,7 @@ The hand-off views of both grades were written and read back, their 36 model com
 timing, and their self-test passed; the run ended at 13:44:45 UTC with status 2 (the own checks), after 12,941 s.
 `runs/signoff.csv` holds the release run's figures for both levels. The figures below are from the release run
 of 2.1 unless a row says otherwise; release 2.0's are in `runs/release_2_0.rst` and the comparison in
-`runs/release_2_1.rst`. `signoff/pending` is empty.
+`runs/release_2_1.rst`. `signoff/pending` holds the `core_clk` insertion miss at the `mask_clk` register.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
 estimates. Figures are from release 2.1's release run unless a row says otherwise; release 2.0's run C in
@@ -55,7 +61,7 @@ brackets.
 | power (workload, TT) | release 2.1: 90 mW at 1.0 GHz, 108 mW at 1.2 GHz (goals in `signoff/cec*.toml`) | 76.1 mW (macros 60.3 with the fixed estimate of 51.0; [120.8]) | 91.0 mW (macros 72.0 with 61.2; [144.6]) | `make signoff` (power, goals); `runs/power_2_1.rst` |
 | setup, 5% OCV | met at SS in both modes | func +202.3 ps at SS (TT +282.2, FF +311.1) [+184.0]; shift +1878.7 ps | func +34.3 ps at SS (TT +114.2, FF +143.1) [+16.0]; shift +1542.7 ps | `make signoff` (slack) |
 | hold | met at SS and FF (and TT) in both modes; release 2.1: 2 ps or more | worst +3.7 ps (func and shift FF) [+0.2]; func SS +10.1, TT +5.6; shift SS +5.3, TT +8.4 | the same database and hold constraints: the same figures | same |
-| insertion delay | core_clk 350 ps, bond_clk 420 ps | 305.8 ps core, 379.5 ps bond at SS (latest register) [316.3, 366.8] | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_1_*.rst`) |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps | FAIL: core_clk 391.7 ps at SS at the `mask_clk` register (its latency in the offset table; registers alone 305.8 ps [316.3]); bond 379.5 ps at SS (latest register) [366.8] | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_1_*.rst`) |
 | skew per domain | 80 ps | core 48.6 [64.2; functional registers 54.2], bond 7.3, cfg 4.7, rd 7.6 ps at SS | same database | same |
 | scheduled offsets | 150 ps each, listed with their paths | SRAM pins 27.9 to 39.8 ps early at SS, all 18 inside the plan's 15 to 45 ps window, the nearest 5.2 ps from its edge [21.3 to 42.3]; each with its clock gate (ICGx4DC to ICGx8DC); divider 115.6 ps early, mask_clk register 113.1 ps late | same offsets; into the macros +58.3 ps setup at SS, hold +7.2 ps at FF; gate enables +53.4 ps setup at SS, hold +66.4 ps at FF | same, offset table |
 | mask bus launch skew | 60 ps | FAIL: 71.0 ps at the ports at SS (late), from `mask_valid`'s idle input; 15.1 ps at the register outputs; FF 50.9 / 22.5 ps [14.1 / 13.6] | same database | same, mask bus table |
@@ -175,8 +181,10 @@ is judged too.
   timing models for both modes at SS, TT and FF with an arc to every timed port, each compared with nominal flat
   timing within 1 ps, alone and read as a pair, and seen to fail on damaged copies (`make handoff-selftest`), and
   copies of the grade's offset table and the hold-buffer share report.
-- The own checks (`make own-checks`): clock report at each grade with insertion, skew, offset table and mask bus
-  launch skew; hold-buffer and SLVT shares; spare cells; scan flush through all 16 chains; the mask store kept
+- The own checks (`make own-checks`): clock report at each grade with insertion at every clock sink, skew over
+  the registers, the offset table (SRAM pins, the two registers that start a clock, the cfg tree in both modes,
+  the bond and rd trees in shift mode, each with the worst setup and hold slack at SS and FF of the paths it
+  serves and those paths' start and end pins) and mask bus launch skew; hold-buffer and SLVT shares; spare cells; scan flush through all 16 chains; the mask store kept
   through scan test (`make store-keep`, added in release 2.1); four-state reset check; tag FIFO resets with late
   synchronizers; the `TAG_DROPS` unit bench; the loader's unit bench. Each is seen to fail on a damaged copy
   (`make own-checks-selftest`); the store keep test's damaged copy has run on the scan-stage database only
