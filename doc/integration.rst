@@ -285,8 +285,10 @@ apart from those of the timing models, which name their run in Timing models bel
      - the same with the earliest arrivals
      - the same, with ``cec_shift.sdc``
    * - ``clock_report.rst``
-     - insertion delay and skew per tree, the offset table (section Scheduled offsets) with the setup and hold
-       slack of each offset at SS and FF, and the mask bus launch skew
+     - insertion delay at every clock sink and skew over the registers per tree, the offset table (section
+       Scheduled offsets: SRAM clock pins, the two registers that start ``bond_clk`` and ``mask_clk``, the cfg
+       tree in both modes and the bond and rd trees in shift mode) with the setup and hold slack of each offset
+       at SS and FF and the start and end pins of the worst paths it serves, and the mask bus launch skew
      - a copy of ``build/reports/LEVEL/clock_report.rst`` of the folder's grade from ``make own-checks``
    * - ``cell_shares.rst``
      - the hold-buffer share of standard-cell area, the SLVT share and the utilization
