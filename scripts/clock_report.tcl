@@ -84,9 +84,15 @@ proc measure_scene {mode corner} {
     report_worst_slack -min -digits 1
 
     # Damage a copy in memory: four delay cells before the latest register,
-    # or before the register of mask_data[0]; or eight before the latest
-    # macro's clock gate
-    if {$damage eq "gate"} {
+    # or before the register of mask_data[0]; eight before the latest
+    # macro's clock gate; or four after the cfg clock multiplexer
+    if {$damage eq "tree"} {
+        damage_cfg_tree
+        if {$spef_dir eq ""} {
+            estimate_parasitics -placement
+        }
+        report_worst_slack -max -digits 1
+    } elseif {$damage eq "gate"} {
         damage_macro_gate
         if {$spef_dir eq ""} {
             estimate_parasitics -placement
@@ -168,6 +174,47 @@ proc delay_clock_pin {target {count 4}} {
     }
     $clock_pin disconnect
     odb::dbITerm_connect $clock_pin $net
+}
+
+# Insert four delay cells after the cfg clock multiplexer
+# Every cfg sink moves late together: its skew stays, its offset grows.
+proc damage_cfg_tree {} {
+    set block [ord::get_db_block]
+    set root [get_cells -quiet -hier *u_cfg_clkmux.u_mux]
+    if {[llength $root] != 1} {
+        error "damage: [llength $root] cfg clock multiplexers"
+    }
+    set mux [sta::sta_to_db_inst $root]
+    set output ""
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    set location [$mux getLocation]
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    set driver $net
+    for {set index 0} {$index < 4} {incr index} {
+        set cell [odb::dbInst_create $block $master damage_tree_delay_$index]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        set next [odb::dbNet_create $block damage_tree_clock_$index]
+        odb::dbITerm_connect [$cell findITerm A] $driver
+        odb::dbITerm_connect [$cell findITerm Y] $next
+        set driver $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        odb::dbITerm_connect $iterm $driver
+    }
+    puts "clock_report: damaged the cfg tree behind four HB4xp67 cells after [get_full_name $root]"
 }
 
 # Delay the clock gate of the macro clock pin with the latest arrival

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|clock_gate|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|clock_gate|clock_tree|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -38,6 +38,12 @@ case $check in
         # Eight delay cells ahead of the clock gate of the latest macro clock pin
         CLOCK_LEVEL=cec CLOCK_DAMAGE=gate CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_gate \
             CLOCK_REPORT=$work/clock_report_gate.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    clock_tree)
+        # Four delay cells after the cfg clock multiplexer
+        CLOCK_LEVEL=cec CLOCK_DAMAGE=tree CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_tree \
+            CLOCK_REPORT=$work/clock_report_tree.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
         ;;
     cells)
@@ -191,6 +197,14 @@ case $check in
             || result FAIL "$pin is not the latest sink of a failing row"
         grep -Fq "func SS core_clk insertion at macro $pin " "$work/clock_report_gate.rst" \
             || result FAIL "the core_clk insertion does not fail at $pin"
+        ;;
+    clock_tree)
+        # The cfg tree's offset must fail the limit and the plan's window, late
+        grep -q '^clock_report: damaged the cfg tree' "$log" || result FAIL "the cfg tree was not damaged"
+        grep -Eq '^ +clock_report +func SS cfg tree offset late [0-9.]+ ps > 150 ps' "$work/clock_report_tree.rst" \
+            || result FAIL "the cfg tree's offset does not fail the 150 ps limit"
+        grep -Eq "^ +clock_report +func SS cfg tree offset [0-9.]+ ps outside the plan's" "$work/clock_report_tree.rst" \
+            || result FAIL "the cfg tree's offset does not fail the plan's window"
         ;;
     cells)
         for reason in "hold buffers" "SLVT" "starting utilization"; do
