@@ -452,8 +452,8 @@ mask-compare:
 # damage on this release's GDS against itself
 own-checks-selftest:
 	@failed=""; \
-	for check in clock clock_1200 clock_bus clock_gate clock_tree cells spares scan store xprop sync groups \
-			loader gate writes maskclk subframe scanentry mask; do \
+	for check in clock clock_1200 clock_bus clock_gate clock_tree clock_nopath cells spares scan store xprop \
+			sync groups loader gate writes maskclk subframe scanentry mask; do \
 		CHECK_THREADS=$(CHECK_THREADS) CLOCK_ODB=$(CHECK_ODB) CELLS_ODB=$(CHECK_ODB) SPARES_ODB=$(CHECK_ODB) \
 			SCAN_ODB=$(CHECK_ODB) STORE_KEEP_ODB=$(CHECK_ODB) MASK_BASE=$(BUILD)/6_final.gds \
 			MASK_FINAL=$(BUILD)/6_final.gds \

@@ -85,7 +85,8 @@ proc measure_scene {mode corner} {
 
     # Damage a copy in memory: four delay cells before the latest register,
     # or before the register of mask_data[0]; eight before the latest
-    # macro's clock gate; or four after the cfg clock multiplexer
+    # macro's clock gate; or four after the cfg clock multiplexer. The
+    # damage nopath takes the cfg tree's paths out later, in measure_offset_paths.
     if {$damage eq "tree"} {
         damage_cfg_tree
         if {$spef_dir eq ""} {
@@ -104,7 +105,7 @@ proc measure_scene {mode corner} {
             estimate_parasitics -placement
         }
         report_worst_slack -max -digits 1
-    } elseif {$damage} {
+    } elseif {$damage ne "nopath" && $damage} {
         damage_clock_pin
         if {$spef_dir eq ""} {
             estimate_parasitics -placement
@@ -679,6 +680,13 @@ proc measure_offset_paths {mode} {
         }
         dict set entry clock $clock
         dict set result $name $entry
+    }
+
+    # Damage a copy in memory: every path to and from the cfg tree false
+    if {$::damage eq "nopath" && [dict exists $::tree_cells cfg]} {
+        set_false_path -from [dict get $::tree_cells cfg]
+        set_false_path -to [dict get $::tree_cells cfg]
+        puts "clock_report: damaged the constraints: every path to and from the cfg tree false"
     }
 
     # Measure the trees with a schedule in this mode

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|clock_gate|clock_tree|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
+check=${1:?usage: scripts/own_selftest.sh clock|clock_1200|clock_bus|clock_gate|clock_tree|clock_nopath|cells|spares|scan|store|xprop|sync|groups|loader|gate|writes|maskclk|subframe|scanentry|mask}
 work=${SELFTEST_WORK:-build/own-checks/selftest}
 threads=${CHECK_THREADS:-4}
 mkdir -p "$work"
@@ -44,6 +44,12 @@ case $check in
         # Four delay cells after the cfg clock multiplexer
         CLOCK_LEVEL=cec CLOCK_DAMAGE=tree CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_tree \
             CLOCK_REPORT=$work/clock_report_tree.rst \
+            openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+        ;;
+    clock_nopath)
+        # Every path to and from the cfg tree false
+        CLOCK_LEVEL=cec CLOCK_DAMAGE=nopath CLOCK_MODES=func CLOCK_CORNERS=SS CLOCK_DATA_DIR=$work/clock_nopath \
+            CLOCK_REPORT=$work/clock_report_nopath.rst \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
         ;;
     cells)
@@ -205,6 +211,12 @@ case $check in
             || result FAIL "the cfg tree's offset does not fail the 150 ps limit"
         grep -Eq "^ +clock_report +func SS cfg tree offset [0-9.]+ ps outside the plan's" "$work/clock_report_tree.rst" \
             || result FAIL "the cfg tree's offset does not fail the plan's window"
+        ;;
+    clock_nopath)
+        # The cfg tree's row must fail for want of a timed path
+        grep -q '^clock_report: damaged the constraints' "$log" || result FAIL "the constraints were not damaged"
+        grep -Eq '^ +clock_report +func SS: cfg tree serves no timed path' "$work/clock_report_nopath.rst" \
+            || result FAIL "the cfg tree's row does not fail without a timed path"
         ;;
     cells)
         for reason in "hold buffers" "SLVT" "starting utilization"; do
