@@ -216,11 +216,10 @@ is judged too.
   spread the core tree over 73 ps at the clock tree stage in the trial), the row recipe registers and the
   scrambler (their loads are decided in the pointer loop); `doc/plan.rst`, Power recovery.
 - The clock report's failure for a macro gate held shut outside shift mode has not been seen to fail on a bad
-  input. The slacks of the paths that each
-  offset serves are listed, not judged (sign-off judges setup and hold). The plan's windows for the tree offsets
-  are set for extracted wires; on a database at the clock tree stage, timed with placement estimates, the cfg
-  tree lies early by about the 25 ps that the stage leaves (`doc/plan.rst`, Measured SRAM and cfg schedules)
-  and can fail its 20 ps window. The macro gate bench and the store-keep test simulate two states (random words
+  input. The slacks of the paths that each offset serves are listed, not judged (sign-off judges setup and
+  hold). The plan's windows for the tree offsets are set for extracted wires; on a database at the clock tree
+  stage, timed with placement estimates, the cfg tree lies early by about the 25 ps that the stage leaves
+  (`doc/plan.rst`, Measured SRAM and cfg schedules) and can fail its 20 ps window. The macro gate bench and the store-keep test simulate two states (random words
   stand in for unknown values), on RTL and on the netlist without delays respectively.
 - Power before routing: the flow has no workload activity before the gate-level run of the final netlist; the
   trial's estimate came from the macro gate bench's edge counts.
