@@ -1269,7 +1269,7 @@ proc merge_scenes {} {
     }
     puts $handle "Result\n------\n"
     if {[llength $failures]} {
-        puts $handle "Each failure, one line each, in the form of signoff/pending:\n"
+        puts $handle "Each failure on a line of its own, in the form of signoff/pending (key, then reason):\n"
         puts $handle "::\n"
         foreach failure $failures {
             puts $handle [format "    %-29s %s" clock_report [regsub -all {\s+} $failure " "]]
