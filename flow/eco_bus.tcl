@@ -16,8 +16,12 @@ proc net_driver {net} {
 }
 
 # List a port's stage from its port buffer back to its register
-# At a gate with two inputs the walk takes the input that an inverter or a
-# buffer drives, which leads to the bus register rather than the idle flag.
+# At a gate with two inputs the walk takes the input through which a path
+# launched by bond_clk reaches the port, which leads to the bus register
+# rather than to the idle flag, a core_clk register. Where no input carries
+# such a path (the forwarded clock's stage), it takes the input that an
+# inverter or a buffer drives. The inverter rule alone took the idle flag on
+# the netlist of df58504, whose placement had put a buffer on that input.
 proc port_stage {port_name} {
     global block
     set net [[$block findBTerm $port_name] getNet]
@@ -27,18 +31,32 @@ proc port_stage {port_name} {
         if {[[$inst getMaster] isSequential] || [llength $stage] > 4} {
             break
         }
-        set next ""
+        set inputs {}
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
                 continue
             }
-            set driver [net_driver [$iterm getNet]]
-            if {$driver eq ""} {
-                continue
+            if {[net_driver [$iterm getNet]] ne ""} {
+                lappend inputs $iterm
             }
-            set name [[$driver getMaster] getName]
-            if {$next eq "" || [regexp {^(INV|BUF)} $name]} {
-                set next [$iterm getNet]
+        }
+        set next ""
+        if {[llength $inputs] > 1} {
+            foreach iterm $inputs {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                foreach path [find_timing_paths -through $pin -to [get_ports $port_name]] {
+                    if {[get_property [get_property $path startpoint_clock] name] eq "bond_clk"} {
+                        set next [$iterm getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq ""} {
+            foreach iterm $inputs {
+                set name [[[net_driver [$iterm getNet]] getMaster] getName]
+                if {$next eq "" || [regexp {^(INV|BUF)} $name]} {
+                    set next [$iterm getNet]
+                }
             }
         }
         if {$next eq ""} {
