@@ -458,7 +458,13 @@ gate) moves behind a buffer of its own, and the four cells of the ``mask_valid``
 pass, in a session of its own so that the isolated nets are timed afresh, brings the forwarded clock to the
 bits' median at SS: it measures every mix of threshold flavours on the ``mask_clk`` register, inverter and port
 buffer (a step of 2.7 ps at the finest) and combines it with delay cells of measured delay (18.2 ps for a
-BUFx2 at SS), so that the lag left is below half the finest step. Slew passes at SS and FF then put a buffer in
+BUFx2 at SS), so that the lag left is below half the finest step. A bit's stage is followed from its port to
+the register that ``bond_clk`` launches. The same pass delays ``mask_valid``'s other input, the idle flag
+``u_bond.bus_idle`` on the core tree, with BUFx2 cells until the mean of its early and late offsets from the
+stage input at the port is as near zero as a cell allows: that path starts on the core tree, so its early and
+late arrivals lie further apart than the bond paths', and the middle gives the least launch spread. After the
+routed rounds a trim pass sets the threshold flavour of each of those cells on the extracted wires, keeping the
+mix with the least spread at the ports, and the stage times its result again. Slew passes at SS and FF then put a buffer in
 front of the far half of the loads of each net within 5% of the kit's 320 ps input slew limit, since global-route
 estimates fall short of the extracted wires on long nets. Hold is then repaired in both modes at SS and FF, and
 only the new cells are legalized and only the changed nets routed again.
