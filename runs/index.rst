@@ -269,3 +269,31 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,537
+   * - ``release_2_2.rst``, first start (stopped before its ECO stage)
+     - detailed route
+     - ``b1b196a``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - ``release_2_2.rst``, start of ``df58504`` (stopped in its ECO stage: the bus pass took the idle flag for
+       ``mask_valid``'s register)
+     - ECO stage
+     - ``df58504``
+     - +18.7 (0.832 ns, routed, before the ECO)
+     - not read
+     - -21.4 (before the ECO)
+     - 0
+     - not read
+     - not read
+   * - ``release_2_2.rst``, run of ``1a09384`` in that folder (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels; own checks fail (``core_clk`` insertion at the ``mask_clk`` register)
+     - ``1a09384``
+     - +18.5 (0.832 ns)
+     - 0
+     - +4.1 (func and shift FF)
+     - 0
+     - 0
+     - 6,596

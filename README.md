@@ -9,48 +9,42 @@ Yosys. One database serves two grades: the 1,000 MHz grade (level `cec`, core cl
 grade (level `cec_1200`, core clock 0.832 ns, about 32,500 subframes per second), each signed off with its own
 constraints and handed off with its own SDCs and timing models.
 
-![layout of release 2.1's release run: SRAM macros in grey, placed cells in blue, spare cells in red, clock gates in orange with the 18 SRAM clock gates ringed, lane band, north bond band and south region](runs/layout_2_1.png)
+![layout of release 2.2's run of 1a09384: SRAM macros in grey, placed cells in blue, spare cells in red, clock gates in orange with the 18 SRAM clock gates ringed, lane band, north bond band and south region](runs/layout_2_2.png)
 
 The specification is in `doc/plan.rst` (implementation, clocks and clock trees, resets, floorplan) and
 `doc/interface.rst` (ports, records, registers and every case where requests meet); `doc/design_review.rst` lists
 the review findings and what covers each; `doc/integration.rst` is for the chip top, with the hand-off views.
-The routed layout of release 2.1's release run is `runs/routed_layout_2_1.png`; release 2.0's run C pictures are
+The routed layout of release 2.2's run is `runs/routed_layout_2_2.png`, release 2.1's release run's
+`runs/layout_2_1.png` and `runs/routed_layout_2_1.png`; release 2.0's run C pictures are
 `runs/layout_2_0_run_c.png` and `runs/routed_layout_2_0_run_c.png`, release 1.2's `runs/layout.png` and
 `runs/routed_layout.png`.
 
 ## Status
 
-Release 2.1 (power recovery on new base layers) is built and signed off by the sign-off command at both grades,
-but not closed: its own clock report fails the mask bus launch skew at the ports, and `core_clk`'s insertion
-delay at the register of the forwarded `mask_clk` (below). The release run
-(`runs/release_2_1.rst`) is one `make signoff` of commit `79f93d5` from a new clone, 10:09:04 UTC on 2026-12-27
-onward: `SIGNOFF PASS` for `signoff/cec.toml` (12:48:12) and for `signoff/cec_1200.toml` (12:59:26), 28 checks
-passed at each level with the new power goals among them: 76.1 mW at 1.0 GHz (goal 90) and 91.0 mW at 1.2 GHz
-(goal 108), against release 2.0's 120.8 and 144.6 mW. The own checks ended `OWN CHECKS FAIL clock-report-cec
-clock-report-cec_1200 scan-flush store-keep`:
+Release 2.2 mends five faults of release 2.1 at the ports and in the clock report (store writes lost at a core
+reset, a runt `mask_clk` pulse after a second reset, `SUBFRAME` after enable, the SRAM wrappers' assertion at
+scan entry, and the clock report's missing figures), settles the interface's open cases, and brings the mask bus
+launch skew at the ports back within 60 ps. It is signed off by the sign-off command at both grades but not
+closed: the own clock report fails `core_clk`'s insertion delay at the register of the forwarded `mask_clk`
+(417.8 ps at SS against 350 ps), which stands in `signoff/pending`.
 
-- the clock report at both levels: `func SS mask bus launch skew at the ports (max) 71.0 ps > 60 ps`, the late
-  edge of `mask_valid` through its idle input (`u_bond.bus_idle`, six side delay buffers of the ECO stage), 57 ps
-  after its bus launch; at the register outputs the spread is 15.1 ps. Open (below).
-- `core_clk` insertion delay at every sink: the register of the forwarded `mask_clk`, a `core_clk` sink, is at
-  391.7 ps at SS in func mode, over the 350 ps limit. The release run's clock report counted registers only
-  (latest 305.8 ps); the figure is that register's latency in the same report's offset table. Since commit
-  `dfeddd6` the clock report judges insertion at every sink and fails this one; it has not been rerun on the
-  release database. Open, in `signoff/pending`.
-- the scan flush and the store-keep test stopped in their Verilator builds: the clock tree stage had sized some
-  SRAM gates to masters that had no simulation model. Commit `730a4b6` adds the models; both checks then pass on
-  the release run's database (`SCAN PASS`, `STORE KEEP PASS`, run from the working tree of `730a4b6` with
-  `CHECK_ODB` on that database).
+The figures are from `make signoff` of commit `1a09384` (`runs/release_2_2.rst`), 02:48:16 UTC on 2026-12-28
+onward, in the build folder of a start of `df58504` that was stopped in its ECO stage: make kept that start's
+stages through detailed route, whose inputs are the same, and built the ECO stage and everything after it.
+`SIGNOFF PASS` for `signoff/cec.toml` and `signoff/cec_1200.toml`, 28 checks passed at each level with the power
+goals among them (76.2 mW at 1.0 GHz, goal 90; 91.0 mW at 1.2 GHz, goal 108). The own checks passed but for the
+clock report at both levels:
 
-The hand-off views of both grades were written and read back, their 36 model comparisons were within 1 ps of flat
-timing, and their self-test passed; the run ended at 13:44:45 UTC with status 2 (the own checks), after 12,941 s.
-`runs/signoff.csv` holds the release run's figures for both levels. The figures below are from the release run
-of 2.1 unless a row says otherwise; release 2.0's are in `runs/release_2_0.rst` and the comparison in
-`runs/release_2_1.rst`. `signoff/pending` holds the `core_clk` insertion miss at the `mask_clk` register.
+```
+clock_report                  func SS core_clk insertion at generator mask_clk$_DFF_P_/CLK 417.8 ps > 350 ps
+```
+
+The mask bus launch skew at the ports is 20.4 ps at SS (release 2.1: 71.0 ps). A clean run of `1a09384` from a
+new clone and an empty build folder ran side by side (`runs/release_2_2.rst` gives its end). The figures of
+release 2.1's release run are in `runs/release_2_1.rst`.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
-estimates. Figures are from release 2.1's release run unless a row says otherwise; release 2.0's run C in
-brackets.
+estimates. Figures are from the run of `1a09384` above; release 2.1's release run in brackets.
 
 | Target | Requirement | 1,000 MHz grade (`cec`) | 1,200 MHz grade (`cec_1200`) | Run |
 |---|---|---|---|---|
@@ -58,22 +52,22 @@ brackets.
 | throughput | one group per 48 core cycles | 48 cycles | 48 cycles | bench `+test=workload`, `FIGURE group_cycles` |
 | latency, strobe to first beat | 12 core cycles or less | 10 cycles (7 to 10 over the divider phases) | 10 cycles | same, `FIGURE strobe_latency_cycles` |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% lines and branches; 28/30 and 20/20 | 100% lines and branches; 28/30 and 20/20 | `make signoff` (coverage, mutants) |
-| power (workload, TT) | release 2.1: 90 mW at 1.0 GHz, 108 mW at 1.2 GHz (goals in `signoff/cec*.toml`) | 76.1 mW (macros 60.3 with the fixed estimate of 51.0; [120.8]) | 91.0 mW (macros 72.0 with 61.2; [144.6]) | `make signoff` (power, goals); `runs/power_2_1.rst` |
-| setup, 5% OCV | met at SS in both modes | func +202.3 ps at SS (TT +282.2, FF +311.1) [+184.0]; shift +1878.7 ps | func +34.3 ps at SS (TT +114.2, FF +143.1) [+16.0]; shift +1542.7 ps | `make signoff` (slack) |
-| hold | met at SS and FF (and TT) in both modes; release 2.1: 2 ps or more | worst +3.7 ps (func and shift FF) [+0.2]; func SS +10.1, TT +5.6; shift SS +5.3, TT +8.4 | the same database and hold constraints: the same figures | same |
-| insertion delay | core_clk 350 ps, bond_clk 420 ps | FAIL: core_clk 391.7 ps at SS at the `mask_clk` register (its latency in the offset table; registers alone 305.8 ps [316.3]); bond 379.5 ps at SS (latest register) [366.8] | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_1_*.rst`) |
-| skew per domain | 80 ps | core 48.6 [64.2; functional registers 54.2], bond 7.3, cfg 4.7, rd 7.6 ps at SS | same database | same |
-| scheduled offsets | 150 ps each, listed with their paths | SRAM pins 27.9 to 39.8 ps early at SS, all 18 inside the plan's 15 to 45 ps window, the nearest 5.2 ps from its edge [21.3 to 42.3]; each with its clock gate (ICGx4DC to ICGx8DC); divider 115.6 ps early, mask_clk register 113.1 ps late | same offsets; into the macros +58.3 ps setup at SS, hold +7.2 ps at FF; gate enables +53.4 ps setup at SS, hold +66.4 ps at FF | same, offset table |
-| mask bus launch skew | 60 ps | FAIL: 71.0 ps at the ports at SS (late), from `mask_valid`'s idle input; 15.1 ps at the register outputs; FF 50.9 / 22.5 ps [14.1 / 13.6] | same database | same, mask bus table |
-| hold buffers | 10% of standard-cell area | 3.76% (3,373 cells, 245.9 um2) [2.37%] | same database | `make cell-shares` (`runs/cell_shares_2_1.rst`) |
-| SLVT | 25% of instances | 5.48% (2,132 of 38,936) [5.34%] | same database | same |
-| clock gates | release 2.1: counted | 18 SRAM clock gates (4 ICGx6p67DC, 5 ICGx5p33DC, 4 ICGx8DC, 3 ICGx8DC SLVT, 2 ICGx4DC; 12.6 um2) and 60 register gates (ICGx1, 15.7 um2); 0.43% of cell area | same database | same |
-| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 55.48% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2) [56.08%]; 58.79% after routing | same database | same; `signoff` goals |
-| static IR drop | 3% per rail | 0.71% on the worst rail (estimate) [0.84%] | 0.85% (estimate) [1.01%] | `make signoff` (ir) |
+| power (workload, TT) | 90 mW at 1.0 GHz, 108 mW at 1.2 GHz (goals in `signoff/cec*.toml`) | 76.2 mW [76.1] | 91.0 mW [91.0] | `make signoff` (power, goals) |
+| setup, 5% OCV | met at SS in both modes | func +186.5 ps at SS (TT +267.0, FF +295.5) [+202.3]; shift +1,878.9 ps | func +18.5 ps at SS (TT +99.0, FF +127.5) [+34.3]; shift +1,542.9 ps | `make signoff` (slack) |
+| hold | met at SS and FF (and TT) in both modes; 2 ps or more | worst +4.1 ps (func and shift FF) [+3.7]; func SS +18.4, TT +9.9; shift SS +5.9, TT +4.2 | the same database and hold constraints: the same figures | same |
+| insertion delay | core_clk 350 ps, bond_clk 420 ps, at every sink | FAIL: core_clk 417.8 ps at SS at the `mask_clk` register (registers 309.7 ps) [391.7; 305.8]; bond_clk 410.7 ps [379.5] | same database | `make clock-report-cec`, `-cec_1200` (`runs/clock_report_2_2_*.rst`) |
+| skew per domain | 80 ps | core 55.3 [48.6], bond 7.0, cfg 2.2, rd 5.8 ps at SS | same database | same |
+| scheduled offsets | 150 ps each, listed with their paths and slacks | SRAM pins 31.1 to 42.3 ps early at SS, all 18 inside the plan's 15 to 45 ps window, the nearest 2.7 ps from its edge [27.9 to 39.8]; divider 107.2 ps early, `mask_clk` register 132.9 ps late; cfg tree 3.8 ps; shift mode bond 12.0, rd 26.1, cfg 37.3 ps late; each with the worst setup and hold slack at SS and FF of the paths it serves | same offsets; into the macros +100.9 ps setup at SS (1.0 GHz: +268.9), hold +6.5 ps at FF [+7.2]; gate enables +61.1 ps setup at SS, hold +118.9 ps at FF | same, offset table |
+| mask bus launch skew | 60 ps | 20.4 ps at the ports at SS (late), 17.4 (early) [71.0, FAIL]; 15.5 ps at the register outputs; FF 12.3 / 10.0 ps | same database | same, mask bus table |
+| hold buffers | 10% of standard-cell area | 3.68% (3,326 cells, 242.5 um2) [3.76%] | same database | `make cell-shares` (`runs/cell_shares_2_2.rst`) |
+| SLVT | 25% of instances | 5.09% (2,095 of 41,196) [5.48%] | same database | same |
+| clock gates | counted | 18 SRAM clock gates (8 ICGx4DC, 6 ICGx5p33DC, 2 ICGx6p67DC, 2 ICGx8DC; 12.6 um2) and 60 register gates (ICGx1, 15.7 um2); 0.43% of cell area | same database | same |
+| starting utilization, outline | 56%, 1.2:1; the outline of the RTL freeze | 55.68% on the freeze outline (core 194.994 x 162.540 um, die 33,257.5 um2) [55.48%]; 58.97% after routing | same database | same; `signoff` goals |
+| static IR drop | 3% per rail | 2.45% on VDD at a cluster of clock delay buffers (estimate) [0.71%]; VSS 0.72% | 2.95% on VDD (estimate) [0.85%] | `make signoff` (ir) |
 | DRC, LVS | no class beyond a stock block's; clean | pass; pass | same database | same |
 | routing | M1 to M7 | M2 to M7 signals, M5 to M7 clocks, 0 router markers | same database | same (routing) |
-| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes | same database | `make spare-check` (`runs/spare_report_2_1.rst`) |
-| mask store through scan test | release 2.1: kept while `test_mode` is 1 | 4,608 words unchanged, no macro clock edge in 4,048 shift and 24 capture cycles (`make store-keep` on the release database, after `730a4b6`) | same database | `runs/store_keep_2_1.rst` |
+| spare cells | about 1 to 2% of placed cells, in groups by region | 608 (38 groups), none used; spare check passes | same database | `make spare-check` |
+| mask store through scan test | kept while `test_mode` is 1 | `STORE KEEP PASS` (own checks) | same database | `make store-keep` |
 
 ### RTL freeze
 The RTL was frozen at commit `f544cba`; every later change to it needs a reason from a report, a review or a
@@ -100,6 +94,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 1.2 | `7cb6017`; the commits after it change documents and run records only | `make signoff` of `7cb6017`, 141 min: the release 1.1 base rebuilt from `091a342` (DEF equal to its run's), the metal-only ECO stage, `SIGNOFF PASS` (29 passed, lock and frozen included), own checks, hand-off and self-tests pass (`runs/release_1_2.rst`) | `TAG_DROPS` counts groups with dropped tags, in the RTL and, on release 1.1's base layers, with six spare cells connected in metal (`eco/group_drops.eco`) |
 | 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
 | 2.1 (not closed) | `79f93d5`; after it, `730a4b6` adds cell models for the own checks' netlist simulations and a later commit draws the clock gates in the small picture; the rest changes documents and run records | `make signoff` of `79f93d5`, 216 min (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included), hand-off of both grades and self-test pass; own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
+| 2.2 (not closed) | `1a09384` | `make signoff` of `1a09384` in the build folder of a stopped start of `df58504`, whose stages through detailed route it kept (`runs/release_2_2.rst`): `SIGNOFF PASS` at both levels (28 passed at each), own checks pass but for the clock report's `core_clk` insertion at the `mask_clk` register (417.8 ps at SS); a clean run of the same commit ran beside it | release 2.1's faults mended in one new layout: store writes through a core reset, the divider's reset age, `SUBFRAME` after enable, the SRAM wrappers' assertion at scan entry; the clock report judges insertion at every sink and lists every scheduled offset with its paths; the ECO stage centres `mask_valid`'s idle input and trims it on the routed wires (launch skew at the ports 20.4 ps at SS, from 71.0) |
 
 Each release is built from its own commit. To reproduce one:
 
@@ -111,14 +106,27 @@ make signoff THREADS=8 SIGNOFF_JOBS=8
 
 The run rebuilds every stage from the committed files, runs the sign-off command, the own checks on sign-off's
 parasitics and the hand-off, and ends with a non-zero status if any of them fails. Releases 1.0, 1.1 and 2.0 build
-their database with the flow in `build/cec/`, and so does release 2.1's commit. Release 1.2's commit first builds release 1.1's database from
+their database with the flow in `build/cec/`, and so do the commits of releases 2.1 and 2.2. The metal-only
+ECO stage (`flow/spare_eco.tcl`, `make spare-eco`) is outside `make signoff` and CI, and release 2.2 needs no
+metal change: release 1.2's patch (`eco/group_drops.eco`) runs at commit `7cb6017` on release 1.1's base, and the
+patch of no change (`tests/cases/no_change.eco`) ran on release 2.1's database after its release run (recorded in
+`8687907`). Release 1.2's commit first builds release 1.1's database from
 commit `091a342` with that commit's own flow (`make base`, which needs the clone's history), then the synthesis of
 its RTL and the metal-only ECO stage, with its views in `build/metal_eco/handoff/`. The views of releases 1.0 and
-1.1 are in `build/cec/handoff/`, those of releases 2.0 and 2.1 in `build/cec/handoff/cec/` and
+1.1 are in `build/cec/handoff/`, those of releases 2.0 to 2.2 in `build/cec/handoff/cec/` and
 `build/cec/handoff/cec_1200/`. With the locked limits beside the clone where `signoff lock` looks for them, `lock`
 is judged too.
 
 ### Closed
+- The mask bus launch skew at the ports (release 2.1: 71.0 ps at SS against 60 ps): 20.4 ps late and 17.4 ps
+  early at SS, 12.3 and 10.0 ps at FF, in release 2.2's run. The ECO stage follows each bit to the register that
+  `bond_clk` launches, centres `mask_valid`'s idle input on its stage path and trims the side delay's flavours on
+  the routed wires (`runs/release_2_2.rst`).
+- The clock report against the requirements: insertion at every sink, every scheduled offset (SRAM pins, the two
+  clock generator registers, the cfg tree, the bond and rd trees in shift mode) with the worst setup and hold
+  slack at SS and FF of the paths it serves and their pins, failures in the form of `signoff/pending`, and self-test
+  cases for the new judgements (`clock_gate`, `clock_tree`, `clock_nopath`). The plan states the shift-mode
+  offsets that are built.
 - Store writes through a core reset (`rtl/cec_lane.sv`, `rtl/cec_schedule.sv`): the staging registers of the
   store writes have no reset of their own, so a write that the loader issued before the reset reaches its bank;
   only the beat of the last cycle before the reset is lost, and a fill whose port the DMA had passed is stored
@@ -209,21 +217,22 @@ is judged too.
   (`runs/store_keep_2_1.rst`).
 
 ### Open and known weaknesses
-- Mask bus launch skew at the ports (release 2.1's release run): 71.0 ps at SS on the late edge, against 60 ps,
-  at both levels; `mask_valid`'s idle input (`u_bond.bus_idle`, a `core_clk` register that changes only on a
-  launch edge) passes six side delay buffers that the ECO stage's bus pass puts in (`mask_valid_side_delay_0`
-  to `_5`, 149 ps at SS), and reaches the port 57 ps after the bus launch; the register outputs spread 15.1 ps,
-  and FF is 50.9 ps at the ports. Run C had 14.1 ps with the same pass; run B had 86.4 ps. The pass sizes that
-  delay before the ECO stage's route and repair rounds; sizing it on the routed result, or judging it at the
-  port, is not done. The port's budget holds: a probe session with level `cec`'s SDC and sign-off's SS
-  parasitics gives that path +1,277.9 ps of setup against `mask_clk`.
-- The ECO stage took 82 min in the release run (run C: 38 min): its detailed route stopped twice on DRT-1231 at
-  scan inputs of row buffer registers next to new cells and passed on the third of its four attempts.
-- SRAM offsets: all 18 pins inside the 15 to 45 ps window at sign-off (27.9 to 39.8 ps early at SS), but the
-  nearest, `lane[1].u_lane.u_dict`, is 5.2 ps from the window's edge, against the aim of 6 ps; the clock tree
+- `core_clk` insertion at every sink (release 2.2): the register of the forwarded `mask_clk` is at 417.8 ps at SS
+  (limit 350; release 2.1 had 391.7 ps, not counted then). It is scheduled with the bond registers, whose tree
+  lags the core tree by the divider path (bond registers 407.1 ps mean at SS); the core registers' latest is
+  309.7 ps. Meeting 350 ps needs the bond tree under about 340 ps at SS, or the forwarded clock delayed after its
+  register, which the launch skew at the clock pins then misses. In `signoff/pending`.
+- Static IR drop on VDD is 2.45% at 1.0 GHz and 2.95% at 1.2 GHz (limit 3%; release 2.1: 0.71 / 0.85%), at four
+  BUFx16f SLVT delay buffers that the tree builder placed within 9 um of each other beside the lane 1 row buffer
+  (`runs/release_2_2.rst`); their placement was not changed.
+- The ECO stage's detailed route stopped on DRT-1231
+  twice on a trial database of `c657d3a` (row buffers' scan inputs beside new cells) and not in release 2.2's
+  run; the retry stays the only remedy.
+- SRAM offsets: all 18 pins inside the 15 to 45 ps window at sign-off (31.1 to 42.3 ps early at SS), but the
+  nearest, `lane[3].u_lane.u_rcp0`, is 2.7 ps from the window's edge (release 2.1: 5.2 ps), against the aim of 6 ps; the clock tree
   stage predicts the offsets from clock wires at 0.7 of M5's figures, a factor set on run C alone
   (`runs/sram_offset_loss.rst`).
-- Hold buffers are 3.76% of cell area (3,373; release 2.0: 2.37%): the west stream registers' pin buffers and the
+- Hold buffers are 3.68% of cell area (3,326; release 2.0: 2.37%): the west stream registers' pin buffers and the
   ECO stage's round; not analysed further.
 - The mask store is kept while `test_mode` is 1, not through leaving test: with the functional clocks running
   and every reset held low after `test_mode` falls (`make store-keep-exit`), the registers' last scan pattern
