@@ -131,12 +131,12 @@ The pixel die takes ``mask_data``, ``mask_grp`` and ``mask_valid`` on each risin
 needs them valid from 1.6 ns before to 0.5 ns after that edge at its bonds. The block launches the bus on a
 ``bond_clk`` edge and forwards ``mask_clk`` from a core register three core cycles later, so at the block's pins
 each bit is valid about 3 ns before the edge and about 1 ns after it at the 1,000 MHz grade (about 2.5 ns and
-0.8 ns at the 1,200 MHz grade), less the spread of the launch. The clock report of release 2.0's run C
-(``runs/release_2_0.rst``, ``runs/clock_report_2_0_cec.rst``; the same figures at both grades) measures that spread
-over every bit and ``mask_clk``, at the clock pins of their registers, at the register outputs and at the ports.
-A bit's register is the start of its worst path launched by ``bond_clk``; ``mask_valid`` also passes a gate with
-the idle flag ``u_bond.bus_idle``, a ``core_clk`` register that changes only on a launch edge, whose path counts in
-the port column.
+0.8 ns at the 1,200 MHz grade), less the spread of the launch. The clock report of release 2.2's run of
+``1a09384`` (``runs/release_2_2.rst``, ``runs/clock_report_2_2_cec.rst``; the same figures at both grades) measures
+that spread over every bit and ``mask_clk``, at the clock pins of their registers, at the register outputs and at
+the ports. A bit's register is the start of its worst path launched by ``bond_clk``; ``mask_valid`` also passes a
+gate with the idle flag ``u_bond.bus_idle``, a ``core_clk`` register that changes only on a launch edge, whose path
+counts in the port column.
 
 .. list-table:: Mask bus launch skew, in ps (limit 60)
    :header-rows: 1
@@ -149,24 +149,24 @@ the port column.
      - Ports
    * - SS
      - late
-     - 21.9
-     - 13.6
-     - 14.1
+     - 16.2
+     - 15.5
+     - 20.4
    * - SS
      - early
-     - 19.6
-     - 14.6
-     - 12.2
+     - 11.9
+     - 16.6
+     - 17.4
    * - FF
      - late
-     - 29.1
-     - 24.1
-     - 20.9
+     - 16.3
+     - 11.2
+     - 12.3
    * - FF
      - early
-     - 25.3
-     - 20.9
-     - 19.6
+     - 12.0
+     - 7.4
+     - 10.0
 
 Your top's wires from these pins to the bonds add to that spread: route ``mask_clk`` and the bus with matched
 delays, and time them with the constraint in Timing models below. The flat slacks there on the release 1.1 run,
