@@ -323,7 +323,7 @@ Five schedules are set by hand after the tree is built:
        brings the bond registers near the core mean; it is fed from the core mux by its own buffers, and delay
        buffers ahead of its clock pin keep it within the offset limit
    * - register of the forwarded ``mask_clk``
-     - late, at the bond registers' mean (about 90 ps at SS)
+     - late, at the bond registers' mean (132.9 ps at SS on release 2.2's run of ``1a09384``)
      - the forwarded clock leaves this core register while the bus leaves the bond registers, which lag the
        core mean by the divider path; delay buffers ahead of its clock pin keep the launch across the bus within
        60 ps
@@ -332,14 +332,14 @@ Five schedules are set by hand after the tree is built:
      - timed paths between ``cfg_clk`` and ``core_clk``; a chain of LVT buffers (BUFx4, 24 ps each at SS and
        14 ps at FF) behind the cfg root, so the tree lands within about half a buffer of its aim
    * - bond and rd trees in shift mode
-     - 10 to 40 ps late at SS and within 20 ps either way at FF on ``scan_clk``; built 24.8 ps (bond) and
-       24.6 ps (rd) late at SS, 1.1 ps late and 9.5 ps early at FF (release 2.1's release run, commit
-       ``79f93d5``, ``runs/clock_report_2_1_cec.rst``)
+     - 10 to 40 ps late at SS and within 20 ps either way at FF on ``scan_clk``; built 12.0 ps (bond) and
+       26.1 ps (rd) late at SS, 4.0 and 1.2 ps late at FF (release 2.2's run of ``1a09384``,
+       ``runs/clock_report_2_2_cec.rst``; release 2.1's release run: 24.8 and 24.6 ps at SS)
      - without them the bond and rd chains and outputs would shift 100 to 140 ps ahead of the core tree; buffers
        ahead of each late tree's scan input
 
 The cfg tree has no shift schedule of its own: its buffer chain lies behind the cfg mux, so it delays the tree
-in shift mode as well, 41.9 ps late at SS and 3.6 ps late at FF on the same run. The clock report lists each of
+in shift mode as well, 37.3 ps late at SS and 1.1 ps late at FF on the same run. The clock report lists each of
 these offsets with the worst setup and hold slack of the paths it serves and judges it against the 150 ps limit,
 and the cfg tree in func mode and the bond and rd trees in shift mode against the windows above. A register that
 starts a clock counts in its tree's insertion delay, though not in its skew.
