@@ -89,11 +89,17 @@ The trim kept the chain's LVT cells: no mix of flavours gave less spread. Sign-o
    SIGNOFF PASS cec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cec_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Own checks: the clock report fails at both levels on one line, every other check passes.
+Own checks: ``OWN CHECKS FAIL clock-report-cec clock-report-cec_1200``, both on one line; the cell shares, spare
+check, scan flush, store keep, four-state check, sync lag, group drops, loader ready, macro gate, reset writes,
+``mask_clk`` reset, ``SUBFRAME`` entry and scan entry checks pass.
 
 .. code-block:: text
 
    clock_report                  func SS core_clk insertion at generator mask_clk$_DFF_P_/CLK 417.8 ps > 350 ps
+
+The hand-off of both grades followed: views written and read back, 44 lines ``every arc within 1.0 ps of flat
+timing (0 failures)`` and none other, and ``handoff: SELFTEST PASS`` for each grade. The run ended at 04:32:07
+UTC with status 2 (the own checks), 1 h 44 min after its start; the ECO stage took 29 min, final 4 min.
 
 Figures
 -------
