@@ -165,5 +165,17 @@ Not run or not checked
 ----------------------
 
 - No metal-only change: the stage (``flow/spare_eco.tcl``) and its patches stay as they are and did not run.
-- The own checks' self-test ran on this run's database from the working tree after the run (below, where it
-  has).
+- The own checks' self-test on this run's database, after the run: ``make own-checks-selftest`` from the working
+  tree of ``a9cd2c4`` with ``CHECK_ODB`` on that database gave ``SELFTEST ... PASS`` for 17 of its 20 cases; cells,
+  scan and xprop stopped on their own inputs (``no database build/cec/2_floorplan.odb``, ``no chain list
+  build/cec/scan_chains.txt``, ``no netlist build/cec/1_synth.v``), which that tree's build folder lacks. Those
+  three, run again in the run's own clone (``scripts/own_selftest.sh cells``, ``scan``, ``xprop``), passed:
+
+.. code-block:: text
+
+   SELFTEST cells PASS failed as it should: CELLS FAIL hold buffers 13.26% of cell area > 10%; SLVT 27.53% of instances > 25%; ...
+   SELFTEST scan PASS failed as it should: SCAN FAIL chain 1: the pattern never appears at scan_out[1] (4 problems)
+   SELFTEST xprop PASS failed as it should: XPROP FAIL 224 cycles with an unknown control output (...)
+
+- CI's command (``make ci`` at 4 threads in a new clone of ``a9cd2c4``, HOME empty): passed in 16 min (04:33:52 to
+  04:49:54 UTC).
