@@ -80,7 +80,10 @@ parser's next state; acceptance at the port is unchanged but in one case that `d
 Release 2.1 changes it for power (`runs/power_2_0.rst` gave the reasons): every SRAM wrapper takes its macro's
 clock through a clock gate, `cec_macro_icg`, enabled by `ce && !test_mode` (commit `190ce7a`), and each tag FIFO
 word has a clock gate of its own (`bbedb45`, `622e63e`); the function at the ports is unchanged, and the store
-keeps its contents while `test_mode` is 1.
+keeps its contents while `test_mode` is 1. Release 2.2 changes it to mend four faults that directed tests found at
+the ports (`runs/release_2_2.rst`): the store writes' staging enables without reset (`7d87b62`), the divider's
+reset age (`02ffe29`), the sequencer's entry at a late `tg_sof` (`b3a5a98`) and the SRAM wrappers' assertion
+(`06c658b`, simulation only).
 The outline at freeze, from 56% utilization at 1.2:1 with the freeze netlist: core 194.994 x 162.540 um
 (31,694.3 um2), die 199.314 x 166.860 um (33,257.5 um2) with a 2.16 um margin. The locked limits of both levels
 hold the die area to that outline, and the floorplan keeps it.
@@ -266,7 +269,7 @@ is judged too.
 - The 76 spare flip-flops take 0.095 mW at 1.0 GHz, measured apart since release 2.0's breakdown
   (`runs/power_2_0.rst`, `runs/power_2_1.rst`); they load nothing and their clock is not gated.
 - Mutants of the tag FIFO's reset handshake survive: in release 2.0's draw 0 (`read_release` without
-  `!write_ack_synced`) and 110 (`read_ack` without its pointer term); in release 2.1's draw (the RTL changed, so the
+  `!write_ack_synced`) and 110 (`read_ack` without its pointer term); in release 2.1's and 2.2's draws (the RTL changed, so the
   draw did) 0 again, and 110 is a sequencer mutant that is caught; survivors at both grades are 0 and 4 (28 of 30,
   20 of 20). No behaviour that `doc/interface.rst` specifies tells either from the
   design (the argument is in `runs/release_1_1.rst` and the earlier README); `make sync-lag` runs `test=resets`
