@@ -297,3 +297,12 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,596
+   * - ``release_2_2.rst``, the release run: ``1a09384`` from a new clone (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels; own checks fail (``core_clk`` insertion at the ``mask_clk`` register)
+     - ``1a09384``
+     - +18.5 (0.832 ns)
+     - 0
+     - +4.1 (func and shift FF)
+     - 0
+     - 0
+     - 6,596

@@ -64,12 +64,14 @@ empty cache folder, HOME empty and the locked files beside the clone.
 - ``df58504``, started 01:27:28, stopped in the ECO stage at 02:43 for the fault of ``1a09384`` (above). Its
   stages through detailed route (synthesis 0:27, floorplan 0:19, power grid 0:56, placement 3:07, scan 1:27,
   clock tree 10:16, hold 4:53, shift hold 5:48, global route 2:50, detailed route 29:01, min:s) were kept.
-- ``1a09384`` in the same folder, 02:48:16 onward: ``make`` found only the ECO stage's key changed (the stages
-  before it have the same inputs) and built the ECO stage and everything after it. This is the run whose
-  figures are given below. Its stages through detailed route were built by the make of ``df58504``, so it is
-  not a run from a clean build folder.
-- ``1a09384`` from a new clone and an empty build folder, 02:48:15 onward, side by side with the run above: the
-  clean release run (below).
+- ``1a09384`` in the same folder, 02:48:16 to 04:32:07: ``make`` found only the ECO stage's key changed (the
+  stages before it have the same inputs) and built the ECO stage and everything after it. Its stages through
+  detailed route were built by the make of ``df58504``, so it is not a run from a clean build folder.
+- The release run: ``1a09384`` from a new clone and an empty build folder, 02:48:15 to 05:37:38, side by side with the
+  run above (2 h 49 min). Its ECO stage printed the same lines as the other run's (2,300 s against 1,893 s), its
+  sign-off figures at both levels, its clock reports, cell-share and spare reports and its final DEF are equal to
+  the other run's, byte for byte for the reports and the DEF; the two GDS files differ in 780 bytes, which were not
+  examined further. The figures below hold for both.
 
 ECO stage of the run of ``1a09384`` (1,893 s, one round, no DRT-1231 stop):
 
@@ -97,14 +99,16 @@ check, scan flush, store keep, four-state check, sync lag, group drops, loader r
 
    clock_report                  func SS core_clk insertion at generator mask_clk$_DFF_P_/CLK 417.8 ps > 350 ps
 
-The hand-off of both grades followed: views written and read back, 44 lines ``every arc within 1.0 ps of flat
-timing (0 failures)`` and none other, and ``handoff: SELFTEST PASS`` for each grade. The run ended at 04:32:07
-UTC with status 2 (the own checks), 1 h 44 min after its start; the ECO stage took 29 min, final 4 min.
+The hand-off of both grades followed: views written and read back, 36 lines ``every arc within 1.0 ps of flat
+timing (0 failures)`` (failures only on the self-test's damaged copies), and ``handoff: SELFTEST PASS`` for each
+grade. The run in the kept folder
+ended at 04:32:07 UTC with status 2 (the own checks); the release run ended at 05:37:38 with status 2, with the same
+sign-off, own-check and hand-off verdicts.
 
 Figures
 -------
 
-From the run of ``1a09384`` (release 2.1's release run, commit ``79f93d5``, in brackets; cec / cec_1200 where
+From the release run of ``1a09384`` (release 2.1's release run, commit ``79f93d5``, in brackets; cec / cec_1200 where
 the grades differ).
 
 .. list-table::

@@ -28,10 +28,8 @@ launch skew at the ports back within 60 ps. It is signed off by the sign-off com
 closed: the own clock report fails `core_clk`'s insertion delay at the register of the forwarded `mask_clk`
 (417.8 ps at SS against 350 ps), which stands in `signoff/pending`.
 
-The figures are from `make signoff` of commit `1a09384` (`runs/release_2_2.rst`), 02:48:16 UTC on 2026-12-28
-onward, in the build folder of a start of `df58504` that was stopped in its ECO stage: make kept that start's
-stages through detailed route, whose inputs are the same, and built the ECO stage and everything after it.
-`SIGNOFF PASS` for `signoff/cec.toml` and `signoff/cec_1200.toml`, 28 checks passed at each level with the power
+The release run (`runs/release_2_2.rst`) is one `make signoff` of commit `1a09384` from a new clone and an empty
+build folder, 02:48:15 to 05:37:38 UTC on 2026-12-28: `SIGNOFF PASS` for `signoff/cec.toml` and `signoff/cec_1200.toml`, 28 checks passed at each level with the power
 goals among them (76.2 mW at 1.0 GHz, goal 90; 91.0 mW at 1.2 GHz, goal 108). The own checks passed but for the
 clock report at both levels:
 
@@ -39,12 +37,16 @@ clock report at both levels:
 clock_report                  func SS core_clk insertion at generator mask_clk$_DFF_P_/CLK 417.8 ps > 350 ps
 ```
 
-The mask bus launch skew at the ports is 20.4 ps at SS (release 2.1: 71.0 ps). A clean run of `1a09384` from a
-new clone and an empty build folder ran side by side (`runs/release_2_2.rst` gives its end). The figures of
-release 2.1's release run are in `runs/release_2_1.rst`.
+The hand-off of both grades and its self-test passed; the run ended with status 2 (the own checks) after 2 h 49 min.
+A run of the same commit beside it, in the build folder of a start of `df58504` that had been stopped in its ECO
+stage (make kept that start's stages through detailed route, whose inputs are the same), gave the same ECO
+lines, sign-off figures, own-check reports and final DEF. The mask bus launch skew at the ports is 20.4 ps at SS
+(release 2.1: 71.0 ps). `runs/signoff.csv` holds the release run's figures for both levels. The own checks'
+self-test passed in all 20 cases on the database of the run beside it (`runs/release_2_2.rst`), and CI's command
+passed on `a9cd2c4`. The figures of release 2.1's release run are in `runs/release_2_1.rst`.
 
 Paths through the SRAMs rest on the kit's typical-only macro view, so their slacks, the power and the IR drop are
-estimates. Figures are from the run of `1a09384` above; release 2.1's release run in brackets.
+estimates. Figures are from release 2.2's release run; release 2.1's release run in brackets.
 
 | Target | Requirement | 1,000 MHz grade (`cec`) | 1,200 MHz grade (`cec_1200`) | Run |
 |---|---|---|---|---|
@@ -97,7 +99,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 1.2 | `7cb6017`; the commits after it change documents and run records only | `make signoff` of `7cb6017`, 141 min: the release 1.1 base rebuilt from `091a342` (DEF equal to its run's), the metal-only ECO stage, `SIGNOFF PASS` (29 passed, lock and frozen included), own checks, hand-off and self-tests pass (`runs/release_1_2.rst`) | `TAG_DROPS` counts groups with dropped tags, in the RTL and, on release 1.1's base layers, with six spare cells connected in metal (`eco/group_drops.eco`) |
 | 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
 | 2.1 (not closed) | `79f93d5`; after it, `730a4b6` adds cell models for the own checks' netlist simulations and a later commit draws the clock gates in the small picture; the rest changes documents and run records | `make signoff` of `79f93d5`, 216 min (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included), hand-off of both grades and self-test pass; own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
-| 2.2 (not closed) | `1a09384` | `make signoff` of `1a09384` in the build folder of a stopped start of `df58504`, whose stages through detailed route it kept (`runs/release_2_2.rst`): `SIGNOFF PASS` at both levels (28 passed at each), own checks pass but for the clock report's `core_clk` insertion at the `mask_clk` register (417.8 ps at SS); a clean run of the same commit ran beside it | release 2.1's faults mended in one new layout: store writes through a core reset, the divider's reset age, `SUBFRAME` after enable, the SRAM wrappers' assertion at scan entry; the clock report judges insertion at every sink and lists every scheduled offset with its paths; the ECO stage centres `mask_valid`'s idle input and trims it on the routed wires (launch skew at the ports 20.4 ps at SS, from 71.0) |
+| 2.2 (not closed) | `1a09384`; the commits after it change documents, run records and the README only | `make signoff` of `1a09384` from a new clone, 2 h 49 min (release run of `runs/release_2_2.rst`): `SIGNOFF PASS` at both levels (28 passed at each), hand-off of both grades and self-test pass; own checks pass but for the clock report's `core_clk` insertion at the `mask_clk` register (417.8 ps at SS) | release 2.1's faults mended in one new layout: store writes through a core reset, the divider's reset age, `SUBFRAME` after enable, the SRAM wrappers' assertion at scan entry; the clock report judges insertion at every sink and lists every scheduled offset with its paths; the ECO stage centres `mask_valid`'s idle input and trims it on the routed wires (launch skew at the ports 20.4 ps at SS, from 71.0) |
 
 Each release is built from its own commit. To reproduce one:
 
