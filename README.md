@@ -289,6 +289,10 @@ is judged too.
 - A flow session with both corners loaded leaves the paths of `bond_clk` and `mask_clk` out, because OpenSTA then
   gives a generated clock one source latency over both corners (`doc/plan.rst`, Clock trees); those paths are
   timed in the one-corner sessions and stage reports.
+- Repeated code in release 2.2's benches: `tests/reset_writes/` and `tests/top_directed/` each repeat the top's
+  signal declarations, its instance and the stream and register drivers of the locked bench (`tb/cec_tb.sv`) and
+  of each other (the `duplicates` command lists 24 pairs with one side added since `c657d3a`); no shared include
+  is made.
 - Repeated code: since release 2.1 the far-sink move and the spare hang in `flow/cts.tcl` share one leaf search
   (`leaves_within`), the SRAM trims and the gates' sizing share one take-back procedure (`take_back_worse`),
   whose seven-line loop heads are still alike in shape, and the DRT-1231 retry loop of the two ECO stages is one
