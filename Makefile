@@ -248,7 +248,9 @@ $(BUILD)/6_final.gds: $(BUILD)/keys/gds.key
 # first; the hand-off fails without them. handoff-selftest damages copies of
 # two late models and an early one of each grade and passes only when the
 # model check fails on both damaged arcs of each, and when the pair check
-# fails with a late model read as the early one.
+# fails with a late model read as the early one. Those provoked failures name
+# the copies (cec_SS_damaged, cec_SS_late_copy) and stay in the self-test's
+# logs in build/cec/logs/handoff_LEVEL; the console shows their counts.
 .PHONY: handoff handoff-selftest
 handoff: $(foreach level,$(LEVELS),$(BUILD)/handoff/$(level)/cec_FF.lib)
 
@@ -492,12 +494,46 @@ ci: verify place place-check early xprop-check group-drops loader-ready macro-ga
 # Sign off the routed design at both grades: the sign-off command for each
 # level, the own checks on its parasitics, and the hand-off views of each
 # grade with the self-test of their model check
+# The run ends with one verdict line for each part, and with the rows of
+# signoff/pending when a part fails.
+SIGNOFF_SUMMARY := $(BUILD)/logs/signoff_summary.txt
+
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/6_final_small.png
 	@status=0; \
+	mkdir -p $(BUILD)/logs; \
+	: > $(SIGNOFF_SUMMARY); \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+		if signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level; then \
+			echo "SIGNOFF PASS $$level" >> $(SIGNOFF_SUMMARY); \
+		else \
+			echo "SIGNOFF FAIL $$level (build/signoff/$$level)" >> $(SIGNOFF_SUMMARY); \
+			status=1; \
+		fi; \
 	done; \
-	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-selftest || status=1; \
+	if $(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=build/signoff/cec/parasitics \
+			2>&1 | tee $(BUILD)/logs/own_checks.log; then \
+		echo "OWN CHECKS PASS" >> $(SIGNOFF_SUMMARY); \
+	else \
+		verdict=$$(grep '^OWN CHECKS FAIL' $(BUILD)/logs/own_checks.log || echo "OWN CHECKS FAIL (no verdict line)"); \
+		echo "$$verdict ($(BUILD)/logs/own_checks.log)" >> $(SIGNOFF_SUMMARY); \
+		status=1; \
+	fi; \
+	if $(MAKE) --no-print-directory handoff; then \
+		echo "HANDOFF PASS $(LEVELS)" >> $(SIGNOFF_SUMMARY); \
+	else \
+		echo "HANDOFF FAIL ($(BUILD)/logs/7_handoff_*.log)" >> $(SIGNOFF_SUMMARY); \
+		status=1; \
+	fi; \
+	if $(MAKE) --no-print-directory handoff-selftest; then \
+		echo "HANDOFF SELFTEST PASS $(LEVELS)" >> $(SIGNOFF_SUMMARY); \
+	else \
+		echo "HANDOFF SELFTEST FAIL ($(BUILD)/logs/7_handoff_selftest_*.log)" >> $(SIGNOFF_SUMMARY); \
+		status=1; \
+	fi; \
+	echo "make signoff: verdicts"; \
+	sed 's/^/  /' $(SIGNOFF_SUMMARY); \
+	if [ $$status -ne 0 ]; then \
+		echo "make signoff: not signed off; the misses listed in signoff/pending:"; \
+		sed 's/^/  /' signoff/pending; \
+	fi; \
 	exit $$status

@@ -38,6 +38,22 @@ run_step() {
     return $status
 }
 
+# Run a check that the self-test expects to fail, with its output in its log alone
+# Its failure lines would otherwise read like those of a real check.
+run_provoked() {
+    local name=$1
+    shift
+    local log=$LOG_DIR/7_handoff_$name.log
+    local start=$SECONDS
+    local status=0
+    env HANDOFF_STEP=check-model "$@" $OPENROAD "$FLOW_DIR/handoff.tcl" > "$log" 2>&1 || status=$?
+    local count
+    count=$(sed -n 's/.*every arc within .* (\([0-9]*\) failures)$/\1/p' "$log" | tail -1)
+    echo "handoff: selftest: step $name took $((SECONDS - start)) s, status $status, ${count:-no count of} failures," \
+        "log $log"
+    return $status
+}
+
 # Name the model of a mode and corner
 model_name() {
     if [ "$1" = func ]; then
@@ -58,10 +74,10 @@ if [ "${HANDOFF_SELFTEST:-0}" = 1 ]; then
         if [ "$side" = early ]; then
             lib=${name}_early
         fi
-        damaged=$CHECK_DIR/selftest/$lib.lib
+        damaged=$CHECK_DIR/selftest/${lib}_damaged.lib
         run_step "damage_$lib" damage-model HANDOFF_MODEL="$HANDOFF_DIR/$lib.lib" HANDOFF_DAMAGED="$damaged" \
             HANDOFF_SIDE=$side
-        if run_step "selftest_$lib" check-model HANDOFF_MODEL="$damaged" HANDOFF_SIDE=$side \
+        if run_provoked "selftest_$lib" HANDOFF_MODEL="$damaged" HANDOFF_SIDE=$side \
                 HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
             echo "handoff: SELFTEST FAIL the check passed the damaged copy of $lib.lib"
             exit 1
@@ -71,15 +87,19 @@ if [ "${HANDOFF_SELFTEST:-0}" = 1 ]; then
                 echo "handoff: SELFTEST FAIL no failure for $arc in the check of the damaged $lib.lib"
                 exit 1
             fi
-            echo "handoff: the check fails the damaged $lib.lib on $arc"
+            echo "handoff: selftest: the check fails the damaged copy of $lib.lib on $arc"
         done < "$damaged.expect"
     done
 
     # Pair the late model with a copy of itself as the early one: the mask bus hold must fail
     name=$(model_name func SS)
-    copy=$CHECK_DIR/selftest/${name}_late_as_early.lib
-    sed "1s/^library ($name)/library (${name}_early)/" "$HANDOFF_DIR/$name.lib" > "$copy"
-    if run_step "selftest_pair_$name" check-model HANDOFF_SIDE=pair HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
+    copy=$CHECK_DIR/selftest/${name}_late_copy.lib
+    sed "1s/^library ($name)/library (${name}_late_copy)/" "$HANDOFF_DIR/$name.lib" > "$copy"
+    if ! head -1 "$copy" | grep -qF "library (${name}_late_copy)"; then
+        echo "handoff: SELFTEST FAIL no library ($name) line to rename in $HANDOFF_DIR/$name.lib"
+        exit 1
+    fi
+    if run_provoked "selftest_pair_$name" HANDOFF_SIDE=pair HANDOFF_MODEL="$HANDOFF_DIR/$name.lib" \
             HANDOFF_EARLY_MODEL="$copy" HANDOFF_FLAT="$CHECK_DIR/flat_$name.tcl"; then
         echo "handoff: SELFTEST FAIL the pair check passed $name.lib as its own early model"
         exit 1
@@ -88,8 +108,8 @@ if [ "${HANDOFF_SELFTEST:-0}" = 1 ]; then
         echo "handoff: SELFTEST FAIL no mask bus hold failure with $name.lib as its own early model"
         exit 1
     fi
-    echo "handoff: the pair check fails $name.lib as its own early model on the mask bus hold"
-    echo "handoff: SELFTEST PASS"
+    echo "handoff: selftest: the pair check fails $name.lib read as its own early model on the mask bus hold"
+    echo "handoff: SELFTEST PASS $LEVEL"
     exit 0
 fi
 
@@ -163,3 +183,4 @@ for mode in func shift; do
 done
 echo "handoff: views in $HANDOFF_DIR"
 ls -l "$HANDOFF_DIR"
+echo "handoff: HANDOFF PASS $LEVEL"

@@ -563,6 +563,11 @@ switch $step {
         set text [read $handle]
         close $handle
 
+        # Name the copy's library apart from the model's, so that its failures name the copy
+        if {![regsub {^library \((\w+)\)} $text {library (\1_damaged)} text]} {
+            error "handoff: no library line in $source"
+        }
+
         # Change the rising setup or hold of ms_tvalid by 20 ps
         set check [expr {$side eq "early" ? "hold" : "setup"}]
         set change [expr {$side eq "early" ? -20.0 : 20.0}]
