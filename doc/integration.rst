@@ -523,7 +523,11 @@ difference found is in the table above, for each model alone and the same for ea
 arcs of each. In ``cec_SS.lib`` and ``cec_shift_FF.lib`` it adds 20 ps to the setup of ``ms_tvalid`` and removes
 the arc to ``mask_data[0]``. In ``cec_FF_early.lib`` it takes 20 ps off the hold of ``ms_tvalid`` and adds 20 ps to
 the arc to ``mask_data[0]``, about the gap between the early and late figures of the bus. It then runs the pair
-check with a copy of ``cec_SS.lib`` in place of ``cec_SS_early.lib``, which must fail on the mask bus hold. On
+check with a copy of ``cec_SS.lib`` in place of ``cec_SS_early.lib``, which must fail on the mask bus hold. The
+copies carry library names of their own (``cec_SS_damaged``, ``cec_shift_FF_damaged``, ``cec_FF_early_damaged``
+and ``cec_SS_late_copy``), so each failure line names the copy that it comes from. These provoked failures are
+written only to the self-test's logs (``build/cec/logs/handoff_LEVEL/7_handoff_selftest_*.log``); the console
+shows the failure count of each provoked check and ends with ``SELFTEST PASS`` and the grade. On
 the run above it passed: each damaged late copy failed with exactly the two expected failures (the setup
 20.00 ps off, and the arc to ``mask_data[0]`` found flat but not in the model), the early copy with exactly three
 (the hold 20.00 ps off, and the rise and the fall figure of ``mask_data[0]`` 20.00 ps late), and the pair with

@@ -110,7 +110,14 @@ make signoff THREADS=8 SIGNOFF_JOBS=8
 ```
 
 The run rebuilds every stage from the committed files, runs the sign-off command, the own checks on sign-off's
-parasitics and the hand-off, and ends with a non-zero status if any of them fails. Releases 1.0, 1.1 and 2.0 build
+parasitics and the hand-off, and ends with a non-zero status if any of them fails. Its last lines give one verdict
+for each part (`SIGNOFF PASS` or `FAIL` for each level, `OWN CHECKS` with the names of the checks that fail,
+`HANDOFF`, `HANDOFF SELFTEST`), kept in `build/cec/logs/signoff_summary.txt`, and, when a part fails, the rows of
+`signoff/pending`. While the `core_clk` insertion miss below stands, the run ends with `OWN CHECKS FAIL
+clock-report-cec clock-report-cec_1200` and status 2. The hand-off self-test's provoked failures (damaged copies
+named `cec_SS_damaged`, `cec_shift_FF_damaged`, `cec_FF_early_damaged`, and `cec_SS_late_copy` read as the early
+model) are written only to their logs in `build/cec/logs/handoff_LEVEL/`; the console shows each provoked check's
+failure count, and the run's own verdict is the `HANDOFF` line. Releases 1.0, 1.1 and 2.0 build
 their database with the flow in `build/cec/`, and so do the commits of releases 2.1 and 2.2. The metal-only
 ECO stage (`flow/spare_eco.tcl`, `make spare-eco`) is outside `make signoff` and CI, and release 2.2 needs no
 metal change: release 1.2's patch (`eco/group_drops.eco`) runs at commit `7cb6017` on release 1.1's base, and the
@@ -316,7 +323,7 @@ Yosys, Verilator, Icarus Verilog, KLayout, and the ORFS ASAP7 platform files und
 | `make reset-writes` | the whole top with the macro models at 0.832 and 1.0 ns through dictionary, fill, recipe and schedule records cut by `rst_core_n` at every offset: every word read back from the macro models, group 0 decoded on the mask bus after the release, no staged write meeting a read (`tests/reset_writes/`) |
 | `make mask-clk-reset`, `make subframe-entry`, `make scan-entry` | directed cases on the whole top with its SRAM wrappers, assertions on, at 0.832 and 1.0 ns (`tests/top_directed/`): a second core reset 1 to 40 core cycles after a release (every `mask_clk` high phase two core cycles, every low phase two or more); `tg_sof` while entry 0 is read after the enable (`SUBFRAME` reads 0x0000, not an entry prefetched before); scan test entered with the functional clocks stopped in a recipe read (no wrapper assertion, no macro clock edge) |
 | `make store-keep-exit`, `make store-keep-exit-zero` | the store-keep test with an exit from scan test through the resets, the second after zeros shifted into every chain; both fail (README, Open) and are not own checks |
-| `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail |
+| `make own-checks-selftest`, `make handoff-selftest` | each own check and the model comparison on a damaged copy, which must fail; the hand-off self-test keeps the provoked failures in its logs (`build/cec/logs/handoff_LEVEL/7_handoff_selftest_*.log`) and prints their counts |
 | `make spare-eco ECO_PATCH=eco/NAME.eco` | the metal-only ECO stage for a later change: the patch on this release's routed database, in `build/metal_eco/` (`make mask-compare` then compares its masks with the start's) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files. A stage is redone
