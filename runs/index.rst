@@ -306,3 +306,32 @@ placement runs use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 6,596
+   * - ``release_2_3.rst``, run A: ``cf3a47f`` from a new clone (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels; own checks fail (``core_clk`` insertion at the ``mask_clk`` register);
+       hand-off passes, its self-test's provoked failures on the console
+     - ``cf3a47f``
+     - +18.5 (0.832 ns)
+     - 0
+     - +4.1 (func and shift FF)
+     - 0
+     - 0
+     - 6,596 (``runs/signoff.csv`` unchanged)
+   * - ``release_2_3.rst``, hand-off and self-test of ``4412f81`` on run A's database
+     - hand-off and self-test of both grades pass; no failure line on the console
+     - ``4412f81``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run A
+   * - ``release_2_3.rst``, run B: ``4412f81`` from a new clone (``cec`` and ``cec_1200``)
+     - GDS, ``SIGNOFF PASS`` at both levels; own checks running at landing (clock report fails the ``core_clk``
+       insertion at the ``mask_clk`` register, 409.8 ps)
+     - ``4412f81``
+     - +20.5 (0.832 ns)
+     - 0
+     - +4.1 (func and shift FF)
+     - 0
+     - 0
+     - 6,596

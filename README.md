@@ -21,6 +21,16 @@ The routed layout of release 2.2's run is `runs/routed_layout_2_2.png`, release 
 
 ## Status
 
+Release 2.3 (`4412f81`) changes only what `make signoff` prints. A clean run of `cf3a47f` was reported to fail
+the hand-off; its failure lines were the hand-off self-test's provoked failures, which must occur, printed under
+the real pair's name, and its status 2 came from the own clock report below. The self-test now keeps those lines
+in its logs under the copies' own names, and `make signoff` ends with one verdict line for each part and the
+rows of `signoff/pending` (`runs/release_2_3.rst`). A run of `cf3a47f` on this machine reproduced release 2.2's
+sign-off figures (`runs/signoff.csv` unchanged) and passed every hand-off check; the hand-off and self-test of `4412f81` on that database pass with no
+failure line on the console. A clean run of `4412f81` beside it (run B) gave `SIGNOFF PASS` at both levels and
+the same clock report failure (409.8 ps), and had not ended at landing. Its layout differs slightly from run A's
+from the clock tree stage on (listed under Open).
+
 Release 2.2 mends five faults of release 2.1 at the ports and in the clock report (store writes lost at a core
 reset, a runt `mask_clk` pulse after a second reset, `SUBFRAME` after enable, the SRAM wrappers' assertion at
 scan entry, and the clock report's missing figures), settles the interface's open cases, and brings the mask bus
@@ -100,6 +110,7 @@ hold the die area to that outline, and the floorplan keeps it.
 | 2.0 | `20147db`; the commits after it change documents, run records and test cases only | `make signoff` of `20147db`, 173 min: `SIGNOFF PASS` at both levels (28 passed at each, lock included), own checks, hand-off of both grades and self-tests pass (run C, `runs/release_2_0.rst`); runs A' and B before it failed | the 1,200 MHz grade on new base layers: one database signed off at 1.0 and 1.2 GHz; the loader's input register; the spare flip-flops hung on the core tree after it is built; the SRAM schedule set from the paths into and out of the macros at 832 ps, each trim timed; hand-off views for each grade |
 | 2.1 (not closed) | `79f93d5`; after it, `730a4b6` adds cell models for the own checks' netlist simulations and a later commit draws the clock gates in the small picture; the rest changes documents and run records | `make signoff` of `79f93d5`, 216 min (release run of `runs/release_2_1.rst`): `SIGNOFF PASS` at both levels (28 passed at each, power goals included), hand-off of both grades and self-test pass; own checks fail on the mask bus launch skew at the ports (71.0 ps at SS); the scan flush and store-keep test pass after `730a4b6` | power recovery on new base layers: a clock gate for each SRAM, closed in scan test, and one for each tag FIFO word; 76.1 / 91.0 mW at 1.0 / 1.2 GHz against 120.8 / 144.6; SRAM gates as the macros' hang points; spares hung near the register mean; ECO hold rounds on the routed result; west stream registers on branches of their own |
 | 2.2 (not closed) | `1a09384`; the commits after it change documents, run records and the README only | `make signoff` of `1a09384` from a new clone, 2 h 49 min (release run of `runs/release_2_2.rst`): `SIGNOFF PASS` at both levels (28 passed at each), hand-off of both grades and self-test pass; own checks pass but for the clock report's `core_clk` insertion at the `mask_clk` register (417.8 ps at SS) | release 2.1's faults mended in one new layout: store writes through a core reset, the divider's reset age, `SUBFRAME` after enable, the SRAM wrappers' assertion at scan entry; the clock report judges insertion at every sink and lists every scheduled offset with its paths; the ECO stage centres `mask_valid`'s idle input and trims it on the routed wires (launch skew at the ports 20.4 ps at SS, from 71.0) |
+| 2.3 (not closed) | `4412f81`; the commits after it change documents, run records and the README only | not closed: run A, `make signoff` of `cf3a47f` from a new clone, 4 h 22 min: `SIGNOFF PASS` at both levels, own checks fail only the clock report's `core_clk` insertion at the `mask_clk` register (417.8 ps), hand-off and self-test pass; the hand-off and self-test of `4412f81` on its database pass; run B, `make signoff` of `4412f81`, had passed sign-off at both levels and not ended at landing (`runs/release_2_3.rst`) | the end of `make signoff` (one verdict line for each part, the rows of `signoff/pending` when one fails) and the hand-off self-test's provoked failures kept in its logs under the copies' own names; no RTL, constraint or flow stage changed, so the layout is release 2.2's (a run of `cf3a47f` on this machine gave the same sign-off figures) |
 
 Each release is built from its own commit. To reproduce one:
 
@@ -130,6 +141,11 @@ its RTL and the metal-only ECO stage, with its views in `build/metal_eco/handoff
 is judged too.
 
 ### Closed
+- The end of `make signoff` (release 2.3): one verdict line for each part (the sign-off command at each level,
+  the own checks with the names of those that fail, the hand-off and its self-test) and, when a part fails, the
+  rows of `signoff/pending`; the hand-off self-test's provoked failures stay in its logs, named by their copies
+  (`cec_SS_damaged`, `cec_shift_FF_damaged`, `cec_FF_early_damaged`, `cec_SS_late_copy`), and the console shows
+  their counts (`runs/release_2_3.rst`).
 - The mask bus launch skew at the ports (release 2.1: 71.0 ps at SS against 60 ps): 20.4 ps late and 17.4 ps
   early at SS, 12.3 and 10.0 ps at FF, in release 2.2's run. The ECO stage follows each bit to the register that
   `bond_clk` launches, centres `mask_valid`'s idle input on its stage path and trims the side delay's flavours on
@@ -229,6 +245,10 @@ is judged too.
   (`runs/store_keep_2_1.rst`).
 
 ### Open and known weaknesses
+- Runs of the same flow inputs at the same thread count can differ (release 2.3): runs A and B matched up to the
+  clock tree stage's detailed placement, whose mirroring step mirrored 13,131 and 13,129 instances, and then
+  drifted (setup at SS +186.5 and +188.5 ps, `core_clk` insertion at the `mask_clk` register 417.8 and 409.8 ps).
+  Release 2.2's runs had repeated exactly. The cause was not examined (`runs/release_2_3.rst`).
 - `core_clk` insertion at every sink (release 2.2): the register of the forwarded `mask_clk` is at 417.8 ps at SS
   (limit 350; release 2.1 had 391.7 ps, not counted then). It is scheduled with the bond registers, whose tree
   lags the core tree by the divider path (bond registers 407.1 ps mean at SS); the core registers' latest is
