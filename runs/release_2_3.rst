@@ -116,7 +116,7 @@ Run B: ``4412f81`` from a new clone
 -----------------------------------
 
 One ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` of ``4412f81`` in a new clone, set up as
-run A, started at 18:40:37 UTC beside run A. It had not ended when these records were written (22:20 UTC, in its
+run A, started at 18:40:37 UTC beside run A. It had not ended when these records were written (22:17 UTC, in its
 own checks), so its closing verdict lines were not seen; the summary's recipe was only run with stub parts
 (above). What it had printed by then:
 
