@@ -123,6 +123,10 @@ own checks), so its closing verdict lines were not seen; the summary's recipe wa
 - ``SIGNOFF PASS cec`` and ``SIGNOFF PASS cec_1200``, 28 passed at each level.
 - The clock report at level ``cec``: ``CLOCK FAIL func SS core_clk insertion at generator mask_clk$_DFF_P_/CLK
   409.8 ps > 350 ps``.
+- At 22:37 UTC: ``OWN CHECKS FAIL clock-report-cec clock-report-cec_1200``, and the hand-off of level ``cec``
+  running.
+
+``.ci/run`` in a new clone of ``8c9bb69`` with HOME empty passed (22:18:22 to 22:36:15 UTC, status 0).
 
 Run B's layout is not run A's. Both clones build the same flow inputs (``4412f81`` changes only the hand-off
 scripts and the ``signoff`` target), at 8 threads, and their logs are equal up to the clock tree stage's
